@@ -1,0 +1,131 @@
+Harebell-COAL design review
+===========================
+
+The plan was reviewed twice against the requirements before the RTL was written. Each finding below
+was shown with a concrete case, and the plan in the specification carries its fix. R1 to R12 come from
+the first review and S1 to S5 from the second, which worked through the first review's fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A run of batches that all write one address folds each word into the next and holds it again,
+       so the first batch's bytes wait until another address arrives and latency has no bound.
+     - high
+     - A folded word is never held again.
+     - tile bench ``boundary`` (20 or more batches to one address, latency checked per batch)
+   * - R2
+     - ``advance`` from occupancy alone must assume eight incoming words. At ``STAGE_BATCHES`` = 1 the
+       peak workload runs at 0.5 batch a cycle, and at 2 the pattern 8, 8, 0, 0 words runs at 0.8.
+     - high
+     - ``advance`` checks occupancy plus the registered word count at S6. The depth is chosen for
+       throughput first, then size.
+     - tile bench ``throughput`` (patterns 8,0,8,0 and 8,8,0,0 and random four-word mixes); cell counts
+       per depth in the tile placement run
+   * - R3
+     - With egress blocked the stall closes every clock gate, so a synchronous reset never reaches the
+       stopped banks and stale words leave after reset.
+     - high
+     - The core reset is ORed into each clock-gate enable, and ``out_valid`` is low in reset.
+     - tile bench ``reset_stall``
+   * - R4
+     - A done level already in the register-side synchronizer when the core reset arrives raises
+       ``reg_ack`` with read data that the reset has cleared.
+     - high
+     - The core side's read-data register and done flop are not cleared by the core reset, and the read
+       data loads when an access ends.
+     - top bench ``core_reset_reg``; the register-port model
+   * - R5
+     - One-word batches to new addresses wait a cycle in the boundary stage and three more for the drain
+       to fill a beat, so latency is 14 with no stage to spare, and bursts reach 15.
+     - high
+     - The drain never waits to fill a beat, and the region check moves into S4, so the first word is out
+       in 9 or 10 cycles.
+     - tile bench ``throughput`` (one-word batches and bursts) and the ``workload`` latency figure
+   * - R6
+     - With eight words a batch and egress ready, the stall queues accepted batches inside the pipeline
+       and latency reaches 20 cycles.
+     - high
+     - Ingress admits a batch only when a registered bound of the words ahead lets it reach egress in 14
+       cycles. The stall remains only for egress back-pressure.
+     - tile bench ``throughput`` (eight distinct words a batch, latency per batch); the tile pipeline
+       model
+   * - R7
+     - Seven tiles sending one-word beats use 3.5 grants a cycle, so a tile that needs a grant each
+       cycle for four-word batches gets one in two.
+     - high
+     - Full beats are served first and leftover ports go to partial beats. Back-pressure fills beats.
+     - top bench ``heavy_light``
+   * - R8
+     - A tile's beat waits in a stalled port while its next beat, to the same address, is accepted on
+       another port, so memory keeps the older value.
+     - high
+     - Superseded by S5. A port holds a tile's beat until all earlier beats of that tile are accepted.
+     - top bench ``order`` (per-port ``mem_ready`` stalls, repeated addresses)
+   * - R9
+     - A single output register per port cannot take a beat each cycle, because the path from
+       ``mem_ready`` through the grant and back along 315 µm of bus adds up to about 920 ps.
+     - high
+     - Each port has an output FIFO, and the arbiter grants against credits that ``mem_ready`` returns.
+       The FIFO depth is set by S4.
+     - top placement run (bus paths); top bench ``workload``
+   * - R10
+     - A level ``csr_req`` with a one-cycle acknowledge over registered wiring is seen twice by the
+       tile, which repeats a counter clear.
+     - medium
+     - ``csr_req`` and ``csr_ack`` are one-cycle pulses.
+     - top bench ``registers`` (back-to-back accesses, each counter cleared once under traffic)
+   * - R11
+     - ``in_ready``, ``out_ready`` and ``reg_ack`` flops with a synchronous reset are still high in the
+       first cycle of reset, so a transfer is accepted and then lost.
+     - high
+     - Each ready and acknowledge is ANDed with its domain's reset, so it is low in each cycle of
+       reset, the first included.
+     - tile bench ``reset_stall`` and ``reset_traffic``; top bench ``resets``
+   * - R12
+     - The unit table was about 1,700 cells low, and the top needs a buffer at each of its ports, which
+       puts it near 20,000 cells rather than 13,000.
+     - medium
+     - The size table is corrected. No logic is added or removed to reach an estimate.
+     - tile placement run and top placement run (cell counts)
+   * - S1
+     - A held word released into a bubble overflows full staging. With ``STAGE_BATCHES`` = 2 and egress
+       stalled with its register full, batches of 8, 8 and 1 words and then nothing put 16 words in
+       staging, and the held word released into the bubble makes 17.
+     - high
+     - The S6 register holds the released word and its count, and ``advance`` checks occupancy plus
+       that count.
+     - tile bench ``stall`` (staging full under back-pressure); the tile pipeline model
+   * - S2
+     - Full-beat priority can starve a partial beat forever. Tiles 0 to 3 with full beats every cycle
+       take all four ports, and a one-word beat of tile 4 never leaves.
+     - high
+     - A partial beat passed over for ``AGE_LIMIT`` cycles competes as a full beat, and the
+       specification states the maximum wait.
+     - top bench ``starve``
+   * - S3
+     - Admission by total words ahead cannot meet both latency and throughput. Eight-word batches need a
+       limit of 48 words ahead, and four-word streams at one batch a cycle already have 52.
+     - high
+     - A registered virtual drain backlog, with an upper bound of each batch's word count taken at S0.
+     - tile bench ``throughput`` (``in_ready`` high at four words a batch, latency at eight); the tile
+       pipeline model
+   * - S4
+     - Two FIFO credits limit each port to two beats in three cycles, which is 10.7 words a cycle for
+       the four ports.
+     - high
+     - Each port FIFO has as many entries as the grant-to-credit loop has cycles.
+     - top bench ``workload`` and ``shared_port``; top placement run (loop timing)
+   * - S5
+     - The ordering rule locks two busy tiles to one port. Tiles 0 and 4 alternate on port 0 at half
+       rate.
+     - high
+     - A tile may take any port. Beats carry per-tile sequence numbers, and a port holds its head beat
+       until the tile's earlier beats are accepted.
+     - top bench ``shared_port`` and ``order``

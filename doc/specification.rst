@@ -1,0 +1,956 @@
+Harebell-COAL specification
+===========================
+
+Harebell-COAL is the scatter-update coalescer between one memory stack and its eight vertex-engine
+clusters. Each cluster sends batches of eight updates to one tile (``coal_tile``). The tile sorts
+a batch by address, folds the updates to one word into a single merged word, folds the last word of a
+batch into the first word of the next one when they match, and streams the merged words north. The
+top (``coal_top``) carries the eight tile streams onto four memory-side write ports of four words
+each, holds the register port, and passes the accelerator's 256-bit read-return bus through the tiles
+from west to east.
+
+The design is built in ASAP7 at a 1.125 GHz core clock (889 ps). Eight identical hardened tiles sit in
+one row under the top's switch strip, and there are no macros. Figures are at the slow corner (SS,
+0.63 V, 100 °C) unless a section says otherwise. What is seen at the ports and registers, including
+the outcome wherever two requests meet, is given in the Harebell-COAL interface specification and is
+not repeated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - item
+     - name
+     - value
+   * - hardened block
+     - ``coal_tile``
+     - instances ``u_tile0`` to ``u_tile7``, all in orientation R0
+   * - top
+     - ``coal_top``
+     - the only other level
+   * - core clock
+     - ``clk``
+     - 889 ps in mode ``func``, 10 ns in mode ``scan``
+   * - register clock
+     - ``reg_clk``
+     - top only, 5.0 ns in ``func`` and asynchronous to ``clk``, 10 ns in ``scan``
+   * - modes
+     - ``func``, ``scan``
+     - ``scan`` is shift, with ``scan_en`` held at 1 by case analysis (0 in ``func``)
+   * - resets
+     - ``rst_n``, ``reg_rst_n``
+     - active low, raw and asynchronous at the top
+   * - sizing parameter
+     - ``STAGE_BATCHES``
+     - 1 to 3, default 2
+
+Tile function
+-------------
+
+Updates and null updates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An update is a 32-bit word address, a 32-bit value and a 4-bit byte enable, where enable bit j covers
+data bits 8j+7 to 8j. A batch holds eight updates in lanes 0 to 7. Lane 0 holds the oldest update of
+the batch and lane 7 the youngest.
+
+An update is null when its byte enable is zero or its address lies outside the tile's region, which
+runs from ``REGION_BASE`` to ``REGION_LIMIT`` inclusive, compared unsigned. When ``REGION_BASE`` is
+above ``REGION_LIMIT`` every update is null. A null update writes nothing and is counted in
+``CNT_NULLS``. The other updates are counted in ``CNT_UPDATES``.
+
+Sort and run merge
+~~~~~~~~~~~~~~~~~~
+
+The tile sorts the batch on the 35-bit key {address, lane}, so updates to one address stay in age
+order. Each run of equal addresses among the non-null updates then folds into one merged word. For
+each byte, the youngest update of the run that enables the byte gives the value, and the merged byte
+enable is the OR of the run's enables. A byte that no update of the run enables is zero. A batch
+therefore gives zero to eight words, in ascending address.
+
+Boundary merge
+~~~~~~~~~~~~~~
+
+Updates to one address often arrive in consecutive batches, so the tile also folds across the batch
+boundary. The highest word of each batch is held back in the held-word register. When the next batch
+that has words reaches the boundary stage (S6) in the next advancing cycle, and its lowest address
+equals the held word's, the two fold into one word that takes the place of the newer batch's lowest
+word. In the fold the newer word's enabled bytes win, the other bytes come from the held word, and the
+byte enable is the OR of both. Otherwise the held word leaves first, ahead of the newer batch's words.
+The held word also leaves in the first advancing cycle in which no batch with words reaches S6, so it
+never waits for further traffic. ``CNT_FOLDS`` counts the folds.
+
+A folded word is never held again, even when it is also the newer batch's highest word (a one-word
+batch). Without this rule a stream of batches to one address would keep folding into the held-word
+register, and its bytes would wait until some other address came along.
+
+Both outcomes write the same bytes to memory, but whether a fold happens can depend on stall timing,
+because a stall can close up a gap between two batches before the first reaches S6. The Harebell-COAL
+interface specification gives the cases in which the fold is guaranteed, forbidden or either.
+
+Output
+~~~~~~
+
+Words leave in ascending address within a batch, and batches leave in the order they were accepted.
+The drain sends beats of one to four words in slots 0 upward, and a beat may hold words of several
+batches. The drain never waits to fill a beat, because under load the top's back-pressure fills beats
+by itself. The ``out_*`` ports are register outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - figure
+     - value
+     - condition
+   * - throughput
+     - one batch per cycle
+     - merged output averaging four words a batch or fewer, egress ready
+   * - latency
+     - at most 14 cycles
+     - from the acceptance cycle to the cycle in which the batch's first merged word is at the egress
+       port, egress ready
+   * - latency with nothing ahead
+     - 9 cycles, or 10
+     - 10 when the first word waits one batch in the boundary stage
+
+The acceptance cycle is the cycle in which ``in_valid`` and ``in_ready`` are both high. A batch with
+no words has no latency.
+
+Worked example
+~~~~~~~~~~~~~~
+
+We take a tile whose region is 0x1000 to 0x1FFF and whose held-word register holds a word from the
+previous batch at address 0x1010, with data 0x99AABBCC and byte enable 0111. The new batch is this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - address
+     - data
+     - byte enable
+     - note
+   * - 0
+     - 0x1040
+     - 0x11111111
+     - 0011
+     -
+   * - 1
+     - 0x1010
+     - 0x22222222
+     - 0100
+     -
+   * - 2
+     - 0x1040
+     - 0x33333333
+     - 0110
+     -
+   * - 3
+     - 0x2400
+     - 0x44444444
+     - 1111
+     - null, outside the region
+   * - 4
+     - 0x1020
+     - 0x55555555
+     - 1111
+     -
+   * - 5
+     - 0x1040
+     - 0x66666666
+     - 0000
+     - null, no byte enabled
+   * - 6
+     - 0x1010
+     - 0x77777777
+     - 1000
+     -
+   * - 7
+     - 0x1040
+     - 0x88888888
+     - 1000
+     -
+
+The sort on {address, lane} gives the lane order 1, 6, 4, 0, 2, 5, 7, 3. Lanes 3 and 5 are masked as
+null at S4, so ``CNT_NULLS`` grows by 2 and ``CNT_UPDATES`` by 6. The run merge gives three words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - run (lanes)
+     - data
+     - byte enable
+     - how
+   * - 0x1010
+     - 1, 6
+     - 0x77220000
+     - 1100
+     - byte 3 from lane 6, byte 2 from lane 1
+   * - 0x1020
+     - 4
+     - 0x55555555
+     - 1111
+     - one update
+   * - 0x1040
+     - 0, 2, 7
+     - 0x88333311
+     - 1111
+     - byte 0 from lane 0, bytes 1 and 2 from lane 2 (younger than lane 0), byte 3 from lane 7
+
+At S6 the lowest word (0x1010) meets the held word at the same address. The new word's bytes 3 and 2
+win and bytes 1 and 0 come from the held word, which gives 0x7722BBCC with byte enable 1111, and
+``CNT_FOLDS`` grows by 1. The folded word takes the place of the lowest word, so the S6 register holds
+two words (0x1010 folded, then 0x1020) with a count of 2, and 0x1040 becomes the new held word. If the
+batch was accepted in cycle t and nothing is ahead of it, the beat with 0x1010 and 0x1020 is at the
+egress port in cycle t+9 with ``out_word_valid`` 0011. The word 0x1040 follows in cycle t+10, alone or
+at the head of the next batch's words.
+
+Tile pipeline
+-------------
+
+The tile is a nine-stage pipeline. A batch accepted in cycle t occupies the stages in the cycles below
+when nothing stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - stage
+     - work
+     - register holds the batch in
+   * - S0
+     - ingress register, with a one-batch skid register beside it, and the word-count bound
+     - t+1
+   * - S1 to S3
+     - bitonic network on the key, six compare-exchange columns at lane distances 1, 2, 1, 4, 2, 1,
+       two columns a stage
+     - t+2 to t+4
+   * - S4
+     - run merge with neighbour address equality, the region check and null masking beside it, and
+       the segmented byte fold
+     - t+5
+   * - S5
+     - compaction of the merged words into slots 0 to k-1, with the word count k
+     - t+6
+   * - S6
+     - boundary merge, the one-cycle loop through the held-word register
+     - t+7
+   * - S7
+     - staging, written from the S6 register at the write pointer, rotated
+     - t+8
+   * - S8
+     - drain read of up to four words at the read pointer into the egress register
+     - t+9
+
+The S6 register holds the words that will be written into staging, already including any released or
+folded held word, and their exact count. The boundary loop (a 32-bit equality, the per-byte select and
+the held-word update) closes in one cycle, because it starts at the S5 and held-word registers and ends
+at the S6 and held-word registers.
+
+Stall
+~~~~~
+
+All of S0 to S6 and the held-word register stop together on one enable, ``advance``, which is
+computed only from registers.
+
+   ``advance`` = (staging occupancy + word count in the S6 register <= 8 x ``STAGE_BATCHES``)
+
+Because the S6 register already contains a held word that was released into a bubble, the check
+covers that word too, and staging cannot overflow. ``out_ready`` reaches only the drain, which reads
+staging whenever the egress register is free or being emptied. ``advance`` drives the enables of the
+stage banks' clock gates, so the stall and the clock gating are the same logic. The core reset is ORed
+into each clock-gate enable, so a bank that the stall has stopped still sees the reset.
+
+``in_ready`` is a flop output, so a batch can be accepted in a cycle in which the pipeline stops. The
+skid register takes that batch, and S0 loads it from the skid at the next advance, ahead of any newer
+batch.
+
+Admission
+~~~~~~~~~
+
+``in_ready`` is high only when three things hold:
+
+- ``CTRL`` bit 0 is set,
+- the skid register is empty or will be empty,
+- a batch accepted in the next cycle is sure to reach egress within 14 cycles at four words a cycle.
+
+The third condition comes from the latency limit. Let W be the number of words ahead of a batch's first
+word when that word is written into staging. With egress ready, the drain sends four words a cycle, so
+the first word reaches the egress port ⌊W/4⌋ cycles later than it would with nothing ahead, which is
+in cycle 9 or 10. The limit then needs 10 + ⌊W/4⌋ <= 14, so ⌊W/4⌋ <= 4 and W <= 19. A batch whose
+first word could have more than 19 words ahead of it, that is more than four beats of wait, is not
+admitted.
+
+Counting all the words in the pipeline ahead of a new batch does not work. A stream of eight-word batches
+needs a limit of 48 such words to meet 14 cycles, while a stream of four-word batches at one batch a
+cycle already has 52 words ahead. The tile therefore keeps a registered virtual drain backlog, which counts the
+words of the batches in S5 and beyond that a drain sending four words a cycle would not yet have
+sent. A batch enters the backlog with its exact count as it moves into S5, so the backlog needs no
+correction and stays an upper bound of the true one. Batches in S1 to S4 are counted by an upper bound
+of their word count, the number of distinct addresses among lanes with a nonzero byte enable, which
+S0 computes with 28 address comparators and which travels with the batch from S1. The batches in S0
+and the skid register, and the one being accepted, count as eight.
+
+``in_ready`` then rises only when each group of batches ahead of the new batch, taken from some stage
+down to the youngest, holds at most 19 words plus what the drain sends in the cycles between that
+group's arrival in staging and the new batch's. A drain blocked in the current cycle adds four words to
+the backlog, and while the pipeline is stalled each limit allows one cycle of drain less. With the
+pipeline advancing the limits are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group of batches ahead
+     - cycles of drain before the new batch
+     - words allowed
+   * - backlog (S5 and beyond) down to the youngest
+     - 7
+     - 19 + 28 = 47
+   * - S4 down to the youngest
+     - 6
+     - 19 + 24 = 43
+   * - S3 down to the youngest
+     - 5
+     - 19 + 20 = 39
+
+The youngest batches are those in S0 and the skid register and the one being accepted.
+
+At four distinct words a batch and one batch a cycle, the youngest group holds 4 + 4 + 4 + 8 + 8 = 28
+words, the next 32 and the whole about 40, all within their limits, so ``in_ready`` stays high. The
+patterns 8,0,8,0 and 8,8,0,0 stay within them too. With eight distinct words a batch the youngest group
+holds 40 words, over 39, and the tile admits about one batch in two cycles, which is what the drain can
+carry.
+
+Staging and ``STAGE_BATCHES``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Staging is eight per-lane flop banks, each ``STAGE_BATCHES`` words deep, used as one circular buffer
+of 8 x ``STAGE_BATCHES`` words striped across the banks. Word i of the S6 register is written to bank
+(p + i) mod 8, where p is the write pointer, so one batch writes each bank at most once. The drain
+reads up to four words from the read pointer and rotates them back into slots 0 to 3.
+
+Staging must be deep enough for two things with egress ready. First, the patterns that average four
+words a batch must not stall. For 8,0,8,0 the S6 counts are 7, 1, 7, 1 (each batch's highest word is
+held and released in the next cycle), and the occupancy before a write of 7 is 4, which needs 11
+words. For 8,8,0,0 the counts are 7, 8, 1, 0 and the largest occupancy plus count is 7 + 8 = 15.
+Second, a stall should not leave the drain idle. The stall holds while occupancy plus count exceeds the
+capacity C, and the drain removes four words each stalled cycle, so at release the occupancy is above
+C - 12 when the count is 8. With C >= 12 the drain still has words in the release cycle and the new
+words arrive behind them, so the drain keeps sending four words a cycle through a stall, and admission
+may count that drain in stalled cycles. With C = 8 an eight-word batch can enter only an empty staging
+and the drain idles, so admission counts no drain in stalled cycles. The latency limit then still
+holds, but throughput falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGE_BATCHES``
+     - capacity
+     - 8,0,8,0 at one batch a cycle
+     - 8,8,0,0 at one batch a cycle
+     - drain through a stall
+   * - 1
+     - 8 words
+     - stalls (4 + 7 > 8)
+     - stalls (7 + 8 > 8)
+     - can idle
+   * - 2
+     - 16 words
+     - met
+     - met
+     - four words a cycle
+   * - 3
+     - 24 words
+     - met
+     - met
+     - four words a cycle
+
+``STAGE_BATCHES`` is therefore 2 or 3, and the RTL still works at 1. The parameter is set to the value
+whose tile comes nearest the planned size among those at which the tile testbench shows one batch per
+cycle at four words a batch. Throughput decides before size, and no logic is added or removed to reach
+an estimate. Each step of depth adds 544 flops and about 1,000 cells. With 1 ruled out by throughput,
+2 is the smaller tile of the two that remain, and it is the value we use.
+
+Registers and read-return bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile has seven registers on its ``csr_*`` port, which are ``CTRL`` (bit 0 enables ingress), the
+region bounds and four 32-bit counters. Each request and each answer is a one-cycle pulse, so the
+protocol works over any number of register stages in the top's wiring, and no request is seen
+twice.
+
+The read-return bus is registered once in each tile. Its 256-bit data register sits in four banks
+behind clock gates that open only when ``rr_in_valid`` is high, and the bus has no other function in
+the coalescer. The register bank lies in a horizontal band across the upper half of the tile, over the
+staging banks, where horizontal tracks are least contested, and near the middle of the tile's width.
+
+Top switch
+----------
+
+The switch lies in a strip north of the tile row. Each tile's beats pass through an input buffer,
+an arbiter at the centre grants them to the four memory ports, and each port has an output FIFO at the
+centre of the die.
+
+Input buffers
+~~~~~~~~~~~~~
+
+Above each tile, an input buffer of three beats takes the tile's egress. ``out_ready`` to the tile is a
+flop output, high while an entry will still be free in the next cycle. A beat spends two cycles in the
+buffer, one in which the arbiter sees it and grants it and one in which it travels over the port bus,
+and the registered ready adds a third beat in flight, so three entries let a tile send a beat each
+cycle. The buffer also registers the arbiter's request flags (a first and a second beat present, and
+whether each is full) from its next state, so the arbiter starts from flops.
+
+Arbiter
+~~~~~~~
+
+The arbiter grants up to four beats a cycle, at most one port to each tile and one tile to each port,
+and only to ports whose FIFO has room. It serves full beats (four words) first in round-robin order
+over the tiles, then gives any port left over to partial beats, in a second round-robin order.
+Each round-robin pointer moves past the last tile granted in its class. Under load a tile's buffer
+fills, its staging gathers words, and its beats become full, so the four ports carry 16 words a cycle.
+The grants are registered, and a tile whose beat is on the bus competes with its next beat, so no grant
+takes a beat that an earlier grant already took.
+
+Full-beat priority alone can starve a partial beat. With tiles 0 to 3 sending full beats each cycle,
+they take all four ports forever and a one-word beat of tile 4 never leaves. A partial beat that has
+been passed over for ``AGE_LIMIT`` = 4 cycles therefore competes as a full beat.
+
+The maximum wait follows with ``mem_ready`` high on all four ports, so that each port has room each cycle.
+A beat that enters a tile's buffer is seen by the arbiter in the next cycle. As a partial beat it is
+passed over for at most four cycles. In the fifth it competes as a full beat with at most seven others
+for four ports, and because the pointer moves past the tiles just granted, it is granted in the fifth
+or sixth cycle. The grant moves it over the bus in the next cycle, and in the cycle after that it is at
+the head of its port's FIFO with ``mem_valid`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - worst case, cycles after the beat enters the buffer
+   * - grant
+     - 6 (``AGE_LIMIT`` + 2)
+   * - beat on the port bus
+     - 7
+   * - beat offered at the memory port
+     - 8
+
+A one-word batch at an otherwise idle tile has its word held for one cycle, so it reaches the tile's
+egress 10 cycles after acceptance, and these 8 cycles come on top. The interface specification gives
+the resulting bound at the memory ports.
+
+Port buses, FIFOs and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port is a 276-bit bus (four words of 68 bits and four word valids) built as a distributed AND-OR
+multiplexer along the switch strip. The west half (tiles 0 to 3) and the east half (tiles 4 to 7) meet
+at the die's centre in the port's output FIFO, which drives the ``mem_*`` outputs. The arbiter adds the
+tile number and the sequence number to the beat at the FIFO, so they do not travel on the bus. The
+FIFO's free entries are the arbiter's credits, and ``mem_ready`` returns them at the centre.
+
+A port can take a beat each cycle only if it has as many entries as the grant-to-credit loop has
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - g
+     - the arbiter grants the beat against a free entry, and the grant is registered
+   * - g+1
+     - the registered grant selects the beat onto the bus, and the FIFO writes it
+   * - g+2
+     - the beat is at the head, offered with ``mem_valid`` and taken with ``mem_ready``
+   * - g+3
+     - the entry is free again for the arbiter
+
+The loop is three cycles, so each FIFO has three entries. Each further register stage on the grant,
+the bus or the credit return would add a cycle to the loop and an entry to each FIFO. Two entries, as
+first planned, give two beats in three cycles on each port, which is 16 x 2/3 = 10.7 words a cycle for
+the four ports.
+
+The registered grant sits at the centre, so the bus cycle carries the grant out to the buffer and the
+beat back, up to about 2 x 315 µm of wire. This is the top's longest path. If the top placement run
+shows that it does not fit the period, a register stage in each half of the bus is the remedy, with a
+fourth FIFO entry.
+
+Order
+~~~~~
+
+A tile may be granted any port that has room. Each granted beat carries its tile number and a 4-bit
+per-tile sequence number, given in grant order. The arbiter counts each tile's accepted beats, and a
+port holds its head beat with ``mem_valid`` low until its sequence number equals that count, that is,
+until all earlier beats of that tile have been accepted at the memory side. Each tile's words are
+therefore accepted in the tile's egress order, even when the ports' ``mem_ready`` differ. Words of
+different tiles are unordered, even to one address. At most twelve beats of a tile (the four FIFOs'
+entries) have a sequence number at one time, so 16 values are enough.
+
+This rule cannot deadlock. Take, among all beats waiting in the port FIFOs, the one with the earliest
+grant. All beats granted before it have been accepted, so no earlier beat of its tile is waiting, and
+the beats ahead of it in the same FIFO were granted earlier still, so it is at the head of its FIFO. It
+is therefore offered with ``mem_valid`` high, and it is accepted as soon as its port's ``mem_ready`` is
+high. Beats granted in one cycle belong to different tiles, so the grant order is strict within each
+tile. The first plan instead allowed a tile a port only while no other port held an earlier beat of it.
+With tiles 0 and 4 both busy, that rule locked them to one port, where they alternated at half rate.
+
+Register port and crossings
+---------------------------
+
+The top's register port is a four-phase handshake in the ``reg_clk`` domain (``reg_req``, ``reg_we``,
+``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``). ``reg_addr[7:4]`` selects
+tile 0 to 7, or 8 for the top's status register, and ``reg_addr[3:0]`` selects the register.
+Selects 9 to 15 read 0 and ignore writes, and are still acknowledged.
+
+An access goes through these steps.
+
+1. The front end samples ``reg_req`` at a ``reg_clk`` edge, captures the command in registers without
+   reset, and raises the request level. A register-side reset therefore cannot change a command that
+   the core side may be capturing.
+2. The request level crosses to ``clk`` through a ``coal_sync``. Two or three ``clk`` cycles later the
+   core-side master captures the command and, for a tile, sends one ``csr_req`` pulse from a register
+   stage beside that tile. The tile's ``csr_ack`` and read data are captured beside the tile too.
+3. The master loads its read-data register and raises the done level seven ``clk`` edges after the
+   request level rose, or three sooner for selects 8 to 15, which it answers itself.
+4. The done level crosses back through a second ``coal_sync``. At the edge where the front end sees it,
+   the front end captures the read data, drops the request level and raises ``reg_ack``.
+5. The core side drops done when its synchronized request falls. The front end takes a new request
+   only after it has seen ``reg_req`` low and the synchronized done level low.
+
+The command and read data cross as buses that are held stable while the level that qualifies them is
+synchronized, so only the two levels pass through synchronizers. There is no other path between the
+domains, and static timing bounds each crossing with ``set_max_delay`` of 889 ps.
+
+The core-side request synchronizer, done flop and read-data register are not cleared by the core
+reset, and done falls only when the synchronized request falls. An access that completed before a core
+reset therefore still completes with its data, and a request level that is still high after the reset
+starts its access again. The outcome of each reset at the register port is given in the interface
+specification.
+
+Clocking
+--------
+
+``clk`` clocks both levels, and ``reg_clk`` clocks only the top's register front end (79 flops). In
+mode ``scan`` both run at 10 ns with ``scan_en`` at 1, and in mode ``func`` ``scan_en`` is 0.
+
+Each register bank of a tile stage sits behind a ``coal_clock_gate``, the wrapper of
+``ICGx2_ASAP7_75t_L``. Its enable is ``advance`` or the core reset, ANDed with the bank's load
+condition where that saves power, and its test enable is ``scan_en``, so all gates pass the clock
+during shift. Single flops are not gated. The tile has 96 clock gates at ``STAGE_BATCHES`` = 2, which are one per
+lane and stage, one for the held word, one per staging bank and row, four for the egress slots, seven
+for the registers and four for the read-return banks. The top has 56, one per buffer and FIFO entry
+and the rest for the register port's command, answer and read-data banks.
+
+The tile's clock pin is at the centre of its north edge, and the tile's tree is built first. The top's
+tree then drives the eight tile clock pins (at x = 45 + 90t µm) and the top's registers, balancing
+them against each tile's insertion delay as the tile's timing model gives it. Port budgets count from
+the mean clock arrival at the registers, so the trees keep the port registers close to that arrival.
+``reg_clk`` has a small separate tree in the register front end.
+
+Reset
+-----
+
+All flops use a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. At the
+top, raw ``rst_n`` passes through a ``coal_reset_sync`` (two ``clk`` flops) and two pipeline register
+stages to each tile's ``rst_n`` and to the top's core logic, all at the same depth. The second
+pipeline stage has a separate flop for each tile, for each input buffer and for the centre, so each
+reset tree starts at a register placed near its loads. Raw ``reg_rst_n`` passes through a
+``coal_reset_sync`` in ``reg_clk`` to the register front end.
+
+The core reset clears all stages, the skid register, staging, the held word, the counters and the
+registers. Wide data banks skip the reset where their valid bits are reset, but the egress register's
+data is reset too, so the ``out_*`` outputs are known after reset. At the top it clears the input
+buffers, the arbiter, the sequence numbers, the port FIFOs and the register master, except for the
+request synchronizer, done flop and read-data register named above.
+
+A flop with a synchronous reset still holds its old value in the first cycle of reset, so the tile's
+``in_ready``, ``out_valid`` and ``csr_ack`` are ANDed with its ``rst_n``, ``mem_valid`` with the top's
+core reset and ``reg_ack`` with the register-side reset. The cycles that count as reset at each port,
+each reset's minimum length and what a reset of one domain alone does are given in the Harebell-COAL
+interface specification.
+
+Floorplan
+---------
+
+The tile is 86.4 µm wide (1,600 sites of 0.054 µm), so with a row pitch of 90 µm, two bump pitches,
+the channels between tiles are 3.6 µm and all instances see the same bumps. Its height follows from
+52% utilization, measured as standard-cell area without fill, decap or taps over the core area. The
+floorplan script computes it from the synthesized, scan-swapped cell area, rounds it up to whole rows
+of 0.27 µm, and adds one clear row above and below the core so that the outer rails' vias stay inside
+the die. The plan assumed about 4,000 µm² of cells, which gives 4,000 / 0.52 / 86.4 = 89.0 µm. The
+current RTL maps to about 4,880 µm², which gives a tile about 109 µm high (see Sizes and margins).
+
+Data flows from south to north. Ingress pins line the south edge in bit-major order (bit b of all
+eight lanes side by side), and egress and register pins line the north edge in the same way, so the
+placer builds the datapath as bit slices. The compare-exchange crossings at distances four, two and one
+then stay inside a slice, and only the 35-bit key comparisons and the 24 swap decisions run across the
+tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile edge
+     - pins
+     - layers
+   * - south
+     - ingress, 546 pins
+     - M3, M5
+   * - north
+     - egress 278, registers 71, clock, reset and scan 19
+     - M3, M5, clock pin at the centre
+   * - west
+     - ``rr_in_*``, 257 pins, in a band over the upper half
+     - M4, M6
+   * - east
+     - ``rr_out_*``, 257 pins, in the same band
+     - M4, M6
+
+The tile uses M1 to M6, with signals on M2 to M6, and M6 is also its top supply layer.
+
+The top die is 720 µm wide (eight 90 µm slots) and 180 µm high (four bump rows). The tiles sit in one
+row at the south, tile t with its origin at x = 1.8 + 90t µm and y = 9.6 µm. The y offset is a multiple
+of 0.192 µm, so the tiles' M4 and M6 pins land on the top's tracks, and it leaves room under the tiles
+for the ingress port buffers. A top port whose net reaches a single tile pin is placed on the die edge
+facing that pin, on the same layer and at the same x (south and north) or y (west and east). The
+ingress ports therefore lie directly under their tile, the tile scan ports directly above it, and the
+read-return ports level with the tiles' pins. The memory-side, register, clock, reset, scan-enable
+and top scan ports (1,216 pins) lie at the centre of the north edge on M3 and M5 at a 0.108 µm pitch,
+about 131 µm wide.
+
+The switch strip, planned at about 70 µm high by the track demand given under Sizes and margins, lies
+north of the tiles with each input buffer over its tile, and the arbiter and the port FIFOs at the
+centre. The channels between tiles have
+no rows, because only the read-return bus crosses them. The top routes signals on M2 to M7, and M8 and
+M9 carry power only.
+
+Power
+-----
+
+Bumps lie on a 45 µm grid, in 16 columns at x = 22.5 + 45k µm and four rows at y = 22.5 + 45i µm.
+Columns alternate between VDD and VSS, with VDD at x = 22.5 + 90j µm and VSS at x = 67.5 + 90j µm, so
+each 90 µm slot holds one column of each at the same offset from its tile (20.7 µm and 65.7 µm from the
+tile's left edge). Each bump is modelled as feed points on the M9 strap under its 20 µm pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - M9
+     - one strap under each bump column, power only
+     - 8.0 µm
+     - 45 µm, alternating VDD and VSS
+   * - M8
+     - straps across the M9 straps, power only
+     - 1.6 µm, 1.0 µm apart
+     - one pair per 5.2 µm
+   * - M7
+     - over the tiles, dropping onto the tiles' M6 straps
+     - 0.544 µm
+     - one pair per 4.32 µm
+   * - M7
+     - over the switch strip
+     - 0.544 µm
+     - one pair per 10.8 µm
+   * - M1, M2
+     - rails along the rows
+     - 0.018 µm
+     - 0.54 µm for each net
+
+Inside the tile, M1 and M2 follow the rows, and M5 straps (0.12 µm) and M6 straps (0.288 µm) carry the
+current to them, one VDD and VSS pair of each per 10.8 µm. The M6 straps are the tile's supply pins,
+and the top's M7 pairs cross each of them 20 times. The pitch is set by the tile's drop budget and the
+bus tracks that must stay free, and it takes about 3% of the M5 and 7% of the M6 tracks.
+
+The requirement is a static drop of at most 3% of the 0.70 V nominal supply (21 mV) on each rail, tile
+and top together, at 1.25 times the peak workload's power. Drop scales with current, so at the measured
+power the total must stay within 3% / 1.25 = 2.4% (16.8 mV). We give the tile 0.8% (5.6 mV) and the
+top 1.6% (11.2 mV). The top's share is larger because its straps carry the current of all eight tiles
+from the bumps. A project script adds the top's drop at each instance's supply pins to the tile's map, scaled
+to 1.25 times power, and gives the IR map of each instance.
+
+Test
+----
+
+The design has full scan. Synthesis maps to flops with a scan twin, the flow swaps them for scan
+flops before placement, and a project script stitches the chains in placement order after global
+placement, because the flow's scan insertion fails on ASAP7. Chains stay within one clock domain
+and hold at most 1,000 flops each. A tile has eight chains from ``scan_in[c]`` to ``scan_out[c]``. The
+top's bits 8t+c connect straight to chain c of tile t, and bits 64 to 75 are the top's twelve
+chains. In the RTL, ``scan_in`` is unread and ``scan_out`` is tied to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops
+     - chains
+     - flops a chain
+   * - tile, ``STAGE_BATCHES`` = 2
+     - 6,373
+     - 8
+     - 797
+   * - tile, ``STAGE_BATCHES`` = 3
+     - 6,917
+     - 8
+     - 865
+   * - top, ``clk``
+     - 10,987
+     - 11
+     - 999
+   * - top, ``reg_clk``
+     - 79
+     - 1
+     - 79
+
+The top's ``reg_clk`` flops need a separate chain, so its ``clk`` flops share the other eleven and
+fill them almost to the limit, with room for only 13 more. A change that adds flops there (a bus
+register stage, for example) must remove as many elsewhere, or the input buffers must shrink, because
+the port list has no further chain.
+
+The clock gates' test enable is ``scan_en``, so shift reaches all banks. Flops and clock buffers are
+LVT. SLVT is used only by timing repair, and at most 25% of the cells at each level.
+
+Timing budgets
+--------------
+
+Uncertainty is 27 ps for setup and 8 ps for hold, with a 5% derate early and late on cells and nets.
+Each top port is driven by ``BUFx4_ASAP7_75t_L`` and each top output is loaded with 10 fF. Delays
+count from the mean clock arrival at the registers. Crossings between ``clk`` and ``reg_clk`` and the
+raw resets are bounded by ``set_max_delay`` of at most 889 ps, with their hold checks false.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top port
+     - max delay
+     - clock
+   * - ``in_*`` inputs and ``in_ready``
+     - 400 ps
+     - ``clk``
+   * - ``mem_*`` outputs and ``mem_ready``
+     - 360 ps
+     - ``clk``
+   * - ``rr_in_*``
+     - 445 ps
+     - ``clk``
+   * - ``rr_out_*``
+     - 490 ps
+     - ``clk``
+   * - ``reg_*``
+     - 2.5 ns
+     - ``reg_clk``
+   * - ``scan_in``, ``scan_out``
+     - 250 ps in ``func``, 4.0 ns in ``scan``
+     - ``clk``
+
+Minimum delays are 0 at both levels. A tile budget is the top's budget for the same interface plus the
+top's wire between its port and the tile pin. For the interfaces that end inside the top (egress,
+registers and reset), the top's partner flops sit in the switch strip just north of the tile, and the
+budget gives the top 300 ps for its wire and the tile the rest of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile port
+     - max delay
+     - derivation
+   * - ``in_*`` inputs
+     - 450 ps
+     - top 400 ps plus 50 ps from the south pin to the tile pin
+   * - ``in_ready``
+     - 450 ps
+     - top 400 ps plus 50 ps from the tile pin to the south pin
+   * - ``out_*``, ``out_ready``
+     - 300 ps
+     - wire to or from the input buffer in the strip
+   * - ``csr_*`` both ways
+     - 300 ps
+     - wire to or from the register stage beside the tile
+   * - ``rst_n``
+     - 300 ps
+     - wire from the tile's reset flop in the top
+   * - ``rr_in_*``
+     - 455 ps
+     - top 445 ps plus 10 ps from the west pin to ``u_tile0``
+   * - ``rr_out_*``
+     - 500 ps
+     - top 490 ps plus 10 ps from ``u_tile7`` to the east pin
+   * - ``scan_in``, ``scan_out``
+     - 300 ps in ``func``, 4.5 ns in ``scan``
+     - the top's budget plus its wire to the north edge, 50 ps in ``func`` and 500 ps in ``scan``
+
+Between neighbouring tiles the read-return path runs from tile i's bus register to tile i+1's. Tile i
+has 889 - 27 - 500 = 362 ps for its half and tile i+1 has 889 - 27 - 455 = 407 ps, which leaves
+455 + 500 - 862 = 93 ps for the 3.6 µm channel and the skew between the two tiles. The flat timing
+script checks this path across the hierarchy.
+
+Sizes and margins
+-----------------
+
+The plan's unit sizes came before the RTL. A first mapping of the RTL to the kit's LVT cells at SS,
+with the flow's cell choices, gives the current figures below, counted with each unit kept apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - tile unit
+     - planned cells
+     - mapped cells
+   * - ingress, skid and word-count bound
+     - 3,300
+     - 3,900
+   * - bitonic network (24 compare-exchanges of 411 cells, three stage banks)
+     - 7,500
+     - 13,200
+   * - run merge, region check and compaction
+     - 4,000
+     - 6,500
+   * - boundary merge
+     - 1,500
+     - 3,000
+   * - staging and drain (``STAGE_BATCHES`` = 2)
+     - 4,300
+     - 8,100
+   * - registers, counters, admission and read-return stage
+     - 1,300
+     - 2,000
+   * - tile, units together
+     - 21,900
+     - 36,800
+   * - tile, flattened
+     -
+     - 32,500 (4,414 µm², 6,373 flops)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - top unit
+     - planned cells
+     - mapped cells
+   * - input buffers (8 of three beats)
+     -
+     - 11,700
+   * - port FIFOs (4 of three entries)
+     -
+     - 6,100
+   * - port buses
+     -
+     - 5,000
+   * - arbiter
+     -
+     - 2,200
+   * - register port
+     -
+     - 1,400
+   * - top logic, flattened
+     - 13,000
+     - 24,500 (4,905 µm², 11,066 flops)
+
+The bitonic network and staging are the large units. A compare-exchange is a 35-bit comparator and a
+71-bit two-way exchange, and staging needs a rotator on each side of its banks. The top has grown
+because its input buffers hold three beats and its FIFOs three entries, which the throughput needs.
+With a buffer at each of its 6,226 ports, the tree and hold repair, the top will be near 32,000 cells.
+
+Swapping the tile's 6,373 flops for scan flops adds 0.073 µm² each (``SDFHx1_ASAP7_75t_L`` is
+0.3645 µm²), about 465 µm², so the tile's cells take about 4,880 µm².
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGE_BATCHES``
+     - cells
+     - flops
+     - area with scan flops
+     - height at 52%
+   * - 1
+     - 31,000
+     - 5,827
+     - 4,590 µm²
+     - 102.3 µm (379 rows)
+   * - 2
+     - 32,500
+     - 6,373
+     - 4,880 µm²
+     - 108.8 µm (403 rows)
+   * - 3
+     - 33,100
+     - 6,917
+     - 5,130 µm²
+     - 114.2 µm (423 rows)
+
+The tile's die adds the two clear rows, so at ``STAGE_BATCHES`` = 2 it is 109.35 µm high. The die's
+height is fixed at 180 µm by the bumps, so the tile's height comes out of the switch strip. With the
+south margin of 9.6 µm and the tile's halo, about 60 µm remain above the tiles for the strip and the
+north pin buffers, against the 70 µm planned. The strip then needs about 55% of its M4 and M6 tracks
+for the port buses instead of 45%. This is the tightest margin of the floorplan, and the first top
+placement run decides it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - resource
+     - demand
+     - capacity
+   * - tile south edge, M3 and M5
+     - 546 pins
+     - 2,100 pin slots at alternate tracks (26%)
+   * - tile north edge, M3 and M5
+     - 368 pins
+     - 2,100 pin slots (18%)
+   * - tile west or east edge, band over the upper half, M4 and M6
+     - 257 pins
+     - about 990 pin slots at alternate tracks (26%)
+   * - read-return bus across the tile, same band
+     - 257 wires
+     - about 2,000 M4 and M6 tracks (13%, before straps)
+   * - tile datapath, south to north, M3 and M5
+     - 568 wires (8 lanes of 71 bits) at each sorter stage
+     - 4,200 tracks (14%)
+   * - switch strip at the centre, M4 and M6
+     - 4 ports of 276 bits, 1,104 wires from each side
+     - 36.5 tracks/µm, so 67 µm at 45% use, or 55% of 55 µm
+   * - top north edge at the centre, M3 and M5
+     - 1,216 pins
+     - 131 µm at 0.108 µm pitch
+
+In the switch strip, 45% of the M4 and M6 tracks is what we planned to count on after the power grid's
+vias, the input buffers' local wiring and the crossing vertical traffic. The read-return band is half
+of the tile's height, about 54 µm at the current size.
+
+Estimates
+~~~~~~~~~
+
+The mapped cell counts and areas above are estimates until the tile and top placement runs measure
+them, and the tile's height is fixed by the floorplan script from the synthesized netlist. The strip's
+height and track shares are estimates until the first top placement. The power, the tile's strap pitch
+and the IR drop are estimates until the peak workload's activity is annotated on a placed netlist. The
+flop and clock-gate counts follow from the RTL and change only with it. The measured figures replace
+these in the runs table, and a planned size that stays off is corrected here, with no logic added or
+removed to reach it.
+
+Verification
+------------
+
+A reference model in a SystemVerilog package gives the scoreboard of both testbenches the null rule,
+the sort and run merge, and the fold. Each tile's expected word stream is kept batch by batch, and
+where a held word and the next worded batch's lowest word share an address, the scoreboard accepts the
+folded word or the two words in order, unless the fold is guaranteed or forbidden.
+
+The tile testbench checks function, stalls, registers, resets and the peak workload, and asserts the
+14-cycle limit on each batch while egress is ready. Its workload run prints ``FIGURE
+batches_per_cycle``, ``FIGURE latency_cycles`` and ``FIGURE words_per_batch``. In the peak workload
+each tile takes a full batch each cycle, with addresses random in a window narrow enough that batches
+merge to about two words, random values, egress always ready and the read-return bus toggling each
+cycle. The top testbench runs all eight tiles with the switch, the register port across both clocks and
+both resets, and a sustained workload. Two Murphi models check the register handshake across the two
+clocks with each reset alone, and the tile's admission, boundary merge, staging and drain with the
+stall. The Harebell-COAL protocol models document gives their scaled sizes, what they found and what
+they leave out.
