@@ -1,0 +1,1674 @@
+// Top-level testbench of coal_top, self-checking at the ports
+module coal_top_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import coal_model_pkg::*;
+
+  localparam int TILES = 8;
+  localparam int PORTS = 4;
+  localparam int NEVER = 32'h3fff_ffff;
+
+  // Register map
+  localparam int REG_CTRL = 0;
+  localparam int REG_BASE = 1;
+  localparam int REG_LIMIT = 2;
+  localparam int REG_UPDATES = 3;
+  localparam int REG_WORDS = 4;
+  localparam int REG_FOLDS = 5;
+  localparam int REG_NULLS = 6;
+  localparam logic [7:0] STATUS_ADDR = 8'h80;
+
+  // Traffic kinds
+  localparam int GEN_IDLE = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_DISTINCT = 2;
+  localparam int GEN_FOUR = 3;
+  localparam int GEN_ONE = 4;
+  localparam int GEN_POOL = 5;
+  localparam int GEN_RANDOM = 6;
+
+  localparam int RR_IDLE = 0;
+  localparam int RR_TOGGLE = 1;
+  localparam int RR_RANDOM = 2;
+
+  localparam int EXPECT_MODEL = 0;
+  localparam int EXPECT_EITHER = 1;
+
+  localparam int REG_IDLE = 0;
+  localparam int REG_REQUEST = 1;
+  localparam int REG_HOLD = 2;
+  localparam int REG_RELEASE = 3;
+
+  // Limits of the checks
+  localparam int REG_TIMEOUT = 400;
+  localparam int DRAIN_TIMEOUT = 600;
+  localparam int FIRST_WORD_MIN = 12;
+  localparam int STARVE_MIN = 13;
+  localparam int STARVE_LIMIT = 18;
+  localparam int WRITE_SURE_REG_CYCLES = 3;
+
+  typedef struct packed {
+    coal_word_t [7:0] word;
+    int               count;
+    int               updates;
+    int               nulls;
+    int               accept;
+    int               passed;
+    bit               fold_possible;
+    bit               fold_known;
+    bit               fold_taken;
+  } batch_t;
+
+  typedef struct packed {
+    int accept;
+    int sent;
+  } sent_word_t;
+
+  // One way the tile can still send its stream, given the folds left open
+  typedef struct packed {
+    int               next_batch;
+    coal_word_t [9:0] pending;
+    logic [9:0][31:0] pending_batch;
+    int               head;
+    int               count;
+    bit               held_valid;
+    coal_word_t       held;
+    int               held_batch;
+    logic [7:0][31:0] decision_batch;
+    logic [7:0]       decision_fold;
+    int               decisions;
+  } track_t;
+
+  typedef struct packed {
+    bit          write;
+    logic [7:0]  addr;
+    logic [31:0] data;
+    int          hold;
+    int          expect_kind;
+    logic [31:0] expect_a;
+    logic [31:0] expect_b;
+  } access_t;
+
+  // Run settings
+  real         period_ns = 0.889;
+  real         reg_period_ns = 5.0;
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  bit          started = 1'b0;
+
+  // Design under test
+  logic          clk = 1'b0;
+  logic          rst_n = 1'b0;
+  logic          reg_clk = 1'b0;
+  logic          reg_rst_n = 1'b0;
+  logic [7:0]    in_valid = '0;
+  logic [7:0]    in_ready;
+  logic [2047:0] in_addr = '0;
+  logic [2047:0] in_data = '0;
+  logic [255:0]  in_be = '0;
+  logic [3:0]    mem_valid;
+  logic [15:0]   mem_word_valid;
+  logic [511:0]  mem_addr;
+  logic [511:0]  mem_data;
+  logic [63:0]   mem_be;
+  logic [3:0]    mem_ready = '0;
+  logic          reg_req = 1'b0;
+  logic          reg_we = 1'b0;
+  logic [7:0]    reg_addr = '0;
+  logic [31:0]   reg_wdata = '0;
+  logic          reg_ack;
+  logic [31:0]   reg_rdata;
+  logic          rr_in_valid = 1'b0;
+  logic [255:0]  rr_in_data = '0;
+  logic          rr_out_valid;
+  logic [255:0]  rr_out_data;
+  logic          scan_en = 1'b0;
+  logic [75:0]   scan_in = '0;
+  logic [75:0]   scan_out;
+
+  coal_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_addr        (in_addr),
+    .in_data        (in_data),
+    .in_be          (in_be),
+    .mem_valid      (mem_valid),
+    .mem_ready      (mem_ready),
+    .mem_word_valid (mem_word_valid),
+    .mem_addr       (mem_addr),
+    .mem_data       (mem_data),
+    .mem_be         (mem_be),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .rr_in_valid    (rr_in_valid),
+    .rr_in_data     (rr_in_data),
+    .rr_out_valid   (rr_out_valid),
+    .rr_out_data    (rr_out_data)
+  );
+
+  // Cycle counts and resets
+  int cycle = 0;
+  int reg_cycle = 0;
+  int core_fall = 0;
+  int core_rise = NEVER;
+  int core_length = 10;
+  bit core_reset_go = 1'b0;
+  int core_live_from = NEVER;
+  int reg_fall = 0;
+  int reg_rise = NEVER;
+  int reg_length = 10;
+  bit reg_reset_go = 1'b0;
+  int reg_live_from = NEVER;
+  int watchdog_cycles = 20000;
+
+  // Ingress sources
+  int          gen_kind [TILES];
+  int          gen_rate [TILES];
+  int          gen_left [TILES];
+  int          gen_from [TILES];
+  bit          presented [TILES];
+  bit          accepted_now [TILES];
+  bit          scramble_idle = 1'b1;
+  logic [31:0] pool [TILES][4];
+
+  // Memory side and read-return bus
+  int           ready_percent [PORTS];
+  int           ready_block_until [PORTS];
+  int           rr_mode = RR_IDLE;
+  logic [7:0]   rr_pipe_valid = '0;
+  logic [255:0] rr_pipe_data [8];
+  logic [255:0] rr_last_data = '0;
+  logic [3:0]   last_valid = '0;
+  logic [3:0]   last_ready = '0;
+  logic [15:0]  last_word_valid = '0;
+  logic [511:0] last_addr = '0;
+  logic [511:0] last_data = '0;
+  logic [63:0]  last_be = '0;
+  int           mem_valid_low_last [PORTS];
+  int           port_beats [TILES][PORTS];
+
+  // Scoreboard
+  batch_t     batches [TILES][$];
+  sent_word_t sent_words [TILES][$];
+  track_t     tracks [TILES][$];
+  int         passed_upto [TILES];
+  bit         tile_done [TILES];
+  bit         tile_idle [TILES];
+  int         last_busy [TILES];
+  longint     words_total = 0;
+  longint     batches_total = 0;
+  int         watch_tile = -1;
+  int         watch_accept = NEVER;
+  int         watch_latency = -1;
+
+  // Throughput window
+  int window_from = NEVER;
+  int window_to = NEVER;
+  int window_accepts [TILES];
+  int window_stalls [TILES];
+  int window_beats [PORTS];
+  int window_words [PORTS];
+  int window_valid [PORTS];
+
+  // Register model
+  logic [31:0] ctrl_value [TILES];
+  logic [31:0] base_value [TILES];
+  logic [31:0] limit_value [TILES];
+  logic [31:0] ctrl_before [TILES];
+  logic [31:0] base_before [TILES];
+  logic [31:0] limit_before [TILES];
+  int          clear_min [TILES][4];
+  int          clear_max [TILES][4];
+  bit          ctrl_check [TILES];
+  int          ctrl_check_from [TILES];
+  int          model_reset_fall = -1;
+
+  // Register port driver
+  access_t     access_queue [$];
+  int          accesses_posted = 0;
+  int          accesses_done = 0;
+  int          reg_state = REG_IDLE;
+  access_t     current;
+  int          current_rmin = 0;
+  int          current_wait = 0;
+  int          current_hold = 0;
+  bit          current_acked = 1'b0;
+  int          request_reg_cycle = 0;
+  int          request_cycle = 0;
+  int          reg_gate_cycle = 0;
+  logic [31:0] last_rdata = '0;
+  int          last_rmin = 0;
+  int          last_rmax = 0;
+  bit          last_acked = 1'b0;
+  int          hold_override = -1;
+  int          last_release_reg_cycle = 0;
+  int          last_release_cycle = 0;
+  int          ack_timing_checks = 0;
+  int          status_reads = 0;
+  int          status_set_checks = 0;
+  int          background_running = 0;
+  bit          background_stop = 1'b0;
+
+  function automatic void fail(input string message);
+    $error("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
+    $finish;
+  endfunction
+
+  function automatic bit percent(input int chance);
+    return $urandom_range(99) < chance;
+  endfunction
+
+  function automatic bit core_in_reset(input int at_cycle);
+    return at_cycle >= core_fall + 4 && at_cycle < core_rise + 4;
+  endfunction
+
+  function automatic bit reg_in_reset(input int at_cycle);
+    return at_cycle >= reg_fall + 2 && at_cycle < reg_rise + 2;
+  endfunction
+
+  // A byte whose enable is clear must be zero, so the whole word is compared.
+  function automatic bit word_match(input coal_word_t expected, input coal_word_t seen);
+    return expected == seen;
+  endfunction
+
+  function automatic string word_text(input coal_word_t w);
+    return $sformatf("%h/%h/%b", w.addr, w.data, w.be);
+  endfunction
+
+  // Scoreboard tracks
+
+  function automatic void track_push(inout track_t s, input coal_word_t w, input int batch);
+    s.pending[s.head + s.count] = w;
+    s.pending_batch[s.head + s.count] = batch;
+    s.count++;
+  endfunction
+
+  function automatic void track_decide(inout track_t s, input int batch, input bit fold);
+    if (s.decisions == 8) begin
+      for (int i = 0; i < 7; i++) begin
+        s.decision_batch[i] = s.decision_batch[i+1];
+        s.decision_fold[i] = s.decision_fold[i+1];
+      end
+      s.decisions = 7;
+    end
+    s.decision_batch[s.decisions] = batch;
+    s.decision_fold[s.decisions] = fold;
+    s.decisions++;
+  endfunction
+
+  // The held word folds into the next batch only when its lowest address matches, and
+  // the two outcomes write the same bytes, so both stay open until the stream decides.
+  function automatic void track_step(input int t, input track_t s, output track_t first,
+                                     output track_t second, output int ways);
+    batch_t b;
+    int     index;
+    track_t other;
+    index = s.next_batch;
+    b = batches[t][index];
+    s.next_batch++;
+    s.head = 0;
+    ways = 1;
+    second = s;
+    if (b.count == 0) begin
+      if (s.held_valid) begin
+        track_push(s, s.held, s.held_batch);
+        s.held_valid = 1'b0;
+      end
+      first = s;
+      return;
+    end
+    if (s.held_valid && s.held.addr == b.word[0].addr) begin
+      other = s;
+      track_push(s, fold_words(s.held, b.word[0]), index);
+      for (int i = 1; i < b.count - 1; i++) track_push(s, b.word[i], index);
+      if (b.count >= 2) begin
+        s.held = b.word[b.count-1];
+        s.held_batch = index;
+      end else begin
+        s.held_valid = 1'b0;
+      end
+      track_decide(s, index, 1'b1);
+      track_push(other, other.held, other.held_batch);
+      for (int i = 0; i < b.count - 1; i++) track_push(other, b.word[i], index);
+      other.held = b.word[b.count-1];
+      other.held_batch = index;
+      track_decide(other, index, 1'b0);
+      batches[t][index].fold_possible = 1'b1;
+      first = s;
+      second = other;
+      ways = 2;
+      return;
+    end
+    if (b.fold_possible) track_decide(s, index, 1'b0);
+    if (s.held_valid) track_push(s, s.held, s.held_batch);
+    for (int i = 0; i < b.count - 1; i++) track_push(s, b.word[i], index);
+    s.held = b.word[b.count-1];
+    s.held_valid = 1'b1;
+    s.held_batch = index;
+    first = s;
+  endfunction
+
+  function automatic bit track_finished(input int t, input track_t s);
+    if (s.count != 0 || s.held_valid) return 1'b0;
+    for (int i = s.next_batch; i < batches[t].size(); i++) begin
+      if (batches[t][i].count != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void track_commit(input int t, inout track_t s);
+    for (int i = 0; i < s.decisions; i++) begin
+      batches[t][s.decision_batch[i]].fold_known = 1'b1;
+      batches[t][s.decision_batch[i]].fold_taken = s.decision_fold[i];
+    end
+    s.decisions = 0;
+  endfunction
+
+  function automatic void sb_update_done(input int t);
+    bit any_done;
+    bit all_done;
+    any_done = 1'b0;
+    all_done = 1'b1;
+    foreach (tracks[t][i]) begin
+      if (track_finished(t, tracks[t][i])) any_done = 1'b1;
+      else all_done = 1'b0;
+    end
+    tile_done[t] = any_done;
+    tile_idle[t] = all_done;
+  endfunction
+
+  function automatic void sb_reset(input int t);
+    track_t s;
+    s = '0;
+    batches[t] = {};
+    sent_words[t] = {};
+    tracks[t] = {};
+    tracks[t].push_back(s);
+    passed_upto[t] = -1;
+    tile_done[t] = 1'b1;
+    tile_idle[t] = 1'b1;
+  endfunction
+
+  function automatic void sb_add_batch(input int t, input int at_cycle);
+    batch_t     b;
+    batch_t     last;
+    coal_word_t words [8];
+    int         n;
+    b = '0;
+    merge_batch(in_addr[256*t +: 256], in_data[256*t +: 256], in_be[32*t +: 32],
+                base_value[t], limit_value[t], words, n);
+    for (int i = 0; i < 8; i++) b.word[i] = words[i];
+    b.count = n;
+    b.nulls = count_nulls(in_addr[256*t +: 256], in_be[32*t +: 32], base_value[t], limit_value[t]);
+    b.updates = 8 - b.nulls;
+    b.accept = at_cycle;
+    b.passed = NEVER;
+
+    // A fold can happen at S6 before the stream shows it, so the counter bound counts it as open from here.
+    if (n > 0 && batches[t].size() > 0) begin
+      last = batches[t][batches[t].size() - 1];
+      b.fold_possible = last.count > 0 && last.word[last.count - 1].addr == b.word[0].addr;
+    end
+    batches[t].push_back(b);
+    batches_total++;
+    if (t == watch_tile) watch_accept = at_cycle;
+    sb_update_done(t);
+  endfunction
+
+  function automatic void sb_observe(input int t, input coal_word_t w, input int at_cycle);
+    track_t work [$];
+    track_t next [$];
+    track_t x;
+    track_t first;
+    track_t second;
+    int     ways;
+    int     batch;
+    bit     known;
+    string  heads;
+    batch = NEVER;
+    work = tracks[t];
+    heads = "";
+    while (work.size() > 0) begin
+      x = work.pop_front();
+      if (x.count > 0) begin
+        heads = {heads, " ", word_text(x.pending[x.head])};
+        if (word_match(x.pending[x.head], w)) begin
+          if (x.pending_batch[x.head] < batch) batch = x.pending_batch[x.head];
+          x.head++;
+          x.count--;
+          known = 1'b0;
+          foreach (next[i]) if (next[i] == x) known = 1'b1;
+          if (!known) next.push_back(x);
+        end
+      end else if (x.next_batch < batches[t].size()) begin
+        track_step(t, x, first, second, ways);
+        work.push_back(first);
+        if (ways == 2) work.push_back(second);
+      end else if (x.held_valid) begin
+        x.head = 0;
+        track_push(x, x.held, x.held_batch);
+        x.held_valid = 1'b0;
+        work.push_back(x);
+      end
+    end
+    if (next.size() == 0) begin
+      if (heads == "") heads = " none";
+      fail($sformatf("tile %0d sent word %s, expected%s", t, word_text(w), heads));
+    end
+    if (next.size() > 16) fail($sformatf("tile %0d leaves too many fold outcomes open", t));
+    if (next.size() == 1) begin
+      x = next[0];
+      track_commit(t, x);
+      next[0] = x;
+    end
+    tracks[t] = next;
+    if (at_cycle - batches[t][batch].accept < FIRST_WORD_MIN) begin
+      fail($sformatf("tile %0d word %s reached memory %0d cycles after its batch", t, word_text(w),
+                     at_cycle - batches[t][batch].accept));
+    end
+    sent_words[t].push_back('{accept: batches[t][batch].accept, sent: at_cycle});
+    for (int i = passed_upto[t] + 1; i <= batch; i++) batches[t][i].passed = at_cycle;
+    if (batch > passed_upto[t]) passed_upto[t] = batch;
+    words_total++;
+    if (t == watch_tile && watch_latency < 0 && watch_accept != NEVER) watch_latency = at_cycle - watch_accept;
+    sb_update_done(t);
+  endfunction
+
+  // At the end of a drain the stream is complete, so an open fold is decided by it.
+  function automatic void sb_collapse(input int t);
+    track_t s;
+    foreach (tracks[t][i]) begin
+      if (track_finished(t, tracks[t][i])) begin
+        s = tracks[t][i];
+        track_commit(t, s);
+        tracks[t] = {};
+        tracks[t].push_back(s);
+        sb_update_done(t);
+        return;
+      end
+    end
+    fail($sformatf("tile %0d stream is incomplete", t));
+  endfunction
+
+  // Counter bounds from event windows against the clear and read windows
+  function automatic void counter_bounds(input int t, input int index, input int rmin, input int rmax,
+                                         output longint low, output longint high);
+    int     cmin;
+    int     cmax;
+    int     emin;
+    int     emax;
+    int     weight;
+    longint expected_words;
+    cmin = clear_min[t][index-3];
+    cmax = clear_max[t][index-3];
+    low = 0;
+    high = 0;
+    if (index == REG_WORDS) begin
+      expected_words = 0;
+      foreach (sent_words[t][i]) begin
+        emin = sent_words[t][i].accept + 1;
+        emax = sent_words[t][i].sent;
+        if (emin >= cmax && emax < rmin) low++;
+        if (emax >= cmin && emin < rmax) high++;
+      end
+      foreach (batches[t][i]) if (batches[t][i].accept < rmax) expected_words += batches[t][i].count;
+      if (expected_words > sent_words[t].size()) high += expected_words - sent_words[t].size();
+      return;
+    end
+    foreach (batches[t][i]) begin
+      emin = batches[t][i].accept + 1;
+      emax = batches[t][i].passed;
+      weight = 0;
+      if (index == REG_UPDATES) weight = batches[t][i].updates;
+      if (index == REG_NULLS) weight = batches[t][i].nulls;
+      if (index == REG_FOLDS) begin
+        if (batches[t][i].fold_known && batches[t][i].fold_taken) begin
+          if (emin >= cmax && emax < rmin) low++;
+          if (emax >= cmin && emin < rmax) high++;
+        end else if (batches[t][i].fold_possible && !batches[t][i].fold_known) begin
+          if (emax >= cmin && emin < rmax) high++;
+        end
+      end else begin
+        if (emin >= cmax && emax < rmin) low += weight;
+        if (emax >= cmin && emin < rmax) high += weight;
+      end
+    end
+  endfunction
+
+  // Register model
+
+  function automatic void reset_core_model();
+    model_reset_fall = core_fall;
+    for (int t = 0; t < TILES; t++) begin
+      ctrl_before[t] = ctrl_value[t];
+      base_before[t] = base_value[t];
+      limit_before[t] = limit_value[t];
+      ctrl_value[t] = 32'd1;
+      base_value[t] = 32'h0000_0000;
+      limit_value[t] = 32'hffff_ffff;
+      ctrl_check[t] = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        clear_min[t][c] = cycle;
+        clear_max[t][c] = cycle;
+      end
+      sb_reset(t);
+    end
+    watch_accept = NEVER;
+  endfunction
+
+  function automatic logic [31:0] reset_value(input int index);
+    if (index == REG_CTRL) return 32'd1;
+    if (index == REG_LIMIT) return 32'hffff_ffff;
+    return 32'd0;
+  endfunction
+
+  function automatic logic [31:0] model_value(input int t, input int index, input bit prior);
+    if (index == REG_CTRL) return prior ? ctrl_before[t] : ctrl_value[t];
+    if (index == REG_BASE) return prior ? base_before[t] : base_value[t];
+    if (index == REG_LIMIT) return prior ? limit_before[t] : limit_value[t];
+    return 32'd0;
+  endfunction
+
+  function automatic void check_tile_read(input int t, input int index, input logic [31:0] value,
+                                          input int rmin, input int rmax);
+    int          effect;
+    bit          overlap;
+    longint      low;
+    longint      high;
+    logic [31:0] prior;
+    logic [31:0] cleared;
+    effect = core_fall + 4;
+    overlap = rmax >= effect - 1 && rmin <= effect + 1;
+    if (index >= REG_UPDATES && index <= REG_NULLS) begin
+      if (overlap) fail("a counter read crossed a core reset");
+      counter_bounds(t, index, rmin, rmax, low, high);
+      if (value < low || value > high) begin
+        fail($sformatf("tile %0d register %0d reads %0d, expected %0d to %0d", t, index, value, low, high));
+      end
+      return;
+    end
+    if (!overlap) begin
+      if (value != model_value(t, index, 1'b0)) begin
+        fail($sformatf("tile %0d register %0d reads %h, expected %h", t, index, value,
+                       model_value(t, index, 1'b0)));
+      end
+      return;
+    end
+    prior = model_reset_fall == core_fall ? model_value(t, index, 1'b1) : model_value(t, index, 1'b0);
+    cleared = (index <= REG_LIMIT) ? reset_value(index) : 32'd0;
+    if (value != prior && value != cleared) begin
+      fail($sformatf("tile %0d register %0d reads %h across a core reset, expected %h or %h",
+                     t, index, value, prior, cleared));
+    end
+  endfunction
+
+  function automatic void check_status(input logic [31:0] value, input int rmin);
+    bit all_idle;
+    if (value[31:12] != 0) fail($sformatf("status reads %h, bits 31:12 must be 0", value));
+    status_reads++;
+    all_idle = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      if (last_busy[t] >= rmin - 2 || !tile_idle[t]) all_idle = 1'b0;
+      else if (value[t]) fail($sformatf("status %h shows input buffer %0d not empty with tile %0d idle", value, t, t));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (mem_valid_low_last[p] < rmin - 1 && mem_valid[p]) begin
+        if (!value[8+p]) fail($sformatf("status %h shows port %0d FIFO empty while mem_valid stays high", value, p));
+        status_set_checks++;
+      end
+      if (all_idle && value[8+p]) fail($sformatf("status %h shows port %0d FIFO not empty with every tile idle", value, p));
+    end
+  endfunction
+
+  function automatic void check_read(input access_t a, input logic [31:0] value, input int rmin, input int rmax);
+    int select;
+    int index;
+    select = a.addr[7:4];
+    index = a.addr[3:0];
+    if (a.expect_kind == EXPECT_EITHER) begin
+      if (value != a.expect_a && value != a.expect_b) begin
+        fail($sformatf("register %h reads %h, expected %h or %h", a.addr, value, a.expect_a, a.expect_b));
+      end
+      return;
+    end
+    if (select < TILES) check_tile_read(select, index, value, rmin, rmax);
+    else if (a.addr == STATUS_ADDR) check_status(value, rmin);
+    else if (value != 0) fail($sformatf("unused register %h reads %h", a.addr, value));
+  endfunction
+
+  function automatic void apply_write(input access_t a, input int rmin, input int rmax);
+    int t;
+    int index;
+    t = a.addr[7:4];
+    index = a.addr[3:0];
+    if (t >= TILES) return;
+    case (index)
+      REG_CTRL: begin
+        ctrl_value[t] = {31'd0, a.data[0]};
+        if (!a.data[0]) begin
+          ctrl_check[t] = 1'b1;
+          ctrl_check_from[t] = cycle + 2;
+        end
+      end
+      REG_BASE: base_value[t] = a.data;
+      REG_LIMIT: limit_value[t] = a.data;
+      REG_UPDATES, REG_WORDS, REG_FOLDS, REG_NULLS: begin
+        clear_min[t][index-3] = rmin;
+        clear_max[t][index-3] = rmax;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Register port driver, run at the falling edge of reg_clk
+
+  function automatic void start_access();
+    current = access_queue.pop_front();
+    reg_req = 1'b1;
+    reg_we = current.write;
+    reg_addr = current.addr;
+    reg_wdata = current.write ? current.data : $urandom;
+    current_rmin = cycle - 1;
+    current_wait = 0;
+    current_acked = 1'b0;
+    request_reg_cycle = reg_cycle;
+    request_cycle = cycle;
+    reg_state = REG_REQUEST;
+    if (current.write && current.addr[7:4] < TILES && current.addr[3:0] == REG_CTRL) begin
+      ctrl_check[current.addr[7:4]] = 1'b0;
+    end
+  endfunction
+
+  // The interface gives the acknowledge edge only for a request that meets an idle front end
+  // at the specified clocks, so the check is kept to those.
+  function automatic void check_ack_timing();
+    int  waited;
+    bit  quiet;
+    waited = reg_cycle - request_reg_cycle;
+    quiet = request_reg_cycle - last_release_reg_cycle >= 6 && request_reg_cycle >= reg_rise + 8 &&
+            core_rise != NEVER && core_rise + 14 <= request_cycle && core_fall < request_cycle &&
+            period_ns > 0.880 && period_ns < 0.898;
+    if (!quiet) return;
+    if (current.addr[7:4] < TILES && waited != 5) begin
+      fail($sformatf("reg_ack for register %h rose %0d edges after reg_req was sampled, expected 4", current.addr, waited - 1));
+    end
+    if (current.addr[7:4] >= TILES && waited != 4 && waited != 5) begin
+      fail($sformatf("reg_ack for register %h rose %0d edges after reg_req was sampled, expected 3 or 4", current.addr, waited - 1));
+    end
+    ack_timing_checks++;
+  endfunction
+
+  function automatic void finish_access();
+    last_acked = current_acked;
+    last_release_reg_cycle = reg_cycle;
+    last_release_cycle = cycle;
+    reg_state = REG_IDLE;
+    accesses_done++;
+  endfunction
+
+  function automatic void register_step();
+    if (reg_reset_go && reg_rst_n) begin
+      reg_rst_n = 1'b0;
+      reg_fall = reg_cycle;
+      reg_rise = NEVER;
+      reg_reset_go = 1'b0;
+    end else if (!reg_rst_n && reg_rise == NEVER && reg_cycle - reg_fall >= reg_length) begin
+      reg_rst_n = 1'b1;
+      reg_rise = reg_cycle;
+    end
+    if (reg_rise != NEVER && reg_cycle == reg_rise + 2 && reg_live_from == NEVER) reg_live_from = reg_cycle;
+
+    // An access in flight is abandoned only once the front end is in reset, so reg_req is still
+    // high in the first cycle of the reset and reg_ack must already be low.
+    if (reg_in_reset(reg_cycle)) begin
+      if (reg_ack !== 1'b0) fail("reg_ack is high during the register reset");
+      if (reg_state != REG_IDLE) begin
+        reg_req = 1'b0;
+        finish_access();
+      end
+      return;
+    end
+    if (reg_cycle < reg_live_from || !reg_rst_n) return;
+
+    case (reg_state)
+      REG_IDLE: begin
+        if (reg_ack) fail("reg_ack is high with no request");
+      end
+      REG_REQUEST: begin
+        if (reg_ack) begin
+          current_acked = 1'b1;
+          check_ack_timing();
+          last_rmin = current_rmin;
+          last_rmax = cycle + 1;
+          last_rdata = reg_rdata;
+          if (current.write) begin
+            if (reg_rdata != 0) fail($sformatf("reg_rdata is %h for a write", reg_rdata));
+            apply_write(current, last_rmin, last_rmax);
+          end else begin
+            check_read(current, reg_rdata, last_rmin, last_rmax);
+          end
+          current_hold = current.hold;
+          current_wait = 0;
+          if (current_hold > 0) begin
+            reg_state = REG_HOLD;
+          end else begin
+            reg_req = 1'b0;
+            reg_state = REG_RELEASE;
+          end
+        end else if (++current_wait > REG_TIMEOUT) begin
+          fail($sformatf("no reg_ack for register %h", current.addr));
+        end
+      end
+      REG_HOLD: begin
+        if (!reg_ack) fail("reg_ack fell while reg_req was still high");
+        if (--current_hold == 0) begin
+          reg_req = 1'b0;
+          reg_state = REG_RELEASE;
+        end
+      end
+      REG_RELEASE: begin
+        if (!reg_ack) finish_access();
+        else if (++current_wait > REG_TIMEOUT) fail($sformatf("reg_ack stays high for register %h", current.addr));
+      end
+      default: ;
+    endcase
+
+    if (reg_state == REG_IDLE && access_queue.size() > 0 && cycle >= reg_gate_cycle) start_access();
+  endfunction
+
+  // Ingress traffic
+
+  function automatic logic [31:0] tile_address(input int t, input logic [28:0] offset);
+    return {t[2:0], offset};
+  endfunction
+
+  function automatic logic [3:0] enable_bits(input int zero_chance);
+    if (percent(zero_chance)) return 4'd0;
+    return 4'($urandom_range(15, 1));
+  endfunction
+
+  function automatic void shuffle_lanes(inout logic [7:0][31:0] lane_addr);
+    logic [31:0] swap;
+    int          j;
+    for (int i = 7; i > 0; i--) begin
+      j = $urandom_range(i);
+      swap = lane_addr[i];
+      lane_addr[i] = lane_addr[j];
+      lane_addr[j] = swap;
+    end
+  endfunction
+
+  function automatic void make_batch(input int t);
+    logic [7:0][31:0] lane_addr;
+    logic [28:0]      base;
+    int               stride;
+    int               kind;
+    int               zero_chance;
+    bit               single;
+    kind = gen_kind[t];
+    zero_chance = 0;
+    if (kind == GEN_RANDOM) begin
+      zero_chance = 10;
+      case ($urandom_range(3))
+        0: kind = GEN_WORKLOAD;
+        1: kind = GEN_DISTINCT;
+        2: kind = GEN_ONE;
+        default: kind = GEN_POOL;
+      endcase
+      base = 29'h1000 + 29'($urandom_range(29'h3f0));
+    end else begin
+      base = 29'($urandom_range(29'h1fff_ff00));
+    end
+    if (kind == GEN_POOL && zero_chance == 0) zero_chance = 15;
+
+    // Runs of one-word batches to the highest pool address, so a folded word meets the next batch
+    single = kind == GEN_POOL && percent(30);
+    stride = $urandom_range(3, 1);
+    for (int l = 0; l < 8; l++) begin
+      case (kind)
+        GEN_WORKLOAD: lane_addr[l] = tile_address(t, base + (percent(20) ? 29'd1 : 29'd0));
+        GEN_DISTINCT: lane_addr[l] = tile_address(t, base + 29'(l * stride));
+        GEN_FOUR: lane_addr[l] = tile_address(t, base + 29'((l / 2) * stride));
+        GEN_ONE: lane_addr[l] = tile_address(t, base);
+        default: lane_addr[l] = single ? pool[t][3] : pool[t][$urandom_range(3)];
+      endcase
+    end
+    if (kind == GEN_DISTINCT || kind == GEN_FOUR) shuffle_lanes(lane_addr);
+    for (int l = 0; l < 8; l++) begin
+      in_addr[256*t + 32*l +: 32] = lane_addr[l];
+      in_data[256*t + 32*l +: 32] = $urandom;
+      in_be[32*t + 4*l +: 4] = enable_bits(zero_chance);
+    end
+  endfunction
+
+  function automatic void take_beat(input int p, inout bit [TILES-1:0] tile_seen);
+    coal_word_t w;
+    int         t;
+    t = mem_addr[128*p + 29 +: 3];
+    if (tile_seen[t]) fail($sformatf("tile %0d has two beats accepted in one cycle", t));
+    tile_seen[t] = 1'b1;
+    port_beats[t][p]++;
+    if (cycle >= window_from && cycle < window_to) window_beats[p]++;
+    for (int s = 0; s < 4; s++) begin
+      if (mem_word_valid[4*p + s]) begin
+        w.addr = mem_addr[32*(4*p + s) +: 32];
+        w.data = mem_data[32*(4*p + s) +: 32];
+        w.be = mem_be[4*(4*p + s) +: 4];
+        if (w.addr[31:29] != t[2:0]) fail($sformatf("port %0d beat mixes words of tiles %0d and %0d", p, t, w.addr[31:29]));
+        if (cycle >= window_from && cycle < window_to) window_words[p]++;
+        sb_observe(t, w, cycle);
+      end
+    end
+  endfunction
+
+  // Core clock domain, run at the falling edge of clk
+  function automatic void core_step();
+    bit [TILES-1:0] tile_seen;
+    logic [3:0]     slots;
+    bit             live;
+
+    if (core_reset_go && rst_n) begin
+      rst_n = 1'b0;
+      core_fall = cycle;
+      core_rise = NEVER;
+      core_reset_go = 1'b0;
+    end else if (!rst_n && core_rise == NEVER && cycle - core_fall >= core_length) begin
+      rst_n = 1'b1;
+      core_rise = cycle;
+    end
+    if (cycle == core_fall + 4) reset_core_model();
+    if (core_rise != NEVER && cycle == core_rise + 4 && core_live_from == NEVER) core_live_from = cycle;
+    live = cycle >= core_live_from;
+    if (cycle >= watchdog_cycles) fail("watchdog");
+
+    // Reset and test outputs
+    if (core_in_reset(cycle)) begin
+      if (in_ready !== 8'h00) fail($sformatf("in_ready is %b during the core reset", in_ready));
+      if (mem_valid !== 4'h0) fail($sformatf("mem_valid is %b during the core reset", mem_valid));
+    end
+    if (cycle >= 4 && scan_out !== '0) fail("scan_out is not 0");
+
+    // Memory port rules
+    if (live && !core_in_reset(cycle)) begin
+      for (int p = 0; p < PORTS; p++) begin
+        slots = mem_word_valid[4*p +: 4];
+        if (mem_valid[p] && slots != 4'b0001 && slots != 4'b0011 && slots != 4'b0111 && slots != 4'b1111) begin
+          fail($sformatf("port %0d mem_word_valid is %b", p, slots));
+        end
+        if (!mem_valid[p] && slots != 4'b0000) fail($sformatf("port %0d mem_word_valid is %b with mem_valid low", p, slots));
+        if (last_valid[p] && !last_ready[p] && !core_in_reset(cycle - 1)) begin
+          if (!mem_valid[p]) fail($sformatf("port %0d dropped mem_valid without mem_ready", p));
+          if (mem_word_valid[4*p +: 4] != last_word_valid[4*p +: 4] || mem_addr[128*p +: 128] != last_addr[128*p +: 128] ||
+              mem_data[128*p +: 128] != last_data[128*p +: 128] || mem_be[16*p +: 16] != last_be[16*p +: 16]) begin
+            fail($sformatf("port %0d changed its beat while stalled", p));
+          end
+        end
+      end
+    end
+
+    // Memory side ready and accepted beats
+    for (int p = 0; p < PORTS; p++) begin
+      mem_ready[p] = cycle >= ready_block_until[p] && percent(ready_percent[p]);
+    end
+    tile_seen = '0;
+    if (live && !core_in_reset(cycle)) begin
+      for (int p = 0; p < PORTS; p++) if (mem_valid[p] && mem_ready[p]) take_beat(p, tile_seen);
+    end
+
+    // Ingress
+    for (int t = 0; t < TILES; t++) begin
+      if (accepted_now[t]) presented[t] = 1'b0;
+      accepted_now[t] = 1'b0;
+      if (!presented[t] && live && gen_kind[t] != GEN_IDLE && gen_left[t] != 0 && cycle >= gen_from[t] &&
+          percent(gen_rate[t])) begin
+        make_batch(t);
+        presented[t] = 1'b1;
+        if (gen_left[t] > 0) gen_left[t]--;
+      end else if (!presented[t] && scramble_idle) begin
+        in_addr[256*t +: 32] = $urandom;
+        in_be[32*t +: 32] = $urandom;
+      end
+      in_valid[t] = presented[t];
+      if (presented[t] && in_ready[t] && !core_in_reset(cycle)) begin
+        accepted_now[t] = 1'b1;
+        sb_add_batch(t, cycle);
+        if (cycle >= window_from && cycle < window_to) window_accepts[t]++;
+      end
+      if (cycle >= window_from && cycle < window_to && !in_ready[t]) window_stalls[t]++;
+      if (ctrl_check[t] && cycle >= ctrl_check_from[t] && in_ready[t]) begin
+        fail($sformatf("tile %0d in_ready is high with CTRL bit 0 clear", t));
+      end
+    end
+
+    // Read-return bus
+    if (live) begin
+      if (rr_out_valid !== rr_pipe_valid[7]) fail($sformatf("rr_out_valid is %b, expected %b", rr_out_valid, rr_pipe_valid[7]));
+      if (rr_pipe_valid[7] && rr_out_data !== rr_pipe_data[7]) fail("rr_out_data differs from rr_in_data eight cycles earlier");
+      if (!rr_out_valid && cycle > core_live_from && !core_in_reset(cycle - 1) && rr_out_data !== rr_last_data) begin
+        fail("rr_out_data changed while rr_out_valid was low");
+      end
+    end
+    rr_last_data = rr_out_data;
+    case (rr_mode)
+      RR_TOGGLE: begin
+        rr_in_valid = 1'b1;
+        rr_in_data = ~rr_in_data;
+      end
+      RR_RANDOM: begin
+        rr_in_valid = percent(50);
+        for (int i = 0; i < 8; i++) rr_in_data[32*i +: 32] = $urandom;
+      end
+      default: rr_in_valid = 1'b0;
+    endcase
+    if (core_in_reset(cycle)) begin
+      rr_pipe_valid = '0;
+    end else begin
+      for (int i = 7; i > 0; i--) if (rr_pipe_valid[i-1]) rr_pipe_data[i] = rr_pipe_data[i-1];
+      if (rr_in_valid) rr_pipe_data[0] = rr_in_data;
+      rr_pipe_valid = {rr_pipe_valid[6:0], rr_in_valid};
+    end
+
+    // Bookkeeping for counter and status checks
+    for (int t = 0; t < TILES; t++) begin
+      if (tile_done[t]) begin
+        for (int i = passed_upto[t] + 1; i < batches[t].size(); i++) batches[t][i].passed = cycle + 8;
+        passed_upto[t] = batches[t].size() - 1;
+      end
+      if (!tile_idle[t]) last_busy[t] = cycle;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (!mem_valid[p]) mem_valid_low_last[p] = cycle;
+      else if (cycle >= window_from && cycle < window_to) window_valid[p]++;
+    end
+    last_valid = mem_valid;
+    last_ready = mem_ready;
+    last_word_valid = mem_word_valid;
+    last_addr = mem_addr;
+    last_data = mem_data;
+    last_be = mem_be;
+  endfunction
+
+  always @(negedge clk) if (started) core_step();
+  always @(negedge reg_clk) if (started) register_step();
+
+  // Test sequencing helpers
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_reg_cycles(input int n);
+    repeat (n) @(posedge reg_clk);
+  endtask
+
+  task automatic power_up(input int core_cycles, input int reg_cycles);
+    core_length = core_cycles;
+    reg_length = reg_cycles;
+    wait (core_live_from != NEVER && reg_live_from != NEVER);
+    wait_cycles(2);
+  endtask
+
+  task automatic core_reset(input int length);
+    core_length = length;
+    core_reset_go = 1'b1;
+    wait (core_reset_go == 1'b0);
+  endtask
+
+  task automatic reg_reset(input int length);
+    reg_length = length;
+    reg_reset_go = 1'b1;
+    wait (reg_reset_go == 1'b0);
+  endtask
+
+  task automatic wait_core_reset_end();
+    wait (core_rise != NEVER && cycle >= core_rise + 4);
+  endtask
+
+  task automatic wait_reg_reset_end();
+    wait (reg_rise != NEVER && reg_cycle >= reg_rise + 2);
+  endtask
+
+  task automatic post(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                      input int expect_kind = EXPECT_MODEL, input logic [31:0] expect_a = 0,
+                      input logic [31:0] expect_b = 0);
+    access_t a;
+    a.write = write;
+    a.addr = addr;
+    a.data = data;
+    a.hold = hold_override >= 0 ? hold_override : $urandom_range(2);
+    a.expect_kind = expect_kind;
+    a.expect_a = expect_a;
+    a.expect_b = expect_b;
+    access_queue.push_back(a);
+    accesses_posted++;
+  endtask
+
+  task automatic reg_wait();
+    wait (accesses_done == accesses_posted);
+  endtask
+
+  function automatic logic [7:0] tile_reg(input int t, input int index);
+    return {t[3:0], index[3:0]};
+  endfunction
+
+  task automatic start_traffic(input int t, input int kind, input int rate, input int count);
+    gen_rate[t] = rate;
+    gen_left[t] = count;
+    gen_kind[t] = kind;
+  endtask
+
+  function automatic bit any_presented();
+    for (int t = 0; t < TILES; t++) if (presented[t]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic stop_traffic();
+    for (int t = 0; t < TILES; t++) gen_kind[t] = GEN_IDLE;
+    while (any_presented()) @(posedge clk);
+  endtask
+
+  task automatic set_ready(input int chance);
+    for (int p = 0; p < PORTS; p++) ready_percent[p] = chance;
+  endtask
+
+  task automatic open_window(input int from, input int length);
+    for (int t = 0; t < TILES; t++) begin
+      window_accepts[t] = 0;
+      window_stalls[t] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      window_beats[p] = 0;
+      window_words[p] = 0;
+      window_valid[p] = 0;
+    end
+    window_from = from;
+    window_to = from + length;
+  endtask
+
+  // Every expected word must reach memory, including the last held word of each tile.
+  task automatic drain();
+    int  deadline;
+    bit  done;
+    string missing;
+    stop_traffic();
+    set_ready(100);
+    deadline = cycle + DRAIN_TIMEOUT;
+    done = 1'b0;
+    while (!done) begin
+      @(posedge clk);
+      done = 1'b1;
+      missing = "";
+      for (int t = 0; t < TILES; t++) begin
+        if (!tile_done[t]) begin
+          done = 1'b0;
+          missing = {missing, $sformatf(" %0d", t)};
+        end
+      end
+      if (!done && cycle > deadline) fail($sformatf("tiles%s did not send every expected word", missing));
+    end
+    wait_cycles(40);
+    for (int t = 0; t < TILES; t++) sb_collapse(t);
+  endtask
+
+  task automatic read_counters(input int t);
+    for (int index = REG_UPDATES; index <= REG_NULLS; index++) post(1'b0, tile_reg(t, index), 32'd0);
+  endtask
+
+  // Reads spread over a traffic phase, checked against the bounds of the model
+  task automatic background_reads(input bit counters);
+    background_running++;
+    while (!background_stop) begin
+      if (counters && percent(70)) post(1'b0, tile_reg($urandom_range(7), $urandom_range(REG_NULLS, REG_UPDATES)), 32'd0);
+      else if (percent(50)) post(1'b0, STATUS_ADDR, 32'd0);
+      else post(1'b0, tile_reg($urandom_range(7), $urandom_range(REG_LIMIT)), 32'd0);
+      reg_wait();
+      wait_reg_cycles($urandom_range(3));
+    end
+    background_running--;
+  endtask
+
+  task automatic stop_background();
+    background_stop = 1'b1;
+    wait (background_running == 0);
+    background_stop = 1'b0;
+  endtask
+
+  // Region bounds that leave every address of the tile inside, and differ from the reset values
+  function automatic logic [31:0] open_base(input int t);
+    if (t == 0) return 32'h0000_0000;
+    return {t[2:0], 29'd0} - 32'($urandom_range(16, 1));
+  endfunction
+
+  function automatic logic [31:0] open_limit(input int t);
+    if (t == 7) return 32'hffff_ffff;
+    return {t[2:0], 29'h1fff_ffff} + 32'($urandom_range(16, 1));
+  endfunction
+
+  function automatic int marker_index(input int t);
+    return t == 7 ? REG_BASE : REG_LIMIT;
+  endfunction
+
+  function automatic logic [31:0] marker_value(input int t);
+    return t == 7 ? open_base(t) : open_limit(t);
+  endfunction
+
+  task automatic report_window(input string label);
+    for (int t = 0; t < TILES; t++) begin
+      $display("%s tile %0d accepted %0d batches in %0d cycles, in_ready low %0d cycles", label, t,
+               window_accepts[t], window_to - window_from, window_stalls[t]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      $display("%s port %0d took %0d beats with %0d words, mem_valid high %0d cycles", label, p,
+               window_beats[p], window_words[p], window_valid[p]);
+    end
+  endtask
+
+  task automatic require_full_rate(input int t);
+    if (window_accepts[t] != window_to - window_from) begin
+      fail($sformatf("tile %0d accepted %0d batches in %0d cycles, below one a cycle", t,
+                     window_accepts[t], window_to - window_from));
+    end
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    real    lowest;
+    real    rate;
+    power_up(10, 10);
+    rr_mode = RR_TOGGLE;
+    scramble_idle = 1'b0;
+    set_ready(100);
+    for (int t = 0; t < TILES; t++) start_traffic(t, GEN_WORKLOAD, 100, -1);
+    open_window(cycle + 120, 1500);
+    fork
+      background_reads(1'b1);
+    join_none
+    wait (cycle >= window_to);
+    stop_background();
+    drain();
+    for (int t = 0; t < TILES; t += 7) read_counters(t);
+    reg_wait();
+
+    report_window("workload");
+    lowest = 1.0;
+    for (int t = 0; t < TILES; t++) begin
+      rate = real'(window_accepts[t]) / real'(window_to - window_from);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE batches_per_cycle %0.4f", lowest);
+    $display("FIGURE words_per_batch %0.4f", real'(words_total) / real'(batches_total));
+    for (int t = 0; t < TILES; t++) require_full_rate(t);
+  endtask
+
+  task automatic run_order();
+    int block_port;
+    power_up(10, 10);
+    rr_mode = RR_RANDOM;
+    for (int t = 0; t < TILES; t++) begin
+      pool[t][0] = tile_address(t, 29'h100);
+      pool[t][1] = tile_address(t, 29'h101);
+      pool[t][2] = tile_address(t, 29'h180);
+      pool[t][3] = tile_address(t, 29'h1ff);
+      start_traffic(t, GEN_POOL, 80, -1);
+    end
+    ready_percent = '{90, 55, 35, 75};
+    fork
+      background_reads(1'b1);
+    join_none
+
+    // A port held off long enough that a status read falls inside the stall
+    for (int phase = 0; phase < 8; phase++) begin
+      wait_cycles(140);
+      block_port = phase % PORTS;
+      ready_block_until[block_port] = cycle + 100;
+      wait_cycles(20);
+      post(1'b0, STATUS_ADDR, 32'd0);
+      wait_cycles(80);
+    end
+    stop_background();
+    drain();
+    for (int t = 0; t < TILES; t++) begin
+      post(1'b0, tile_reg(t, REG_FOLDS), 32'd0);
+      post(1'b0, tile_reg(t, REG_WORDS), 32'd0);
+    end
+    post(1'b0, STATUS_ADDR, 32'd0);
+    reg_wait();
+  endtask
+
+  task automatic run_heavy_light();
+    int heavy;
+    power_up(10, 10);
+    rr_mode = RR_RANDOM;
+    heavy = $urandom_range(7);
+    set_ready(100);
+    for (int t = 0; t < TILES; t++) start_traffic(t, t == heavy ? GEN_FOUR : GEN_ONE, 100, -1);
+    open_window(cycle + 120, 1000);
+    wait (cycle >= window_to);
+    drain();
+    report_window("heavy_light");
+    $display("heavy tile %0d keeps %0.4f batches a cycle", heavy,
+             real'(window_accepts[heavy]) / real'(window_to - window_from));
+    for (int t = 0; t < TILES; t++) require_full_rate(t);
+  endtask
+
+  task automatic run_starve();
+    int worst;
+    int best;
+    power_up(10, 10);
+    rr_mode = RR_RANDOM;
+    set_ready(100);
+    for (int t = 0; t < 4; t++) start_traffic(t, GEN_DISTINCT, 100, -1);
+    open_window(cycle + 100, 900);
+    wait (cycle >= window_from);
+    worst = 0;
+    best = NEVER;
+    watch_tile = 4;
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles($urandom_range(100, 60));
+      watch_accept = NEVER;
+      watch_latency = -1;
+      start_traffic(4, GEN_ONE, 100, 1);
+      wait (watch_latency >= 0 || cycle > window_to + 200);
+      if (watch_latency < 0) fail("the tile 4 word never reached memory");
+      $display("starve round %0d: tile 4 word at memory %0d cycles after acceptance", round, watch_latency);
+      if (watch_latency > worst) worst = watch_latency;
+      if (watch_latency < best) best = watch_latency;
+    end
+    wait (cycle >= window_to);
+    drain();
+    report_window("starve");
+    $display("starve: tile 4 words at memory %0d to %0d cycles after acceptance, limits %0d to %0d", best, worst,
+             STARVE_MIN, STARVE_LIMIT);
+    if (worst > STARVE_LIMIT || best < STARVE_MIN) fail("a one-word batch of an idle tile left its bounds");
+
+    // Eight-word batches on one port each run at one batch in two cycles, less the grants taken by tile 4.
+    for (int t = 0; t < 4; t++) begin
+      if (window_accepts[t] * 100 < (window_to - window_from) * 48) begin
+        fail($sformatf("tile %0d fell to %0d batches in %0d cycles", t, window_accepts[t], window_to - window_from));
+      end
+    end
+  endtask
+
+  task automatic run_shared_port();
+    power_up(10, 10);
+    rr_mode = RR_RANDOM;
+    set_ready(100);
+    start_traffic(0, GEN_FOUR, 100, -1);
+    start_traffic(4, GEN_FOUR, 100, -1);
+    open_window(cycle + 120, 800);
+    wait (cycle >= window_to);
+    drain();
+    report_window("shared_port");
+    for (int t = 0; t < TILES; t += 4) begin
+      $display("shared_port tile %0d beats on ports 0 to 3: %0d %0d %0d %0d", t,
+               port_beats[t][0], port_beats[t][1], port_beats[t][2], port_beats[t][3]);
+      require_full_rate(t);
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] counter_order [$];
+    int          pick;
+    power_up(10, 10);
+    rr_mode = RR_RANDOM;
+
+    // Back-to-back accesses to every tile, then every register from reset
+    for (int t = 0; t < TILES; t++) begin
+      post(1'b1, tile_reg(t, REG_BASE), {t[2:0], 29'h1100} + 32'($urandom_range(32)));
+      post(1'b1, tile_reg(t, REG_LIMIT), {t[2:0], 29'h12ff} - 32'($urandom_range(32)));
+      post(1'b1, tile_reg(t, REG_CTRL), $urandom | 32'd1);
+      post(1'b0, tile_reg(t, REG_BASE), 32'd0);
+      post(1'b0, tile_reg(t, REG_LIMIT), 32'd0);
+      post(1'b0, tile_reg(t, REG_CTRL), 32'd0);
+    end
+    for (int t = 0; t < TILES; t++) read_counters(t);
+    reg_wait();
+
+    // A region with BASE above LIMIT makes every update null
+    post(1'b1, tile_reg(6, REG_BASE), {3'd6, 29'h1300});
+    post(1'b1, tile_reg(6, REG_LIMIT), {3'd6, 29'h1000});
+
+    // Unused registers, unused selects and the read-only status register
+    post(1'b1, tile_reg(3, 7), $urandom);
+    post(1'b1, tile_reg(5, 15), $urandom);
+    post(1'b0, tile_reg(3, 7), 32'd0);
+    post(1'b0, tile_reg(5, 15), 32'd0);
+    post(1'b0, tile_reg(3, REG_BASE), 32'd0);
+    post(1'b1, 8'h9c, $urandom);
+    post(1'b0, 8'h9c, 32'd0);
+    post(1'b0, 8'hf0, 32'd0);
+    post(1'b1, 8'h85, $urandom);
+    post(1'b0, 8'h85, 32'd0);
+    post(1'b0, 8'h8f, 32'd0);
+    post(1'b1, STATUS_ADDR, 32'hffff_ffff);
+    post(1'b0, STATUS_ADDR, 32'd0);
+    reg_wait();
+
+    // Ingress disabled by CTRL, with batches still draining
+    for (int t = 0; t < TILES; t++) start_traffic(t, GEN_RANDOM, 100, -1);
+    wait_cycles(30);
+    for (int t = 0; t < TILES; t++) begin
+      post(1'b1, tile_reg(t, REG_CTRL), $urandom & ~32'd1);
+      post(1'b0, tile_reg(t, REG_CTRL), 32'd0);
+    end
+    reg_wait();
+    wait_cycles(60);
+    for (int t = 0; t < TILES; t++) begin
+      post(1'b1, tile_reg(t, REG_CTRL), $urandom | 32'd1);
+      post(1'b0, tile_reg(t, REG_CTRL), 32'd0);
+    end
+    reg_wait();
+    wait_cycles(40);
+    drain();
+
+    // Each counter of each tile cleared once under traffic
+    for (int t = 0; t < TILES; t++) start_traffic(t, GEN_RANDOM, 70, -1);
+    set_ready(80);
+    for (int t = 0; t < TILES; t++) begin
+      for (int index = REG_UPDATES; index <= REG_NULLS; index++) counter_order.push_back(tile_reg(t, index));
+    end
+    while (counter_order.size() > 0) begin
+      pick = $urandom_range(counter_order.size() - 1);
+      post(1'b1, counter_order[pick][7:0], $urandom);
+      counter_order.delete(pick);
+      if (percent(30)) post(1'b0, tile_reg($urandom_range(7), $urandom_range(REG_NULLS, REG_UPDATES)), 32'd0);
+      if (percent(15)) post(1'b0, STATUS_ADDR, 32'd0);
+      reg_wait();
+    end
+    wait_cycles(50);
+    drain();
+    for (int t = 0; t < TILES; t++) read_counters(t);
+    post(1'b0, STATUS_ADDR, 32'd0);
+    reg_wait();
+  endtask
+
+  task automatic run_core_reset_reg();
+    int span;
+    int t;
+    power_up(10, 10);
+    hold_override = 0;
+
+    // Length of an undisturbed read in core cycles, up to the fall of reg_ack
+    post(1'b0, tile_reg(0, REG_CTRL), 32'd0);
+    reg_wait();
+    span = last_release_cycle - request_cycle + 4;
+    $display("core_reset_reg: a read spans %0d core cycles", span);
+
+    // Every third read is of a register whose value before the reset differs from its reset value
+    for (int offset = 0; offset < span; offset++) begin
+      t = offset % TILES;
+      if (offset % 3 == 0) begin
+        post(1'b1, tile_reg(t, marker_index(t)), marker_value(t));
+        reg_wait();
+        post(1'b0, tile_reg(t, marker_index(t)), 32'd0);
+      end else begin
+        post(1'b0, tile_reg(t, REG_CTRL), 32'd0);
+      end
+      wait (reg_state == REG_REQUEST);
+      wait (cycle >= request_cycle + offset);
+      core_reset(8);
+      reg_wait();
+      wait_core_reset_end();
+      wait_cycles(2);
+    end
+    for (int u = 0; u < TILES; u++) post(1'b0, tile_reg(u, marker_index(u)), 32'd0);
+    reg_wait();
+  endtask
+
+  task automatic run_reg_reset();
+    int          t;
+    int          index;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit          sure;
+    power_up(10, 10);
+    rr_mode = RR_RANDOM;
+    set_ready(85);
+    for (int u = 0; u < 4; u++) start_traffic(u, GEN_RANDOM, 60, -1);
+
+    for (int offset = 0; offset < 14; offset++) begin
+      t = 4 + offset % 4;
+      index = offset % 3 == 2 ? REG_LIMIT : REG_BASE;
+      old_value = model_value(t, index, 1'b0);
+      new_value = index == REG_BASE ? open_base(t) : open_limit(t);
+      if (new_value == old_value) new_value = new_value ^ 32'h1;
+      if (offset % 4 == 3) post(1'b0, tile_reg(t, index), 32'd0);
+      else post(1'b1, tile_reg(t, index), new_value);
+      wait (reg_state == REG_REQUEST);
+      wait (reg_cycle >= request_reg_cycle + offset);
+      reg_reset(8);
+      reg_wait();
+
+      // Posted during the reset, so the read-back goes out in its first cycle after
+      if (offset % 4 == 3) begin
+        post(1'b0, tile_reg(t, index), 32'd0);
+      end else begin
+        sure = last_acked || offset >= WRITE_SURE_REG_CYCLES;
+        post(1'b0, tile_reg(t, index), 32'd0, EXPECT_EITHER, sure ? new_value : old_value, new_value);
+      end
+      reg_wait();
+      if (request_reg_cycle != reg_rise + 2) fail("the read-back did not start in the first cycle after the reset");
+      if (index == REG_BASE) base_value[t] = last_rdata;
+      else limit_value[t] = last_rdata;
+      wait_reg_cycles($urandom_range(3));
+    end
+
+    // The reset arrives while reg_ack is high, so reg_ack must fall in the first cycle of the reset
+    for (int round = 0; round < 4; round++) begin
+      t = 4 + round;
+      hold_override = 6;
+      if (round % 2 == 0) post(1'b1, tile_reg(t, REG_BASE), open_base(t));
+      else post(1'b0, tile_reg(t, REG_BASE), 32'd0);
+      hold_override = -1;
+      wait (reg_state == REG_HOLD);
+      reg_reset(8);
+      post(1'b0, tile_reg(t, REG_BASE), 32'd0);
+      reg_wait();
+      wait_reg_cycles($urandom_range(3));
+    end
+    drain();
+    for (int u = 0; u < 4; u++) read_counters(u);
+    reg_wait();
+  endtask
+
+  // Traffic at random rates, the state that a reset meets
+  task automatic random_traffic();
+    set_ready($urandom_range(100, 40));
+    rr_mode = RR_RANDOM;
+    for (int t = 0; t < TILES; t++) start_traffic(t, GEN_RANDOM, $urandom_range(100, 30), -1);
+  endtask
+
+  task automatic first_batch_after(input int from);
+    for (int t = 0; t < TILES; t++) begin
+      gen_from[t] = from;
+      start_traffic(t, GEN_RANDOM, 100, 1);
+    end
+  endtask
+
+  function automatic bit sources_empty();
+    for (int t = 0; t < TILES; t++) if (presented[t] || (gen_kind[t] != GEN_IDLE && gen_left[t] != 0)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic run_resets();
+    int mode;
+    int after;
+    bit in_flight;
+    power_up(8, 8);
+
+    for (int round = 0; round < 6; round++) begin
+      mode = round % 3;
+      in_flight = round >= 3;
+      for (int t = 0; t < TILES; t++) post(1'b1, tile_reg(t, marker_index(t)), marker_value(t));
+      reg_wait();
+      random_traffic();
+      wait_cycles($urandom_range(300, 60));
+      if (in_flight) begin
+        post(1'b0, tile_reg($urandom_range(7), $urandom_range(REG_LIMIT)), 32'd0);
+        wait (reg_state == REG_REQUEST);
+        wait_cycles($urandom_range(20));
+      end
+
+      // Core reset alone, register reset alone, or both at once
+      if (mode != 1) begin
+        fork
+          core_reset(8);
+        join_none
+        wait (!rst_n);
+        after = core_fall + 8 + 4;
+        first_batch_after(after);
+        if (mode == 0) begin
+          reg_gate_cycle = after;
+          post(1'b0, tile_reg($urandom_range(7), $urandom_range(REG_LIMIT)), 32'd0);
+        end
+      end else begin
+        for (int t = 0; t < TILES; t++) gen_kind[t] = GEN_IDLE;
+      end
+      if (mode != 0) begin
+        reg_reset(8);
+        post(1'b0, tile_reg($urandom_range(7), $urandom_range(REG_LIMIT)), 32'd0);
+      end
+      if (mode == 1) begin
+        wait_reg_reset_end();
+        first_batch_after(cycle + 1);
+      end
+      reg_wait();
+      while (!sources_empty()) @(posedge clk);
+      drain();
+      reg_gate_cycle = 0;
+      for (int t = 0; t < TILES; t++) gen_from[t] = 0;
+    end
+    for (int t = 0; t < TILES; t += 3) read_counters(t);
+    reg_wait();
+  endtask
+
+  task automatic run_core_reset_traffic();
+    power_up(10, 10);
+    for (int t = 0; t < TILES; t++) begin
+      post(1'b1, tile_reg(t, REG_BASE), open_base(t));
+      post(1'b1, tile_reg(t, REG_LIMIT), open_limit(t));
+    end
+    reg_wait();
+    rr_mode = RR_RANDOM;
+    set_ready(75);
+    for (int t = 0; t < TILES; t++) start_traffic(t, GEN_RANDOM, 85, -1);
+    wait_cycles($urandom_range(500, 300));
+    fork
+      background_reads(1'b0);
+    join_none
+    wait_cycles($urandom_range(40));
+    core_reset($urandom_range(12, 8));
+    wait_core_reset_end();
+    wait_cycles(400);
+    stop_background();
+    drain();
+    for (int t = 0; t < TILES; t++) begin
+      post(1'b0, tile_reg(t, REG_BASE), 32'd0);
+      post(1'b0, tile_reg(t, REG_LIMIT), 32'd0);
+      post(1'b0, tile_reg(t, REG_CTRL), 32'd0);
+      read_counters(t);
+    end
+    reg_wait();
+  endtask
+
+  initial begin : main
+    int clk_high_ps;
+    int clk_low_ps;
+    int reg_high_ps;
+    int reg_low_ps;
+    int reg_offset_ps;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    clk_high_ps = int'(period_ns * 1000.0) / 2;
+    clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
+    reg_high_ps = int'(reg_period_ns * 1000.0) / 2;
+    reg_low_ps = int'(reg_period_ns * 1000.0) - reg_high_ps;
+    reg_offset_ps = $urandom_range(int'(reg_period_ns * 1000.0) - 1);
+
+    for (int t = 0; t < TILES; t++) begin
+      gen_kind[t] = GEN_IDLE;
+      gen_rate[t] = 0;
+      gen_left[t] = 0;
+      gen_from[t] = 0;
+      presented[t] = 1'b0;
+      accepted_now[t] = 1'b0;
+      last_busy[t] = 0;
+      for (int p = 0; p < PORTS; p++) port_beats[t][p] = 0;
+      for (int i = 0; i < 4; i++) pool[t][i] = tile_address(t, 29'(i));
+      sb_reset(t);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ready_percent[p] = 100;
+      ready_block_until[p] = 0;
+      mem_valid_low_last[p] = 0;
+    end
+    for (int i = 0; i < 8; i++) rr_pipe_data[i] = '0;
+    for (int i = 0; i < 8; i++) rr_in_data[32*i +: 32] = $urandom;
+    reset_core_model();
+    case (test_name)
+      "workload": watchdog_cycles = 4000;
+      "registers", "core_reset_reg", "resets": watchdog_cycles = 20000;
+      default: watchdog_cycles = 8000;
+    endcase
+    started = 1'b1;
+
+    fork
+      forever begin
+        #(clk_low_ps / 1000.0) clk = 1'b1;
+        cycle++;
+        #(clk_high_ps / 1000.0) clk = 1'b0;
+      end
+      begin
+        #(reg_offset_ps / 1000.0);
+        forever begin
+          reg_clk = 1'b1;
+          reg_cycle++;
+          #(reg_high_ps / 1000.0) reg_clk = 1'b0;
+          #(reg_low_ps / 1000.0);
+        end
+      end
+      begin
+        #(real'(watchdog_cycles) * period_ns * 2.0 + 1000.0);
+        fail("watchdog on simulated time");
+      end
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "order": run_order();
+      "heavy_light": run_heavy_light();
+      "starve": run_starve();
+      "shared_port": run_shared_port();
+      "registers": run_registers();
+      "core_reset_reg": run_core_reset_reg();
+      "reg_reset": run_reg_reset();
+      "resets": run_resets();
+      "core_reset_traffic": run_core_reset_traffic();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (accesses_done != accesses_posted) fail("register accesses left over");
+    for (int t = 0; t < TILES; t++) if (!tile_idle[t]) fail($sformatf("tile %0d has words outstanding at the end", t));
+    $display("run %s seed %0d ended at cycle %0d after %0d register accesses (%0d with timed acknowledge, %0d status reads, %0d port bits proven set)",
+             test_name, seed, cycle, accesses_done, ack_timing_checks, status_reads, status_set_checks);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
