@@ -7,6 +7,55 @@ synth = "build/coal_top/1_synth.v"
 odb = "build/coal_top/6_final.odb"
 gds = "build/coal_top/6_final.gds"
 
+# Scan ports in both modes, and the functional budgets held in shift too
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["scan"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["scan"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["mem_*"]
+modes = ["scan"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["rr_in_*"]
+modes = ["scan"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["rr_out_*"]
+modes = ["scan"]
+output_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["scan"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/coal_top_func.sdc"]

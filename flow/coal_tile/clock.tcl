@@ -1,0 +1,8 @@
+# Tile clock tree from the clk pin at the centre of the north edge
+
+# Clock wires are estimated on M5, whose resistance is well below the platform's average.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable
+set_propagated_clock [all_clocks]

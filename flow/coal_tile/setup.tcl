@@ -1,0 +1,56 @@
+# coal_tile flow settings
+
+# Every stage
+set block_dir [file dirname [file normalize [info script]]]
+set flow_threads 8
+set sdc_func flow/sdc/coal_tile_func.sdc
+set sdc_scan flow/sdc/coal_tile_scan.sdc
+
+# Synthesis
+set synth_top coal_tile
+set synth_parameters {STAGE_BATCHES 2}
+set synth_period_ps 889
+set synth_args {}
+set abc_load_ff 3.9
+
+# Timing views
+# SLVT is loaded for timing repair alone, which may take it for at most a quarter of the cells.
+set liberty_flavours {L SL}
+set reserved_cells {*_ASAP7_75t_SL}
+
+# Floorplan
+set die_width 86.4
+set row_height 0.27
+set core_margin 0.27
+set target_utilization 0.52
+set bus_band {0.5 0.98}
+set pin_length 0.27
+set pin_width {M3 0.018 M4 0.024 M5 0.024 M6 0.032}
+set pin_clearance 0.06
+set clock_pin_layer M5
+set clock_pin_gap 0.3
+set tap_distance 25
+
+# Power grid
+set straps {
+  M5 {width 0.216 spacing 0.072 max_pitch 5.4 edge 0.6 track 0.048}
+  M6 {width 0.288 spacing 0.096 max_pitch 10.8 edge 0.6 track 0.064}
+}
+
+# Placement
+set place_density 0.62
+set place_padding 1
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Scan
+set scan_chains 8
+set scan_chain_limit 1000
+
+# Repair
+set port_buffer BUFx4_ASAP7_75t_L
+set tie_separation 0.5
+set slew_margin 10
+set cap_margin 10
+set repair_setup 1
+set setup_margin 0

@@ -1,0 +1,75 @@
+# coal_top flow settings
+
+# Every stage
+set block_dir [file dirname [file normalize [info script]]]
+set flow_threads 8
+set sdc_func flow/sdc/coal_top_func.sdc
+set sdc_scan flow/sdc/coal_top_scan.sdc
+set tile_master coal_tile
+set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/coal_tile/views"}]
+set tile_lef $tile_views/coal_tile.lef
+lappend cell_lefs $tile_lef
+
+# Synthesis
+# The tiles are hardened blocks, so coal_tile is read as a black box.
+set synth_top coal_top
+set synth_parameters {}
+set synth_period_ps 889
+set synth_args {}
+set abc_load_ff 3.9
+
+# Timing views
+# SLVT is loaded for timing repair alone, which may take it for at most a quarter of the cells.
+set liberty_flavours {L SL}
+set reserved_cells {*_ASAP7_75t_SL}
+set tile_liberty $tile_views/coal_tile_SS.lib
+
+# Floorplan
+# The tile row sits on a south margin of port and hold buffers, with tile t at x = 1.8 + 90t.
+# The margin is a multiple of 0.192 um, so the tile's M4 and M6 pins land on the top's tracks.
+set die_width 720.0
+set die_height 180.0
+set row_height 0.27
+set tile_pitch 90.0
+set tile_first_x 1.8
+set tile_y 3.84
+set tile_halo_x 0.2
+set tile_halo_y 0.54
+set tap_distance 25
+set strip_min 66.0
+set pin_length 0.2
+set north_pin_pitch 0.108
+set north_pin_layers {M3 M5}
+
+# Power grid
+# Bump columns at x = 22.5 + 45k alternate VDD and VSS, in four rows 45 um apart.
+set bump_pitch 45.0
+set bump_first_x 22.5
+set bump_first_y 22.5
+set bump_rows 4
+set bump_pad 20.0
+set bump_columns 16
+set bump_feed_offsets {-6.0 0.0 6.0}
+set m9_width 2.0
+set m9_spacing 4.4
+set m9_straps 7
+set m8_width 2.0
+set m8_spacing 1.0
+set m7_width 0.544
+set m7_tile_pitch 4.32
+set m7_core_pitch 10.8
+set margin_strap_width 0.288
+
+# Placement
+set place_density 0.45
+set place_padding 1
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Repair
+set port_buffer BUFx4_ASAP7_75t_L
+set tie_separation 0.5
+set slew_margin 10
+set cap_margin 10
+set repair_setup 1
+set setup_margin 0

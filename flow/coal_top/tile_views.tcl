@@ -1,0 +1,65 @@
+# coal_tile abstract LEF and Liberty timing model for one corner (openroad -exit)
+
+source [file dirname [file normalize [info script]]]/../lib/platform.tcl
+
+set corner $::env(VIEW_CORNER)
+set tile_db $::env(TILE_DB)
+set tile_sdc $::env(TILE_SDC)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+# Tile database and kit timing
+read_db $tile_db
+foreach flavour {L SL} {
+  foreach lib [kit_liberty $flavour $corner] {
+    read_liberty $lib
+  }
+}
+
+# Clock state of the database
+set ::clock_tree_built 0
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+foreach iterm [$clock_net getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set ::clock_tree_built 1
+  }
+}
+
+# Constraints without driving cells
+# write_timing_model counts a port's driving cell into every arc, so the
+# tile's SDC is read with its set_driving_cell lines removed.
+set source [open $tile_sdc]
+set text [read $source]
+close $source
+set view_sdc $views_dir/coal_tile_views_$corner.sdc
+set sink [open $view_sdc w]
+foreach line [split $text \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $sink $line
+  }
+}
+close $sink
+read_sdc $view_sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Parasitics
+source $platform_dir/setRC.tcl
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# Views
+write_abstract_lef -bloat_occupied_layers $views_dir/coal_tile.lef
+write_timing_model -library_name coal_tile_$corner -cell_name coal_tile $views_dir/coal_tile_$corner.lib
+puts "tile views for $corner: clock tree [expr {$::clock_tree_built ? "propagated" : "ideal"}], parasitics [expr {$routed ? "extracted" : "estimated"}]"

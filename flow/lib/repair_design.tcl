@@ -1,0 +1,27 @@
+# Port buffers and electrical repair after global placement
+
+source [file join [file dirname [info script]] open.tcl]
+read_db $build/3_2_scan_stitch.odb
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+restrict_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_tie_fanout -separation $tie_separation [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Setup repair, the one step allowed the reserved SLVT cells
+if {$repair_setup} {
+  unset_dont_use $reserved_cells
+  set_dont_use $dont_use_cells
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
+  set_dont_use $reserved_cells
+}
+
+global_connect
+
+write_db $build/3_3_repair_design.odb

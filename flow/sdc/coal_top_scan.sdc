@@ -1,0 +1,84 @@
+# coal_top, scan shift mode (ps, fF)
+
+# Core clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register clock
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 27 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Test control
+# scan_en is high during shift, which selects the SI input of every scan flop and opens every clock
+# gate through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+# The functional ports keep their functional budgets, which shift meets with room to spare.
+
+# Ingress, south edge
+set ingress_inputs [get_ports {in_valid[*] in_addr[*] in_data[*] in_be[*]}]
+set_input_delay {*}$core -max 400 $ingress_inputs
+set_input_delay {*}$core -min 0 $ingress_inputs
+set_output_delay {*}$core -max 400 [get_ports {in_ready[*]}]
+set_output_delay {*}$core -min 0 [get_ports {in_ready[*]}]
+
+# Memory side, north edge
+set memory_outputs [get_ports {mem_valid[*] mem_word_valid[*] mem_addr[*] mem_data[*] mem_be[*]}]
+set_output_delay {*}$core -max 360 $memory_outputs
+set_output_delay {*}$core -min 0 $memory_outputs
+set_input_delay {*}$core -max 360 [get_ports {mem_ready[*]}]
+set_input_delay {*}$core -min 0 [get_ports {mem_ready[*]}]
+
+# Read-return bus, west to east
+set_input_delay {*}$core -max 445 [get_ports {rr_in_valid rr_in_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {rr_in_valid rr_in_data[*]}]
+set_output_delay {*}$core -max 490 [get_ports {rr_out_valid rr_out_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {rr_out_valid rr_out_data[*]}]
+
+# Scan chain ends, north edge
+set_input_delay {*}$core -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Register port, north edge
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register -max 2500 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set_output_delay {*}$register -max 2500 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Crossings between clk and reg_clk
+# The request and done levels cross through coal_sync, and the command and read data stay stable
+# while the handshake is open, so each crossing is bounded to one core period instead of timed.
+set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# The same bound holds from the register side into the core side.
+set_max_delay -ignore_clock_latency 889 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Raw resets
+# rst_n is asynchronous and enters only its coal_reset_sync, so the path is bounded rather than
+# timed against a clock.
+set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# reg_rst_n is asynchronous and enters only its coal_reset_sync in the reg_clk domain.
+set_max_delay -ignore_clock_latency 889 -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
