@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile-synth tile-floorplan tile-global-place tile-place tile-check tile-constraints \
-	tile-early tile-picture top-synth top-early model ci ci-tile clean-tile
+	tile-early tile-picture top-synth top-early model ci ci-tile clean-tile test
 
 export FLOW_HOME ?= /opt/orfs/flow
 # Yosys's abc hangs on a long TMPDIR.
@@ -149,3 +149,16 @@ ci-tile:
 
 clean-tile:
 	rm -rf $(TILE)
+
+# The test command of the README and of CI: signoff's lock, design, bench and mutant checks at
+# both levels, then the flow part above. Each part counts as one test in the closing line.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+test:
+	@passed=0; failed=0; \
+	for level in coal_tile coal_top; do \
+	  if $(SIGNOFF) run signoff/$$level.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_$$level; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	if $(MAKE) ci; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
