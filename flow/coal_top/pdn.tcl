@@ -26,7 +26,6 @@ add_pdn_stripe -grid core -layer M7 -width $margin_strap_width -spacing $margin_
 # M8 and M9 carry power only
 # The deck allows neither layer wider than 2 um, so each bump column gets a group of M9 straps
 # that covers most of its half slot, and M8 has to carry current across the rest of it.
-# pdngen dropped every other strap of a group at pitches of 3 to 4 um, so the group uses 6.4 um.
 # The rows under the tiles are too low for a full M8 pair, so they get a narrow pair of their own
 # and the regular pattern starts above it.
 set low_width 0.8
@@ -36,6 +35,7 @@ set m8_pitch [expr {2 * ($m8_width + $m8_spacing)}]
 set m8_first [expr {0.6 + 2.5 * $low_width + $m8_spacing + $m8_width / 2}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $m8_first
+# pdngen dropped every other strap of a group at pitches of 3 to 4 um, so the group uses 6.4 um.
 set m9_pitch [expr {$m9_width + $m9_spacing}]
 set m9_first [expr {$bump_first_x - ($m9_straps - 1) * $m9_pitch / 2.0}]
 for {set strap 0} {$strap < $m9_straps} {incr strap} {
@@ -62,7 +62,6 @@ add_pdn_connect -grid tile -layers {M7 M8}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
-
 
 # Feed points
 # Each bump feeds the M9 straps under its pad at points along the pad, listed for the sign-off

@@ -9,35 +9,6 @@ source $platform_dir/setRC.tcl
 restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Input buffer regions
-# Left free, the placer pulls the outer tiles' input buffers toward the centre. Each one is held
-# over its own tile instead, so a beat leaves the tile's north pins straight up and the port buses
-# gather it where the plan puts it. The regions are inclusive, so repair buffers and bus gates
-# may share them.
-set block [ord::get_db_block]
-set die_top [[$block getDieArea] yMax]
-set halo [expr {round($tile_halo_y * [$block getDbUnitsPerMicron])}]
-foreach tile [$block getInsts] {
-  if {[[$tile getMaster] getName] ne $tile_master} {
-    continue
-  }
-  regexp {(\d+)$} [$tile getName] -> index
-  set box [$tile getBBox]
-  set region [odb::dbRegion_create $block input_buffer_$index]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] $die_top
-  # Netlist names keep the escaped brackets of the generate block.
-  set prefix "input_slice\\\[$index\\\].u_input_buffer."
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] == 0} {
-      $region addInst $inst
-      incr members
-    }
-  }
-  puts "input buffer $index: $members cells held over [$tile getName]"
-}
-
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
@@ -76,7 +47,7 @@ report_tns >> $timing
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} >> $timing
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $timing
-report_design_area > $reports/3_place_area.txt
+tee -quiet -file $reports/3_place_area.txt {report_design_area}
 tee -append -quiet -file $reports/3_place_area.txt {report_cell_usage}
 
 write_db $build/3_place.odb

@@ -56,7 +56,7 @@ set m9_straps 7
 set m8_width 2.0
 set m8_spacing 1.0
 set m7_width 0.544
-set m7_tile_pitch 4.32
+set m7_tile_pitch 2.16
 set m7_core_pitch 10.8
 set margin_strap_width 0.288
 
