@@ -41,6 +41,7 @@ module coal_arbiter (
   reg [23:0] age_base;
   reg [7:0]  was_high;
   reg [7:0]  was_low;
+  reg [31:0] granted_position;
 
   genvar tile;
   genvar port;
@@ -57,10 +58,10 @@ module coal_arbiter (
   wire [23:0] age;
   wire [7:0]  aged;
 
-  wire [7:0] high_upper = in_flight & was_high & high_base;
-  wire [7:0] high_lower = in_flight & was_high & ~high_base;
-  wire [7:0] low_upper = in_flight & was_low & low_base;
-  wire [7:0] low_lower = in_flight & was_low & ~low_base;
+  wire [7:0] high_upper = granted_position[7:0];
+  wire [7:0] high_lower = granted_position[15:8];
+  wire [7:0] low_upper = granted_position[23:16];
+  wire [7:0] low_lower = granted_position[31:24];
 
   generate
     for (tile = 0; tile < 8; tile = tile + 1) begin : tile_state
@@ -140,6 +141,7 @@ module coal_arbiter (
 
   // grants by position
   wire [127:0] position_port;
+  wire [31:0]  position_granted;
 
   generate
     for (position = 0; position < 32; position = position + 1) begin : grant
@@ -150,6 +152,7 @@ module coal_arbiter (
         assign position_port[4*position + port] = order[position] &
           |(rank_is & {rank_port[12 + port], rank_port[8 + port], rank_port[4 + port], rank_port[port]});
       end
+      assign position_granted[position] = |position_port[4*position +: 4];
     end
   endgenerate
 
@@ -169,7 +172,7 @@ module coal_arbiter (
     else
       tile_grant <= grant_next;
 
-  // class of each tile's candidate, for the next cycle's mask and age update
+  // grants by position and each tile's class, for the next cycle's mask and age update
   always @(posedge clk)
     if (!rst_n) begin
       high_base <= 8'hff;
@@ -177,12 +180,14 @@ module coal_arbiter (
       age_base <= 24'd0;
       was_high <= 8'd0;
       was_low <= 8'd0;
+      granted_position <= 32'd0;
     end else begin
       high_base <= high_mask;
       low_base <= low_mask;
       age_base <= age;
       was_high <= high;
       was_low <= low;
+      granted_position <= position_granted;
     end
 
   // Four bits of sequence number are enough, because no more beats can be outstanding than the

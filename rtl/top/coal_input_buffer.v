@@ -81,8 +81,6 @@ module coal_input_buffer (
 
   // next state
   wire [4*ROWS-1:0] used_next;
-  wire [ROWS-1:0]   valid_next;
-  wire [ROWS-1:0]   full_next;
   wire [ROWS-1:0]   read_next = pop ? read_rotated : read_row;
   wire [ROWS-1:0]   second_next = {read_next[ROWS-2:0], read_next[ROWS-1]};
   wire [ROWS-1:0]   write_next = (push & filled[3]) ? spill_row : target_row;
@@ -96,8 +94,6 @@ module coal_input_buffer (
       assign used_next[4*row +: 4] = (pop & read_row[row]) ? 4'd0 :
                                      into_target ? filled[3:0] :
                                      into_spill ? {1'b0, filled[6:4]} : slots_used[4*row +: 4];
-      assign valid_next[row] = used_next[4*row];
-      assign full_next[row] = used_next[4*row + 3];
     end
   endgenerate
 
@@ -114,7 +110,21 @@ module coal_input_buffer (
       last_open <= open_next;
     end
 
-  // ready and arbiter flags
+  // Ready and arbiter flags. The tile's outputs arrive late in the cycle, so each flag is worked out
+  // for a cycle without a push and for one with a push, and the push picks between them last.
+  wire [ROWS-1:0] valid_held;
+  wire [ROWS-1:0] full_held;
+
+  generate
+    for (row = 0; row < ROWS; row = row + 1) begin : held_state
+      assign valid_held[row] = slots_used[4*row] & ~(pop & read_row[row]);
+      assign full_held[row] = slots_used[4*row + 3] & ~(pop & read_row[row]);
+    end
+  endgenerate
+
+  wire [ROWS-1:0] valid_pushed = valid_held | target_row | (spill_row & {ROWS{filled[4]}});
+  wire [ROWS-1:0] full_pushed = full_held | (target_row & {ROWS{filled[3]}});
+
   always @(posedge clk)
     if (!rst_n) begin
       out_ready <= 1'b0;
@@ -122,12 +132,18 @@ module coal_input_buffer (
       have_second <= 1'b0;
       first_full <= 1'b0;
       second_full <= 1'b0;
+    end else if (push) begin
+      out_ready <= ~&valid_pushed;
+      have_first <= 1'b1;
+      have_second <= |(valid_pushed & second_next);
+      first_full <= |(full_pushed & read_next);
+      second_full <= |(full_pushed & second_next);
     end else begin
-      out_ready <= ~&valid_next;
-      have_first <= |valid_next;
-      have_second <= |(valid_next & second_next);
-      first_full <= |(full_next & read_next);
-      second_full <= |(full_next & second_next);
+      out_ready <= ~&valid_held;
+      have_first <= |valid_held;
+      have_second <= |(valid_held & second_next);
+      first_full <= |(full_held & read_next);
+      second_full <= |(full_held & second_next);
     end
 
   // word slots
