@@ -138,14 +138,16 @@ model:
 	bash murphi/run.sh
 
 # What CI runs after signoff's lock, design and bench: the tile through global placement and
-# scan stitching with its checks, beside the top's synthesis and early sign-off
+# scan stitching with its constraint checks and early sign-off, then on to detailed placement for
+# the floorplan check (which needs legal rows), beside the top's synthesis and early sign-off
 ci:
 	$(MAKE) -j2 ci-tile top-early
 
 ci-tile:
 	$(MAKE) tile-constraints
 	$(MAKE) tile-early
-	$(MAKE) tile-check CHECK_ODB=$(TILE)/3_2_scan_stitch.odb
+	$(MAKE) tile-place
+	$(MAKE) tile-check
 
 clean-tile:
 	rm -rf $(TILE)
