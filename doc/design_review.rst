@@ -3,7 +3,8 @@ Harebell-COAL design review
 
 The plan was reviewed twice against the requirements before the RTL was written. Each finding below
 was shown with a concrete case, and the plan in the specification carries its fix. R1 to R12 come from
-the first review and S1 to S5 from the second, which worked through the first review's fixes.
+the first review and S1 to S5 from the second, which worked through the first review's fixes. T1 and
+T2 were found later by the testbenches and the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +130,20 @@ the first review and S1 to S5 from the second, which worked through the first re
      - A tile may take any port. Beats carry per-tile sequence numbers, and a port holds its head beat
        until the tile's earlier beats are accepted.
      - top bench ``shared_port`` and ``order``
+   * - T1
+     - Partial beats waste port capacity. The tile's drain sends whatever is staged, so with three
+       plain beats in each input buffer the eight-tile ``workload`` run filled memory beats to 3.4
+       words on average (13.5 words a cycle against the 14.7 needed) and reached 0.90 batches a cycle.
+     - high
+     - Each input buffer is four rows that pack a tile's partial beats behind the head row.
+     - top bench ``workload`` (1.0 batches a cycle on every tile after the fix)
+   * - T2
+     - The tile pipeline model, scaled to two lanes, finds that admitting a batch with four beats of
+       words ahead (19 words at full size) lets a batch reach egress one cycle late after a one-cycle
+       egress stall with staging full.
+     - medium
+     - Not yet decided. The model passes with a limit one beat lower (15 words at full size). The tile
+       bench's latency assertions have not failed at 19, and its directed test for this case is not
+       written yet, so the item is open.
+     - tile pipeline model (``make model``); tile bench test still to be added
+

@@ -397,8 +397,10 @@ Each of the four ports carries beats in the same format as the tile's egress, fr
 keeps its beat unchanged and ``mem_valid`` high until a cycle in which ``mem_ready`` is high, and
 ``mem_valid`` does not depend on any ``mem_ready`` in the same cycle. The memory side may change each
 ``mem_ready`` in any cycle. While ``mem_valid`` is low, ``mem_word_valid`` is 0 and the port's data
-outputs carry no defined value. Beats carry no tile number. A tile never has two beats accepted in one
-cycle, and its beats are accepted in its egress order.
+outputs carry no defined value. Beats carry no tile number. A memory-side beat holds words of one tile
+only, but the top packs a tile's consecutive egress beats, so its word boundaries need not match the
+tile's beats. A tile never has two beats accepted in one cycle, and its words are accepted in its
+egress order.
 
 With ``mem_ready`` high on all four ports, each port can take a beat each cycle (16 words). A
 tile's next beat is then granted at most 6 cycles after it becomes the next (``AGE_LIMIT`` + 2, or 2

@@ -396,12 +396,24 @@ centre of the die.
 Input buffers
 ~~~~~~~~~~~~~
 
-Above each tile, an input buffer of three beats takes the tile's egress. ``out_ready`` to the tile is a
-flop output, high while an entry will still be free in the next cycle. A beat spends two cycles in the
-buffer, one in which the arbiter sees it and grants it and one in which it travels over the port bus,
-and the registered ready adds a third beat in flight, so three entries let a tile send a beat each
-cycle. The buffer also registers the arbiter's request flags (a first and a second beat present, and
-whether each is full) from its next state, so the arbiter starts from flops.
+Above each tile, an input buffer of four rows of four word slots takes the tile's egress. ``out_ready``
+to the tile is a flop output, high while a row will still be free in the next cycle. A tile's beat is
+appended to the buffer's last row when that row is partial and cannot be granted in this cycle, and
+the words that do not fit start a new row, so the rows behind the head fill up under load. The head
+row is offered to the arbiter as one beat. A row spends two cycles in the buffer once it is at the
+head, one in which the arbiter sees it and grants it and one in which it travels over the port bus.
+
+Packing is needed for throughput. The tile's drain sends whatever it has staged whenever its egress
+register is free, so a tile that is granted every other cycle still sends many partial beats. With
+plain beat buffers (three beats) the top bench's ``workload`` run filled only about 85% of each
+memory beat and reached 0.90 batches a cycle per tile, because four ports at 3.4 words a beat carry
+13.5 words a cycle against the 14.7 that eight tiles at 1.83 words a batch need. With four packing rows
+the same run sustains one batch a cycle on every tile. Memory-side beats can therefore hold the
+words of a tile's consecutive egress beats. Slots still fill from 0, each beat holds one tile's
+words, and the tile's order is kept.
+
+The buffer also registers the arbiter's request flags (a first and a second row present, and whether
+each is full) from its next state, so the arbiter starts from flops.
 
 Arbiter
 ~~~~~~~
@@ -834,7 +846,7 @@ with the flow's cell choices, gives the current figures below, counted with each
    * - top unit
      - planned cells
      - mapped cells
-   * - input buffers (8 of three beats)
+   * - input buffers (8 of three beats, before packing)
      -
      - 11,700
    * - port FIFOs (4 of three entries)
@@ -855,7 +867,9 @@ with the flow's cell choices, gives the current figures below, counted with each
 
 The bitonic network and staging are the large units. A compare-exchange is a 35-bit comparator and a
 71-bit two-way exchange, and staging needs a rotator on each side of its banks. The top has grown
-because its input buffers hold three beats and its FIFOs three entries, which the throughput needs.
+because its input buffers hold four packing rows and its FIFOs three entries, which the throughput
+needs. With packing the top maps to about 40,700 cells (13,310 flops) in a quick synthesis and to
+52,668 in the flow's synthesis, against the 26,000 planned (1.5 times that is the synthesis bar).
 With a buffer at each of its 6,226 ports, the tree and hold repair, the top will be near 32,000 cells.
 
 Swapping the tile's 6,373 flops for scan flops adds 0.073 µm² each (``SDFHx1_ASAP7_75t_L`` is

@@ -52,3 +52,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 39,699
      - 5,490
      - :doc:`tile_place_3`
+   * - top-place-1
+     - ``coal_top``
+     - detailed placement
+     - +0.6
+     - 0
+     - +19.2
+     - not routed
+     - not routed
+     - 59,618 and 5,500 taps
+     - 9,946
+     - :doc:`top_place_1`
+
+Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.
