@@ -21,6 +21,7 @@
     "top": "coal_tile_tb",
     "files": [
       "tb/coal_model_pkg.sv",
+      "tb/coal_scoreboard_pkg.sv",
       "tb/coal_tile_tb.sv"
     ],
     "inc": [],
