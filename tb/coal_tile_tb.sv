@@ -1447,6 +1447,22 @@ module coal_tile_tb;
   task automatic run_stall();
     int accepted_before;
     rr_toggle = 0;
+
+    // Held word released into a bubble while staging is full: egress blocked, batches of eight,
+    // eight, eight and one word, then nothing (review case S1)
+    ready_mode = READY_NEVER;
+    push_batch(make_batch(K_DISTINCT));
+    push_batch(make_batch(K_DISTINCT));
+    push_batch(make_batch(K_DISTINCT));
+    push_batch(make_batch(K_ONE));
+    push_idle(40);
+    drain_directed();
+    tick(40);
+    ready_mode = READY_ALWAYS;
+    tick(60);
+    if (!scoreboard_empty())
+      fail("words still missing after the held word was released into a bubble");
+
     traffic_percent = 100;
     traffic_kind = K_MIXED;
     ready_mode = READY_RANDOM;
