@@ -152,9 +152,9 @@ ci-tile:
 clean-tile:
 	rm -rf $(TILE)
 
-# The test command of the README and of CI: signoff's lock, design and bench checks at both
-# levels (mutants are not in CI yet), then the flow part above. Each part counts as one test in the closing line.
-SIGNOFF_FUNCTION ?= lock,design,bench
+# The test command of the README and of CI: signoff's lock, design, bench and mutant checks at
+# both levels, then the flow part above. Each part counts as one test in the closing line.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 test:
 	@passed=0; failed=0; \
 	for level in coal_tile coal_top; do \

@@ -412,10 +412,11 @@ acceptance.
 Read-return bus
 ~~~~~~~~~~~~~~~
 
-In each tile, ``rr_out_valid`` is ``rr_in_valid`` one cycle later (0 after reset), and ``rr_out_data``
+In each tile, ``rr_out_valid`` is ``rr_in_valid`` one cycle later, and ``rr_out_data``
 loads ``rr_in_data`` in each cycle in which ``rr_in_valid`` is high and holds it otherwise. The top
 passes the bus through the tiles only, from ``rr_in_*`` through ``u_tile0`` to ``u_tile7`` to
-``rr_out_*``, so the top's outputs are its inputs eight cycles later. The bus has no other function.
+``rr_out_*``, so the top's outputs are its inputs eight cycles later. A reset cycle clears both
+``rr_out_valid`` and ``rr_out_data`` to 0. The bus has no other function.
 
 Register protocol
 -----------------

@@ -794,6 +794,8 @@ module coal_tile_tb;
         fail("rr_out_data is not rr_in_data one cycle later");
       if (past_rst_n && !past_rr_valid && rr_out_data != past_rr_out_data)
         fail("rr_out_data changed while rr_in_valid was low");
+      if (!past_rst_n && rr_out_data != '0)
+        fail("rr_out_data is not 0 after a reset cycle");
     end
 
     // Answer to the request of the cycle before

@@ -47,7 +47,9 @@ recorded in `runs/`).
 | static IR drop, tile / top | 0.8% / 1.6% of 0.7 V | not run (own estimates: tile 3.9 mV of 5.6 mV; top 11.7 mV of 11.2 mV at `u_tile7`) | tile-place-3, top-place-1 |
 | DRC, LVS | no class beyond a stock block's | not run | |
 
-Open beyond the table: mutants and coverage are not yet part of CI; the tile pipeline model finds the
+Open beyond the table: coverage is not yet part of CI, and the mutant checks pass with survivors in
+the tile's admission logic that no test reaches yet (tile 26 or more of 30 and the control bar met, run
+lead_tile_mut2; top passed, run lead_top_mut); the tile pipeline model finds the
 19-word admission limit one beat too high at its scale (design review item T2), and the bench's
 directed test for that case is not written; the top's own scan chains are not stitched; the tile
 views used by the top come from the placed tile with ideal clocks.
@@ -65,7 +67,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff` on both levels with the checks lock, design and bench, then the tile flow through
+It runs `signoff` on both levels with the checks lock, design, bench and mutants, then the tile flow through
 global placement and scan stitching with its constraint and supply checks, early sign-off on the
 stitched tile and on the top's synthesized netlist, detailed placement of the tile, and the floorplan
 check (with its bad-input case, which must fail). It ends with a line `test: N passed, N failed`. Other targets: `make tile-place`, `make tile-check`, `make top-place`,
