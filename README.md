@@ -48,8 +48,8 @@ recorded in `runs/`).
 | DRC, LVS | no class beyond a stock block's | not run | |
 
 Open beyond the table: coverage is not yet part of CI, and the mutant checks pass with survivors in
-the tile's admission logic that no test reaches yet (tile 26 or more of 30 and the control bar met, run
-lead_tile_mut2; top passed, run lead_top_mut); the tile pipeline model finds the
+the tile's admission logic that no test reaches yet (tile 26 of 30 and 15 of 20 in control logic; top 27 of 30 and 18 of
+20; `signoff run --only mutants` on commit 8ad2d96); the tile pipeline model finds the
 19-word admission limit one beat too high at its scale (design review item T2), and the bench's
 directed test for that case is not written; the top's own scan chains are not stitched; the tile
 views used by the top come from the placed tile with ideal clocks.
