@@ -27,6 +27,15 @@ module coal_tile_tb;
   localparam int K_SAFE = 11;
   localparam int K_EDGE = 12;
   localparam int K_TINY = 13;
+  localparam int K_CHAIN_START = 14;
+  localparam int K_CHAIN_HOLE = 15;
+  localparam int K_CHAIN_WIDE = 16;
+  localparam int K_SAME_START = 17;
+  localparam int K_DOUBLED = 18;
+  localparam int K_OVERLAP = 19;
+  localparam int K_ORDER = 20;
+  localparam int K_RUNS = 21;
+  localparam int K_LIMITS = 22;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_NEVER = 1;
@@ -51,6 +60,8 @@ module coal_tile_tb;
 
   typedef struct packed {
     bit     idle;
+    int     kind;
+    int     variant;
     batch_t batch;
   } entry_t;
 
@@ -272,7 +283,9 @@ module coal_tile_tb;
     hypothesis.owner_high.push_back(high);
   endfunction
 
-  // Fold decision for batch id against the word held from batch id - 1
+  // A fold must happen when both batches were accepted in consecutive cycles and the pipeline
+  // could not stall around them, and must not happen when an idle cycle separated them under the
+  // same conditions. Otherwise either outcome is accepted.
   function automatic int fold_rule(input int id);
     int older;
     older = id - 1;
@@ -327,6 +340,8 @@ module coal_tile_tb;
     hypotheses[0].folds.delete();
   endfunction
 
+  // Latency is judged only when egress was ready from two cycles before acceptance, because
+  // in_ready is computed a cycle ahead from registered state.
   function automatic void note_first_word(input int low, input int high);
     int latency;
     for (int id = low; id <= high; id++) begin
@@ -452,7 +467,6 @@ module coal_tile_tb;
   counter_read_t counter_reads [$];
   int            counter_checked;
   int            counter_skipped;
-  bit            update_offset_ok [5:6];
   bit            fold_offset_ok [6:7];
 
   function automatic void reset_registers();
@@ -492,11 +506,13 @@ module coal_tile_tb;
     endcase
   endfunction
 
-  // Counter reads are judged once every fold before them is known
+  // Counter reads are judged once every fold before them is known. Updates and nulls count in
+  // the cycle the batch leaves S4, five cycles after acceptance. A fold may count as the S6
+  // register is loaded or in the cycle after, six or seven cycles after acceptance, but the same
+  // one must hold for the whole run.
   function automatic void judge_counter_reads(input bit without_folds);
     counter_read_t read;
-    bit            match [2];
-    int            first_offset;
+    logic [31:0]   expected;
     while (counter_reads.size() > 0) begin
       read = counter_reads.pop_front();
       if (!read.exact || (without_folds && read.counter == CNT_FOLDS)) begin
@@ -504,32 +520,16 @@ module coal_tile_tb;
         continue;
       end
       counter_checked++;
-      if (read.counter == CNT_WORDS) begin
-        if (read.value != counter_expected(read, 0))
-          fail($sformatf("CNT_WORDS read in cycle %0d gave %0d, expected %0d",
-                         read.read_cycle, read.value, counter_expected(read, 0)));
-        continue;
-      end
-      first_offset = (read.counter == CNT_FOLDS) ? 6 : 5;
-      for (int k = 0; k < 2; k++)
-        match[k] = read.value == counter_expected(read, first_offset + k);
       if (read.counter == CNT_FOLDS) begin
-        fold_offset_ok[6] &= match[0];
-        fold_offset_ok[7] &= match[1];
-        if (!fold_offset_ok[6] && !fold_offset_ok[7])
-          fail($sformatf("CNT_FOLDS read in cycle %0d gave %0d, expected %0d", read.read_cycle,
-                         read.value, counter_expected(read, 7)));
+        fold_offset_ok[6] &= read.value == counter_expected(read, 6);
+        fold_offset_ok[7] &= read.value == counter_expected(read, 7);
+        expected = counter_expected(read, fold_offset_ok[7] ? 7 : 6);
       end else begin
-        update_offset_ok[5] &= match[0];
-        update_offset_ok[6] &= match[1];
-        if (!update_offset_ok[5] && !update_offset_ok[6])
-          fail($sformatf("%s read in cycle %0d gave %0d, expected %0d", counter_name(read.counter),
-                         read.read_cycle, read.value, counter_expected(read, 5)));
+        expected = counter_expected(read, (read.counter == CNT_WORDS) ? 0 : 5);
       end
-      if (!update_offset_ok[5] && !update_offset_ok[6])
-        update_offset_ok[5] = 1;
-      if (!fold_offset_ok[6] && !fold_offset_ok[7])
-        fold_offset_ok[7] = 1;
+      if (read.value != expected)
+        fail($sformatf("%s read in cycle %0d gave %0d, expected %0d", counter_name(read.counter),
+                       read.read_cycle, read.value, expected));
     end
   endfunction
 
@@ -548,6 +548,10 @@ module coal_tile_tb;
   csr_op_t   csr_queue [$];
   csr_op_t   after_reset_op;
   bit        after_reset_pending;
+  csr_op_t   last_reset_op;
+  bit        last_reset_pending;
+  bit        quiet_request;
+  bit        quiet_counters;
   logic [31:0] chain_address;
   logic [31:0] same_address;
   int        pair_left;
@@ -561,10 +565,7 @@ module coal_tile_tb;
   logic [31:0] csr_result [int];
 
   // State of the cycle that just ended
-  bit          issued_valid;
   csr_op_t     issued_op;
-  logic [31:0] issued_expected;
-  bit          issued_counter;
   bit          response_due;
   csr_op_t     response_op;
   logic [31:0] response_expected;
@@ -621,7 +622,7 @@ module coal_tile_tb;
     return region_base + (random32() % (span + 1));
   endfunction
 
-  function automatic batch_t make_batch(input int kind);
+  function automatic batch_t make_batch(input int kind, input int variant);
     logic [31:0] lane_addr [8];
     bit          be_zero [8];
     logic [31:0] base;
@@ -629,9 +630,15 @@ module coal_tile_tb;
     int          width;
     int          distinct;
     int          choice;
+    bit          mix;
+    bit          hole;
+    logic [31:0] hole_address;
     batch_t      batch;
     for (int lane = 0; lane < 8; lane++)
       be_zero[lane] = 0;
+    mix = 0;
+    hole = 0;
+    hole_address = 0;
     base = region_address();
     case (kind)
       K_WORKLOAD: begin
@@ -649,12 +656,12 @@ module coal_tile_tb;
         step = 1 + (random32() & 32'h3F);
         for (int lane = 0; lane < 8; lane++)
           lane_addr[lane] = base + step * lane;
-        shuffle(lane_addr);
+        mix = 1;
       end
       K_FOUR: begin
         for (int lane = 0; lane < 8; lane++)
           lane_addr[lane] = base + 32'(lane < 4 ? lane : random_below(4)) * 3;
-        shuffle(lane_addr);
+        mix = 1;
       end
       K_ONE: begin
         for (int lane = 0; lane < 8; lane++)
@@ -666,16 +673,85 @@ module coal_tile_tb;
           be_zero[lane] = 1;
         end
       end
-      K_SAME: begin
+      K_SAME, K_SAME_START: begin
+        if (kind == K_SAME_START)
+          same_address = random32();
         for (int lane = 0; lane < 8; lane++)
           lane_addr[lane] = same_address;
       end
-      K_CHAIN: begin
+      K_CHAIN, K_CHAIN_START, K_CHAIN_HOLE: begin
+        if (kind == K_CHAIN_START)
+          chain_address = random32();
         distinct = 1 + random_below(4);
         for (int lane = 0; lane < 8; lane++)
           lane_addr[lane] = chain_address + 32'(lane < distinct ? lane : random_below(distinct));
-        shuffle(lane_addr);
+        mix = 1;
+        hole = (kind == K_CHAIN_HOLE);
+        hole_address = chain_address;
         chain_address = chain_address + 32'(distinct - 1);
+      end
+      K_CHAIN_WIDE: begin
+        step = 1 + (random32() & 32'hFF);
+        for (int lane = 0; lane < 8; lane++)
+          lane_addr[lane] = chain_address + step * lane;
+        mix = 1;
+        chain_address = chain_address + step * 7;
+      end
+      K_OVERLAP: begin
+        for (int lane = 0; lane < 8; lane++)
+          lane_addr[lane] = (variant < 4) ? 32'(variant) * 32'h4000_0000 : base;
+      end
+      K_ORDER: begin
+        for (int lane = 0; lane < 8; lane++) begin
+          case (variant % 4)
+            0: lane_addr[lane] = base + 32'(lane);
+            1: lane_addr[lane] = base - 32'(lane) * 7;
+            2: lane_addr[lane] = {lane[0], base[30:0]} + 32'(lane);
+            default: lane_addr[lane] = random32();
+          endcase
+        end
+        if (variant == 4) begin
+          lane_addr[0] = 32'hFFFF_FFFF;
+          lane_addr[7] = 32'h0000_0000;
+        end
+        if (variant % 4 == 3)
+          mix = 1;
+      end
+      K_RUNS: begin
+        for (int lane = 0; lane < 8; lane++) begin
+          lane_addr[lane] = base + 32'(random_below(1 + variant % 5));
+          be_zero[lane] = chance(15);
+        end
+      end
+      K_LIMITS: begin
+        for (int lane = 0; lane < 8; lane++) begin
+          case (variant)
+            0: begin
+              case (random_below(6))
+                0: lane_addr[lane] = 32'h0000_0FFF;
+                1: lane_addr[lane] = 32'h0000_1000;
+                2: lane_addr[lane] = 32'h0000_1FFF;
+                3: lane_addr[lane] = 32'h0000_2000;
+                4: lane_addr[lane] = 32'h0000_1000 + 32'(random_below(4096));
+                default: lane_addr[lane] = random32();
+              endcase
+            end
+            1: lane_addr[lane] = 32'h8000_0000 + 32'(random_below(3)) - 32'd1;
+            2: lane_addr[lane] = 32'h0000_00F0 + 32'(random_below(32));
+            3: begin
+              lane_addr[lane] = 32'hFFFF_FFE8 + 32'(random_below(24));
+              be_zero[lane] = chance(10);
+            end
+            default: lane_addr[lane] = 32'(random_below(8));
+          endcase
+        end
+      end
+      K_DOUBLED: begin
+        for (int lane = 0; lane < 8; lane++)
+          lane_addr[lane] = base + 32'(lane % 4) * 9;
+        mix = 1;
+        for (int lane = 0; lane < 8; lane++)
+          be_zero[lane] = chance(30);
       end
       K_PAIRS: begin
         if (pair_left < 0)
@@ -687,7 +763,7 @@ module coal_tile_tb;
           lane_addr[lane] = base + 32'(lane < distinct ? lane : random_below(distinct > 0 ? distinct : 1)) * 5;
           be_zero[lane] = distinct == 0;
         end
-        shuffle(lane_addr);
+        mix = 1;
       end
       K_SAFE: begin
         for (int lane = 0; lane < 8; lane++) begin
@@ -726,7 +802,19 @@ module coal_tile_tb;
         end
       end
     endcase
+    if (mix)
+      shuffle(lane_addr);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (hole && lane_addr[lane] == hole_address)
+        be_zero[lane] = 1;
+    end
     batch = fill_lanes(lane_addr, be_zero);
+    if (kind == K_OVERLAP && variant == 1)
+      batch.be = 32'hFFFF_FFFF;
+    if (kind == K_OVERLAP && variant == 2)
+      batch.be = {4'b1000, 4'b0100, 4'b0010, 4'b0001, 4'b1000, 4'b0100, 4'b0010, 4'b0001};
+    if (kind == K_OVERLAP && variant == 3)
+      batch.be = {4'b0000, 4'b0000, 4'b0011, 4'b1111, 4'b1100, 4'b0001, 4'b0110, 4'b1111};
     return batch;
   endfunction
 
@@ -749,7 +837,8 @@ module coal_tile_tb;
       $finish;
     end
 
-    // Histories for this cycle
+    // Histories for this cycle. A cycle is calm when egress is ready and no batch of more than
+    // four words enters, so staging cannot fill and the pipeline cannot stall.
     accepted = in_valid && in_ready && rst_n;
     not_calm = !out_ready || (accepted && count_bound(in_addr, in_be) > 4);
     updates_at[cycle] = 0;
@@ -893,6 +982,7 @@ module coal_tile_tb;
       first_seen[batch_count] = -1;
       late_reported[batch_count] = 0;
       exact_latency[batch_count] = 0;
+      // With nothing ahead the first word is out in exactly 9 cycles, or 10 when it is held
       if (count > 0 && scoreboard_empty() && ready_through(cycle - 20, cycle) &&
           (last_accept <= cycle - 20 || batch_count == epoch_start))
         exact_latency[batch_count] = (count == 1) ? 10 : 9;
@@ -972,13 +1062,18 @@ module coal_tile_tb;
       in_valid <= 1'b0;
     end else if (!in_valid || accepted) begin
       entry.idle = 1;
+      entry.kind = K_NONE;
+      entry.variant = 0;
       entry.batch = '0;
       if (directed.size() > 0)
         entry = directed.pop_front();
       else if (traffic_kind != K_NONE && chance(traffic_percent)) begin
         entry.idle = 0;
-        entry.batch = make_batch(traffic_kind);
+        entry.kind = traffic_kind;
+        entry.variant = 0;
       end
+      if (!entry.idle && entry.kind != K_NONE)
+        entry.batch = make_batch(entry.kind, entry.variant);
       if (entry.idle) begin
         in_valid <= 1'b0;
         in_addr <= {8{random32()}};
@@ -1025,6 +1120,13 @@ module coal_tile_tb;
       csr_we <= after_reset_op.we;
       csr_addr <= after_reset_op.addr;
       csr_wdata <= after_reset_op.wdata;
+    end else if (!next_rst_n && reset_left == 0 && last_reset_pending) begin
+      last_reset_pending = 0;
+      issued_op = last_reset_op;
+      csr_req <= 1'b1;
+      csr_we <= last_reset_op.we;
+      csr_addr <= last_reset_op.addr;
+      csr_wdata <= last_reset_op.wdata;
     end else if (csr_queue.size() > 0) begin
       issued_op = csr_queue.pop_front();
       csr_req <= 1'b1;
@@ -1034,21 +1136,26 @@ module coal_tile_tb;
     end
   end
 
-  // Sequence helpers, run on falling edges
+  // Sequence tasks, run on falling edges
   task automatic tick(input int count = 1);
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic push_batch(input batch_t batch);
+  // Batches of a kind are made when they reach ingress, in queue order
+  task automatic push_kind(input int kind, input int count = 1, input int variant = 0);
     entry_t entry;
     entry.idle = 0;
-    entry.batch = batch;
-    directed.push_back(entry);
+    entry.kind = kind;
+    entry.variant = variant;
+    entry.batch = '0;
+    repeat (count) directed.push_back(entry);
   endtask
 
   task automatic push_idle(input int count = 1);
     entry_t entry;
     entry.idle = 1;
+    entry.kind = K_NONE;
+    entry.variant = 0;
     entry.batch = '0;
     repeat (count) directed.push_back(entry);
   endtask
@@ -1115,27 +1222,74 @@ module coal_tile_tb;
       csr_read(4'(counter), value);
   endtask
 
-  // Stop traffic and wait until every expected word has left
+  // Quiet points are served by one process, so their code is built once
   task automatic wait_quiet();
-    int waited;
-    traffic_kind = K_NONE;
-    ready_mode = READY_ALWAYS;
-    drain_directed();
-    waited = 0;
-    while (waited < 3000 && !(scoreboard_done() && cycle - last_accept > 30 && idle_egress > 20 &&
-                              calm_through(cycle - EXACT_HISTORY - 1, cycle))) begin
+    quiet_counters = 0;
+    quiet_request = 1;
+    while (quiet_request)
       tick();
-      waited++;
-    end
-    settle_scoreboard();
-    judge_counter_reads(0);
   endtask
 
   task automatic check_counters();
-    wait_quiet();
-    read_counters();
-    tick(2);
-    judge_counter_reads(0);
+    quiet_counters = 1;
+    quiet_request = 1;
+    while (quiet_request)
+      tick();
+  endtask
+
+  initial begin : quiet_service
+    int          waited;
+    logic [31:0] value;
+    quiet_request = 0;
+    forever begin
+      tick();
+      if (quiet_request) begin
+        // Stop traffic and wait until every expected word has left
+        traffic_kind = K_NONE;
+        ready_mode = READY_ALWAYS;
+        drain_directed();
+        waited = 0;
+        while (waited < 3000 && !(scoreboard_done() && cycle - last_accept > 30 && idle_egress > 20 &&
+                                  calm_through(cycle - EXACT_HISTORY - 1, cycle))) begin
+          tick();
+          waited++;
+        end
+        settle_scoreboard();
+        judge_counter_reads(0);
+        if (quiet_counters) begin
+          for (int counter = CNT_UPDATES; counter <= CNT_NULLS; counter++)
+            csr_read(4'(counter), value);
+          tick(2);
+          judge_counter_reads(0);
+        end
+        quiet_request = 0;
+      end
+    end
+  end
+
+  // A request in the last cycle of reset, which must be ignored, and one in the first cycle after
+  task automatic arm_reset_requests();
+    csr_op_t op;
+    op.we = chance(70);
+    op.addr = 4'(random_below(7));
+    op.wdata = random32();
+    if (op.addr == 4'd0)
+      op.wdata[0] = 1'b0;
+    op.tag = next_tag;
+    next_tag++;
+    csr_done[op.tag] = 0;
+    last_reset_op = op;
+    last_reset_pending = 1;
+    op.we = chance(30);
+    op.addr = 4'(random_below(16));
+    op.wdata = random32();
+    if (op.addr == 4'd0)
+      op.wdata[0] = 1'b1;
+    op.tag = next_tag;
+    next_tag++;
+    csr_done[op.tag] = 0;
+    after_reset_op = op;
+    after_reset_pending = 1;
   endtask
 
   task automatic pulse_reset(input int length);
@@ -1186,209 +1340,110 @@ module coal_tile_tb;
   endtask
 
   task automatic run_sort_merge();
-    logic [31:0] lane_addr [8];
-    bit          be_zero [8];
-    batch_t      batch;
-    logic [31:0] base;
     ready_mode = READY_ALWAYS;
     tick(30);
 
     // One word, byte enables overlapping
     for (int trial = 0; trial < 12; trial++) begin
-      base = (trial < 4) ? 32'(trial) * 32'h4000_0000 : random32();
-      for (int lane = 0; lane < 8; lane++) begin
-        lane_addr[lane] = base;
-        be_zero[lane] = 0;
-      end
-      batch = fill_lanes(lane_addr, be_zero);
-      if (trial == 1)
-        batch.be = 32'hFFFF_FFFF;
-      if (trial == 2)
-        batch.be = {4'b1000, 4'b0100, 4'b0010, 4'b0001, 4'b1000, 4'b0100, 4'b0010, 4'b0001};
-      if (trial == 3)
-        batch.be = {4'b0000, 4'b0000, 4'b0011, 4'b1111, 4'b1100, 4'b0001, 4'b0110, 4'b1111};
-      push_batch(batch);
+      push_kind(K_OVERLAP, 1, trial);
       push_idle(trial % 2 == 0 ? 20 : 1);
     end
-    drain_directed();
-    tick(20);
 
     // Eight distinct, in several orders
     for (int trial = 0; trial < 16; trial++) begin
-      base = random32();
-      for (int lane = 0; lane < 8; lane++) begin
-        be_zero[lane] = 0;
-        case (trial % 4)
-          0: lane_addr[lane] = base + 32'(lane);
-          1: lane_addr[lane] = base - 32'(lane) * 7;
-          2: lane_addr[lane] = {lane[0], base[30:0]} + 32'(lane);
-          default: lane_addr[lane] = random32();
-        endcase
-      end
-      if (trial == 4) begin
-        lane_addr[0] = 32'hFFFF_FFFF;
-        lane_addr[7] = 32'h0000_0000;
-      end
-      if (trial % 4 == 3)
-        shuffle(lane_addr);
-      push_batch(fill_lanes(lane_addr, be_zero));
+      push_kind(K_ORDER, 1, trial);
       push_idle(trial % 3 == 0 ? 20 : 0);
     end
-    drain_directed();
-    tick(20);
 
     // Runs of equal addresses with ties broken by lane
     for (int trial = 0; trial < 300; trial++) begin
-      base = random32();
-      for (int lane = 0; lane < 8; lane++) begin
-        lane_addr[lane] = base + 32'(random_below(1 + trial % 5));
-        be_zero[lane] = chance(15);
-      end
-      push_batch(fill_lanes(lane_addr, be_zero));
+      push_kind(K_RUNS, 1, trial);
       if (trial % 50 == 0)
         push_idle(20);
     end
-    drain_directed();
 
     // All null
     for (int trial = 0; trial < 6; trial++) begin
-      push_batch(make_batch(K_NULL));
+      push_kind(K_NULL);
       push_idle(trial % 2 == 0 ? 0 : 15);
     end
-    drain_directed();
     check_counters();
 
-    // Region edges
+    // Region edges, with the region changed only while nothing is in flight
     set_region(32'h0000_1000, 32'h0000_1FFF);
     for (int trial = 0; trial < 40; trial++) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        be_zero[lane] = 0;
-        case (random_below(6))
-          0: lane_addr[lane] = 32'h0000_0FFF;
-          1: lane_addr[lane] = 32'h0000_1000;
-          2: lane_addr[lane] = 32'h0000_1FFF;
-          3: lane_addr[lane] = 32'h0000_2000;
-          4: lane_addr[lane] = 32'h0000_1000 + 32'(random_below(4096));
-          default: lane_addr[lane] = random32();
-        endcase
-      end
-      push_batch(fill_lanes(lane_addr, be_zero));
+      push_kind(K_LIMITS, 1, 0);
       push_idle(trial % 8 == 0 ? 20 : 0);
     end
     check_counters();
     set_region(32'h8000_0000, 32'h8000_0000);
-    for (int trial = 0; trial < 20; trial++) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        lane_addr[lane] = 32'h8000_0000 + 32'(random_below(3)) - 32'd1;
-        be_zero[lane] = 0;
-      end
-      push_batch(fill_lanes(lane_addr, be_zero));
-    end
+    push_kind(K_LIMITS, 20, 1);
     check_counters();
     set_region(32'h0000_0100, 32'h0000_00FF);
-    for (int trial = 0; trial < 20; trial++) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        lane_addr[lane] = 32'h0000_00F0 + 32'(random_below(32));
-        be_zero[lane] = 0;
-      end
-      push_batch(fill_lanes(lane_addr, be_zero));
-    end
+    push_kind(K_LIMITS, 20, 2);
     check_counters();
     set_region(32'hFFFF_FFF0, 32'hFFFF_FFFF);
-    for (int trial = 0; trial < 20; trial++) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        lane_addr[lane] = 32'hFFFF_FFE8 + 32'(random_below(24));
-        be_zero[lane] = chance(10);
-      end
-      push_batch(fill_lanes(lane_addr, be_zero));
-    end
+    push_kind(K_LIMITS, 20, 3);
     check_counters();
     set_region(32'h0000_0000, 32'h0000_0003);
-    for (int trial = 0; trial < 20; trial++) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        lane_addr[lane] = 32'(random_below(8));
-        be_zero[lane] = 0;
-      end
-      push_batch(fill_lanes(lane_addr, be_zero));
-    end
+    push_kind(K_LIMITS, 20, 4);
     check_counters();
     set_region(32'h0000_0000, 32'hFFFF_FFFF);
   endtask
 
   task automatic run_boundary();
-    batch_t      batch;
-    logic [31:0] previous;
-    logic [31:0] step;
-    logic [31:0] lane_addr [8];
     ready_mode = READY_ALWAYS;
     tick(50);
 
     // One address for many batches in a row, so folds alternate
-    same_address = random32();
-    for (int trial = 0; trial < 24; trial++)
-      push_batch(make_batch(K_SAME));
+    push_kind(K_SAME_START);
+    push_kind(K_SAME, 23);
     push_idle(20);
-    drain_directed();
 
     // Chains in which each batch starts at the previous batch's last address
-    chain_address = random32();
-    for (int trial = 0; trial < 30; trial++)
-      push_batch(make_batch(K_CHAIN));
+    push_kind(K_CHAIN_START);
+    push_kind(K_CHAIN, 29);
     push_idle(20);
 
     // Chains broken by an idle cycle or an empty batch, so no fold is allowed
-    chain_address = random32();
-    for (int trial = 0; trial < 16; trial++) begin
-      push_batch(make_batch(K_CHAIN));
+    push_kind(K_CHAIN_START);
+    push_idle(1);
+    for (int trial = 0; trial < 15; trial++) begin
+      push_kind(K_CHAIN);
       push_idle(1);
     end
-    chain_address = random32();
-    for (int trial = 0; trial < 16; trial++) begin
-      push_batch(make_batch(K_CHAIN));
-      push_batch(make_batch(K_NULL));
+    push_kind(K_CHAIN_START);
+    push_kind(K_NULL);
+    for (int trial = 0; trial < 15; trial++) begin
+      push_kind(K_CHAIN);
+      push_kind(K_NULL);
     end
     push_idle(20);
 
     // A newer batch whose lanes at the held address are null
-    chain_address = random32();
-    for (int trial = 0; trial < 16; trial++) begin
-      previous = chain_address;
-      batch = make_batch(K_CHAIN);
-      for (int lane = 0; lane < 8; lane++) begin
-        if (trial % 2 == 1 && batch.addr[32*lane +: 32] == previous)
-          batch.be[4*lane +: 4] = 4'b0000;
-      end
-      push_batch(batch);
+    push_kind(K_CHAIN_START);
+    for (int trial = 0; trial < 8; trial++) begin
+      push_kind(K_CHAIN_HOLE);
+      push_kind(K_CHAIN);
     end
     push_idle(20);
-    drain_directed();
     check_counters();
 
     // Same patterns under back-pressure and with eight-word batches
     ready_mode = READY_RANDOM;
     ready_percent = 60;
-    same_address = random32();
-    for (int trial = 0; trial < 30; trial++)
-      push_batch(make_batch(K_SAME));
-    chain_address = random32();
+    push_kind(K_SAME_START);
+    push_kind(K_SAME, 29);
+    push_kind(K_CHAIN_START);
     for (int trial = 0; trial < 60; trial++) begin
-      push_batch(make_batch(K_CHAIN));
+      push_kind(K_CHAIN);
       if (chance(20))
         push_idle(1 + random_below(3));
     end
     drain_directed();
     ready_mode = READY_ALWAYS;
-    for (int trial = 0; trial < 40; trial++) begin
-      step = 1 + (random32() & 32'hFF);
-      for (int lane = 0; lane < 8; lane++)
-        lane_addr[lane] = chain_address + step * lane;
-      shuffle(lane_addr);
-      batch = make_batch(K_ONE);
-      for (int lane = 0; lane < 8; lane++)
-        batch.addr[32*lane +: 32] = lane_addr[lane];
-      chain_address = chain_address + step * 7;
-      push_batch(batch);
-    end
+    push_kind(K_CHAIN_START);
+    push_kind(K_CHAIN_WIDE, 40);
     drain_directed();
     traffic_percent = 70;
     traffic_kind = K_TINY;
@@ -1403,28 +1458,28 @@ module coal_tile_tb;
 
     // Patterns averaging four words must run at one batch a cycle
     for (int trial = 0; trial < 120; trial++)
-      push_batch(make_batch(trial % 2 == 0 ? K_DISTINCT : K_NULL));
+      push_kind(trial % 2 == 0 ? K_DISTINCT : K_NULL);
     expect_ready_high = 1;
     drain_directed();
     expect_ready_high = 0;
     wait_quiet();
     for (int trial = 0; trial < 120; trial++)
-      push_batch(make_batch(trial % 4 < 2 ? K_DISTINCT : K_NULL));
+      push_kind(trial % 4 < 2 ? K_DISTINCT : K_NULL);
     expect_ready_high = 1;
     drain_directed();
     expect_ready_high = 0;
     wait_quiet();
     pair_left = -1;
     for (int trial = 0; trial < 160; trial++)
-      push_batch(make_batch(K_PAIRS));
+      push_kind(K_PAIRS);
     for (int trial = 0; trial < 100; trial++)
-      push_batch(make_batch(K_FOUR));
+      push_kind(K_FOUR);
     expect_ready_high = 1;
     drain_directed();
     expect_ready_high = 0;
     wait_quiet();
-    for (int trial = 0; trial < 100; trial++)
-      push_batch(make_batch(K_ONE));
+    push_kind(K_DOUBLED, 100);
+    push_kind(K_ONE, 100);
     expect_ready_high = 1;
     drain_directed();
     expect_ready_high = 0;
@@ -1432,14 +1487,54 @@ module coal_tile_tb;
 
     // Eight words a batch, latency checked on every batch
     for (int trial = 0; trial < 160; trial++)
-      push_batch(make_batch(K_DISTINCT));
+      push_kind(K_DISTINCT);
     drain_directed();
+    wait_quiet();
+
+    // Eight words a batch through short egress stalls and releases of a full staging
+    traffic_percent = 100;
+    traffic_kind = K_DISTINCT;
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    tick(300);
+    for (int trial = 0; trial < 8; trial++) begin
+      ready_mode = READY_NEVER;
+      tick(4 + random_below(12));
+      ready_mode = READY_ALWAYS;
+      tick(20 + random_below(20));
+    end
+    wait_quiet();
+
+    // Mixed batches through short egress stalls, which brings latency up to the limit
+    for (int phase = 0; phase < 80; phase++) begin
+      case (random_below(4))
+        0: traffic_kind = K_MIXED;
+        1: traffic_kind = K_ONE;
+        2: traffic_kind = K_FOUR;
+        default: traffic_kind = K_DISTINCT;
+      endcase
+      traffic_percent = 60 + random_below(41);
+      case (random_below(4))
+        0: ready_mode = READY_ALWAYS;
+        1: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 70 + random_below(30);
+        end
+        2: begin
+          ready_mode = READY_NEVER;
+          tick(1 + random_below(10));
+          ready_mode = READY_ALWAYS;
+        end
+        default: ready_mode = READY_BURSTY;
+      endcase
+      tick(10 + random_below(30));
+    end
     wait_quiet();
 
     // Bursts of one-word and eight-word batches
     for (int burst = 0; burst < 40; burst++) begin
       for (int trial = 0; trial < 1 + random_below(8); trial++)
-        push_batch(make_batch(burst % 3 == 2 ? K_DISTINCT : K_ONE));
+        push_kind(burst % 3 == 2 ? K_DISTINCT : K_ONE);
       push_idle(1 + random_below(4));
     end
     drain_directed();
@@ -1453,10 +1548,10 @@ module coal_tile_tb;
     // Held word released into a bubble while staging is full: egress blocked, batches of eight,
     // eight, eight and one word, then nothing (review case S1)
     ready_mode = READY_NEVER;
-    push_batch(make_batch(K_DISTINCT));
-    push_batch(make_batch(K_DISTINCT));
-    push_batch(make_batch(K_DISTINCT));
-    push_batch(make_batch(K_ONE));
+    push_kind(K_DISTINCT);
+    push_kind(K_DISTINCT);
+    push_kind(K_DISTINCT);
+    push_kind(K_ONE);
     push_idle(40);
     drain_directed();
     tick(40);
@@ -1524,6 +1619,7 @@ module coal_tile_tb;
 
       // Requests in the cycle before reset and during reset are not answered
       tag = csr_push(0, 4'd0, 32'h0);
+      arm_reset_requests();
       tick();
       withdraw_batch = 1;
       reset_left = (round == 1) ? 1 : 8;
@@ -1535,6 +1631,11 @@ module coal_tile_tb;
       withdraw_batch = 0;
       if (csr_acked[tag])
         fail("request before reset answered in reset");
+      csr_wait(after_reset_op.tag);
+      if (!csr_acked[after_reset_op.tag])
+        fail("request in the first cycle after reset not answered");
+      if (csr_acked[last_reset_op.tag])
+        fail("request in the last cycle of reset answered");
 
       // No stale word may leave after reset
       expect_no_egress = 1;
@@ -1699,16 +1800,8 @@ module coal_tile_tb;
 
       // Reset alone at a random point, then a batch and a request in its first cycle
       length = (round % 3 == 0) ? 1 : (round % 3 == 1) ? 8 : 1 + random_below(10);
-      op.we = chance(30);
-      op.addr = 4'(random_below(16));
-      op.wdata = random32();
-      if (op.addr == 4'd0)
-        op.wdata[0] = 1'b1;
-      op.tag = next_tag;
-      next_tag++;
-      csr_done[op.tag] = 0;
-      after_reset_op = op;
-      after_reset_pending = 1;
+      arm_reset_requests();
+      op = after_reset_op;
       if (chance(50))
         ready_mode = READY_ALWAYS;
       traffic_percent = 100;
@@ -1719,6 +1812,8 @@ module coal_tile_tb;
       csr_wait(op.tag);
       if (!csr_acked[op.tag])
         fail("request in the first cycle after reset not answered");
+      if (csr_acked[last_reset_op.tag])
+        fail("request in the last cycle of reset answered");
       ready_mode = READY_RANDOM;
       if (round % 5 == 4) begin
         csr_read(4'd0, value);
@@ -1768,8 +1863,6 @@ module coal_tile_tb;
     not_calm_sum[0] = 0;
     for (int counter = 3; counter <= 6; counter++)
       clear_cycle[counter] = 0;
-    update_offset_ok[5] = 1;
-    update_offset_ok[6] = 1;
     fold_offset_ok[6] = 1;
     fold_offset_ok[7] = 1;
     reset_end = 0;
@@ -1790,6 +1883,7 @@ module coal_tile_tb;
     expect_ready_high = 0;
     expect_no_egress = 0;
     after_reset_pending = 0;
+    last_reset_pending = 0;
     counter_checked = 0;
     counter_skipped = 0;
     bursty_ready = 0;
@@ -1835,8 +1929,8 @@ module coal_tile_tb;
     endcase
     if (counter_checked == 0 && test_name != "workload")
       fail("no counter read was checked");
-    $display("counter reads checked %0d, skipped %0d, folds %0d, batches %0d, cycles %0d",
-             counter_checked, counter_skipped, folds_committed, batch_count, cycle);
+    $display("counter reads checked %0d, skipped %0d, folds %0d, batches %0d, cycles %0d, largest latency %0d",
+             counter_checked, counter_skipped, folds_committed, batch_count, cycle, max_latency);
     if (errors == 0)
       $display("BENCH PASS");
     else
