@@ -48,7 +48,7 @@ recorded in `runs/`).
 | DRC, LVS | no class beyond a stock block's | not run | |
 
 Open beyond the table: coverage is not yet part of CI, and the mutant checks pass with survivors in
-the tile's admission logic that no test reaches yet (tile 26 of 30 and 15 of 20 in control logic; top 27 of 30 and 18 of
+the tile's admission logic that no test reaches yet (tile 26 of 30 and 17 of 20 in control logic, commit 9afda69; top 27 of 30 and 18 of
 20; `signoff run --only mutants` on commit 8ad2d96); the tile pipeline model finds the
 19-word admission limit one beat too high at its scale (design review item T2), and the bench's
 directed test for that case is not written; the top's own scan chains are not stitched; the tile
