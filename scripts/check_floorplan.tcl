@@ -6,7 +6,7 @@ set target_width 86.4
 set target_utilization 0.52
 # The placed tile may exceed the floorplan's utilization by the port buffers and repair, up to
 # this margin, and must not fall more than half a point below it.
-set utilization_margin {-0.005 0.06}
+set utilization_margin {-0.005 0.02}
 set top_layer 6
 set chain_count 8
 set chain_limit 1000
