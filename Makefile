@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE tile-synth tile-floorplan tile-global-place tile-place tile-check tile-constraints \
+.PHONY: FORCE tile-cts tile-route tile-gds tile-synth tile-floorplan tile-global-place tile-place tile-check tile-constraints \
 	tile-early tile-picture top-synth top-early model ci ci-tile clean-tile test
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -36,6 +36,24 @@ define run_stage
 	  tail -20 $(1)/logs/$(3).log; echo "$(3) failed, see $(1)/logs/$(3).log"; exit 1; \
 	fi; \
 	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(1)/reports/runtime.txt
+endef
+
+# GDS of a level: KLayout's technology with the LEF files named relative to the DEF's folder, then
+# the final DEF streamed with the kit's cell layouts (and the tile's, at the top)
+# gds_stream LEVEL_DIR DESIGN EXTRA_LEFS EXTRA_GDS
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+define gds_stream
+	@mkdir -p $(1)/logs
+	@echo "== 6_gds"
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(1) --use-relative-paths \
+	  > $(1)/logs/6_gds.log 2>&1
+	klayout -zz -rd design=$(2) -rd def_file=$(1)/6_final.def -rd lyt_file=$(1)/klayout.lyt \
+	  -rd gds_files="$(KIT_GDS) $(4)" -rd out_file=$(1)/6_final.gds -r flow/lib/gds.py >> $(1)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(1)/logs/6_gds.log; exit 1; }
 endef
 
 # Hash stamps: a stage depends on its stamp alone, and the stamp is rewritten only when the content
@@ -108,6 +126,41 @@ $(TILE)/3_place.odb: $(TILE)/stamps/detail_place
 
 tile-place: $(TILE)/3_place.odb
 
+# Tile clock tree, routing and final database
+$(TILE)/stamps/clock_tree: $(TILE)/3_place.odb FORCE
+	@$(STAMP) $@ $(TILE)/3_place.odb $(TILE_OPEN) flow/lib/clock_tree.tcl flow/coal_tile/clock.tcl \
+	  flow/sdc/coal_tile_func.sdc $(TILE_SETUP)@Placement $(TILE_SETUP)@Repair $(TILE_SETUP)@Clock\ tree
+
+$(TILE)/4_cts.odb: $(TILE)/stamps/clock_tree
+	$(call run_stage,$(TILE),$(TILE_SETUP),4_cts,$(OPENROAD) flow/lib/clock_tree.tcl)
+
+$(TILE)/stamps/global_route: $(TILE)/4_cts.odb FORCE
+	@$(STAMP) $@ $(TILE)/4_cts.odb $(TILE_OPEN) flow/lib/global_route.tcl flow/sdc/coal_tile_func.sdc \
+	  $(TILE_SETUP)@Placement $(TILE_SETUP)@Repair $(TILE_SETUP)@Clock\ tree $(TILE_SETUP)@Routing
+
+$(TILE)/5_1_grt.odb: $(TILE)/stamps/global_route
+	$(call run_stage,$(TILE),$(TILE_SETUP),5_1_grt,$(OPENROAD) flow/lib/global_route.tcl)
+
+$(TILE)/stamps/detail_route: $(TILE)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(TILE)/5_1_grt.odb $(TILE_OPEN) flow/lib/detail_route.tcl flow/sdc/coal_tile_func.sdc \
+	  $(TILE_SETUP)@Routing
+
+$(TILE)/5_2_route.odb: $(TILE)/stamps/detail_route
+	$(call run_stage,$(TILE),$(TILE_SETUP),5_2_route,$(OPENROAD) flow/lib/detail_route.tcl)
+
+$(TILE)/stamps/finish: $(TILE)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(TILE)/5_2_route.odb $(TILE_OPEN) flow/lib/finish.tcl
+
+$(TILE)/6_final.odb: $(TILE)/stamps/finish
+	$(call run_stage,$(TILE),$(TILE_SETUP),6_final,$(OPENROAD) flow/lib/finish.tcl)
+
+$(TILE)/6_final.gds: $(TILE)/6_final.odb flow/lib/gds.py
+	$(call gds_stream,$(TILE),coal_tile,)
+
+tile-cts: $(TILE)/4_cts.odb
+tile-route: $(TILE)/5_2_route.odb
+tile-gds: $(TILE)/6_final.gds
+
 # Picture of the placed tile
 tile-picture: $(BUILD)/coal_tile_place.png
 
@@ -133,6 +186,59 @@ include flow/coal_top.mk
 
 top-early: $(TOP)/1_synth.v
 	$(SIGNOFF) run signoff/coal_top.toml --early $< --out $(BUILD)/signoff/coal_top.early
+
+# Project checks beside sign-off, each also run once on a bad input that it must fail
+CHECKS := $(BUILD)/checks
+TILE_NETLIST ?= $(TILE)/6_final.v
+TOP_NETLIST ?= $(TOP)/6_final.v
+CLOCK_SKEW_LIMIT ?= 50
+.PHONY: checks tile-scan-shift top-scan-shift reset-x slvt-share clock-skew
+
+tile-scan-shift: $(TILE_NETLIST)
+	@mkdir -p $(CHECKS)
+	scripts/scan_shift.sh coal_tile 8 $(CHECKS)/scan_shift_tile $(TILE_NETLIST)
+	@if scripts/scan_shift.sh scan_links_swapped 2 $(CHECKS)/scan_links_swapped tests/cases/scan_links_swapped.v \
+	    > $(CHECKS)/scan_links_swapped.log 2>&1; then echo "scan_shift passed swapped chain links"; exit 1; fi
+	@grep -F 'FAIL the chains hold 5 of 6 scan flops' $(CHECKS)/scan_links_swapped.log
+	@if scripts/scan_shift.sh scan_enable_tied_low 2 $(CHECKS)/scan_enable_tied_low tests/cases/scan_enable_tied_low.v \
+	    > $(CHECKS)/scan_enable_tied_low.log 2>&1; then echo "scan_shift passed a scan enable tied low"; exit 1; fi
+	@grep -F 'FAIL scan_shift scan_enable_tied_low: 1 of 2 chains do not shift' $(CHECKS)/scan_enable_tied_low.log
+
+top-scan-shift: $(TOP_NETLIST) $(TILE_NETLIST)
+	@mkdir -p $(CHECKS)
+	scripts/scan_shift.sh coal_top 80 $(CHECKS)/scan_shift_top $(TOP_NETLIST) $(TILE_NETLIST)
+
+reset-x: $(TILE)/1_synth.v $(TOP)/1_synth.v
+	@mkdir -p $(CHECKS)
+	scripts/reset_x.sh coal_tile $(CHECKS)/reset_x_tile
+	scripts/reset_x.sh coal_top $(CHECKS)/reset_x_top
+	scripts/reset_x.sh coal_tile $(CHECKS)/reset_x_tile_synth netlist $(TILE)/1_synth.v
+	scripts/reset_x.sh coal_top $(CHECKS)/reset_x_top_synth netlist $(TOP)/1_synth.v $(TILE)/1_synth.v
+	rm -rf $(CHECKS)/rtl_no_reset
+	cp -r rtl $(CHECKS)/rtl_no_reset
+	sed -i 's/in_ready_flop <= 1.b0;//' $(CHECKS)/rtl_no_reset/tile/coal_admission.v
+	@if scripts/reset_x.sh coal_tile $(CHECKS)/reset_x_no_reset rtl $(CHECKS)/rtl_no_reset \
+	    > $(CHECKS)/reset_x_no_reset.log 2>&1; then echo "reset_x passed an in_ready flop without reset"; exit 1; fi
+	@grep -F 'in_ready has 1 unknown bits' $(CHECKS)/reset_x_no_reset.log
+
+slvt-share: $(TILE)/6_final.odb $(TOP)/6_final.odb
+	@mkdir -p $(CHECKS)
+	DESIGN=$(TILE)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
+	DESIGN=$(TOP)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
+	@if DESIGN=tests/cases/slvt_over_quarter.def $(OPENROAD) scripts/slvt_share.tcl \
+	    > $(CHECKS)/slvt_over_quarter.log 2>&1; then echo "slvt_share passed 2 SLVT cells of 5"; exit 1; fi
+	@grep -F 'FAIL slvt_share tests/cases/slvt_over_quarter.def: 2 SLVT of 5 standard cells' $(CHECKS)/slvt_over_quarter.log
+
+clock-skew: $(TILE)/6_final.odb $(TOP)/6_final.odb
+	@mkdir -p $(CHECKS)
+	BLOCK_SETUP=$(TILE_SETUP) DESIGN=$(TILE)/6_final.odb REPORT=$(CHECKS)/clock_skew_tile.txt \
+	  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(OPENROAD) scripts/clock_skew.tcl
+	BLOCK_SETUP=$(TOP_SETUP) DESIGN=$(TOP)/6_final.odb REPORT=$(CHECKS)/clock_skew_top.txt \
+	  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(OPENROAD) scripts/clock_skew.tcl
+	@if BLOCK_SETUP=$(TILE_SETUP) DESIGN=$(TILE)/3_place.odb REPORT=$(CHECKS)/clock_skew_placed.txt \
+	    $(OPENROAD) scripts/clock_skew.tcl > $(CHECKS)/clock_skew_placed.log 2>&1; then \
+	  echo "clock_skew passed a placed tile without a clock tree"; exit 1; fi
+	@grep -F 'no clock tree at TT' $(CHECKS)/clock_skew_placed.log
 
 model:
 	bash murphi/run.sh

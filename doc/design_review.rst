@@ -3,8 +3,8 @@ Harebell-COAL design review
 
 The plan was reviewed twice against the requirements before the RTL was written. Each finding below
 was shown with a concrete case, and the plan in the specification carries its fix. R1 to R12 come from
-the first review and S1 to S5 from the second, which worked through the first review's fixes. T1 and
-T2 were found later by the testbenches and the protocol models.
+the first review and S1 to S5 from the second, which worked through the first review's fixes. T1 to
+T5 were found later by the testbenches, the protocol models, synthesis and the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,31 @@ T2 were found later by the testbenches and the protocol models.
        written yet, so the item is open.
      - tile pipeline model (``make model``); tile bench test still to be added
 
+   * - T3
+     - The top synthesizes to 52,676 cells against the bar of 39,000. The kit's delay script adds
+       6,272 buffers as fanout trees, the input buffers' two cascaded rotation stages map to about
+       four cells a bit, and the arbiter counts over all 32 priority positions.
+     - medium
+     - The top maps without the delay script's closing buffering and sizing, the rotation is one
+       four-way AND-OR a bit from a decoded select, and the arbiter ranks each tile against the other
+       seven. Four packing rows stay, because three give 0.98 batches a cycle. The top now
+       synthesizes to 37,272 cells. A SAT proof matched the old and new rotation over every reachable
+       occupancy, and an equivalence check matched the old and new arbiter.
+     - top bench (all runs, ``workload`` 1.0 batches a cycle); signoff ``size``
+   * - T4
+     - The core side's request synchronizer has no reset (R4), so at power-up it can hold a 1. When
+       both raw resets are released after 8 cycles of their own clocks, the core leaves reset before
+       the register side's 0 has crossed, and an access starts with the unreset command. The
+       four-state simulation of the top's netlist showed ``in_ready`` unknown after reset.
+     - high
+     - The interface specification requires that at power-up raw ``rst_n`` is released no earlier
+       than raw ``reg_rst_n``. A reset of one domain alone is unchanged.
+     - four-state reset simulation of the top's netlist (``make reset-x``); top bench's power-up
+       reset
+   * - T5
+     - The top's own registers need more chains than the twelve planned. 13,231 ``clk`` flops in
+       eleven chains would be 1,203 long, over the limit of 1,000.
+     - medium
+     - The top has sixteen chains of its own (``scan_in[79:64]``), fifteen for ``clk`` and one for
+       ``reg_clk``.
+     - scan stitching report of the top; scan shift simulation of the top

@@ -145,9 +145,9 @@ Scan
 ----
 
 In mode ``scan``, ``scan_en`` is held at 1 and both clocks run at 10 ns. ``scan_en`` is also the test
-enable of the clock gates. The coalescer has 76 chains of at most 1,000 flops, each within one clock
-domain. Bit 8t+c of ``scan_in`` and ``scan_out`` is chain c of tile t, and bits 64 to 75 are the top's
-chains, one of which holds the ``reg_clk`` flops. The chip connects each pair to its test access.
+enable of the clock gates. The coalescer has 80 chains of at most 1,000 flops, each within one clock
+domain. Bit 8t+c of ``scan_in`` and ``scan_out`` is chain c of tile t, and bits 64 to 79 are the top's
+chains, of which bit 79 holds the ``reg_clk`` flops. The chip connects each pair to its test access.
 The chain order and lengths are given by the scan report of the final layout.
 
 Views

@@ -173,7 +173,8 @@ Tile ports
      - out
      - north
      - ``clk``
-     - output of scan chain c (0 in the RTL)
+     - output of scan chain c, undefined while ``scan_en`` is low (tied to 0 in the RTL, where the
+       chains are not yet stitched)
 
 Top ports
 ---------
@@ -350,17 +351,17 @@ bits ``(4p+s) x 32`` of ``mem_addr`` and ``mem_data``, at ``(4p+s) x 4`` of ``me
      - 
      - scan shift enable
    * - ``scan_in``
-     - 76
+     - 80
      - in
      - north
      - ``clk``
-     - bit 8t+c is chain c of tile t, bits 64 to 75 the top's chains
+     - bit 8t+c is chain c of tile t, bits 64 to 79 the top's chains (79 holds the ``reg_clk`` flops)
    * - ``scan_out``
-     - 76
+     - 80
      - out
      - north
      - ``clk``
-     - as ``scan_in``, bits 64 to 75 are 0 in the RTL
+     - as ``scan_in``, undefined while ``scan_en`` is low (tied to 0 in the RTL)
 
 Data links
 ----------
@@ -642,7 +643,17 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 Each raw reset must be held low for at least 8 cycles of its clock, with that clock running, and
-both must be asserted at power-up. The tile's ``rst_n`` needs one cycle.
+both must be asserted at power-up. At power-up raw ``rst_n`` must also be released no earlier than
+raw ``reg_rst_n``, so at least 8 ``reg_clk`` cycles (40 ns, 45 ``clk`` cycles) after both were
+asserted. The tile's ``rst_n`` needs one cycle.
+
+The power-up rule exists because the core side's request synchronizer has no reset. At power-up it
+can hold a 1, which would start an access with the unreset command register as soon as the core
+leaves reset. The register-side reset clears the front end's request flop within 3 ``reg_clk``
+cycles, and that 0 reaches the core side 2 ``clk`` cycles later, so a core reset that outlasts the
+register-side reset leaves the synchronizer at 0. The four-state reset simulation of the top's
+netlist showed the unknown request when both resets were released after 8 cycles of their own
+clocks.
 
 These lengths are long enough for the following reasons.
 

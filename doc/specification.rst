@@ -692,8 +692,8 @@ The design has full scan. Synthesis maps to flops with a scan twin, the flow swa
 flops before placement, and a project script stitches the chains in placement order after global
 placement, because the flow's scan insertion fails on ASAP7. Chains stay within one clock domain
 and hold at most 1,000 flops each. A tile has eight chains from ``scan_in[c]`` to ``scan_out[c]``. The
-top's bits 8t+c connect straight to chain c of tile t, and bits 64 to 75 are the top's twelve
-chains. In the RTL, ``scan_in`` is unread and ``scan_out`` is tied to 0.
+top's bits 8t+c connect straight to chain c of tile t, and bits 64 to 79 are the top's sixteen
+chains: fifteen for its 13,231 ``clk`` flops and one for its 79 ``reg_clk`` flops. In the RTL, ``scan_in`` is unread and ``scan_out`` is tied to 0.
 
 .. list-table::
    :header-rows: 1
@@ -784,8 +784,8 @@ budget gives the top 300 ps for its wire and the tile the rest of the period.
      - 300 ps
      - wire to or from the register stage beside the tile
    * - ``rst_n``
-     - 300 ps
-     - wire from the tile's reset flop in the top
+     - 200 ps
+     - wire from the tile's reset flop, which the top places beside the pin
    * - ``rr_in_*``
      - 455 ps
      - top 445 ps plus 10 ps from the west pin to ``u_tile0``
@@ -846,31 +846,38 @@ with the flow's cell choices, gives the current figures below, counted with each
    * - top unit
      - planned cells
      - mapped cells
-   * - input buffers (8 of three beats, before packing)
+   * - input buffers (8 of four packing rows)
      -
-     - 11,700
+     - 24,100
    * - port FIFOs (4 of three entries)
      -
-     - 6,100
+     - 6,400
    * - port buses
      -
-     - 5,000
+     - 5,500
    * - arbiter
      -
-     - 2,200
-   * - register port
+     - 1,700
+   * - register port and synchronizers
      -
-     - 1,400
-   * - top logic, flattened
+     - 1,500
+   * - top logic, units together
      - 13,000
-     - 24,500 (4,905 µm², 11,066 flops)
+     - 39,400
+   * - top logic, flattened
+     -
+     - 37,272 (13,310 flops)
 
 The bitonic network and staging are the large units. A compare-exchange is a 35-bit comparator and a
 71-bit two-way exchange, and staging needs a rotator on each side of its banks. The top has grown
 because its input buffers hold four packing rows and its FIFOs three entries, which the throughput
-needs. With packing the top maps to about 40,700 cells (13,310 flops) in a quick synthesis and to
-52,668 in the flow's synthesis, against the 26,000 planned (1.5 times that is the synthesis bar).
-With a buffer at each of its 6,226 ports, the tree and hold repair, the top will be near 32,000 cells.
+needs: with three rows the top bench's lowest tile takes 0.98 batches a cycle, and with two 0.98
+with three runs failing. The flops alone are 13,310 cells, against the 13,000 planned for the whole
+top logic. The top maps with the kit's delay script less its closing buffering and sizing, because
+placement repairs fanout on the real wires, and the input buffers rotate incoming words with one
+four-way AND-OR a bit from a decoded select, so the flow's synthesis gives 37,272 cells against the
+bar of 39,000 (1.5 times the 26,000 planned). With a buffer at each of its 6,246 ports and the
+placement's repair, a trial placement of that netlist held 50,692 cells before the tree.
 
 Swapping the tile's 6,373 flops for scan flops adds 0.073 µm² each (``SDFHx1_ASAP7_75t_L`` is
 0.3645 µm²), about 465 µm², so the tile's cells take about 4,880 µm².

@@ -1,25 +1,27 @@
-# coal_top synthesis, tile views, floorplan and placement (included by the Makefile)
+# coal_top synthesis, tile views and the stages from floorplan to GDS (included by the Makefile)
 
 TOP_OPEN := $(COMMON) flow/lib/open.tcl $(TOP_SETUP)@Every\ stage $(TOP_SETUP)@Timing\ views
 TILE_VIEWS ?= $(TILE)/views
-TILE_DB ?= $(firstword $(wildcard $(TILE)/6_final.odb $(TILE)/3_place.odb))
+TILE_DB ?= $(TILE)/6_final.odb
 TILE_SDC ?= flow/sdc/coal_tile_func.sdc
+TILE_MODELS := $(TILE_VIEWS)/coal_tile.lef $(TILE_VIEWS)/coal_tile_SS.lib $(TILE_VIEWS)/coal_tile_FF.lib
 # Top stages run on eight cores of their own.
 TOP_CPUS ?= 7-14
 TOP_RUN = env TILE_VIEWS=$(TILE_VIEWS) QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS)
 
-.PHONY: top-synth tile-views top-floorplan top-place
+.PHONY: top-synth tile-views top-floorplan top-place top-cts top-route top-gds
 
 # Top synthesis, with the tile as a black box
 $(TOP)/stamps/synth: FORCE
-	@$(STAMP) $@ $(TOP_SOURCES) $(TOP_BLACKBOXES) $(COMMON) flow/lib/synth.tcl $(TOP_SETUP)@Synthesis
+	@$(STAMP) $@ $(TOP_SOURCES) $(TOP_BLACKBOXES) $(COMMON) flow/lib/synth.tcl flow/lib/abc_speed_unbuffered.script \
+	  $(TOP_SETUP)@Synthesis
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	$(call run_stage,$(TOP),$(TOP_SETUP),1_synth,SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" $(YOSYS) -c flow/lib/synth.tcl)
 
 top-synth: $(TOP)/1_synth.v
 
-# Tile abstract and timing models, one corner a session
+# Tile abstract and timing models from the routed tile, one corner a session
 # With several corners loaded, every model would get the slow corner's clock-to-output.
 $(TILE_VIEWS)/coal_tile_%.lib: $(TILE_DB) flow/coal_top/tile_views.tcl $(TILE_SDC) $(COMMON)
 	$(call run_stage,$(TOP),$(TOP_SETUP),tile_views_$*,VIEW_CORNER=$* TILE_DB=$(TILE_DB) TILE_SDC=$(TILE_SDC) VIEWS_DIR=$(TILE_VIEWS) $(TOP_RUN) $(OPENROAD) flow/coal_top/tile_views.tcl)
@@ -28,28 +30,32 @@ $(TILE_VIEWS)/coal_tile.lef: $(TILE_VIEWS)/coal_tile_SS.lib
 
 tile-views: $(TILE_VIEWS)/coal_tile_SS.lib $(TILE_VIEWS)/coal_tile_TT.lib $(TILE_VIEWS)/coal_tile_FF.lib
 
-# Top scan swap and floorplan
-$(TOP)/stamps/scan_swap: FORCE
-	@$(STAMP) $@ $(TOP)/1_synth.v $(TOP_OPEN) flow/lib/scan_swap.tcl $(TILE_VIEWS)/coal_tile.lef
+# Top stages
+# top_stage NAME STAMP_INPUTS SCRIPT OUTPUT PREVIOUS
+define top_stage
+$(TOP)/stamps/$(1): $(5) FORCE
+	@$$(STAMP) $$@ $(2) $$(TOP_OPEN) $(3)
 
-$(TOP)/2_1_scan_swap.odb: $(TOP)/stamps/scan_swap $(TOP)/1_synth.v
-	$(call run_stage,$(TOP),$(TOP_SETUP),2_1_scan_swap,$(TOP_RUN) $(OPENROAD) flow/lib/scan_swap.tcl)
+$(4): $(TOP)/stamps/$(1)
+	$$(call run_stage,$$(TOP),$$(TOP_SETUP),$(1),$$(TOP_RUN) $$(OPENROAD) $(3))
+endef
 
-$(TOP)/stamps/floorplan: FORCE
-	@$(STAMP) $@ $(TOP)/2_1_scan_swap.odb $(TOP_OPEN) flow/lib/floorplan.tcl \
-	  flow/coal_top/floorplan.tcl flow/coal_top/pdn.tcl $(TOP_SETUP)@Floorplan $(TOP_SETUP)@Power\ grid
+$(eval $(call top_stage,scan_swap,$(TOP)/1_synth.v $(TILE_VIEWS)/coal_tile.lef,flow/lib/scan_swap.tcl,$(TOP)/2_1_scan_swap.odb,$(TOP)/1_synth.v))
+$(eval $(call top_stage,floorplan,$(TOP)/2_1_scan_swap.odb flow/lib/floorplan.tcl flow/coal_top/floorplan.tcl flow/coal_top/pdn.tcl $(TOP_SETUP)@Floorplan $(TOP_SETUP)@Power\ grid $(TOP_SETUP)@Scan,flow/lib/floorplan.tcl,$(TOP)/2_floorplan.odb,$(TOP)/2_1_scan_swap.odb))
+$(eval $(call top_stage,global_place,$(TOP)/2_floorplan.odb $(TILE_MODELS) $(TOP_SETUP)@Placement flow/sdc/coal_top_func.sdc,flow/lib/global_place.tcl,$(TOP)/3_1_global_place.odb,$(TOP)/2_floorplan.odb))
+$(eval $(call top_stage,scan_stitch,$(TOP)/3_1_global_place.odb $(TOP_SETUP)@Scan,flow/lib/scan_stitch.tcl,$(TOP)/3_2_scan_stitch.odb,$(TOP)/3_1_global_place.odb))
+$(eval $(call top_stage,repair_design,$(TOP)/3_2_scan_stitch.odb $(TILE_MODELS) flow/sdc/coal_top_func.sdc $(TOP_SETUP)@Placement $(TOP_SETUP)@Repair,flow/lib/repair_design.tcl,$(TOP)/3_3_repair_design.odb,$(TOP)/3_2_scan_stitch.odb))
+$(eval $(call top_stage,detail_place,$(TOP)/3_3_repair_design.odb $(TILE_MODELS) flow/sdc/coal_top_func.sdc $(TOP_SETUP)@Placement $(TOP_SETUP)@Repair,flow/lib/detail_place.tcl,$(TOP)/3_place.odb,$(TOP)/3_3_repair_design.odb))
+$(eval $(call top_stage,clock_tree,$(TOP)/3_place.odb $(TILE_MODELS) flow/coal_top/clock.tcl flow/sdc/coal_top_func.sdc $(TOP_SETUP)@Placement $(TOP_SETUP)@Repair $(TOP_SETUP)@Clock\ tree,flow/lib/clock_tree.tcl,$(TOP)/4_cts.odb,$(TOP)/3_place.odb))
+$(eval $(call top_stage,global_route,$(TOP)/4_cts.odb $(TILE_MODELS) flow/sdc/coal_top_func.sdc $(TOP_SETUP)@Placement $(TOP_SETUP)@Repair $(TOP_SETUP)@Clock\ tree $(TOP_SETUP)@Routing,flow/lib/global_route.tcl,$(TOP)/5_1_grt.odb,$(TOP)/4_cts.odb))
+$(eval $(call top_stage,detail_route,$(TOP)/5_1_grt.odb $(TILE_MODELS) flow/sdc/coal_top_func.sdc $(TOP_SETUP)@Routing,flow/lib/detail_route.tcl,$(TOP)/5_2_route.odb,$(TOP)/5_1_grt.odb))
+$(eval $(call top_stage,finish,$(TOP)/5_2_route.odb,flow/lib/finish.tcl,$(TOP)/6_final.odb,$(TOP)/5_2_route.odb))
 
-$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan $(TOP)/2_1_scan_swap.odb
-	$(call run_stage,$(TOP),$(TOP_SETUP),2_2_floorplan,$(TOP_RUN) $(OPENROAD) flow/lib/floorplan.tcl)
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds flow/lib/gds.py
+	$(call gds_stream,$(TOP),coal_top,$(abspath $(TILE_VIEWS)/coal_tile.lef),$(TILE)/6_final.gds)
 
 top-floorplan: $(TOP)/2_floorplan.odb
-
-# Top placement
-$(TOP)/stamps/place: FORCE
-	@$(STAMP) $@ $(TOP)/2_floorplan.odb $(TOP_OPEN) flow/coal_top/place.tcl $(TILE_VIEWS)/coal_tile_SS.lib \
-	  flow/sdc/coal_top_func.sdc $(TOP_SETUP)@Placement $(TOP_SETUP)@Repair
-
-$(TOP)/3_place.odb: $(TOP)/stamps/place $(TOP)/2_floorplan.odb
-	$(call run_stage,$(TOP),$(TOP_SETUP),3_place,$(TOP_RUN) $(OPENROAD) flow/coal_top/place.tcl)
-
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_2_route.odb
+top-gds: $(TOP)/6_final.gds

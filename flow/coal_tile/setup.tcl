@@ -12,6 +12,9 @@ set synth_parameters {STAGE_BATCHES 2}
 set synth_period_ps 889
 set synth_args {}
 set abc_load_ff 3.9
+# ORFS's delay script balances and remaps the logic five times over. The default script left the
+# counters' carry chains about 190 ps longer.
+set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
 
 # Timing views
 # SLVT is loaded for timing repair alone, which may take it for at most a quarter of the cells.
@@ -45,6 +48,9 @@ set clock_layers M4-M6
 
 # Scan
 set scan_chains 8
+set scan_chain_first 0
+set scan_domains {clk 8}
+set scan_no_chain_end *first_stage*
 set scan_chain_limit 1000
 
 # Repair
@@ -54,3 +60,13 @@ set slew_margin 10
 set cap_margin 10
 set repair_setup 1
 set setup_margin 0
+
+# Clock tree
+set clock_cluster_size 16
+set clock_cluster_diameter 30
+set hold_margin 4
+set hold_buffer_percent 15
+
+# Routing
+set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set route_iterations 64

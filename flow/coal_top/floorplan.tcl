@@ -153,7 +153,7 @@ set centre_pins [concat [memory_port_pins 0] [memory_port_pins 1]]
 lappend centre_pins reg_clk reg_rst_n reg_req reg_we reg_ack
 lappend centre_pins {*}[bus_bits reg_addr 0 8] {*}[bus_bits reg_wdata 0 32] {*}[bus_bits reg_rdata 0 32]
 lappend centre_pins clk rst_n scan_en
-lappend centre_pins {*}[bus_bits scan_in 64 12] {*}[bus_bits scan_out 64 12]
+lappend centre_pins {*}[bus_bits scan_in $scan_chain_first $scan_chains] {*}[bus_bits scan_out $scan_chain_first $scan_chains]
 lappend centre_pins {*}[memory_port_pins 2] {*}[memory_port_pins 3]
 
 set centre_x [expr {$die_width / 2.0 - [llength $centre_pins] * $north_pin_pitch / 2.0}]

@@ -17,12 +17,16 @@ set synth_parameters {}
 set synth_period_ps 889
 set synth_args {}
 set abc_load_ff 3.9
+# The delay script without its closing buffering and sizing. The top's nets are long and their fanout
+# is repaired after placement with real wire loads, so ABC's own fanout trees only add cells.
+set abc_script flow/lib/abc_speed_unbuffered.script
 
 # Timing views
 # SLVT is loaded for timing repair alone, which may take it for at most a quarter of the cells.
 set liberty_flavours {L SL}
 set reserved_cells {*_ASAP7_75t_SL}
-set tile_liberty $tile_views/coal_tile_SS.lib
+# The tile's timing model, one file a corner
+set macro_liberty $tile_views/coal_tile_@CORNER@.lib
 
 # Floorplan
 # The tile row sits on a south margin of port and hold buffers, with tile t at x = 1.8 + 90t.
@@ -60,6 +64,15 @@ set m7_tile_pitch 2.16
 set m7_core_pitch 10.8
 set margin_strap_width 0.288
 
+# Scan
+# Fifteen chains take the 13,231 clk flops and the last takes the 79 reg_clk flops, so that no chain
+# mixes domains. They are bits 64 to 79, after the tiles' 64 chains.
+set scan_chains 16
+set scan_chain_first 64
+set scan_domains {clk 15 reg_clk 1}
+set scan_no_chain_end *first_stage*
+set scan_chain_limit 1000
+
 # Placement
 set place_density 0.45
 set place_padding 1
@@ -73,3 +86,13 @@ set slew_margin 10
 set cap_margin 10
 set repair_setup 1
 set setup_margin 0
+
+# Clock tree
+set clock_cluster_size 16
+set clock_cluster_diameter 30
+set hold_margin 4
+set hold_buffer_percent 15
+
+# Routing
+set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_iterations 64

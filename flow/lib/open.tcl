@@ -1,4 +1,6 @@
-# Start of every OpenROAD stage: kit, block settings and the slow corner's Liberty
+# Start of every OpenROAD stage: kit, block settings and Liberty
+# Stages up to placement time the slow corner alone. From the clock tree on, a stage sets
+# stage_corners to {SS FF} before sourcing this file, so that hold is repaired at the fast corner too.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/platform.tcl
@@ -9,9 +11,21 @@ file mkdir $reports
 set_thread_count $flow_threads
 source $platform_dir/liberty_suppressions.tcl
 
-foreach flavour $liberty_flavours {
-  foreach lib [kit_liberty $flavour SS] {
-    read_liberty $lib
+if {![info exists stage_corners]} {
+  set stage_corners {SS}
+}
+if {[llength $stage_corners] > 1} {
+  define_corners {*}$stage_corners
+}
+foreach corner $stage_corners {
+  set corner_args [expr {[llength $stage_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavour $liberty_flavours {
+    foreach lib [kit_liberty $flavour $corner] {
+      read_liberty {*}$corner_args $lib
+    }
+  }
+  if {[info exists macro_liberty]} {
+    read_liberty {*}$corner_args [string map [list @CORNER@ $corner] $macro_liberty]
   }
 }
 

@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] open.tcl]
 read_db $build/3_2_scan_stitch.odb
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
+
+# scan_en is held at 0 by case analysis in mode func, and repair skips a constant net, so its
+# case analysis is lifted here to give the enable a buffer tree to every scan flop.
+unset_case_analysis [get_ports scan_en]
 restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

@@ -53,10 +53,7 @@ set liberty_args {}
 foreach lib $libs {
   lappend liberty_args -liberty $lib
 }
-# ORFS's delay script balances and remaps the logic five times over. The default script left the
-# counters' carry chains about 190 ps longer.
-abc -D $synth_period_ps -script $::env(FLOW_HOME)/scripts/abc_speed.script -constr $out/abc.constr \
-  {*}$liberty_args {*}$dont_use_args
+abc -D $synth_period_ps -script $abc_script -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args
 
 # Netlist clean-up
 splitnets

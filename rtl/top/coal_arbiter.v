@@ -36,6 +36,20 @@ module coal_arbiter (
     end
   endfunction
 
+  // set bits of a vector, saturating at four, as a thermometer code
+  function [3:0] count_ones;
+    input [7:0] bits;
+    reg [3:0] low_half;
+    reg [3:0] high_half;
+    begin
+      low_half = count_sum(count_sum({3'd0, bits[0]}, {3'd0, bits[1]}),
+                           count_sum({3'd0, bits[2]}, {3'd0, bits[3]}));
+      high_half = count_sum(count_sum({3'd0, bits[4]}, {3'd0, bits[5]}),
+                            count_sum({3'd0, bits[6]}, {3'd0, bits[7]}));
+      count_ones = count_sum(low_half, high_half);
+    end
+  endfunction
+
   reg [7:0]  high_base;
   reg [7:0]  low_base;
   reg [23:0] age_base;
@@ -46,8 +60,7 @@ module coal_arbiter (
   genvar tile;
   genvar port;
   genvar rank;
-  genvar position;
-  genvar level;
+  genvar other;
 
   // The round-robin masks and the ages are brought up to date at the start of each cycle from the
   // grants just registered, which keeps their update off the path from the request flags to the
@@ -96,25 +109,26 @@ module coal_arbiter (
   // beats likewise. A mask of all zeros orders the class from tile 0, just as a mask of all ones does.
   wire [31:0] order = {low & ~low_mask, low & low_mask, high & ~high_mask, high & high_mask};
 
-  // requests ahead of each position, saturating at four, as a thermometer code
-  wire [6*128-1:0] prefix;
+  // Requests ahead of each tile in that order. A tile holds one position at most, so each tile is
+  // ranked against the seven others directly rather than by a prefix count over all 32 positions.
+  wire [7:0] from_second = order[15:8] | order[23:16] | order[31:24];
+  wire [7:0] from_third = order[23:16] | order[31:24];
+  wire [7:0] in_fourth = order[31:24];
+  wire [63:0] ahead_of;
 
   generate
-    for (position = 0; position < 32; position = position + 1) begin : prefix_start
-      if (position == 0) begin : first
-        assign prefix[3:0] = 4'd0;
-      end else begin : later
-        assign prefix[4*position +: 4] = {3'b000, order[position - 1]};
-      end
-    end
-    for (level = 1; level < 6; level = level + 1) begin : prefix_level
-      for (position = 0; position < 32; position = position + 1) begin : prefix_node
-        if (position >= (1 << (level - 1))) begin : merge
-          assign prefix[128*level + 4*position +: 4] =
-            count_sum(prefix[128*(level-1) + 4*position +: 4],
-                      prefix[128*(level-1) + 4*(position - (1 << (level - 1))) +: 4]);
-        end else begin : pass
-          assign prefix[128*level + 4*position +: 4] = prefix[128*(level-1) + 4*position +: 4];
+    for (tile = 0; tile < 8; tile = tile + 1) begin : rank_tile
+      for (other = 0; other < 8; other = other + 1) begin : against
+        if (other < tile) begin : below
+          assign ahead_of[8*tile + other] = order[other] | (order[8 + other] & from_second[tile]) |
+                                            (order[16 + other] & from_third[tile]) |
+                                            (order[24 + other] & in_fourth[tile]);
+        end else if (other > tile) begin : above
+          assign ahead_of[8*tile + other] = (order[other] & from_second[tile]) |
+                                            (order[8 + other] & from_third[tile]) |
+                                            (order[16 + other] & in_fourth[tile]);
+        end else begin : itself
+          assign ahead_of[8*tile + other] = 1'b0;
         end
       end
     end
@@ -139,32 +153,24 @@ module coal_arbiter (
     end
   endgenerate
 
-  // grants by position
-  wire [127:0] position_port;
-  wire [31:0]  position_granted;
+  // grants by tile
+  wire [31:0] grant_next;
+  wire [7:0]  granted;
 
   generate
-    for (position = 0; position < 32; position = position + 1) begin : grant
-      wire [3:0] ahead = prefix[128*5 + 4*position +: 4];
+    for (tile = 0; tile < 8; tile = tile + 1) begin : grant
+      wire [3:0] ahead = count_ones(ahead_of[8*tile +: 8]);
       wire [3:0] rank_is;
       assign rank_is = {ahead[2] & ~ahead[3], ahead[1] & ~ahead[2], ahead[0] & ~ahead[1], ~ahead[0]};
       for (port = 0; port < 4; port = port + 1) begin : to_port
-        assign position_port[4*position + port] = order[position] &
+        assign grant_next[4*tile + port] = request[tile] &
           |(rank_is & {rank_port[12 + port], rank_port[8 + port], rank_port[4 + port], rank_port[port]});
       end
-      assign position_granted[position] = |position_port[4*position +: 4];
+      assign granted[tile] = |grant_next[4*tile +: 4];
     end
   endgenerate
 
-  // grants by tile
-  wire [31:0] grant_next;
-
-  generate
-    for (tile = 0; tile < 8; tile = tile + 1) begin : tile_grant_next
-      assign grant_next[4*tile +: 4] = position_port[4*tile +: 4] | position_port[4*(8+tile) +: 4] |
-                                       position_port[4*(16+tile) +: 4] | position_port[4*(24+tile) +: 4];
-    end
-  endgenerate
+  wire [31:0] position_granted = order & {4{granted}};
 
   always @(posedge clk)
     if (!rst_n)

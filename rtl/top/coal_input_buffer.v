@@ -1,11 +1,16 @@
-// Input buffer above one tile: four rows of four word slots, filled in the tile's egress order. A beat
+// Input buffer above one tile: ROWS rows of four word slots, filled in the tile's egress order. A beat
 // from the tile fills the free slots of the open last row and spills into the next row, so the partial
 // beats of one tile share rows and the port beats are fuller under back-pressure. out_ready is a flop,
 // high while a whole row will be free in the next cycle, and the head row leaves in the cycle in which
 // the arbiter's registered grant for this tile is high. The arbiter's flags (rows present, and whether
 // the first two rows are full) are registered here from the next state.
 
-module coal_input_buffer (
+module coal_input_buffer #(
+  // A row spends two cycles here (one for the arbiter, one on the port bus) and out_ready is
+  // registered, so three rows already let a tile send a beat every cycle. The fourth holds the words
+  // that packing keeps back while partial rows wait, without stalling the tile.
+  parameter ROWS = 4
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
@@ -23,10 +28,6 @@ module coal_input_buffer (
   output reg          second_full
 );
 
-  // A row spends two cycles here (one for the arbiter, one on the port bus) and out_ready is
-  // registered, so three rows already let a tile send a beat every cycle. The fourth holds the words
-  // that packing keeps back while partial rows wait, without stalling the tile.
-  localparam ROWS = 4;
   localparam WORD_BITS = 68;
 
   reg [4*ROWS-1:0] slots_used;
@@ -68,16 +69,26 @@ module coal_input_buffer (
   wire [6:0] filled = shifted | {3'd0, write_used};
   wire [3:0] target_new = filled[3:0] & ~write_used;
 
-  // incoming words rotated to the slots they land in, by one and then by two slots
+  // Incoming words rotated to the slots they land in. We decode the rotation once into a one-hot
+  // select, so that each slot bit is a single four-way AND-OR. Two cascaded 2:1 stages were mapped
+  // bit by bit into twice the cells.
   wire [4*WORD_BITS-1:0] incoming = {out_be[15:12], out_data[127:96], out_addr[127:96],
                                      out_be[11:8], out_data[95:64], out_addr[95:64],
                                      out_be[7:4], out_data[63:32], out_addr[63:32],
                                      out_be[3:0], out_data[31:0], out_addr[31:0]};
-  wire [1:0] rotation = {write_used[1], write_used[0] ^ write_used[1] ^ write_used[2]};
-  wire [4*WORD_BITS-1:0] rotated_one =
-    rotation[0] ? {incoming[0 +: 3*WORD_BITS], incoming[3*WORD_BITS +: WORD_BITS]} : incoming;
-  wire [4*WORD_BITS-1:0] rotated =
-    rotation[1] ? {rotated_one[0 +: 2*WORD_BITS], rotated_one[2*WORD_BITS +: 2*WORD_BITS]} : rotated_one;
+  wire [3:0] rotate_by = {write_used[2], write_used[1] & ~write_used[2], write_used[0] & ~write_used[1],
+                          ~write_used[0]};
+  wire [4*WORD_BITS-1:0] rotated;
+
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : rotate
+      assign rotated[slot*WORD_BITS +: WORD_BITS] =
+        (incoming[slot*WORD_BITS +: WORD_BITS] & {WORD_BITS{rotate_by[0]}}) |
+        (incoming[((slot + 3) % 4)*WORD_BITS +: WORD_BITS] & {WORD_BITS{rotate_by[1]}}) |
+        (incoming[((slot + 2) % 4)*WORD_BITS +: WORD_BITS] & {WORD_BITS{rotate_by[2]}}) |
+        (incoming[((slot + 1) % 4)*WORD_BITS +: WORD_BITS] & {WORD_BITS{rotate_by[3]}});
+    end
+  endgenerate
 
   // next state
   wire [4*ROWS-1:0] used_next;

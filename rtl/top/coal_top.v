@@ -36,11 +36,11 @@ module coal_top (
   output wire [255:0]  rr_out_data,
 
   input  wire          scan_en,
-  // Bits 75 to 64 of scan_in are read only once the top's own chains are stitched after placement.
+  // Bits 79 to 64 of scan_in are read only once the top's own chains are stitched after placement.
   // verilator lint_off UNUSEDSIGNAL
-  input  wire [75:0]   scan_in,
+  input  wire [79:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output wire [75:0]   scan_out
+  output wire [79:0]   scan_out
 );
 
   // resets
@@ -396,7 +396,7 @@ module coal_top (
   assign rr_out_data = rr_data_chain[2303:2048];
 
   // The top's own twelve chains are stitched after placement.
-  assign scan_out[75:64] = 12'd0;
+  assign scan_out[79:64] = 16'd0;
 
   // arbiter and port buses
   wire [3:0]    space_one;
