@@ -148,8 +148,15 @@ $(TILE)/stamps/detail_route: $(TILE)/5_1_grt.odb FORCE
 $(TILE)/5_2_route.odb: $(TILE)/stamps/detail_route
 	$(call run_stage,$(TILE),$(TILE_SETUP),5_2_route,$(OPENROAD) flow/lib/detail_route.tcl)
 
-$(TILE)/stamps/finish: $(TILE)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(TILE)/5_2_route.odb $(TILE_OPEN) flow/lib/finish.tcl
+$(TILE)/stamps/eco: $(TILE)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(TILE)/5_2_route.odb $(TILE_OPEN) flow/lib/eco.tcl flow/coal_tile/eco.tcl flow/sdc/coal_tile_func.sdc \
+	  $(TILE_SETUP)@Repair $(TILE_SETUP)@Clock\ tree $(TILE_SETUP)@Routing
+
+$(TILE)/5_3_eco.odb: $(TILE)/stamps/eco
+	$(call run_stage,$(TILE),$(TILE_SETUP),5_3_eco,$(OPENROAD) flow/lib/eco.tcl)
+
+$(TILE)/stamps/finish: $(TILE)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(TILE)/5_3_eco.odb $(TILE_OPEN) flow/lib/finish.tcl
 
 $(TILE)/6_final.odb: $(TILE)/stamps/finish
 	$(call run_stage,$(TILE),$(TILE_SETUP),6_final,$(OPENROAD) flow/lib/finish.tcl)
@@ -239,6 +246,43 @@ clock-skew: $(TILE)/6_final.odb $(TOP)/6_final.odb
 	    $(OPENROAD) scripts/clock_skew.tcl > $(CHECKS)/clock_skew_placed.log 2>&1; then \
 	  echo "clock_skew passed a placed tile without a clock tree"; exit 1; fi
 	@grep -F 'no clock tree at TT' $(CHECKS)/clock_skew_placed.log
+
+# Flat timing across the hierarchy, from both levels' sign-off netlists and parasitics
+SIGNOFF_OUT := build/signoff
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(CHECKS)
+	@status=0; for mode in func scan; do for corner in SS FF; do \
+	  TILE_OUT=$(SIGNOFF_OUT)/coal_tile TOP_OUT=$(SIGNOFF_OUT)/coal_top CORNER=$$corner MODE=$$mode \
+	    REPORT=$(CHECKS)/flat_timing_$${mode}_$$corner.txt sta -no_init -exit scripts/flat_timing.tcl \
+	    > $(CHECKS)/flat_timing_$${mode}_$$corner.log 2>&1; \
+	  tail -1 $(CHECKS)/flat_timing_$${mode}_$$corner.log; \
+	  grep -q '^PASS flat_timing' $(CHECKS)/flat_timing_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+	@if TILE_OUT=$(SIGNOFF_OUT)/coal_tile TOP_OUT=$(SIGNOFF_OUT)/coal_top CORNER=SS MODE=func \
+	    SDC=tests/cases/flat_timing_late_capture.sdc REPORT=$(CHECKS)/flat_timing_bad.txt \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_bad.log 2>&1; then \
+	  echo "flat_timing passed 600 ps of setup uncertainty"; exit 1; fi
+	@grep -F 'FAIL flat_timing func SS: negative slack' $(CHECKS)/flat_timing_bad.log
+
+# Everything from a clean checkout: both levels to GDS, sign-off of each, the tile's views for the
+# top, and the project's own checks. Each part counts once in the closing line.
+.PHONY: signoff tile-signoff top-signoff
+tile-signoff: $(TILE)/6_final.gds
+	$(SIGNOFF) run signoff/coal_tile.toml
+
+top-signoff: $(TOP)/6_final.gds tile-views
+	$(SIGNOFF) run signoff/coal_top.toml
+
+signoff:
+	@passed=0; failed=0; \
+	for part in tile-signoff top-signoff flat-timing tile-scan-shift top-scan-shift reset-x slvt-share \
+	    clock-skew tile-check; do \
+	  if $(MAKE) $$part; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$part failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 model:
 	bash murphi/run.sh

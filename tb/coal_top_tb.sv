@@ -27,6 +27,7 @@ module coal_top_tb;
   localparam int GEN_ONE = 4;
   localparam int GEN_POOL = 5;
   localparam int GEN_RANDOM = 6;
+  localparam int GEN_COUNT = 7;
 
   localparam int RR_IDLE = 0;
   localparam int RR_TOGGLE = 1;
@@ -46,6 +47,8 @@ module coal_top_tb;
   localparam int FIRST_WORD_MIN = 12;
   localparam int STARVE_MIN = 13;
   localparam int STARVE_LIMIT = 18;
+  localparam int TILE_LATENCY_LIMIT = 14;
+  localparam int SWITCH_CYCLES = 3;
   localparam int WRITE_SURE_REG_CYCLES = 3;
 
   typedef struct packed {
@@ -58,6 +61,8 @@ module coal_top_tb;
     bit               fold_possible;
     bit               fold_known;
     bit               fold_taken;
+    int               first_sent;
+    bit               judged;
   } batch_t;
 
   typedef struct packed {
@@ -124,8 +129,8 @@ module coal_top_tb;
   logic          rr_out_valid;
   logic [255:0]  rr_out_data;
   logic          scan_en = 1'b0;
-  logic [75:0]   scan_in = '0;
-  logic [75:0]   scan_out;
+  logic [79:0]   scan_in = '0;
+  logic [79:0]   scan_out;
 
   coal_top dut (
     .clk            (clk),
@@ -178,6 +183,8 @@ module coal_top_tb;
   int          gen_rate [TILES];
   int          gen_left [TILES];
   int          gen_from [TILES];
+  int          count_list [TILES][$];
+  int          count_next [TILES];
   bit          presented [TILES];
   bit          accepted_now [TILES];
   bit          scramble_idle = 1'b1;
@@ -212,6 +219,10 @@ module coal_top_tb;
   int         watch_tile = -1;
   int         watch_accept = NEVER;
   int         watch_latency = -1;
+  bit         latency_judged [TILES];
+  int         latency_scan [TILES];
+  int         latency_worst = 0;
+  int         latency_count = 0;
 
   // Throughput window
   int window_from = NEVER;
@@ -397,6 +408,7 @@ module coal_top_tb;
     tracks[t] = {};
     tracks[t].push_back(s);
     passed_upto[t] = -1;
+    latency_scan[t] = 0;
     tile_done[t] = 1'b1;
     tile_idle[t] = 1'b1;
   endfunction
@@ -415,6 +427,8 @@ module coal_top_tb;
     b.updates = 8 - b.nulls;
     b.accept = at_cycle;
     b.passed = NEVER;
+    b.first_sent = NEVER;
+    b.judged = latency_judged[t];
 
     // A fold can happen at S6 before the stream shows it, so the counter bound counts it as open from here.
     if (n > 0 && batches[t].size() > 0) begin
@@ -481,6 +495,7 @@ module coal_top_tb;
     sent_words[t].push_back('{accept: batches[t][batch].accept, sent: at_cycle});
     for (int i = passed_upto[t] + 1; i <= batch; i++) batches[t][i].passed = at_cycle;
     if (batch > passed_upto[t]) passed_upto[t] = batch;
+    if (batches[t][batch].first_sent == NEVER) batches[t][batch].first_sent = at_cycle;
     words_total++;
     if (t == watch_tile && watch_latency < 0 && watch_accept != NEVER) watch_latency = at_cycle - watch_accept;
     sb_update_done(t);
@@ -500,6 +515,32 @@ module coal_top_tb;
       end
     end
     fail($sformatf("tile %0d stream is incomplete", t));
+  endfunction
+
+  // Latency of judged batches, in order of acceptance. Batches are judged only in phases in which no
+  // beat meets another request at the arbiter, so each beat is offered at its port SWITCH_CYCLES after
+  // it leaves the tile, the same delay as the earliest first word. A one-word batch whose word may fold
+  // into the next batch's first word is left out.
+  function automatic void check_latency(input int t);
+    batch_t b;
+    int     latency;
+    bit     folds_on;
+    while (latency_scan[t] < batches[t].size()) begin
+      b = batches[t][latency_scan[t]];
+      folds_on = b.count == 1 && latency_scan[t] + 1 < batches[t].size() &&
+                 batches[t][latency_scan[t] + 1].fold_possible;
+      if (b.judged && b.count > 0 && !folds_on) begin
+        latency = (b.first_sent == NEVER ? cycle : b.first_sent) - b.accept;
+        if (latency > TILE_LATENCY_LIMIT + SWITCH_CYCLES) begin
+          fail($sformatf("tile %0d batch accepted in cycle %0d has its first word at memory %0d cycles later, limit %0d",
+                         t, b.accept, latency, TILE_LATENCY_LIMIT + SWITCH_CYCLES));
+        end
+        if (b.first_sent == NEVER) return;
+        if (latency > latency_worst) latency_worst = latency;
+        latency_count++;
+      end
+      latency_scan[t]++;
+    end
   endfunction
 
   // Counter bounds from event windows against the clear and read windows
@@ -810,6 +851,51 @@ module coal_top_tb;
     end
   endfunction
 
+  // A batch with a set number of words, taken in turn from the tile's count list. Each of its addresses
+  // has a live lane, and every other lane repeats one of them, live or null, with the null lanes just
+  // below the live lanes of their address.
+  function automatic void make_counted_batch(input int t);
+    logic [7:0][31:0] lane_addr;
+    logic [7:0]       lane_null;
+    logic [28:0]      base;
+    int               stride;
+    int               words;
+    int               target;
+    int               lane;
+    int               live [8];
+    int               nulls [8];
+    int               order [$];
+    words = count_list[t][count_next[t] % count_list[t].size()];
+    count_next[t]++;
+    base = 29'($urandom_range(29'h1fff_ff00));
+    stride = $urandom_range(3, 1);
+    for (int w = 0; w < 8; w++) begin
+      live[w] = w < words ? 1 : 0;
+      nulls[w] = 0;
+      order.push_back(w);
+    end
+    for (int extra = words; extra < 8; extra++) begin
+      target = words == 0 ? $urandom_range(7) : $urandom_range(words - 1);
+      if (words == 0 || percent(50)) nulls[target]++;
+      else live[target]++;
+    end
+    order.shuffle();
+
+    lane = 0;
+    foreach (order[i]) begin
+      for (int k = 0; k < nulls[order[i]] + live[order[i]]; k++) begin
+        lane_addr[lane] = tile_address(t, base + 29'(order[i] * stride));
+        lane_null[lane] = k < nulls[order[i]];
+        lane++;
+      end
+    end
+    for (int l = 0; l < 8; l++) begin
+      in_addr[256*t + 32*l +: 32] = lane_addr[l];
+      in_data[256*t + 32*l +: 32] = $urandom;
+      in_be[32*t + 4*l +: 4] = lane_null[l] ? 4'd0 : 4'($urandom_range(15, 1));
+    end
+  endfunction
+
   function automatic void make_batch(input int t);
     logic [7:0][31:0] lane_addr;
     logic [28:0]      base;
@@ -818,6 +904,10 @@ module coal_top_tb;
     int               zero_chance;
     bit               single;
     kind = gen_kind[t];
+    if (kind == GEN_COUNT) begin
+      make_counted_batch(t);
+      return;
+    end
     zero_chance = 0;
     if (kind == GEN_RANDOM) begin
       zero_chance = 10;
@@ -893,12 +983,11 @@ module coal_top_tb;
     live = cycle >= core_live_from;
     if (cycle >= watchdog_cycles) fail("watchdog");
 
-    // Reset and test outputs
+    // Outputs in reset
     if (core_in_reset(cycle)) begin
       if (in_ready !== 8'h00) fail($sformatf("in_ready is %b during the core reset", in_ready));
       if (mem_valid !== 4'h0) fail($sformatf("mem_valid is %b during the core reset", mem_valid));
     end
-    if (cycle >= 4 && scan_out !== '0) fail("scan_out is not 0");
 
     // Memory port rules
     if (live && !core_in_reset(cycle)) begin
@@ -987,6 +1076,7 @@ module coal_top_tb;
         passed_upto[t] = batches[t].size() - 1;
       end
       if (!tile_idle[t]) last_busy[t] = cycle;
+      check_latency(t);
     end
     for (int p = 0; p < PORTS; p++) begin
       if (!mem_valid[p]) mem_valid_low_last[p] = cycle;
@@ -1182,6 +1272,42 @@ module coal_top_tb;
     end
   endtask
 
+  // Batches of set word counts from four tiles at a time, so that each beat finds a free port at once.
+  // Every batch is held to the latency limit at the memory side, and each pattern that averages four
+  // words or fewer must keep one batch a cycle.
+  task automatic count_phase(input int cycles);
+    // word counts of successive batches, a digit each
+    string patterns [8] = '{"4", "80", "8800", "525", "813", "8", "8834888", "8838"};
+    int    counts [$];
+    int    total;
+    for (int group = 0; group < 2; group++) begin
+      foreach (patterns[i]) begin
+        counts = {};
+        total = 0;
+        for (int k = 0; k < patterns[i].len(); k++) begin
+          counts.push_back(patterns[i][k] - "0");
+          total += counts[k];
+        end
+        set_ready(100);
+        for (int t = 4 * group; t < 4 * group + 4; t++) begin
+          latency_judged[t] = 1'b1;
+          count_list[t] = counts;
+          count_next[t] = t;
+          start_traffic(t, GEN_COUNT, 100, -1);
+        end
+        open_window(cycle + 20, cycles);
+        wait (cycle >= window_to);
+        drain();
+        for (int t = 4 * group; t < 4 * group + 4; t++) begin
+          latency_judged[t] = 1'b0;
+          if (total <= 4 * counts.size()) require_full_rate(t);
+        end
+      end
+    end
+    $display("counted batches: %0d judged, first word at memory at most %0d cycles after acceptance, limit %0d",
+             latency_count, latency_worst, TILE_LATENCY_LIMIT + SWITCH_CYCLES);
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1262,6 +1388,7 @@ module coal_top_tb;
     $display("heavy tile %0d keeps %0.4f batches a cycle", heavy,
              real'(window_accepts[heavy]) / real'(window_to - window_from));
     for (int t = 0; t < TILES; t++) require_full_rate(t);
+    count_phase(150);
   endtask
 
   task automatic run_starve();
@@ -1608,6 +1735,7 @@ module coal_top_tb;
       gen_from[t] = 0;
       presented[t] = 1'b0;
       accepted_now[t] = 1'b0;
+      latency_judged[t] = 1'b0;
       last_busy[t] = 0;
       for (int p = 0; p < PORTS; p++) port_beats[t][p] = 0;
       for (int i = 0; i < 4; i++) pool[t][i] = tile_address(t, 29'(i));

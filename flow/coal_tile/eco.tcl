@@ -1,1 +1,1 @@
-# Engineering change edits on the routed tile database, applied by the ECO stage once there is a change to make
+# Engineering change edits on the routed tile database, sourced by the ECO stage before its timing repair

@@ -22,9 +22,7 @@ report_tns -max >> $timing
 report_tns -min >> $timing
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded >> $timing
 
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $reports/5_2_route_drc.rpt \
+detailed_route -output_drc $reports/5_2_route_drc.rpt \
   -droute_end_iter $route_iterations \
   -verbose 1
 puts "Detailed route: [detailed_route_num_drvs] violations"

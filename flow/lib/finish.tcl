@@ -1,12 +1,14 @@
 # Filler, supply connections and the final database, DEF and netlist
 
 source [file join [file dirname [info script]] open.tcl]
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
-filler_placement $filler_cells
+# Gaps beside SLVT cells take SLVT fillers, so that the threshold implant stays continuous.
+set fillers [concat $filler_cells [string map {_L _SL} $filler_cells]]
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [concat $filler_cells $tap_cell] $build/6_final.v
+write_verilog -remove_cells [concat $fillers $tap_cell] $build/6_final.v

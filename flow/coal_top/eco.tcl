@@ -1,0 +1,1 @@
+# Engineering change edits on the routed top database, sourced by the ECO stage before its timing repair

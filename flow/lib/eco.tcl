@@ -1,0 +1,89 @@
+# Timing repair on the routed database with extracted parasitics, then incremental routing
+# Cells that repair leaves alone are locked while the new and resized ones are legalized, and
+# only the nets whose pins moved are routed again.
+
+set stage_corners {SS FF}
+source [file join [file dirname [info script]] open.tcl]
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+restrict_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set timing $reports/5_3_eco_timing.txt
+report_worst_slack -max > $timing
+report_worst_slack -min >> $timing
+report_tns -max >> $timing
+report_tns -min >> $timing
+
+# Locations before repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+source $block_dir/eco.tcl
+unset_dont_use $reserved_cells
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use $reserved_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Legalize only what repair added or resized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of nets with a moved, new or resized pin are removed, so the router connects them afresh.
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new or changed, $touched nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+puts "ECO route: [detailed_route_num_drvs] violations"
+global_connect
+write_db $build/5_3_eco.odb
+
+# Reports, on the routed wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set channel [open $timing a]
+puts $channel "\nAfter repair"
+close $channel
+report_worst_slack -max >> $timing
+report_worst_slack -min >> $timing
+report_tns -max >> $timing
+report_tns -min >> $timing
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded >> $timing
+report_checks -path_delay min -scenes FF -group_path_count 3 -format full_clock_expanded >> $timing

@@ -1,0 +1,149 @@
+# Flat timing of coal_top with its eight tiles, from sign-off's final netlists and parasitics
+# Run in sta from the repository root with TILE_OUT and TOP_OUT (the two levels' sign-off folders),
+# CORNER (SS or FF), MODE (func or scan) and REPORT (the text report to write). SDC replaces the
+# mode's constraints, for the bad case.
+# Sign-off times each level alone, the top against the tile's timing model, so paths that cross a
+# tile's edge are only seen here.
+
+proc finish {verdict message} {
+  puts "$verdict flat_timing $message"
+  exit [expr {$verdict ne "PASS"}]
+}
+
+foreach variable {TILE_OUT TOP_OUT CORNER MODE REPORT} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    finish FAIL "no $variable given"
+  }
+}
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set report $::env(REPORT)
+set label "$mode $corner"
+set corner_names [dict create SS {SS slow} FF {FF fast} TT {TT typical}]
+if {![dict exists $corner_names $corner]} {
+  finish FAIL "$label: unknown corner"
+}
+
+# Files of one level's sign-off run
+proc level_files {out} {
+  set netlist $out/layout/final.v
+  if {![file readable $netlist]} {
+    finish FAIL "$::label: no final netlist $netlist"
+  }
+  set spef ""
+  foreach name [dict get $::corner_names $::corner] {
+    foreach candidate [glob -nocomplain $out/parasitics/*.spef] {
+      if {[string match -nocase "*$name*" [file tail $candidate]]} {
+        set spef $candidate
+      }
+    }
+    if {$spef ne ""} {
+      break
+    }
+  }
+  if {$spef eq ""} {
+    finish FAIL "$::label: no $::corner parasitics in $out/parasitics"
+  }
+  return [list $netlist $spef]
+}
+lassign [level_files $::env(TILE_OUT)] tile_netlist tile_spef
+lassign [level_files $::env(TOP_OUT)] top_netlist top_spef
+
+# Kit Liberty of the corner
+source [file join [file dirname [file normalize [info script]]] .. flow lib platform.tcl]
+foreach flavour {L SL} {
+  foreach lib [kit_liberty $flavour $corner] {
+    read_liberty $lib
+  }
+}
+
+# Both levels linked flat, each tile copy with its own parasitics
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design coal_top
+set tiles [get_cells u_tile*]
+if {[llength $tiles] != 8} {
+  finish FAIL "$label: [llength $tiles] tile instances linked, 8 expected"
+}
+read_spef $top_spef
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $tile_spef
+}
+set ::clock_tree_built 1
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/sdc/coal_top_$mode.sdc"}]
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Path classes
+# Registers are sorted by the tile they sit in, and the top's own registers form class "top".
+set groups [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_tile[0-7])/} $name -> owner]} {
+    dict lappend groups $owner [get_full_name [get_cells -of_objects $pin]]
+  } else {
+    dict lappend groups top [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+foreach group [concat top [lsort [dict keys $groups]]] {
+  if {![dict exists $groups $group]} {
+    finish FAIL "$label: no registers found in $group"
+  }
+}
+
+proc worst {side from to} {
+  set paths [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]]
+}
+
+set channel [open $report w]
+puts $channel "Flat timing of coal_top, mode $mode, corner $corner"
+puts $channel "netlists $top_netlist $tile_netlist"
+puts $channel "parasitics $top_spef $tile_spef"
+puts $channel [format "%-28s %12s %12s" class "setup (ps)" "hold (ps)"]
+set failed {}
+set rows {}
+for {set index 0} {$index < 8} {incr index} {
+  set tile u_tile$index
+  set registers [get_cells [dict get $groups $tile]]
+  lappend rows [list "inside $tile" $registers $registers]
+  if {$index < 7} {
+    set next [get_cells [dict get $groups u_tile[expr {$index + 1}]]]
+    lappend rows [list "$tile to u_tile[expr {$index + 1}]" $registers $next]
+  }
+}
+set top_registers [get_cells [dict get $groups top]]
+set tile_registers {}
+for {set index 0} {$index < 8} {incr index} {
+  lappend tile_registers {*}[dict get $groups u_tile$index]
+}
+set tile_registers [get_cells $tile_registers]
+lappend rows [list "tiles to top" $tile_registers $top_registers]
+lappend rows [list "top to tiles" $top_registers $tile_registers]
+lappend rows [list "inside top" $top_registers $top_registers]
+
+foreach row $rows {
+  lassign $row class from to
+  set setup [worst max $from $to]
+  set hold [worst min $from $to]
+  puts $channel [format "%-28s %12s %12s" $class $setup $hold]
+  foreach value [list $setup $hold] {
+    if {$value ne "" && $value < 0} {
+      lappend failed "$class $value"
+    }
+  }
+}
+
+# The worst paths, for the record
+puts $channel ""
+close $channel
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
+
+if {[llength $failed]} {
+  finish FAIL "$label: negative slack in [join $failed {, }] (see $report)"
+}
+finish PASS "$label: no negative slack between or inside the levels (see $report)"
