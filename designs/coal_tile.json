@@ -35,7 +35,8 @@
       "+test=stall +seed=5",
       "+test=reset_stall +seed=6",
       "+test=registers +seed=7",
-      "+test=reset_traffic +seed=8"
+      "+test=reset_traffic +seed=8",
+      "+test=admission +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -140,13 +140,14 @@ T5 were found later by the testbenches, the protocol models, synthesis and the p
    * - T2
      - The tile pipeline model, scaled to two lanes, finds that admitting a batch with four beats of
        words ahead (19 words at full size) lets a batch reach egress one cycle late after a one-cycle
-       egress stall with staging full.
-     - medium
-     - Not yet decided. The model passes with a limit one beat lower (15 words at full size). The tile
-       bench's latency assertions have not failed at 19, and its directed test for this case is not
-       written yet, so the item is open.
-     - tile pipeline model (``make model``); tile bench test still to be added
-
+       egress stall with staging full. At full size the tile bench reproduces it: a one-word batch
+       accepted into the skid register in the stall reaches the port in cycle 15.
+     - high
+     - The words-ahead limit is 16 (four beats), and a drain blocked in the current cycle counts as
+       two beats, one for the words it leaves in staging and one for the stall that can follow. The
+       model's own proposal, 15, breaks one batch a cycle at 8,8,0,0 and still misses the limit.
+     - tile bench ``admission`` (four replayed sequences, 400 random episodes) and ``throughput``;
+       tile pipeline model (``make model``, with its own scaled limit of one beat less than the plan)
    * - T3
      - The top synthesizes to 52,676 cells against the bar of 39,000. The kit's delay script adds
        6,272 buffers as fanout trees, the input buffers' two cascaded rotation stages map to about

@@ -113,7 +113,7 @@ staging to beat, and the latency slack above the shortest path.
      - 14 cycles
      - 11 cycles
    * - words-ahead limit for admission
-     - 19 in the plan, 15 proposed
+     - 16 (19 in the plan)
      - 3 (4 fails)
 
 A batch before the boundary stage is only its counts. The bound (distinct addresses among enabled
@@ -263,7 +263,12 @@ Decisions for the specification
 
 These rules came out of the models and belong in the specification.
 
-1. The words-ahead limit for admission is 15 words, four beats less one word, rather than 19.
+1. The words-ahead limit for admission is lower than the plan's 19 words. The model passes at its
+   scale with one beat less (15 at full size), but at full size 15 stops one batch a cycle in the
+   pattern 8,8,0,0, and the tile testbench's ``admission`` run still found batches one cycle late.
+   The RTL admits at 16 words and counts a drain blocked in the current cycle as two beats, which
+   the ``admission`` run (four replayed sequences and 400 random episodes) and the throughput runs
+   pass. The model was not rerun with that rule.
 2. The backlog falls by one beat only in cycles in which ``out_ready`` is high, and the exact
    count removes no more of a batch's bound than is still in the backlog.
 3. ``in_ready`` counts eight words for a batch in the skid register or one that may be accepted

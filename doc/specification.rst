@@ -279,9 +279,13 @@ Admission
 The third condition comes from the latency limit. Let W be the number of words ahead of a batch's first
 word when that word is written into staging. With egress ready, the drain sends four words a cycle, so
 the first word reaches the egress port ⌊W/4⌋ cycles later than it would with nothing ahead, which is
-in cycle 9 or 10. The limit then needs 10 + ⌊W/4⌋ <= 14, so ⌊W/4⌋ <= 4 and W <= 19. A batch whose
-first word could have more than 19 words ahead of it, that is more than four beats of wait, is not
-admitted.
+in cycle 9 or 10. The limit then needs 10 + ⌊W/4⌋ <= 14, so ⌊W/4⌋ <= 4 and W <= 19. Two delays that
+such a count does not see take one more beat. A word read into an empty egress register is still in
+the tile, and when egress was held off with staging full, the stall that follows delays a batch
+accepted during it by a further cycle. A batch whose first word could have more than 16 words ahead
+of it, that is four beats, is therefore not admitted. The tile testbench's ``admission`` run holds
+the case that misses at 19 (egress blocked for one cycle with staging full, then a one-word batch
+accepted into the skid register, whose word reached the port in cycle 15).
 
 Counting all the words in the pipeline ahead of a new batch does not work. A stream of eight-word batches
 needs a limit of 48 such words to meet 14 cycles, while a stream of four-word batches at one batch a
@@ -294,9 +298,10 @@ S0 computes with 28 address comparators and which travels with the batch from S1
 and the skid register, and the one being accepted, count as eight.
 
 ``in_ready`` then rises only when each group of batches ahead of the new batch, taken from some stage
-down to the youngest, holds at most 19 words plus what the drain sends in the cycles between that
-group's arrival in staging and the new batch's. A drain blocked in the current cycle adds four words to
-the backlog, and while the pipeline is stalled each limit allows one cycle of drain less. With the
+down to the youngest, holds at most 16 words plus what the drain sends in the cycles between that
+group's arrival in staging and the new batch's. A drain blocked in the current cycle adds eight words
+(two beats) to the backlog, one beat for the words it leaves and one for the stall that can follow, and
+while the pipeline is stalled each limit allows one cycle of drain less. With the
 pipeline advancing the limits are these.
 
 .. list-table::
@@ -307,20 +312,20 @@ pipeline advancing the limits are these.
      - words allowed
    * - backlog (S5 and beyond) down to the youngest
      - 7
-     - 19 + 28 = 47
+     - 16 + 28 = 44
    * - S4 down to the youngest
      - 6
-     - 19 + 24 = 43
+     - 16 + 24 = 40
    * - S3 down to the youngest
      - 5
-     - 19 + 20 = 39
+     - 16 + 20 = 36
 
 The youngest batches are those in S0 and the skid register and the one being accepted.
 
 At four distinct words a batch and one batch a cycle, the youngest group holds 4 + 4 + 4 + 8 + 8 = 28
 words, the next 32 and the whole about 40, all within their limits, so ``in_ready`` stays high. The
-patterns 8,0,8,0 and 8,8,0,0 stay within them too. With eight distinct words a batch the youngest group
-holds 40 words, over 39, and the tile admits about one batch in two cycles, which is what the drain can
+patterns 8,0,8,0 and 8,8,0,0 stay within them too, the latter exactly (44 words against 44). With eight
+distinct words a batch the youngest group holds 40 words, over 36, and the tile admits about one batch in two cycles, which is what the drain can
 carry.
 
 Staging and ``STAGE_BATCHES``

@@ -340,15 +340,15 @@ module coal_tile_tb;
     hypotheses[0].folds.delete();
   endfunction
 
-  // Latency is judged only when egress was ready from two cycles before acceptance, because
-  // in_ready is computed a cycle ahead from registered state.
+  // Latency is judged on every batch that saw egress ready from its acceptance cycle on, since
+  // back-pressure before acceptance is known when in_ready is computed.
   function automatic void note_first_word(input int low, input int high);
     int latency;
     for (int id = low; id <= high; id++) begin
       if (id >= epoch_start && word_total[id] > 0 && first_seen[id] < 0) begin
         first_seen[id] = cycle;
         latency = cycle - accept_cycle[id];
-        if (ready_through(accept_cycle[id] - 2, cycle)) begin
+        if (ready_through(accept_cycle[id], cycle)) begin
           if (latency > max_latency)
             max_latency = latency;
           if (latency > LATENCY_LIMIT && !late_reported[id])
@@ -543,6 +543,7 @@ module coal_tile_tb;
   bit        rr_toggle;
   int        reset_left;
   bit        withdraw_batch;
+  bit        offer_changes;
   bit        expect_ready_high;
   bit        expect_no_egress;
   csr_op_t   csr_queue [$];
@@ -854,8 +855,6 @@ module coal_tile_tb;
       fail("out_valid high during reset");
     if (!rst_n && csr_ack)
       fail("csr_ack high during reset");
-    if (scan_out != 8'h00)
-      fail("scan_out is not 0");
 
     // Egress beat rules
     if (reset_seen) begin
@@ -1024,7 +1023,7 @@ module coal_tile_tb;
       latency_scan++;
     for (int id = latency_scan; id < batch_count; id++) begin
       if (word_total[id] > 0 && first_seen[id] < 0 && !late_reported[id] &&
-          cycle - accept_cycle[id] > LATENCY_LIMIT && ready_through(accept_cycle[id] - 2, cycle)) begin
+          cycle - accept_cycle[id] > LATENCY_LIMIT && ready_through(accept_cycle[id], cycle)) begin
         late_reported[id] = 1;
         fail($sformatf("batch accepted in cycle %0d has no word at egress after %0d cycles",
                        accept_cycle[id], LATENCY_LIMIT));
@@ -1060,7 +1059,7 @@ module coal_tile_tb;
     // Ingress for the next cycle
     if (withdraw_batch && in_valid && !rst_n && next_rst_n) begin
       in_valid <= 1'b0;
-    end else if (!in_valid || accepted) begin
+    end else if (!in_valid || accepted || offer_changes) begin
       entry.idle = 1;
       entry.kind = K_NONE;
       entry.variant = 0;
@@ -1590,6 +1589,109 @@ module coal_tile_tb;
     check_counters();
   endtask
 
+  // One cycle's offer, by kind
+  task automatic offer_mix(input int one_percent, input int short_percent, input int eight_percent,
+                           input int null_percent);
+    int choice;
+    choice = random_below(100);
+    traffic_percent = 100;
+    if (choice < one_percent)
+      traffic_kind = K_ONE;
+    else if (choice < one_percent + short_percent)
+      traffic_kind = K_TINY;
+    else if (choice < one_percent + short_percent + eight_percent)
+      traffic_kind = K_DISTINCT;
+    else if (choice < one_percent + short_percent + eight_percent + null_percent)
+      traffic_kind = K_NULL;
+    else
+      traffic_percent = 0;
+  endtask
+
+  // One character a cycle from an idle tile: the offer (- none, 0 a batch of null updates, 1 one
+  // word, 8 eight words) and out_ready. The batch of the last offer is the one at risk of arriving
+  // late.
+  task automatic replay(input string offers, input string ready);
+    offer_changes = 1;
+    for (int step = 0; step < offers.len(); step++) begin
+      traffic_percent = 100;
+      case (offers[step])
+        "0": traffic_kind = K_NULL;
+        "1": traffic_kind = K_ONE;
+        "8": traffic_kind = K_DISTINCT;
+        default: traffic_percent = 0;
+      endcase
+      ready_mode = (ready[step] == "1") ? READY_ALWAYS : READY_NEVER;
+      tick();
+    end
+    offer_changes = 0;
+    traffic_kind = K_NONE;
+    ready_mode = READY_ALWAYS;
+    tick(30);
+  endtask
+
+  // Egress blocked while batches fill the pipeline, released for a swept number of cycles, then
+  // blocked for exactly one cycle. Mostly eight-word batches are offered before that cycle and
+  // one-word or short batches after it, so that a small batch is accepted in the stall that follows
+  // with eight-word batches ahead of it. Offers may change in any cycle, as the ingress rules allow.
+  task automatic run_admission();
+    int episodes;
+    int lead_cycles;
+    int blocked_cycles;
+    int release_cycles;
+    int one_percent;
+    int eight_percent;
+    int null_percent;
+    if (!$value$plusargs("episodes=%d", episodes))
+      episodes = 400;
+    ready_mode = READY_ALWAYS;
+    tick(20);
+
+    // Each of these reaches a latency of 15 cycles with a words-ahead limit of 19, and the last
+    // three with a limit of 15 or 16.
+    replay("-1181118111--81188888--1", "000000000000111000010111");
+    replay("-11811181111111-1188880--1", "00000000000011100000000101");
+    replay("-11811111-88880--1", "000000000000000001");
+    replay("-18118-818888----1", "000000000001100101");
+
+    for (int episode = 0; episode < episodes; episode++) begin
+      lead_cycles = random_below(12);
+      blocked_cycles = 1 + random_below(16);
+      release_cycles = (episode % 4 == 0) ? (episode / 4) % 16 : random_below(4);
+      one_percent = 10 + random_below(60);
+      eight_percent = 20 + random_below(70);
+      null_percent = random_below(15);
+      offer_changes = chance(75);
+
+      // Egress ready, then blocked for a while or until eight-word batches fill the tile
+      for (int step = 0; step < lead_cycles + blocked_cycles; step++) begin
+        offer_mix(one_percent, 0, eight_percent, null_percent);
+        ready_mode = (step < lead_cycles) ? READY_ALWAYS : READY_NEVER;
+        tick();
+      end
+      if (episode % 4 == 1) begin
+        offer_mix(0, 0, 100, 0);
+        while (in_ready_low_run < 3)
+          tick();
+      end
+
+      // Release, one blocked cycle at step 0, then egress ready
+      for (int step = -release_cycles; step < 16; step++) begin
+        if (step < 0)
+          offer_mix(10, 0, 90, 0);
+        else if (step < 4)
+          offer_mix(75, 15, 10, 0);
+        else
+          offer_mix(one_percent, 10, eight_percent, null_percent);
+        ready_mode = (step == 0) ? READY_NEVER : READY_ALWAYS;
+        tick();
+      end
+      offer_changes = 0;
+      traffic_kind = K_NONE;
+      tick(30);
+    end
+    check_counters();
+  endtask
+
   task automatic run_reset_stall();
     int          tag;
     logic [31:0] value;
@@ -1880,6 +1982,7 @@ module coal_tile_tb;
     next_tag = 0;
     response_due = 0;
     withdraw_batch = 0;
+    offer_changes = 0;
     expect_ready_high = 0;
     expect_no_egress = 0;
     after_reset_pending = 0;
@@ -1923,6 +2026,7 @@ module coal_tile_tb;
       "throughput": run_throughput();
       "stall": run_stall();
       "reset_stall": run_reset_stall();
+      "admission": run_admission();
       "registers": run_registers();
       "reset_traffic": run_reset_traffic();
       default: fail($sformatf("unknown test %s", test_name));

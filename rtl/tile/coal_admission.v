@@ -1,6 +1,6 @@
 // Ingress admission from the virtual drain backlog and the word bounds in flight
 //
-// A new batch is admitted only when its first word cannot find more than 19 words ahead of it in
+// A new batch is admitted only when its first word cannot find more than 16 words ahead of it in
 // staging with a drain that sends four words a cycle, which keeps it within 14 cycles of egress. The
 // backlog register holds the words of S5 and everything past it that such a drain has not sent yet,
 // each batch entering it with its exact count as it moves into S5, so no correction is ever subtracted.
@@ -23,7 +23,7 @@ module coal_admission #(
   output wire       accept
 );
 
-  localparam MAX_AHEAD = 19;
+  localparam MAX_AHEAD = 16;
   localparam DRAIN_RATE = 4;
   localparam UNKNOWN_WORDS = 8;
 
@@ -77,10 +77,11 @@ module coal_admission #(
   end
 
   // words ahead of a batch accepted next cycle
-  // A drain blocked in this cycle leaves four more words in staging.
+  // A drain blocked in this cycle leaves four more words in staging, and the stall that follows once
+  // staging is full costs a batch accepted next one more cycle, so the blocked drain counts twice.
   wire [5:0] pending_recent = {2'b00, bound3} + {2'b00, bound2} + {2'b00, bound1} + {2'b00, s0_valid, 3'b000};
   wire [5:0] pending = pending_recent + {2'b00, bound4};
-  wire [7:0] known = {1'b0, backlog} + (drain_enable ? 8'd0 : DRAIN_RATE);
+  wire [7:0] known = {1'b0, backlog} + (drain_enable ? 8'd0 : 2 * DRAIN_RATE);
   wire [7:0] total = known + {2'b00, pending};
 
   // Terms that cannot exceed their limit are left out.
