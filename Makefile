@@ -304,7 +304,7 @@ clean-tile:
 
 # The test command of the README and of CI: signoff's lock, design, bench and mutant checks at
 # both levels, then the flow part above. Each part counts as one test in the closing line.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 test:
 	@passed=0; failed=0; \
 	for level in coal_tile coal_top; do \
