@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile-cts tile-route tile-gds tile-synth tile-floorplan tile-global-place tile-place tile-check tile-constraints \
-	tile-early tile-picture top-synth top-early model ci ci-tile clean-tile test
+	tile-early tile-picture top-picture top-synth top-early model ci ci-tile clean-tile test
 
 export FLOW_HOME ?= /opt/orfs/flow
 # Yosys's abc hangs on a long TMPDIR.
@@ -169,7 +169,14 @@ tile-route: $(TILE)/5_2_route.odb
 tile-gds: $(TILE)/6_final.gds
 
 # Picture of the placed tile
-tile-picture: $(BUILD)/coal_tile_place.png
+tile-picture: $(BUILD)/coal_tile_place.png $(BUILD)/coal_tile_final.png
+
+$(BUILD)/coal_tile_final.png: $(TILE)/6_final.gds
+	klayout -zz -r scripts/layout_picture.py -rd gds_file=$< -rd png_file=$@ -rd width=700 -rd height=980
+
+top-picture: $(TOP)/6_final.gds
+	klayout -zz -r scripts/layout_picture.py -rd gds_file=$< -rd png_file=$(BUILD)/coal_top_final.png \
+	  -rd width=1600 -rd height=400
 
 $(BUILD)/coal_tile_place.png: $(TILE)/3_place.odb
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(TILE)/3_place.def -rd png_file=$@ -rd width=1000

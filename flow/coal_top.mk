@@ -33,7 +33,7 @@ tile-views: $(TILE_VIEWS)/coal_tile_SS.lib $(TILE_VIEWS)/coal_tile_TT.lib $(TILE
 # Top stages
 # top_stage NAME STAMP_INPUTS SCRIPT OUTPUT PREVIOUS
 define top_stage
-$(TOP)/stamps/$(1): $(5) FORCE
+$(TOP)/stamps/$(1): $(5) $$(TILE_MODELS) FORCE
 	@$$(STAMP) $$@ $(2) $$(TOP_OPEN) $(3)
 
 $(4): $(TOP)/stamps/$(1)

@@ -1,23 +1,39 @@
-# PNG of a placed or routed level from its DEF, drawn over the kit's LEFs (klayout -zz -r)
+# PNG of a placed or routed level, from its DEF over the kit's LEFs or from its GDS with the kit's
+# layer colours (klayout -zz -r, with -rd def_file=... or -rd gds_file=..., png_file and width)
 import os
 import pya
 
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.macro_resolution_mode = 1
-config.lef_files = [
-    os.path.join(platform, "asap7_tech_1x_201209.lef"),
-    os.path.join(platform, "asap7sc7p5t_28_L_1x_220121a.lef"),
-    os.path.join(platform, "asap7sc7p5t_28_SL_1x_220121a.lef"),
-]
-config.read_lef_with_def = False
-
+kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)
+if "gds_file" in globals():
+    view.load_layout(gds_file, True)
+    view.load_layer_props(os.path.join(kit, "KLayout", "asap7.lyp"))
+    # Metals only, solid, so the routing and the supply straps show
+    shown = ("M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
+    layers = view.begin_layers()
+    while not layers.at_end():
+        properties = layers.current().dup()
+        words = properties.name.split()
+        properties.visible = len(words) == 5 and words[3] in shown and words[4] == "drawing"
+        properties.dither_pattern = 0
+        view.set_layer_properties(layers, properties)
+        layers.next()
+else:
+    platform = os.path.join(kit, "lef")
+    options = pya.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.macro_resolution_mode = 1
+    config.lef_files = [
+        os.path.join(platform, "asap7_tech_1x_201209.lef"),
+        os.path.join(platform, "asap7sc7p5t_28_L_1x_220121a.lef"),
+        os.path.join(platform, "asap7sc7p5t_28_SL_1x_220121a.lef"),
+    ]
+    config.read_lef_with_def = False
+    view.load_layout(def_file, options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image(png_file, int(width), int(width))
+height = int(height) if "height" in globals() else int(width)
+view.save_image(png_file, int(width), height)

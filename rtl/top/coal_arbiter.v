@@ -20,7 +20,7 @@ module coal_arbiter (
   output wire [3:0]  port_write,
   output wire [11:0] port_tile,
   output wire [15:0] port_seq,
-  output wire [31:0] accepted_next
+  output reg  [31:0] accepted_count
 );
 
   localparam AGE_LIMIT = 3'd4;
@@ -198,8 +198,8 @@ module coal_arbiter (
 
   // Four bits of sequence number are enough, because no more beats can be outstanding than the
   // twelve FIFO entries.
-  reg [31:0] issue_seq;
-  reg [31:0] accepted_count;
+  reg  [31:0] issue_seq;
+  wire [31:0] accepted_next;
 
   generate
     for (tile = 0; tile < 8; tile = tile + 1) begin : tile_sequence

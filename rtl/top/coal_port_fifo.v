@@ -2,7 +2,8 @@
 // grant to the credit that the acceptance of that beat returns, so a port can take a beat every cycle.
 // The head is offered on mem_valid only when its sequence number is the one that its tile's accepted
 // count expects, which keeps each tile's beats in grant order across the four ports. That check is
-// made a cycle ahead, on the next head and the next accepted counts, so mem_valid leaves from flops.
+// made a cycle ahead for both possible next heads and registered with the acceptances that choose
+// between them, so mem_valid depends on flops alone.
 
 module coal_port_fifo (
   input  wire         clk,
@@ -12,7 +13,9 @@ module coal_port_fifo (
   input  wire [2:0]   write_tile,
   input  wire [3:0]   write_seq,
   input  wire [275:0] write_beat,
-  input  wire [31:0]  accepted_next,
+  input  wire [31:0]  accepted_count,
+  input  wire [3:0]   port_accept,
+  input  wire [11:0]  port_head_tile,
   output wire         mem_valid,
   input  wire         mem_ready,
   output wire [3:0]   mem_word_valid,
@@ -33,12 +36,10 @@ module coal_port_fifo (
   reg [DEPTH-1:0] valid;
   reg [DEPTH-1:0] write_slot;
   reg [DEPTH-1:0] read_slot;
-  reg             in_order;
 
   wire [DEPTH-1:0] written = {DEPTH{write}} & write_slot;
   wire [DEPTH-1:0] removed = {DEPTH{accept}} & read_slot;
   wire [DEPTH-1:0] read_rotated = {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
-  wire [DEPTH-1:0] read_next = accept ? read_rotated : read_slot;
 
   always @(posedge clk)
     if (!rst_n) begin
@@ -61,10 +62,12 @@ module coal_port_fifo (
 
   // entries
   wire [(DEPTH+1)*HEAD_BITS-1:0] head_chain;
-  wire [(DEPTH+1)*7-1:0]         next_chain;
+  wire [(DEPTH+1)*7-1:0]         stay_chain;
+  wire [(DEPTH+1)*7-1:0]         move_chain;
 
   assign head_chain[HEAD_BITS-1:0] = {HEAD_BITS{1'b0}};
-  assign next_chain[6:0] = 7'd0;
+  assign stay_chain[6:0] = 7'd0;
+  assign move_chain[6:0] = 7'd0;
 
   genvar slot;
   generate
@@ -85,7 +88,8 @@ module coal_port_fifo (
 
       assign head_chain[(slot+1)*HEAD_BITS +: HEAD_BITS] =
         head_chain[slot*HEAD_BITS +: HEAD_BITS] | (stored[HEAD_BITS-1:0] & {HEAD_BITS{read_slot[slot]}});
-      assign next_chain[(slot+1)*7 +: 7] = next_chain[slot*7 +: 7] | (order_next & {7{read_next[slot]}});
+      assign stay_chain[(slot+1)*7 +: 7] = stay_chain[slot*7 +: 7] | (order_next & {7{read_slot[slot]}});
+      assign move_chain[(slot+1)*7 +: 7] = move_chain[slot*7 +: 7] | (order_next & {7{read_rotated[slot]}});
     end
   endgenerate
 
@@ -94,14 +98,54 @@ module coal_port_fifo (
   assign head_tile = head[278:276];
 
   // order rule for the next cycle's head
-  wire [2:0] next_tile = next_chain[DEPTH*7 +: 3];
-  wire [3:0] next_seq = next_chain[DEPTH*7 + 3 +: 4];
+  wire [2:0] stay_tile = stay_chain[DEPTH*7 +: 3];
+  wire [3:0] stay_seq = stay_chain[DEPTH*7 + 3 +: 4];
+  wire [3:0] stay_count = accepted_count[4*stay_tile +: 4];
+  wire       stay_same = stay_seq == stay_count;
+  wire       stay_after = stay_seq == stay_count + 4'd1;
+
+  wire [2:0] move_tile = move_chain[DEPTH*7 +: 3];
+  wire [3:0] move_seq = move_chain[DEPTH*7 + 3 +: 4];
+  wire [3:0] move_count = accepted_count[4*move_tile +: 4];
+  wire       move_same = move_seq == move_count;
+  wire       move_after = move_seq == move_count + 4'd1;
+
+  // ports whose head holds the same tile
+  wire [3:0] stay_match;
+  wire [3:0] move_match;
+
+  genvar port;
+  generate
+    for (port = 0; port < 4; port = port + 1) begin : head_match
+      assign stay_match[port] = port_head_tile[3*port +: 3] == stay_tile;
+      assign move_match[port] = port_head_tile[3*port +: 3] == move_tile;
+    end
+  endgenerate
+
+  // We register the compares of both possible heads together with the acceptances that choose
+  // between them, and make the choice after the flops, because the input budget of mem_ready leaves
+  // no time for the compares. A tile's count rises by one at most in a cycle, so an acceptance of the
+  // same tile on any port picks the compare with the count plus one.
+  reg [3:0] head_compares;
+  reg       head_moved;
+  reg       stay_stepped;
+  reg       move_stepped;
 
   always @(posedge clk)
-    if (!rst_n)
-      in_order <= 1'b0;
-    else
-      in_order <= next_seq == accepted_next[4*next_tile +: 4];
+    if (!rst_n) begin
+      head_compares <= 4'd0;
+      head_moved <= 1'b0;
+      stay_stepped <= 1'b0;
+      move_stepped <= 1'b0;
+    end else begin
+      head_compares <= {move_after, move_same, stay_after, stay_same};
+      head_moved <= accept;
+      stay_stepped <= |(port_accept & stay_match);
+      move_stepped <= |(port_accept & move_match);
+    end
+
+  wire in_order = head_moved ? (move_stepped ? head_compares[3] : head_compares[2]) :
+                               (stay_stepped ? head_compares[1] : head_compares[0]);
 
   // outputs
   wire head_valid = |(valid & read_slot);

@@ -406,26 +406,26 @@ module coal_top (
   wire [3:0]    port_write;
   wire [11:0]   port_tile;
   wire [15:0]   port_seq;
-  wire [31:0]   accepted_next;
+  wire [31:0]   accepted_count;
   wire [1103:0] port_beat;
   wire [3:0]    fifo_not_empty;
 
   coal_arbiter u_arbiter (
-    .clk           (clk),
-    .rst_n         (centre_rst_n),
-    .have_first    (have_first),
-    .have_second   (have_second),
-    .first_full    (first_full),
-    .second_full   (second_full),
-    .space_one     (space_one),
-    .space_two     (space_two),
-    .accept        (accept),
-    .accept_tile   (accept_tile),
-    .tile_grant    (tile_grant),
-    .port_write    (port_write),
-    .port_tile     (port_tile),
-    .port_seq      (port_seq),
-    .accepted_next (accepted_next)
+    .clk            (clk),
+    .rst_n          (centre_rst_n),
+    .have_first     (have_first),
+    .have_second    (have_second),
+    .first_full     (first_full),
+    .second_full    (second_full),
+    .space_one      (space_one),
+    .space_two      (space_two),
+    .accept         (accept),
+    .accept_tile    (accept_tile),
+    .tile_grant     (tile_grant),
+    .port_write     (port_write),
+    .port_tile      (port_tile),
+    .port_seq       (port_seq),
+    .accepted_count (accepted_count)
   );
 
   coal_port_bus u_port_bus (
@@ -446,7 +446,9 @@ module coal_top (
         .write_tile     (port_tile[3*port +: 3]),
         .write_seq      (port_seq[4*port +: 4]),
         .write_beat     (port_beat[276*port +: 276]),
-        .accepted_next  (accepted_next),
+        .accepted_count (accepted_count),
+        .port_accept    (accept),
+        .port_head_tile (accept_tile),
         .mem_valid      (mem_valid[port]),
         .mem_ready      (mem_ready[port]),
         .mem_word_valid (mem_word_valid[4*port +: 4]),
