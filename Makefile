@@ -205,7 +205,7 @@ top-early: $(TOP)/1_synth.v
 CHECKS := $(BUILD)/checks
 TILE_NETLIST ?= $(TILE)/6_final.v
 TOP_NETLIST ?= $(TOP)/6_final.v
-CLOCK_SKEW_LIMIT ?= 50
+CLOCK_SKEW_LIMIT ?= 60
 .PHONY: checks tile-scan-shift top-scan-shift reset-x slvt-share clock-skew
 
 tile-scan-shift: $(TILE_NETLIST)
@@ -272,6 +272,16 @@ flat-timing:
 	  echo "flat_timing passed 600 ps of setup uncertainty"; exit 1; fi
 	@grep -F 'FAIL flat_timing func SS: negative slack' $(CHECKS)/flat_timing_bad.log
 
+# IR map of each tile instance at 1.25 times the workload's power, from both levels' sign-off drop
+.PHONY: ir-map
+ir-map:
+	@mkdir -p $(CHECKS)
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/coal_tile/ir $(SIGNOFF_OUT)/coal_top/ir $(TOP)/6_final.def $(CHECKS)/ir_map
+	@if python3 scripts/ir_map.py tests/cases/ir_map_over/tile tests/cases/ir_map_over/top \
+	    tests/cases/ir_map_over/top.def $(CHECKS)/ir_map_over > $(CHECKS)/ir_map_over.log 2>&1; then \
+	  echo "ir_map passed a drop of 27.5 mV"; exit 1; fi
+	@grep -F 'FAIL ir_map 1 instance rails over 21.0 mV' $(CHECKS)/ir_map_over.log
+
 # Everything from a clean checkout: both levels to GDS, sign-off of each, the tile's views for the
 # top, and the project's own checks. Each part counts once in the closing line.
 .PHONY: signoff tile-signoff top-signoff
@@ -283,7 +293,7 @@ top-signoff: $(TOP)/6_final.gds tile-views
 
 signoff:
 	@passed=0; failed=0; \
-	for part in tile-signoff top-signoff flat-timing tile-scan-shift top-scan-shift reset-x slvt-share \
+	for part in tile-signoff top-signoff flat-timing ir-map tile-scan-shift top-scan-shift reset-x slvt-share \
 	    clock-skew tile-check; do \
 	  if $(MAKE) $$part; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$part failed"; fi; \

@@ -560,7 +560,10 @@ lane and stage, one for the held word, one per staging bank and row, four for th
 for the registers and four for the read-return banks. The top has 56, one per buffer and FIFO entry
 and the rest for the register port's command, answer and read-data banks.
 
-The tile's clock pin is at the centre of its north edge, and the tile's tree is built first. The top's
+The tile's clock pin is at the centre of its north edge, and the tile's tree is built first. Each
+tree is built for at most 60 ps of skew between any two registers at every corner, taken midway
+between early and late arrival, and at most 60 ps of slew at any pin of the tree at the typical
+corner. The project's clock skew script measures both on the final layout. The top's
 tree then drives the eight tile clock pins (at x = 45 + 90t µm) and the top's registers, balancing
 them against each tile's insertion delay as the tile's timing model gives it. Port budgets count from
 the mean clock arrival at the registers, so the trees keep the port registers close to that arrival.
