@@ -63,5 +63,49 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 59,618 and 5,500 taps
      - 9,946
      - :doc:`top_place_1`
+   * - top-size-1
+     - ``coal_top``
+     - synthesis and a trial placement
+     - -16.7
+     - -31.8
+     - not recorded
+     - not routed
+     - not routed
+     - 37,272 synthesized, 50,692 placed
+     - not recorded
+     - :doc:`top_size_1`
+   * - tile-cts-1
+     - ``coal_tile``
+     - clock tree and repair (trial on tile-place-3)
+     - +2.3
+     - 0
+     - +2.4 (SS and FF)
+     - 0 at the trial's global route
+     - not routed
+     - about 42,800
+     - 6,016
+     - :doc:`tile_cts_1`
+   * - tile-route-1
+     - ``coal_tile``
+     - detailed routing, not finished
+     - -12.1 (global route)
+     - -21.5
+     - +0.2 (SS and FF)
+     - 0
+     - 17,448 after the first pass
+     - about 42,900
+     - 6,227
+     - :doc:`tile_route_1`
+   * - top-cts-1
+     - ``coal_top``
+     - clock tree, failed in hold repair
+     - -72.7 after repair
+     - -1,093
+     - -77.6 after 9,096 buffers
+     - not routed
+     - not routed
+     - 52,570 placed
+     - not recorded
+     - :doc:`top_cts_1`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

@@ -12,47 +12,57 @@ ASAP7 and the core clock is 1.125 GHz (889 ps).
 
 ![Placed tile](doc/images/coal_tile_place.png)
 
-The tile after detailed placement (run tile-place-3): 86.4 x 121.2 um, 39,699 cells, with the M5 and
-M6 supply straps over the rows. The top with the eight placed tiles and the switch strip above them
-(run top-place-1) is in `doc/images/coal_top_place.png`.
+The tile after detailed placement (run tile-route-1): 86.4 x 124.7 um, 39,801 cells, with the M5
+and M6 supply straps over the rows. The top with the eight tiles and the switch strip above them
+(run top-cts-1) is in `doc/images/coal_top_place.png`; its input buffers are drawn towards the
+centre of the strip, where the arbiter and the port FIFOs sit.
 
 Status
 ------
 
 The design is not signed off. The specification, the RTL of both levels, the reference model, the
-two testbenches, the Murphi protocol models, the constraints of both modes and the flow through
-detailed placement are in place at both levels. Clock trees, routing, GDS, the hand-off views from a
-routed tile and a whole `signoff` run are not done yet, so every check after placement is open and
-listed in `signoff/pending`. Figures below come from the runs named, on the commit named (runs are
-recorded in `runs/`).
+two testbenches, the Murphi protocol models and the constraints of both modes are in place, and the
+flow runs from synthesis to GDS at both levels as scripts (`make tile-gds`, `make top-gds`). In the
+latest runs the tile reached detailed routing, which did not finish in the run (tile-route-1), and
+the top reached its clock tree, whose repair failed (top-cts-1). So no level has a routed database,
+GDS or whole `signoff` run yet, and every check after placement is open in `signoff/pending`. The
+RTL is not yet frozen: the top's clock tree may still call for changes. Figures below come from the
+runs named, on the commit named (runs are recorded in `runs/`).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| tile throughput, peak workload | at least 1.0 batch a cycle | 1.000 | signoff bench, tile `workload`, e612316 |
-| tile latency, acceptance to first word | at most 14 cycles | 10 (and every batch asserted in every run) | signoff bench, tile `workload`, e612316 |
-| tile words per batch, peak workload | 1.5 to 2.5 | 1.835 | signoff bench, tile `workload`, e612316 |
-| top throughput, lowest tile | at least 1.0 batch a cycle | 1.0 | signoff bench, top `workload`, 915b158 |
-| top words per batch | 1.5 to 2.5 | 1.8335 | signoff bench, top `workload`, 915b158 |
-| tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | -3.4 ps (TNS -66 ps) | tile-place-3, 360fac8 |
-| tile placed hold slack (SS, ideal clocks) | not negative | +16.3 ps | tile-place-3, 360fac8 |
-| tile utilization | 52% | 52.65% | tile-place-3, 360fac8 |
-| tile width | 86.4 um | 86.4 um | tile-place-3, 360fac8 |
-| tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-place-3, 360fac8 |
-| tile SLVT share | at most 25% of cells | 4 cells | tile-place-3, 360fac8 |
-| tile cells | 50,000 (bar 75,000 synthesized) | 38,035 synthesized | tile-place-3, 360fac8 |
-| top placed setup slack (SS, ideal clocks) | not negative | +0.6 ps | top-place-1, 4253fc5 |
-| top cells | 26,000 (bar 39,000 synthesized) | 52,668 synthesized: **open** | top-place-1, 4253fc5 |
-| top switch strip | fits the port buses' tracks | 60.1 um against 66 um needed: **open** | top-place-1, 4253fc5 |
-| timing in both modes, SS and FF, routed | slack not negative | not run: no clock tree yet | |
-| static IR drop, tile / top | 0.8% / 1.6% of 0.7 V | not run (own estimates: tile 3.9 mV of 5.6 mV; top 11.7 mV of 11.2 mV at `u_tile7`) | tile-place-3, top-place-1 |
-| DRC, LVS | no class beyond a stock block's | not run | |
+| tile throughput, peak workload | at least 1.0 batch a cycle | 1.000 | signoff bench, tile `workload` (clean clone), 6ecc177 |
+| tile latency, acceptance to first word | at most 14 cycles | 10 (and every batch asserted in every run, the `admission` run included) | signoff bench, tile (clean clone), 6ecc177 |
+| tile words per batch, peak workload | 1.5 to 2.5 | 1.835 | signoff bench, tile `workload` (clean clone), 6ecc177 |
+| top throughput, lowest tile | at least 1.0 batch a cycle | 1.0 | signoff bench, top `workload` (clean clone), 6ecc177 |
+| top words per batch | 1.5 to 2.5 | 1.8335 | signoff bench, top `workload` (clean clone), 6ecc177 |
+| coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | signoff coverage (clean clone), 6ecc177 |
+| mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 28 and 18 | signoff mutants (clean clone), 6ecc177 |
+| tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +2.3 ps | tile-route-1, 5e9a95f |
+| tile setup and hold after the tree (SS and FF) | not negative | +1.2 ps, +1.6 ps (estimated wires) | tile-route-1, 5e9a95f |
+| tile slack at global route (SS and FF) | not negative | -12.1 ps setup, +0.2 ps hold: **open** | tile-route-1, 5e9a95f |
+| tile clock tree | skew at most 60 ps, slew at most 60 ps at TT | 57 ps at SS, 44 at TT, 36 at FF; slew 18 ps at TT | tile-route-1, 5e9a95f |
+| tile utilization | 52% at placement | 53% | tile-route-1, 5e9a95f |
+| tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-1, 5e9a95f |
+| tile SLVT share | at most 25% of cells | 3 cells at placement | tile-route-1, 5e9a95f |
+| tile cells | 50,000 (bar 75,000 synthesized) | 39,755 synthesized | tile-route-1, 5e9a95f |
+| top cells | 26,000 (bar 39,000 synthesized) | 38,886 synthesized (signoff `size` passes) | top-cts-1, 6ecc177 |
+| top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
+| top placed setup slack (SS, ideal clocks) | not negative | -4.5 ps | top-cts-1, 6ecc177 |
+| top clock tree | skew at most 60 ps | 374 ps at SS: **open** | top-cts-1, 6ecc177 |
+| top slack after the tree | not negative | -72.7 ps setup, -77.6 ps hold, repair stopped: **open** | top-cts-1, 6ecc177 |
+| top switch strip | fits the port buses' tracks | 50.9 um against 66 um needed: **open** | top-cts-1, 6ecc177 |
+| timing in both modes, SS and FF, routed | slack not negative | not run: no routed database | |
+| static IR drop, tile / top | 0.8% / 1.6% of 0.7 V | not run by sign-off (own trial on the tile's tree: 6.9 mV at SS, over 5.6) | tile-cts-1 |
+| DRC, LVS | no class beyond a stock block's | not run: no GDS | |
 
-Open beyond the table: coverage is not yet part of CI, and the mutant checks pass with survivors in
-the tile's admission logic that no test reaches yet (tile 26 of 30 and 17 of 20 in control logic, commit 9afda69; top 27 of 30 and 18 of
-20; `signoff run --only mutants` on commit 8ad2d96); the tile pipeline model finds the
-19-word admission limit one beat too high at its scale (design review item T2), and the bench's
-directed test for that case is not written; the top's own scan chains are not stitched; the tile
-views used by the top come from the placed tile with ideal clocks.
+Open beyond the table: the tile's detailed routing is slow because M2 and M3 carry 55% and 57% of
+their tracks after global routing, and the next run reserves more of them; the top's clock tree
+puts its clock gates on a separate, much later tree than its ungated registers; the top's
+synthesized count is only 114 cells under its bar, and ABC's mapping has moved it by about a
+thousand cells between runs of similar RTL; the own checks for flat timing, the IR map and the top's
+scan shift have only run on their bad cases, because the routed levels and their sign-off runs do
+not exist yet.
 
 Building and testing
 --------------------
@@ -67,11 +77,14 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff` on both levels with the checks lock, design, bench and mutants, then the tile flow through
+It runs `signoff` on both levels with the checks lock, design, bench, coverage and mutants, then the tile flow through
 global placement and scan stitching with its constraint and supply checks, early sign-off on the
 stitched tile and on the top's synthesized netlist, detailed placement of the tile, and the floorplan
-check (with its bad-input case, which must fail). It ends with a line `test: N passed, N failed`. Other targets: `make tile-place`, `make tile-check`, `make top-place`,
-`make model` (the Murphi models, outside CI).
+check (with its bad-input case, which must fail). It ends with a line `test: N passed, N failed`. Other targets: `make tile-gds` and `make top-gds` (each level to
+GDS), `make tile-views` (the tile's LEF and a Liberty model per corner, one corner a session),
+`make signoff` (both levels from a clean checkout through GDS and `signoff`, then the project's own
+checks: flat timing, IR map, scan shift, four-state reset, SLVT share, clock skew and the floorplan
+check, each with a bad case that must fail), and `make model` (the Murphi models, outside CI).
 
 `build/` is a link to a folder under /var/cache and is never committed.
 
@@ -84,7 +97,8 @@ Layout of the repository
 | `tb/` | reference model package and the two self-checking testbenches |
 | `murphi/` | Murphi models of the register handshake and the tile pipeline |
 | `flow/` | Tcl flow library, per-block setup, floorplan, grid, clock and ECO files, SDC by level and mode |
-| `scripts/` | the project's own checks (floorplan and scan rules), stage hashing, layout pictures |
+| `scripts/` | the project's own checks (floorplan and scan rules, scan shift, four-state reset, SLVT share, clock skew, flat timing, IR map), stage hashing, layout pictures |
+| `tests/` | benches of the own checks, and `cases/` with the bad inputs that each must fail |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | runs table and records |
