@@ -65,7 +65,10 @@ took about as long::
 The global route's layer use shows why. M2 and M3, where every pin is reached, carry 55% and 57% of
 their tracks, while M5 and M6 carry 15%. The stock adjustment of about 0.25 on every layer lets the
 global router fill the pin-access layers. The next run reserves more of M2 and M3 (0.6 and 0.45) and
-less of M5 and M6 (0.15), which moves long wires up.
+less of M5 and M6 (0.15), which moves long wires up. A global route of the same placement with
+those adjustments, run on its own, had no overflow and took the demand on M2 from 129,801 to 84,869
+and on M3 from 201,491 to 162,287, with M5 rising from 39,705 to 83,349 and M6 from 26,200 to 47,376.
+Whether that makes detailed routing faster is for the next run to show.
 
 Not finished here: detailed routing, the ECO stage, fill, GDS, the routed tile's views and the whole
 sign-off run. The previous attempt on the older RTL (admission limit 19) was stopped in its second

@@ -68,5 +68,8 @@ set hold_margin 4
 set hold_buffer_percent 15
 
 # Routing
-set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+# Every pin is reached on M2 and M3, so global routing keeps more of their tracks free and sends long
+# wires up to M5 and M6, which the supply straps leave mostly empty. At 0.3 and 0.25 M2 and M3 carried
+# 55% and 57% of their tracks and detailed routing took 25 minutes a pass.
+set layer_adjustments {M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15}
 set route_iterations 64
