@@ -176,6 +176,8 @@ module coal_top_tb;
   int reg_length = 10;
   bit reg_reset_go = 1'b0;
   int reg_live_from = NEVER;
+  // At power-up the core reset is released no earlier than the register-side reset.
+  bit powering_up = 1'b1;
   int watchdog_cycles = 20000;
 
   // Ingress sources
@@ -974,9 +976,11 @@ module coal_top_tb;
       core_fall = cycle;
       core_rise = NEVER;
       core_reset_go = 1'b0;
-    end else if (!rst_n && core_rise == NEVER && cycle - core_fall >= core_length) begin
+    end else if (!rst_n && core_rise == NEVER && cycle - core_fall >= core_length &&
+                 !(powering_up && reg_rise == NEVER)) begin
       rst_n = 1'b1;
       core_rise = cycle;
+      powering_up = 1'b0;
     end
     if (cycle == core_fall + 4) reset_core_model();
     if (core_rise != NEVER && cycle == core_rise + 4 && core_live_from == NEVER) core_live_from = cycle;
