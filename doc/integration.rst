@@ -135,7 +135,9 @@ Clocks and resets
      - 
      - held low for at least 8 ``reg_clk`` cycles with ``reg_clk`` running
 
-Both resets must be asserted at power-up. Each may then be asserted alone, with the outcomes that the
+Both resets must be asserted at power-up, and the chip's reset controller must release ``rst_n`` no
+earlier than ``reg_rst_n`` then, because the core side's request synchronizer has no reset and is
+only cleared by the register side's. Each may then be asserted alone, with the outcomes that the
 interface specification gives. The top synchronizes both resets itself, so the chip needs no reset
 synchronizer for the coalescer. Counting the ``clk`` edge at which raw ``rst_n`` is first sampled low
 as the first, the core reset reaches the logic at the fourth, and it leaves the logic in the same way
