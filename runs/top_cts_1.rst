@@ -35,6 +35,13 @@ rest. Measured by the project's clock skew script on the tree before repair:
      - 224
      - 22
 
+With the clock wires estimated on M5, as the flow's tree stage does, a listing by register group
+shows the shape: the eight tile clock pins at 250 to 281 ps, so the tiles' flops near 410 to 440 ps
+(the tile's own insertion is about 156 ps at SS), and the top's registers at 500 to 640 ps, the port
+FIFOs and the register master early in that range and the input buffers of tiles 4 and 5 last. The
+tree is about fourteen buffer levels deep across the 720 um strip, so its spread alone is 140 ps,
+and the strip's registers sit about 120 ps after the tiles' flops.
+
 Setup then failed at 7,128 endpoints, worst -259 ps on the input buffers' clock-gate enables, whose
 gates sit early on the tree while the mean arrival that the port budgets count from is late. Repair
 reached -72.7 ps. Hold failed by up to -132.8 ps on scan inputs between chain neighbours in different
@@ -47,8 +54,8 @@ branches, and repair stopped at its buffer limit (RSZ-0060) after 9,096 hold buf
 The floorplan stage also reported the switch strip at 50.9 um against the 66 um that the port buses
 need, because the tile of tile-route-1 is 124.7 um high.
 
-What the next run needs: the top's clock gates balanced with its registers (a tree per gated net
-under a shared trunk, or the tree builder told to balance the gated branches), the tile pins given
-their insertion delay as a target rather than as a sink to balance against, and the chains ordered
-so that neighbours share a branch. Not run: global and detailed routing of the top, its GDS and its
+What the next run needs: a shallow designed trunk along the strip (a few large buffers on M7 with
+a tap over each tile slot) under which the tree builder builds only the leaves, the clock gates
+placed beside their registers, the tile pins fed from the trunk early by the tile's insertion delay,
+and the chains ordered so that neighbours share a branch. Not run: global and detailed routing of the top, its GDS and its
 sign-off.
