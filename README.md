@@ -52,6 +52,9 @@ runs named, on the commit named (runs are recorded in `runs/`).
 | top clock tree | skew at most 60 ps | 374 ps at SS: **open** | top-cts-1, 6ecc177 |
 | top slack after the tree | not negative | -72.7 ps setup, -77.6 ps hold, repair stopped: **open** | top-cts-1, 6ecc177 |
 | top switch strip | fits the port buses' tracks | 50.9 um against 66 um needed: **open** | top-cts-1, 6ecc177 |
+| scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 shift zeros, ones and random bits (netlist after the tree); top: not run | tile-route-1, 5e9a95f |
+| four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
+| SLVT share (own script) | at most 25% | tile 9 of 44,142 cells after the tree; top 457 of 52,562 at placement | tile-route-1, top-cts-1 |
 | timing in both modes, SS and FF, routed | slack not negative | not run: no routed database | |
 | static IR drop, tile / top | 0.8% / 1.6% of 0.7 V | not run by sign-off (own trial on the tile's tree: 6.9 mV at SS, over 5.6) | tile-cts-1 |
 | DRC, LVS | no class beyond a stock block's | not run: no GDS | |
