@@ -107,5 +107,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 52,570 placed
      - not recorded
      - :doc:`top_cts_1`
+   * - tile-route-2
+     - ``coal_tile``
+     - detailed routing, not finished
+     - -6.2 (global route)
+     - -24
+     - -7.8 (FF)
+     - 0
+     - not known when recorded
+     - about 42,900
+     - about 6,240
+     - :doc:`tile_route_2`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

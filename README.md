@@ -23,7 +23,8 @@ Status
 The design is not signed off. The specification, the RTL of both levels, the reference model, the
 two testbenches, the Murphi protocol models and the constraints of both modes are in place, and the
 flow runs from synthesis to GDS at both levels as scripts (`make tile-gds`, `make top-gds`). In the
-latest runs the tile reached detailed routing, which did not finish in the run (tile-route-1), and
+latest runs the tile reached detailed routing, which did not finish in the run (tile-route-1 and
+tile-route-2), and
 the top reached its clock tree, whose repair failed (top-cts-1). So no level has a routed database,
 GDS or whole `signoff` run yet, and every check after placement is open in `signoff/pending`. The
 RTL is not yet frozen: the top's clock tree may still call for changes. Figures below come from the
@@ -40,7 +41,7 @@ runs named, on the commit named (runs are recorded in `runs/`).
 | mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 28 and 18 | signoff mutants (clean clone), 6ecc177 |
 | tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +2.3 ps | tile-route-1, 5e9a95f |
 | tile setup and hold after the tree (SS and FF) | not negative | +1.2 ps, +1.6 ps (estimated wires) | tile-route-1, 5e9a95f |
-| tile slack at global route (SS and FF) | not negative | -12.1 ps setup, +0.2 ps hold: **open** | tile-route-1, 5e9a95f |
+| tile slack at global route (SS and FF) | not negative | -6.2 ps setup, -7.8 ps hold: **open** (ECO stage after detailed routing) | tile-route-2, 091750e |
 | tile clock tree | skew at most 60 ps, slew at most 60 ps at TT | 57 ps at SS, 44 at TT, 36 at FF; slew 18 ps at TT | tile-route-1, 5e9a95f |
 | tile utilization | 52% at placement | 53% | tile-route-1, 5e9a95f |
 | tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-1, 5e9a95f |
@@ -59,8 +60,9 @@ runs named, on the commit named (runs are recorded in `runs/`).
 | static IR drop, tile / top | 0.8% / 1.6% of 0.7 V | not run by sign-off (own trial on the tile's tree: 6.9 mV at SS, over 5.6) | tile-cts-1 |
 | DRC, LVS | no class beyond a stock block's | not run: no GDS | |
 
-Open beyond the table: the tile's detailed routing is slow because M2 and M3 carry 55% and 57% of
-their tracks after global routing, and the next run reserves more of them; the top's clock tree
+Open beyond the table: the tile's detailed routing took 25 minutes a pass with M2 and M3 at 55% and
+57% of their tracks after global routing, and tile-route-2 reserves more of them (its detailed
+routing had not finished when this was written); the top's clock tree
 puts its clock gates on a separate, much later tree than its ungated registers; the top's
 synthesized count is only 114 cells under its bar, and ABC's mapping has moved it by about a
 thousand cells between runs of similar RTL; the own checks for flat timing, the IR map and the top's
