@@ -34,4 +34,8 @@ Global routing now takes twice as long, because the router needs many more rip-u
 reserved layers. The hold misses at the fast corner after the fresh global route are for the ECO
 stage, which repairs on extracted parasitics after detailed routing. Whether detailed routing runs
 faster than the 25 minutes a pass of tile-route-1 was not known when this record was written: the
-run was still in its first detailed-routing pass.
+run was still in its first detailed-routing pass. Twenty minutes into that pass it stood at 70% with
+5,003 violations, where tile-route-1 had 7,334 at the same point::
+
+   Completing 60% with 5003 violations.
+   Completing 70% with 5003 violations.
