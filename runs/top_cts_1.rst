@@ -54,6 +54,10 @@ branches, and repair stopped at its buffer limit (RSZ-0060) after 9,096 hold buf
 The floorplan stage also reported the switch strip at 50.9 um against the 66 um that the port buses
 need, because the tile of tile-route-1 is 124.7 um high.
 
+A second tree on the same placement with ``-balance_levels`` added to the tree builder, measured the
+same way, gave exactly the same figures (374.2 ps of skew at SS, 2,820 tree cells), so that option is
+no way out.
+
 What the next run needs: a shallow designed trunk along the strip (a few large buffers on M7 with
 a tap over each tile slot) under which the tree builder builds only the leaves, the clock gates
 placed beside their registers, the tile pins fed from the trunk early by the tile's insertion delay,
