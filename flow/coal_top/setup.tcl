@@ -90,6 +90,23 @@ set setup_margin 0
 # Clock tree
 set clock_cluster_size 16
 set clock_cluster_diameter 30
+# A clock gate with at most clock_gate_own_max registers drives one level of leaf buffers of our
+# own, one for every clock_gate_leaf_size registers
+set clock_gate_leaf_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_leaf_size 34
+set clock_gate_own_max 136
+# Designed trunks (clock.tcl): BUFx16f at every level, a size that the tree builder's own list
+# leaves out, so that it takes the taps as roots and not as trees that it built itself. The tile
+# trunk runs 2.4 um north of the tiles' clock pins (y = 128.58), the strip trunk along the strip's
+# middle, after a delay chain that stands for the tile's own insertion delay.
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_tile_trunk_y 131.0
+set clock_strip_trunk_y 155.0
+set clock_strip_chain 4
+# Pads that balance the register groups after the tree builder, and their delay at SS as counted
+# (a BUFx4 into the next pad or a leaf buffer measured 18 to 25 ps on estimated wires)
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_pad_delay 20.0
 set hold_margin 4
 set hold_buffer_percent 15
 
