@@ -73,3 +73,8 @@ set hold_buffer_percent 15
 # 55% and 57% of their tracks and detailed routing took 25 minutes a pass.
 set layer_adjustments {M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15}
 set route_iterations 64
+
+# ECO
+# The ECO reroutes only what it touched; a few violations that the main pass left stood through
+# its last iterations at about two minutes each, so the ECO stops after eight.
+set eco_route_iterations 8

@@ -209,3 +209,7 @@ set_propagated_clock [all_clocks]
 
 # Balance: the register groups and the tiles, in a file of its own
 source $block_dir/clock_balance.tcl
+
+# Scan reorder: the own chains regrouped by clock group, so that shift neighbours share a branch
+source $flow_dir/scan_reorder.tcl
+scan_reorder $scan_chain_first $scan_chains

@@ -113,3 +113,8 @@ set hold_buffer_percent 15
 # Routing
 set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_iterations 64
+
+# ECO
+# The ECO reroutes only what it touched; a few violations that the main pass left stood through
+# its last iterations at about two minutes each, so the ECO stops after eight.
+set eco_route_iterations 8

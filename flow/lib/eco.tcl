@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new or changed, $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 puts "ECO route: [detailed_route_num_drvs] violations"
 global_connect
 write_db $build/5_3_eco.odb
