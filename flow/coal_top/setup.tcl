@@ -112,7 +112,9 @@ set hold_buffer_percent 15
 
 # Routing
 set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set route_iterations 64
+# The tile's routing fell from 13,648 violations to 25 in five iterations and then stood at 23 for
+# the rest, so the top stops after twenty.
+set route_iterations 20
 
 # ECO
 # The ECO reroutes only what it touched; a few violations that the main pass left stood through
