@@ -1,6 +1,7 @@
 # Clock tree insertion delay, skew and slew of a level's database at the SS, TT and FF corners
 # Run in openroad from the repository root with BLOCK_SETUP (the level's setup.tcl), DESIGN (.odb with a
-# clock tree), REPORT (the text report to write) and SKEW_LIMIT in ps (50 if not given).
+# clock tree), REPORT (the text report to write), SKEW_LIMIT in ps (50 if not given) and CLOCK_NAME
+# (the clock whose registers count, clk if not given).
 
 set slew_limit 60.0
 set script [file normalize [info script]]
@@ -72,9 +73,22 @@ if {[info exists ::env(CLOCK_CORNER)]} {
 
   # Insertion delay at every register clock pin, midway between the early and late arrival so that
   # the OCV derates of the SDC cancel
+  # Registers of the core clock only (CLOCK_NAME, clk if not given): a top's register-port clock
+  # is another domain, and a hardened block's clock pin stands for a tree of its own.
+  set clock_name [expr {[info exists ::env(CLOCK_NAME)] ? $::env(CLOCK_NAME) : "clk"}]
   set delays {}
   set unclocked 0
   foreach pin [all_registers -clock_pins] {
+    if {[info exists tile_master] && [get_property [get_cells -of_objects $pin] ref_name] eq $tile_master} {
+      continue
+    }
+    set names {}
+    foreach clock [get_property $pin clocks] {
+      lappend names [get_full_name $clock]
+    }
+    if {[llength $names] > 0 && [lsearch -exact $names $clock_name] < 0} {
+      continue
+    }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} {

@@ -120,3 +120,8 @@ set route_iterations 20
 # The ECO reroutes only what it touched; a few violations that the main pass left stood through
 # its last iterations at about two minutes each, so the ECO stops after eight.
 set eco_route_iterations 8
+# Repair and rerouting on the routed database are off: on the tile of tile-route-3 the incremental
+# global route and detailed route after 70 hold buffers ran to 555,731 violations at 30% of the
+# first pass (the routed wires and the new routes overlapping), against 0 before the ECO. Until
+# that is mended, the stage passes the routed database on, and the hold misses stand open.
+set eco_route_repair 0

@@ -23,6 +23,16 @@ report_worst_slack -min >> $timing
 report_tns -max >> $timing
 report_tns -min >> $timing
 
+# Without eco_route_repair the stage passes the routed database on as it stands, with the
+# extracted slack and the worst paths reported (see the level's ECO settings for the reason).
+if {!$eco_route_repair} {
+  report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded >> $timing
+  report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded >> $timing
+  puts "ECO: routed database passed on unchanged (eco_route_repair is 0)"
+  write_db $build/5_3_eco.odb
+  exit 0
+}
+
 # Locations before repair
 set block [ord::get_db_block]
 set before [dict create]
@@ -70,7 +80,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new or changed, $touched nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+# The fresh global route of the routing stage needed dozens of extra iterations to clear its
+# overflow, which the incremental mode does not run: it would stop with GRT-0116 on the same
+# demand. The detailed router settles what is left.
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt -allow_congestion
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 puts "ECO route: [detailed_route_num_drvs] violations"
 global_connect
