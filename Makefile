@@ -169,7 +169,11 @@ tile-route: $(TILE)/5_2_route.odb
 tile-gds: $(TILE)/6_final.gds
 
 # Picture of the placed tile
-tile-picture: $(BUILD)/coal_tile_place.png $(BUILD)/coal_tile_final.png
+tile-picture: $(BUILD)/coal_tile_place.png $(BUILD)/coal_tile_final.png $(BUILD)/coal_tile_congestion.png
+
+# Routed signal wire per 1 um bin as a share of each layer's tracks (pitches as the router reads them)
+$(BUILD)/coal_tile_congestion.png: $(TILE)/6_final.odb scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py $(TILE)/6_final.def $@ M2:0.039:H M3:0.036:V M4:0.048:H M5:0.048:V M6:0.064:H
 
 $(BUILD)/coal_tile_final.png: $(TILE)/6_final.gds
 	klayout -zz -r scripts/layout_picture.py -rd gds_file=$< -rd png_file=$@ -rd width=700 -rd height=980

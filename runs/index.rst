@@ -118,5 +118,38 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - about 42,900
      - about 6,240
      - :doc:`tile_route_2`
+   * - top-cts-2
+     - ``coal_top``
+     - clock tree trials on top-cts-1's placement, before repair
+     - -131 (trial taken)
+     - -25,604
+     - -135
+     - not routed
+     - not routed
+     - 52,570 placed
+     - not recorded
+     - :doc:`top_cts_2`
+   * - top-route-1
+     - ``coal_top``
+     - global routing, stopped while clearing overflow
+     - -11.8 after the tree (estimated wires)
+     - -56
+     - +1.4 after 8,770 hold buffers
+     - not cleared after 14 extra iterations
+     - not routed
+     - 52,570 placed, then the tree and 8,770 hold buffers
+     - 96,673 with the tiles
+     - :doc:`top_route_1`
+   * - tile-route-3
+     - ``coal_tile``
+     - GDS and a whole sign-off run (routing of tile-route-2's global route)
+     - -1.2 (sign-off, SS)
+     - -1.2
+     - -3.2 (sign-off, FF)
+     - 0
+     - router 0; sign-off DRC 13,376 in five classes, routing check 19,429
+     - 44,489
+     - 6,180
+     - :doc:`tile_route_3`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

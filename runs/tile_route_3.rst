@@ -1,0 +1,77 @@
+Tile route 3: the tile routed to GDS with a whole sign-off run
+===============================================================
+
+The tile of commit 091750e (RTL, constraints and flow through global routing as in tile-route-2),
+continued from tile-route-2's global-route database: detailed routing run again in full, the ECO
+stage, fill, the GDS and the views, with the flow files of commit 1d663d3.
+
+Detailed routing
+----------------
+
+Eight threads, shared for part of the time with the top's stages::
+
+   iteration   0      13,648 violations   25 min
+   iteration   1       1,886              37 min
+   iteration   2       1,389              31 min
+   iteration   3          58              14 min
+   iterations 4 to 8   25, 24, 23, 23, 23  about 2 min each
+   iterations 9 on         1, then 0      (20 min, then seconds each)
+   Detailed route: 0 violations
+
+With M2 and M3 reserved at 0.6 and 0.45 in global routing (tile-route-2) the first pass ended at
+13,648 violations; tile-route-1, at 0.3 and 0.25, ended it at 17,448 and did not finish. The stage
+took 2 h 50 min in all. Routed wire: M2 46,019 um, M3 97,582, M4 69,653, M5 44,242, M6 26,434.
+
+ECO
+---
+
+On extracted parasitics with SS and FF loaded, the routed tile read setup +49.9 ps and hold
+-47.3 ps (TNS -1,200 ps, 384 endpoints, mostly shift paths). Hold repair added 70 buffers and
+moved 304 cells by up to 8.4 um. The incremental global route then stopped::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+With ``-allow_congestion`` it passed, and the incremental detailed route reported
+``Completing 30% with 555731 violations`` in its first pass, against 0 before the ECO: the
+routed wires and the new routes overlapped. The stage was stopped, and repair on the routed
+database is off (``eco_route_repair 0``) until that is mended; the stage now passes the routed
+database on.
+
+Sign-off (``signoff run signoff/coal_tile.toml``, whole, on this database)
+---------------------------------------------------------------------------
+
+Verdict FAIL, of which every failed check failed only on a pending row that no longer failed
+(gatesim, equiv, rtl, structure, crossings, placement, grid, antenna, power, ir, corners,
+parasitics, clocks); those rows are removed. Open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup -1.2 ps at SS (1 of 12,842 endpoints); hold -3.2 ps at FF in func and scan (6 endpoints,
+       6.6 ps in all, on ``u_ingress`` skid registers' shift links)
+   * - electrical
+     - slew over 0.32 ns on 44 pins at SS, 62 at FF; worst ``_61767_/A1``, 0.331 ns at SS
+   * - routing
+     - the routed wires read back from DEF: Min_Area 13,193 on M2, 778 M3, 941 M4, 247 M5;
+       Corner_Spacing 329 M2, 2,542 M3, 1,263 M4, 121 M5, 2 M6; 13 end-of-line and spacing
+   * - drc
+     - V1.M2.EN.2 12,605; M3.S.6 665; M2.S.6 102; M4.S.2 2; V1.S.3 2; 5 M2 shapes of the database
+       missing from the GDS
+   * - lvs
+     - the same 5 M2 shapes (the kit has no LVS deck; sign-off traces metal to the cells' pins)
+
+Passed, with figures: IR drop 0.42% on VSS (2.96 mV) and 0.36% on VDD against 0.8%; power
+32.4 mW (clock 7.8 mW); clock skew 37.9 ps, clock slew 39.0 ps, insertion 231 ps at SS, 139 ps
+at FF; 44,489 placed cells, 6,180 um2 of cells, 58.0% of the core; bench, coverage, mutants,
+equivalence, gate simulation of the final netlist, crossings, structure, grid and placement.
+
+The router's own check ends at 0 violations while sign-off's check of the same wires, read back
+from DEF, and the GDS streamed from the same DEF both find thousands, so the loss lies between
+the router's database and its DEF (the DEF holds no patch rectangles); that is the next thing to
+find, before any rule is chased one by one.
+
+Own checks on this database: the scan shift simulation of the final netlist (8 chains of 794 to
+797), SLVT share 38 of 44,489 cells (0.09%), and the clock skew script at SS, TT and FF.

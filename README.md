@@ -10,64 +10,74 @@ carries the eight streams onto four memory-side write ports, holds the register 
 clock domain, and passes the 256-bit read-return bus west to east through the tiles. The kit is
 ASAP7 and the core clock is 1.125 GHz (889 ps).
 
-![Placed tile](doc/images/coal_tile_place.png)
+![Routed tile](doc/images/coal_tile_final.png)
 
-The tile after detailed placement (run tile-route-1): 86.4 x 124.7 um, 39,801 cells, with the M5
-and M6 supply straps over the rows. The top with the eight tiles and the switch strip above them
-(run top-cts-1) is in `doc/images/coal_top_place.png`; its input buffers are drawn towards the
-centre of the strip, where the arbiter and the port FIFOs sit.
+The tile after routing (run tile-route-3): 86.4 x 124.7 um, 44,489 cells, drawn from its GDS by
+`scripts/layout_picture.py`. Its routed signal wire per 1 um bin, as a share of each layer's
+tracks (largest over M2 to M6; blue empty, then green, yellow, and red at 100%), drawn from the
+final DEF by `scripts/congestion_picture.py`, is `doc/images/coal_tile_congestion.png`: the busiest
+bins (up to 96%) lie along the south edge, where the ingress pins and their first registers sit,
+and along the north edge of the egress pins. Both pictures are made by `make tile-picture`. The
+placed top of top-cts-1 is `doc/images/coal_top_place.png`.
 
 Status
 ------
 
-The design is not signed off. The specification, the RTL of both levels, the reference model, the
-two testbenches, the Murphi protocol models and the constraints of both modes are in place, and the
-flow runs from synthesis to GDS at both levels as scripts (`make tile-gds`, `make top-gds`). In the
-latest runs the tile reached detailed routing, which did not finish in the run (tile-route-1 and
-tile-route-2), and
-the top reached its clock tree, whose repair failed (top-cts-1). So no level has a routed database,
-GDS or whole `signoff` run yet, and every check after placement is open in `signoff/pending`. The
-RTL is not yet frozen: the top's clock tree may still call for changes. Figures below come from the
-runs named, on the commit named (runs are recorded in `runs/`).
+The design is not signed off. The tile is routed, streamed to GDS and through a whole `signoff`
+run (tile-route-3, commit 1d663d3): its timing misses by 1.2 ps of setup at one endpoint and
+3.2 ps of hold at six, 44 pins break the 0.32 ns slew limit, and sign-off's check of the routed
+wires (read back from DEF) and the GDS's DRC find thousands of spacing, area and enclosure faults
+that the router's own check did not (it ended at 0), with 5 M2 shapes missing from the GDS; every
+other check of the tile passes (IR drop, power, clocks, equivalence and gate simulation of the
+final netlist among them). Its views (LEF and SS, TT and FF Liberty, one corner a session) are
+built from the routed database. The top reached global routing (top-route-1, on the tile's
+clock-tree views): its designed clock tree closed after repair on estimated wires, and global
+routing was stopped while clearing overflow, with the switch strip 15.1 um narrower than the port
+buses need. So the top has no routed database, GDS or sign-off run, and flat timing, the IR map and
+the top's scan shift have only run on their bad cases. The RTL is not frozen: the strip's width
+may yet call for a floorplan or RTL change. Figures below come from the runs named, on the commit
+named (runs are recorded in `runs/`).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| tile throughput, peak workload | at least 1.0 batch a cycle | 1.000 | signoff bench, tile `workload` (clean clone), 6ecc177 |
-| tile latency, acceptance to first word | at most 14 cycles | 10 (and every batch asserted in every run, the `admission` run included) | signoff bench, tile (clean clone), 6ecc177 |
-| tile words per batch, peak workload | 1.5 to 2.5 | 1.835 | signoff bench, tile `workload` (clean clone), 6ecc177 |
+| tile throughput, peak workload | at least 1.0 batch a cycle | 1.000 | signoff bench, tile `workload`, tile-route-3 sign-off, 1d663d3 |
+| tile latency, acceptance to first word | at most 14 cycles | 10 (and every batch asserted in every run, the `admission` run included) | signoff bench, tile, 1d663d3 |
+| tile words per batch, peak workload | 1.5 to 2.5 | 1.835 | signoff bench, tile `workload`, 1d663d3 |
 | top throughput, lowest tile | at least 1.0 batch a cycle | 1.0 | signoff bench, top `workload` (clean clone), 6ecc177 |
 | top words per batch | 1.5 to 2.5 | 1.8335 | signoff bench, top `workload` (clean clone), 6ecc177 |
-| coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | signoff coverage (clean clone), 6ecc177 |
+| coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | signoff coverage (clean clone), 6ecc177; tile again in tile-route-3's sign-off |
 | mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 28 and 18 | signoff mutants (clean clone), 6ecc177 |
 | tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +2.3 ps | tile-route-1, 5e9a95f |
-| tile setup and hold after the tree (SS and FF) | not negative | +1.2 ps, +1.6 ps (estimated wires) | tile-route-1, 5e9a95f |
-| tile slack at global route (SS and FF) | not negative | -6.2 ps setup, -7.8 ps hold: **open** (ECO stage after detailed routing) | tile-route-2, 091750e |
-| tile clock tree | skew at most 60 ps, slew at most 60 ps at TT | 57 ps at SS, 44 at TT, 36 at FF; slew 18 ps at TT | tile-route-1, 5e9a95f |
-| tile utilization | 52% at placement | 53% | tile-route-1, 5e9a95f |
+| tile routed setup and hold (SS and FF, both modes) | not negative | setup -1.2 ps (1 endpoint), hold -3.2 ps (6 endpoints): **open** | tile-route-3 sign-off, 1d663d3 |
+| tile slew (Liberty limit) | at most 0.32 ns | 44 pins over at SS, worst 0.331 ns: **open** | tile-route-3 sign-off, 1d663d3 |
+| tile clock tree (sign-off) | | skew 37.9 ps, slew 39.0 ps, insertion 231 ps at SS | tile-route-3 sign-off, 1d663d3 |
+| tile clock tree (own script) | skew at most 60 ps, slew at most 60 ps at TT | 57 ps at SS, 44 at TT, 36 at FF; slew 18 ps at TT (estimated wires) | tile-route-1, 5e9a95f |
+| tile static IR drop | at most 0.8% | 0.42% on VSS, 0.36% on VDD | tile-route-3 sign-off, 1d663d3 |
+| tile power (TT, workload activity) | | 32.4 mW | tile-route-3 sign-off, 1d663d3 |
+| tile routing, DRC, LVS | no class beyond a stock block's | router 0 violations; sign-off: Min_Area 13,193 on M2 and more, DRC V1.M2.EN.2 12,605 and four more classes, 5 M2 shapes missing from the GDS: **open** | tile-route-3 sign-off, 1d663d3 |
+| tile utilization | 52% at placement | 53% placed, 58.0% routed | tile-route-1; tile-route-3 |
 | tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-1, 5e9a95f |
-| tile SLVT share | at most 25% of cells | 3 cells at placement | tile-route-1, 5e9a95f |
-| tile cells | 50,000 (bar 75,000 synthesized) | 39,755 synthesized | tile-route-1, 5e9a95f |
+| tile SLVT share | at most 25% of cells | 38 of 44,489 (0.09%) routed | tile-route-3, 1d663d3 |
+| tile cells | 50,000 (bar 75,000 synthesized) | 39,755 synthesized, 44,489 placed | tile-route-3, 1d663d3 |
 | top cells | 26,000 (bar 39,000 synthesized) | 38,886 synthesized (signoff `size` passes) | top-cts-1, 6ecc177 |
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
 | top placed setup slack (SS, ideal clocks) | not negative | -4.5 ps | top-cts-1, 6ecc177 |
-| top clock tree | skew at most 60 ps | 374 ps at SS: **open** | top-cts-1, 6ecc177 |
-| top slack after the tree | not negative | -72.7 ps setup, -77.6 ps hold, repair stopped: **open** | top-cts-1, 6ecc177 |
-| top switch strip | fits the port buses' tracks | 50.9 um against 66 um needed: **open** | top-cts-1, 6ecc177 |
-| scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 shift zeros, ones and random bits (netlist after the tree); top: not run | tile-route-1, 5e9a95f |
+| top clock tree (own script, clk registers) | skew at most 60 ps | 95.6 ps at SS, 55.5 at FF (estimated wires): **open** | top-route-1, 6c0a19c |
+| top slack after the tree (SS and FF) | not negative | -11.8 ps setup (TNS -56 ps), +1.4 ps hold, 8,770 hold buffers (estimated wires) | top-route-1, 6c0a19c |
+| top switch strip | fits the port buses' tracks | 50.9 um against 66 um needed: **open** | top-cts-1 and top-route-1 |
+| top routing | no overflow | global routing stopped while clearing overflow: **open** | top-route-1, 6c0a19c |
+| scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 shift zeros, ones and random bits on the final netlist; top: not run | tile-route-3, 1d663d3 |
 | four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
-| SLVT share (own script) | at most 25% | tile 9 of 44,142 cells after the tree; top 457 of 52,562 at placement | tile-route-1, top-cts-1 |
-| timing in both modes, SS and FF, routed | slack not negative | not run: no routed database | |
-| static IR drop, tile / top | 0.8% / 1.6% of 0.7 V | not run by sign-off (own trial on the tile's tree: 6.9 mV at SS, over 5.6) | tile-cts-1 |
-| DRC, LVS | no class beyond a stock block's | not run: no GDS | |
+| SLVT share (own script) | at most 25% | tile 38 of 44,489 routed; top 457 of 52,562 at placement | tile-route-3, top-cts-1 |
+| timing of the top and flat timing (own script) | slack not negative | not run: no routed top | |
+| static IR drop, top (own map per tile instance) | 1.6% of 0.7 V | not run: no routed top | |
+| DRC, LVS, top | no class beyond a stock block's | not run: no GDS of the top | |
 
-Open beyond the table: the tile's detailed routing took 25 minutes a pass with M2 and M3 at 55% and
-57% of their tracks after global routing, and tile-route-2 reserves more of them (its detailed
-routing had not finished when this was written); the top's clock tree
-puts its clock gates on a separate, much later tree than its ungated registers; the top's
-synthesized count is only 114 cells under its bar, and ABC's mapping has moved it by about a
-thousand cells between runs of similar RTL; the own checks for flat timing, the IR map and the top's
-scan shift have only run on their bad cases, because the routed levels and their sign-off runs do
-not exist yet.
+Open beyond the table: the cause of the tile's routing and DRC faults (the router's database reads
+clean, its DEF and GDS do not, and the DEF holds no patch rectangles); repair on the routed
+database, which broke the routed wires (555,731 violations at 30% of a pass) and is off; the
+top's strip width, which decides the top's floorplan; the top's synthesized count, 114 cells under
+its bar; and RTL freeze, which waits for the top's routing.
 
 Building and testing
 --------------------
