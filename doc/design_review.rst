@@ -4,7 +4,7 @@ Harebell-COAL design review
 The plan was reviewed twice against the requirements before the RTL was written. Each finding below
 was shown with a concrete case, and the plan in the specification carries its fix. R1 to R12 come from
 the first review and S1 to S5 from the second, which worked through the first review's fixes. T1 to
-T5 were found later by the testbenches, the protocol models, synthesis and the project's own checks.
+T6 were found later by the testbenches, the protocol models, synthesis, the layout runs and the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +176,16 @@ T5 were found later by the testbenches, the protocol models, synthesis and the p
      - The top has sixteen chains of its own (``scan_in[79:64]``), fifteen for ``clk`` and one for
        ``reg_clk``.
      - scan stitching report of the top; scan shift simulation of the top
+   * - T6
+     - The switch strip is too narrow. The tile came out at 39,755 synthesized cells and 6,180 um2 of
+       cells (against about 4,000 planned), so at 52% utilization it is 124.7 um high, not about
+       89. Under a 180 um die that leaves 50.9 um for the strip, against the 66 um that the four
+       276-bit port buses' horizontal tracks need. The top's global routing (run top-route-1) could
+       not clear its overflow in fourteen extra iterations.
+     - high
+     - Open. Each way out changes the plan and needs this review: a shorter tile (a higher
+       utilization, which the routed tile at 58% may allow, or a wider tile with narrower channels),
+       a die that grows beyond four bump rows, or port buses that take fewer horizontal tracks in
+       the strip. The tile is also to be measured at a higher utilization before one is chosen.
+     - the floorplan stage's strip report; the top's global routing
+
