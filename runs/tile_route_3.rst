@@ -73,5 +73,9 @@ from DEF, and the GDS streamed from the same DEF both find thousands, so the los
 the router's database and its DEF (the DEF holds no patch rectangles); that is the next thing to
 find, before any rule is chased one by one.
 
-Own checks on this database: the scan shift simulation of the final netlist (8 chains of 794 to
-797), SLVT share 38 of 44,489 cells (0.09%), and the clock skew script at SS, TT and FF.
+Own checks on this database: the scan shift simulation of the final netlist passes (8 chains of
+794 to 797 flops shift zeros, ones and random bits in 2,439 cycles, 150 s); SLVT share 38 of 44,489
+cells (0.09%); the clock skew script on extracted wires gives 37.8 ps of skew at SS, 31.7 at TT and
+28.5 at FF, and fails on slew: 84.8 ps at TT at ``clkbuf_leaf_0_clk/A`` against its 60 ps (the
+script takes the worst slew at any pin of the clock network; sign-off's clock slew, at the
+registers, is 39.0 ps).

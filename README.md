@@ -51,7 +51,7 @@ named (runs are recorded in `runs/`).
 | tile routed setup and hold (SS and FF, both modes) | not negative | setup -1.2 ps (1 endpoint), hold -3.2 ps (6 endpoints): **open** | tile-route-3 sign-off, 1d663d3 |
 | tile slew (Liberty limit) | at most 0.32 ns | 44 pins over at SS, worst 0.331 ns: **open** | tile-route-3 sign-off, 1d663d3 |
 | tile clock tree (sign-off) | | skew 37.9 ps, slew 39.0 ps, insertion 231 ps at SS | tile-route-3 sign-off, 1d663d3 |
-| tile clock tree (own script) | skew at most 60 ps, slew at most 60 ps at TT | 57 ps at SS, 44 at TT, 36 at FF; slew 18 ps at TT (estimated wires) | tile-route-1, 5e9a95f |
+| tile clock tree (own script, extracted) | skew at most 60 ps, slew at most 60 ps at TT | skew 37.8 ps at SS, 31.7 at TT, 28.5 at FF; slew 84.8 ps at TT at a leaf buffer's input (`clkbuf_leaf_0_clk/A`): **open** | tile-route-3, 1d663d3 |
 | tile static IR drop | at most 0.8% | 0.42% on VSS, 0.36% on VDD | tile-route-3 sign-off, 1d663d3 |
 | tile power (TT, workload activity) | | 32.4 mW | tile-route-3 sign-off, 1d663d3 |
 | tile routing, DRC, LVS | no class beyond a stock block's | router 0 violations; sign-off: Min_Area 13,193 on M2 and more, DRC V1.M2.EN.2 12,605 and four more classes, 5 M2 shapes missing from the GDS: **open** | tile-route-3 sign-off, 1d663d3 |
