@@ -80,6 +80,7 @@ set route_iterations 64
 set eco_route_iterations 8
 # Repair and rerouting on the routed database are off: on the tile of tile-route-3 the incremental
 # global route and detailed route after 70 hold buffers ran to 555,731 violations at 30% of the
-# first pass (the routed wires and the new routes overlapping), against 0 before the ECO. Until
-# that is mended, the stage passes the routed database on, and the hold misses stand open.
+# first pass, against 0 before the ECO. The extraction at the start of the stage drops the router's
+# patches from the database, which is the likely cause; until the stage reads its parasitics from a
+# session of their own, it passes the routed database on, and the hold misses stand open.
 set eco_route_repair 0

@@ -16,6 +16,13 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# extract_parasitics drops the router's patches (min-area and end-of-line fills) from the database,
+# so without eco_route_repair the routed database is written on before it: 6_final of tile-route-3,
+# written after an extraction, read 13,193 Min_Area faults on M2 in sign-off where the router's
+# database had none.
+if {!$eco_route_repair} {
+  write_db $build/5_3_eco.odb
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set timing $reports/5_3_eco_timing.txt
 report_worst_slack -max > $timing
@@ -29,7 +36,6 @@ if {!$eco_route_repair} {
   report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded >> $timing
   report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded >> $timing
   puts "ECO: routed database passed on unchanged (eco_route_repair is 0)"
-  write_db $build/5_3_eco.odb
   exit 0
 }
 
