@@ -68,10 +68,15 @@ Passed, with figures: IR drop 0.42% on VSS (2.96 mV) and 0.36% on VDD against 0.
 at FF; 44,489 placed cells, 6,180 um2 of cells, 58.0% of the core; bench, coverage, mutants,
 equivalence, gate simulation of the final netlist, crossings, structure, grid and placement.
 
-The router's own check ends at 0 violations while sign-off's check of the same wires, read back
-from DEF, and the GDS streamed from the same DEF both find thousands, so the loss lies between
-the router's database and its DEF (the DEF holds no patch rectangles); that is the next thing to
-find, before any rule is chased one by one.
+The cause of the routing, DRC and LVS faults was found in sign-off's routing notes:
+``extract_parasitics`` drops the router's patches, and the ECO stage, passing the database on, had
+written it after its extraction. With the database written before the extraction (commit 41c0997)
+the final DEF holds 79,732 patch rectangles where it held none, and a second whole run passed
+routing, DRC (the deck on 36 of the die's 117 windows, sign-off's sampling) and LVS; every other
+figure stayed the same. That run's verdict, FAIL, came only from the pending rows of the faults
+that it no longer found (removed), with slack and electrical open as above; it wrote the tile's
+figures to ``runs/signoff.csv``. The same loss of patches is the likely cause of the ECO's 555,731
+violations.
 
 Own checks on this database: the scan shift simulation of the final netlist passes (8 chains of
 794 to 797 flops shift zeros, ones and random bits in 2,439 cycles, 150 s); SLVT share 38 of 44,489

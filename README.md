@@ -24,37 +24,36 @@ Status
 ------
 
 The design is not signed off. The tile is routed, streamed to GDS and through a whole `signoff`
-run (tile-route-3, commit 1d663d3): its timing misses by 1.2 ps of setup at one endpoint and
-3.2 ps of hold at six, 44 pins break the 0.32 ns slew limit, and sign-off's check of the routed
-wires (read back from DEF) and the GDS's DRC find thousands of spacing, area and enclosure faults
-that the router's own check did not (it ended at 0), with 5 M2 shapes missing from the GDS; every
-other check of the tile passes (IR drop, power, clocks, equivalence and gate simulation of the
-final netlist among them). Its views (LEF and SS, TT and FF Liberty, one corner a session) are
-built from the routed database. The top reached global routing (top-route-1, on the tile's
-clock-tree views): its designed clock tree closed after repair on estimated wires, and global
-routing was stopped while clearing overflow, with the switch strip 15.1 um narrower than the port
-buses need. So the top has no routed database, GDS or sign-off run, and flat timing, the IR map and
-the top's scan shift have only run on their bad cases. The RTL is not frozen: the strip's width
-may yet call for a floorplan or RTL change. Figures below come from the runs named, on the commit
-named (runs are recorded in `runs/`).
+run (tile-route-3, commit 41c0997): 22 checks pass, routing, DRC and LVS among them, as do IR drop,
+power, clocks, equivalence and gate simulation of the final netlist; open are its timing, 1.2 ps
+of setup at one endpoint and 3.2 ps of hold at six, and 44 pins over the 0.32 ns slew limit (the
+run's FAIL verdict came only from pending rows that it cleared, since removed). Its views (LEF and
+SS, TT and FF Liberty, one corner a session) are built from the routed database. The top reached
+global routing (top-route-1, on the tile's clock-tree views): its designed clock tree closed after
+repair on estimated wires, and global routing was stopped while clearing overflow, with the switch
+strip 15.1 um narrower than the port buses need. So the top has no routed database, GDS or sign-off
+run, and flat timing, the IR map and the top's scan shift have only run on their bad cases. The
+RTL is not frozen: the strip's width may yet call for a floorplan or RTL change. Figures below come
+from the runs named, on the commit named (runs are recorded in `runs/`, sign-off figures in
+`runs/signoff.csv`).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| tile throughput, peak workload | at least 1.0 batch a cycle | 1.000 | signoff bench, tile `workload`, tile-route-3 sign-off, 1d663d3 |
-| tile latency, acceptance to first word | at most 14 cycles | 10 (and every batch asserted in every run, the `admission` run included) | signoff bench, tile, 1d663d3 |
-| tile words per batch, peak workload | 1.5 to 2.5 | 1.835 | signoff bench, tile `workload`, 1d663d3 |
+| tile throughput, peak workload | at least 1.0 batch a cycle | 1.000 | signoff bench, tile `workload`, tile-route-3 sign-off, 41c0997 |
+| tile latency, acceptance to first word | at most 14 cycles | 10 (and every batch asserted in every run, the `admission` run included) | signoff bench, tile, 41c0997 |
+| tile words per batch, peak workload | 1.5 to 2.5 | 1.835 | signoff bench, tile `workload`, 41c0997 |
 | top throughput, lowest tile | at least 1.0 batch a cycle | 1.0 | signoff bench, top `workload` (clean clone), 6ecc177 |
 | top words per batch | 1.5 to 2.5 | 1.8335 | signoff bench, top `workload` (clean clone), 6ecc177 |
 | coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | signoff coverage (clean clone), 6ecc177; tile again in tile-route-3's sign-off |
 | mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 28 and 18 | signoff mutants (clean clone), 6ecc177 |
 | tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +2.3 ps | tile-route-1, 5e9a95f |
-| tile routed setup and hold (SS and FF, both modes) | not negative | setup -1.2 ps (1 endpoint), hold -3.2 ps (6 endpoints): **open** | tile-route-3 sign-off, 1d663d3 |
-| tile slew (Liberty limit) | at most 0.32 ns | 44 pins over at SS, worst 0.331 ns: **open** | tile-route-3 sign-off, 1d663d3 |
-| tile clock tree (sign-off) | | skew 37.9 ps, slew 39.0 ps, insertion 231 ps at SS | tile-route-3 sign-off, 1d663d3 |
+| tile routed setup and hold (SS and FF, both modes) | not negative | setup -1.2 ps (1 endpoint), hold -3.2 ps (6 endpoints): **open** | tile-route-3 sign-off, 41c0997 |
+| tile slew (Liberty limit) | at most 0.32 ns | 44 pins over at SS, worst 0.331 ns: **open** | tile-route-3 sign-off, 41c0997 |
+| tile clock tree (sign-off) | | skew 37.9 ps, slew 39.0 ps, insertion 231 ps at SS | tile-route-3 sign-off, 41c0997 |
 | tile clock tree (own script, extracted) | skew at most 60 ps, slew at most 60 ps at TT | skew 37.8 ps at SS, 31.7 at TT, 28.5 at FF; slew 84.8 ps at TT at a leaf buffer's input (`clkbuf_leaf_0_clk/A`): **open** | tile-route-3, 1d663d3 |
-| tile static IR drop | at most 0.8% | 0.42% on VSS, 0.36% on VDD | tile-route-3 sign-off, 1d663d3 |
-| tile power (TT, workload activity) | | 32.4 mW | tile-route-3 sign-off, 1d663d3 |
-| tile routing, DRC, LVS | no class beyond a stock block's | router 0 violations; sign-off: Min_Area 13,193 on M2 and more, DRC V1.M2.EN.2 12,605 and four more classes, 5 M2 shapes missing from the GDS: **open** | tile-route-3 sign-off, 1d663d3 |
+| tile static IR drop | at most 0.8% | 0.42% on VSS, 0.36% on VDD | tile-route-3 sign-off, 41c0997 |
+| tile power (TT, workload activity) | | 32.4 mW | tile-route-3 sign-off, 41c0997 |
+| tile routing, DRC, LVS | no class beyond a stock block's | pass (router 0 violations; the deck ran on 36 of 117 windows, sign-off's sampling) | tile-route-3 sign-off, 41c0997 |
 | tile utilization | 52% at placement | 53% placed, 58.0% routed | tile-route-1; tile-route-3 |
 | tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-1, 5e9a95f |
 | tile SLVT share | at most 25% of cells | 38 of 44,489 (0.09%) routed | tile-route-3, 1d663d3 |
@@ -73,11 +72,10 @@ named (runs are recorded in `runs/`).
 | static IR drop, top (own map per tile instance) | 1.6% of 0.7 V | not run: no routed top | |
 | DRC, LVS, top | no class beyond a stock block's | not run: no GDS of the top | |
 
-Open beyond the table: the cause of the tile's routing and DRC faults (the router's database reads
-clean, its DEF and GDS do not, and the DEF holds no patch rectangles); repair on the routed
-database, which broke the routed wires (555,731 violations at 30% of a pass) and is off; the
-top's strip width, which decides the top's floorplan; the top's synthesized count, 114 cells under
-its bar; and RTL freeze, which waits for the top's routing.
+Open beyond the table: repair on the routed database, which is off (its extraction in the same
+session dropped the router's patches, and its rerouting ran to 555,731 violations); the top's strip
+width, which decides the top's floorplan; the top's synthesized count, 114 cells under its bar; and
+RTL freeze, which waits for the top's routing.
 
 Building and testing
 --------------------
