@@ -122,7 +122,10 @@ set route_iterations 20
 set eco_route_iterations 8
 # Repair and rerouting on the routed database are off: on the tile of tile-route-3 the incremental
 # global route and detailed route after 70 hold buffers ran to 555,731 violations at 30% of the
-# first pass, against 0 before the ECO. The extraction at the start of the stage drops the router's
-# patches from the database, which is the likely cause; until the stage reads its parasitics from a
-# session of their own, it passes the routed database on, and the hold misses stand open.
+# first pass, against 0 before the ECO; the extraction at the start of the stage had dropped the
+# router's patches. With the parasitics from a session of their own (eco_parasitics.tcl), 322 hold
+# buffers and one threshold swap, and the wires of the 2,382 new, moved and neighbouring cells'
+# nets removed, the detailed route stopped 20% into its first pass with DRT-1231 (no access point
+# for u_sort.g_bank[5].s3_word[61]_reg/SE). Until that is mended, the stage passes the routed
+# database on, and the misses that repair would take stand open.
 set eco_route_repair 0

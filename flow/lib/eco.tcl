@@ -22,8 +22,15 @@ foreach {layer adjustment} $layer_adjustments {
 # database had none.
 if {!$eco_route_repair} {
   write_db $build/5_3_eco.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  # With repair, the parasitics come from a session of their own, so that this one keeps the
+  # patches of every net that it does not reroute.
+  exec openroad -no_init -exit [file join $flow_dir eco_parasitics.tcl] >& $build/logs/5_3_eco_parasitics.log
+  foreach corner $stage_corners {
+    read_spef -corner $corner $build/5_3_eco.spef
+  }
 }
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set timing $reports/5_3_eco_timing.txt
 report_worst_slack -max > $timing
 report_worst_slack -min >> $timing
@@ -70,13 +77,45 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of nets with a moved, new or resized pin are removed, so the router connects them afresh.
-set touched 0
+# Wires of nets with a moved, new or resized pin are removed, so the router connects them afresh,
+# and so are the wires of every cell that touches such a cell: a new neighbour can leave an old
+# pin without an access point for its old wire (DRT-1231 on a scan enable pin next to a hold
+# buffer, ten minutes into the ECO's routing).
+set changed {}
+set bins [dict create]
+set bin [expr {5 * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
   }
+}
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+set rerouted [dict create]
+foreach inst $changed {
+  dict set rerouted $inst 1
+  set box [$inst getBBox]
+  set bx [expr {[$box xMin] / $bin}]
+  set by [expr {[$box yMin] / $bin}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {![dict exists $bins [expr {$bx + $dx}],[expr {$by + $dy}]]} {
+        continue
+      }
+      foreach other [dict get $bins [expr {$bx + $dx}],[expr {$by + $dy}]] {
+        set obox [$other getBBox]
+        if {[$obox xMin] <= [$box xMax] + $reach && [$obox xMax] >= [$box xMin] - $reach
+            && [$obox yMin] <= [$box yMax] + $reach && [$obox yMax] >= [$box yMin] - $reach} {
+          dict set rerouted $other 1
+        }
+      }
+    }
+  }
+}
+set touched 0
+foreach inst [dict keys $rerouted] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -85,7 +124,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new or changed, $touched nets rerouted"
+puts "ECO: [llength $changed] cells new, moved or changed, [dict size $rerouted] with their neighbours, $touched nets rerouted"
 # The fresh global route of the routing stage needed dozens of extra iterations to clear its
 # overflow, which the incremental mode does not run: it would stop with GRT-0116 on the same
 # demand. The detailed router settles what is left.
