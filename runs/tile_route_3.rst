@@ -84,3 +84,19 @@ cells (0.09%); the clock skew script on extracted wires gives 37.8 ps of skew at
 28.5 at FF, and fails on slew: 84.8 ps at TT at ``clkbuf_leaf_0_clk/A`` against its 60 ps (the
 script takes the worst slew at any pin of the clock network; sign-off's clock slew, at the
 registers, is 39.0 ps).
+
+ECO trial with repair on
+------------------------
+
+In a build folder of its own, the ECO stage ran with repair on and its parasitics from a session
+of their own (``flow/lib/eco_parasitics.tcl``, so that the routed database keeps its patches).
+Setup repair took the one failing endpoint from -1.2 to +0.9 ps with one threshold swap; hold
+repair, with both corners loaded and a margin of 4 ps, found 330 endpoints and added 322 buffers.
+Detailed routing then stopped 20% into its first pass::
+
+   [ERROR DRT-1231] Pin u_sort.g_bank\[5\].s3_word\[61\]_reg/SE does not have access point
+
+A second trial that also removed the wires of the 2,382 new, moved and neighbouring cells' nets
+(4,024 nets) stopped at the same pin. Repair on the routed database stays off; the next step is
+to find why that pin loses its access points once the hold buffers are placed.
+

@@ -72,8 +72,9 @@ from the runs named, on the commit named (runs are recorded in `runs/`, sign-off
 | static IR drop, top (own map per tile instance) | 1.6% of 0.7 V | not run: no routed top | |
 | DRC, LVS, top | no class beyond a stock block's | not run: no GDS of the top | |
 
-Open beyond the table: repair on the routed database, which is off (its extraction in the same
-session dropped the router's patches, and its rerouting ran to 555,731 violations); the top's strip
+Open beyond the table: repair on the routed database, which is off (with the parasitics now read
+from a session of their own, its rerouting stops with DRT-1231 on one scan-enable pin next to the
+new hold buffers); the top's strip
 width, which decides the top's floorplan; the top's synthesized count, 114 cells under its bar; and
 RTL freeze, which waits for the top's routing.
 
