@@ -147,7 +147,7 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - -1.2
      - -3.2 (sign-off, FF)
      - 0
-     - router 0; sign-off DRC 13,376 in five classes, routing check 19,429
+     - router 0; sign-off routing, DRC and LVS pass (41c0997); the first run, with the router's patches lost, had 13,376 DRC and 19,429 routing faults
      - 44,489
      - 6,180
      - :doc:`tile_route_3`

@@ -63,6 +63,35 @@ parasitics, clocks); those rows are removed. Open:
    * - lvs
      - the same 5 M2 shapes (the kit has no LVS deck; sign-off traces metal to the cells' pins)
 
+The worst setup path at SS (sign-off's ``timing/func/SS/setup.rpt``, times in ns; the first part
+of the launch clock and of the data path left out)::
+
+        1    2.8492    0.0268    0.0521    0.7232 v _47863_/Y (OA211x2_ASAP7_75t_L)
+        3    3.5494    0.0250    0.0401    0.7633 v _47872_/Y (OA21x2_ASAP7_75t_L)
+        2    1.5520    0.0332    0.0220    0.7853 ^ _48978_/Y (NAND2x1_ASAP7_75t_L)
+        1    2.5950    0.0272    0.0197    0.8050 v _48997_/Y (NAND2x1_ASAP7_75t_L)
+        5   10.8435    0.0243    0.0313    0.8363 v place1335/Y (BUFx6f_ASAP7_75t_L)
+       73   58.5684    0.0440    0.0378    0.8741 v place1334/Y (BUFx10_ASAP7_75t_L)
+        1    1.2008    0.0263    0.1612    1.0353 v _49755_/Y (OA211x2_ASAP7_75t_L)
+        1    3.5514    0.0588    0.0326    1.0679 ^ _49756_/Y (AOI21x1_ASAP7_75t_L)
+                       0.0588    0.0011    1.0689 ^ u_sort.g_bank[3].s1_element[48]_reg/D (SDFHx1_ASAP7_75t_L)
+        8   12.8021    0.0202    0.0215    1.0713 ^ clkbuf_0_u_sort.g_bank[3].s1_clk/Y (BUFx12f_ASAP7_75t_L)
+       12   10.0208    0.0266    0.0325    1.1038 ^ clkbuf_3_0_0_u_sort.g_bank[3].s1_clk/Y (BUFx8_ASAP7_75t_L)
+                       0.0296    0.0044    1.1082 ^ u_sort.g_bank[3].s1_element[48]_reg/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0270    1.0812   clock uncertainty
+                                 0.0166    1.0979   clock reconvergence pessimism
+                                -0.0301    1.0678   library setup time
+                                           1.0678   data required time
+   -------------------------------------------------------------------------------------
+                                           1.0678   data required time
+                                          -1.0689   data arrival time
+   -------------------------------------------------------------------------------------
+                                          -0.0012   slack (VIOLATED)
+
+The worst hold path (FF, func and scan alike) is a shift link between two skid registers,
+``u_ingress.g_lane[1].skid_word[49]_reg/QN`` to ``u_ingress.g_lane[6].skid_word[49]_reg/SI``,
+-3.2 ps.
+
 Passed, with figures: IR drop 0.42% on VSS (2.96 mV) and 0.36% on VDD against 0.8%; power
 32.4 mW (clock 7.8 mW); clock skew 37.9 ps, clock slew 39.0 ps, insertion 231 ps at SS, 139 ps
 at FF; 44,489 placed cells, 6,180 um2 of cells, 58.0% of the core; bench, coverage, mutants,

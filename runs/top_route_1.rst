@@ -50,8 +50,11 @@ its buffer limit with 9,893 endpoints failing and -114 ps left::
    [INFO RSZ-0032] Inserted 8815 hold buffers.
    [ERROR RSZ-0060] Max buffer count reached.
 
-The project's clock-skew script on 4_cts.odb (clk registers only, estimated wires) is in
-``build/checks/clock_skew_top_cts.txt`` of the run; its figures are in the runs table's notes below.
+The project's clock-skew script on 4_cts.odb (estimated wires, the 13,255 ``clk`` registers of the
+strip; the tiles' flops, behind their clock pins, are not counted) gave insertion 297.5 to 393.1 ps
+(mean 322.1) and 95.6 ps of skew at SS, 177.9 to 233.4 ps and 55.5 ps of skew at FF, and clock
+slew up to 49.6 ps (SS) at ``u_tile0/clk``. Its TT session failed: the tile views of this run had
+no TT model.
 
 Global route
 ------------

@@ -54,20 +54,20 @@ from the runs named, on the commit named (runs are recorded in `runs/`, sign-off
 | tile static IR drop | at most 0.8% | 0.42% on VSS, 0.36% on VDD | tile-route-3 sign-off, 41c0997 |
 | tile power (TT, workload activity) | | 32.4 mW | tile-route-3 sign-off, 41c0997 |
 | tile routing, DRC, LVS | no class beyond a stock block's | pass (router 0 violations; the deck ran on 36 of 117 windows, sign-off's sampling) | tile-route-3 sign-off, 41c0997 |
-| tile utilization | 52% at placement | 53% placed, 58.0% routed | tile-route-1; tile-route-3 |
+| tile utilization | 52% at placement | 53% placed, 58.0% routed | tile-route-1, 5e9a95f; tile-route-3 sign-off, 41c0997 |
 | tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-1, 5e9a95f |
 | tile SLVT share | at most 25% of cells | 38 of 44,489 (0.09%) routed | tile-route-3, 1d663d3 |
 | tile cells | 50,000 (bar 75,000 synthesized) | 39,755 synthesized, 44,489 placed | tile-route-3, 1d663d3 |
 | top cells | 26,000 (bar 39,000 synthesized) | 38,886 synthesized (signoff `size` passes) | top-cts-1, 6ecc177 |
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
 | top placed setup slack (SS, ideal clocks) | not negative | -4.5 ps | top-cts-1, 6ecc177 |
-| top clock tree (own script, clk registers) | skew at most 60 ps | 95.6 ps at SS, 55.5 at FF (estimated wires): **open** | top-route-1, 6c0a19c |
+| top clock tree (own script, the strip's clk registers; the tiles' flops not counted) | skew at most 60 ps | 95.6 ps at SS, 55.5 at FF (estimated wires): **open** | top-route-1, 6c0a19c |
 | top slack after the tree (SS and FF) | not negative | -11.8 ps setup (TNS -56 ps), +1.4 ps hold, 8,770 hold buffers (estimated wires) | top-route-1, 6c0a19c |
-| top switch strip | fits the port buses' tracks | 50.9 um against 66 um needed: **open** | top-cts-1 and top-route-1 |
+| top switch strip | fits the port buses' tracks | 50.9 um against 66 um needed: **open** (design review T6) | top-cts-1, 6ecc177; top-route-1, 6c0a19c |
 | top routing | no overflow | global routing stopped while clearing overflow: **open** | top-route-1, 6c0a19c |
 | scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 shift zeros, ones and random bits on the final netlist; top: not run | tile-route-3, 1d663d3 |
 | four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
-| SLVT share (own script) | at most 25% | tile 38 of 44,489 routed; top 457 of 52,562 at placement | tile-route-3, top-cts-1 |
+| SLVT share (own script) | at most 25% | tile 38 of 44,489 routed; top 457 of 52,562 at placement | tile-route-3, 1d663d3; top-cts-1, 6ecc177 |
 | timing of the top and flat timing (own script) | slack not negative | not run: no routed top | |
 | static IR drop, top (own map per tile instance) | 1.6% of 0.7 V | not run: no routed top | |
 | DRC, LVS, top | no class beyond a stock block's | not run: no GDS of the top | |
