@@ -75,6 +75,7 @@ of the launch clock and of the data path left out)::
         1    1.2008    0.0263    0.1612    1.0353 v _49755_/Y (OA211x2_ASAP7_75t_L)
         1    3.5514    0.0588    0.0326    1.0679 ^ _49756_/Y (AOI21x1_ASAP7_75t_L)
                        0.0588    0.0011    1.0689 ^ u_sort.g_bank[3].s1_element[48]_reg/D (SDFHx1_ASAP7_75t_L)
+   ... capture clock from the pin through the gate of u_sort.g_bank[3] ...
         8   12.8021    0.0202    0.0215    1.0713 ^ clkbuf_0_u_sort.g_bank[3].s1_clk/Y (BUFx12f_ASAP7_75t_L)
        12   10.0208    0.0266    0.0325    1.1038 ^ clkbuf_3_0_0_u_sort.g_bank[3].s1_clk/Y (BUFx8_ASAP7_75t_L)
                        0.0296    0.0044    1.1082 ^ u_sort.g_bank[3].s1_element[48]_reg/CLK (SDFHx1_ASAP7_75t_L)

@@ -8,7 +8,7 @@ check's make target runs it and must see the check fail with the named message.
 |---|---|---|
 | `pin_on_wrong_edge.def` | floorplan and scan rules (`tile-check`) | `in_addr[0]` on the north edge |
 | `slvt_over_quarter.def` | SLVT share (`slvt-share`) | 2 SLVT cells of 5 |
-| `ir_map_over/` (two drop tables and `top.def`) | IR map (`ir-map`) | a tile instance's rail at 27.5 mV |
+| `ir_map_over/` (`tile/` and `top/` drop maps and `top.def`) | IR map (`ir-map`) | a tile instance's rail at 27.5 mV |
 | `scan_links_swapped.v` | scan shift (`tile-scan-shift`) | two chain links swapped |
 | `scan_enable_tied_low.v` | scan shift (`tile-scan-shift`) | a scan enable tied low |
 | `flat_timing_late_capture.sdc` | flat timing (`flat-timing`) | 600 ps of setup uncertainty |
