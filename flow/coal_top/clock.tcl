@@ -5,10 +5,12 @@
 #     drives each tile's clock pin directly, and
 #   - the strip trunk, a delay chain and then the same four levels along the middle of the switch
 #     strip, whose last level is one tap for each 90 um tile slot.
-# The tree builder then builds only the leaves: each tap net's registers and clock gates, each clock
-# gate's registers and the reg_clk registers. The tiles' flops sit behind the tile's own tree (the
-# tile's clock_tree_path arcs), so the strip's chain delays the strip's registers by about that much,
-# and the tile trunk is then padded tile by tile to the strip's mean arrival (clock_trunk_pad below).
+# The tree builder then builds only the leaves of the strip taps, of reg_clk and of the clock gates
+# with more than clock_gate_own_max registers; every other gate drives one level of leaf buffers of
+# our own. The tiles' flops sit behind the tile's own tree (the tile's clock_tree_path arcs), so the
+# strip's chain delays the strip's registers by about that much, and clock_balance.tcl then pads
+# each group of registers, and each tile's pin, up to the median arrival at SS. Last, the top's own
+# scan chains are regrouped by clock group (scan_reorder.tcl).
 
 # Clock wires are estimated on M5, whose resistance is well below the platform's average.
 set_wire_rc -clock -layer M5

@@ -80,7 +80,8 @@ check_placement -verbose
 # Wires of nets with a moved, new or resized pin are removed, so the router connects them afresh,
 # and so are the wires of every cell that touches such a cell: a new neighbour can leave an old
 # pin without an access point for its old wire (DRT-1231 on a scan enable pin next to a hold
-# buffer, ten minutes into the ECO's routing).
+# buffer, ten minutes into the ECO's routing). On the tile's trial this did not cure that pin,
+# which is why repair stays off (see the level's ECO settings).
 set changed {}
 set bins [dict create]
 set bin [expr {5 * [$block getDbUnitsPerMicron]}]
