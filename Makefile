@@ -257,6 +257,12 @@ clock-skew: $(TILE)/6_final.odb $(TOP)/6_final.odb
 	    $(OPENROAD) scripts/clock_skew.tcl > $(CHECKS)/clock_skew_placed.log 2>&1; then \
 	  echo "clock_skew passed a placed tile without a clock tree"; exit 1; fi
 	@grep -F 'no clock tree at TT' $(CHECKS)/clock_skew_placed.log
+	@if BLOCK_SETUP=$(TOP_SETUP) TILE_VIEWS=tests/cases/clock_skew_ideal_view DESIGN=$(TOP)/6_final.odb \
+	    REPORT=$(CHECKS)/clock_skew_ideal_view.txt $(OPENROAD) scripts/clock_skew.tcl \
+	    > $(CHECKS)/clock_skew_ideal_view.log 2>&1; then \
+	  echo "clock_skew passed tile views without clock insertion"; exit 1; fi
+	@grep -F 'coal_tile_SS.lib gives no min_clock_tree_path insertion (rise) for coal_tile/clk at SS' \
+	  $(CHECKS)/clock_skew_ideal_view.log
 
 # Flat timing across the hierarchy, from both levels' sign-off netlists and parasitics
 SIGNOFF_OUT := build/signoff
@@ -292,8 +298,19 @@ ir-map:
 tile-signoff: $(TILE)/6_final.gds
 	$(SIGNOFF) run signoff/coal_tile.toml
 
-top-signoff: $(TOP)/6_final.gds tile-views
+top-signoff: $(TOP)/6_final.gds tile-views top-power-check
 	$(SIGNOFF) run signoff/coal_top.toml
+
+# Bump feed points for the top's IR drop: written by the power grid script at the floorplan stage,
+# kept in signoff/ with a header line so that CI can read the configuration without a build.
+POWER_HEADER := \# Bump feed points of coal_top, generated from flow/coal_top/pdn.tcl by make top-power-sources
+.PHONY: top-power-sources top-power-check
+top-power-sources: $(TOP)/2_floorplan.odb
+	{ echo '$(POWER_HEADER)'; cat $(TOP)/power_sources.toml; } > signoff/coal_top.power.toml
+
+top-power-check: $(TOP)/2_floorplan.odb
+	@{ echo '$(POWER_HEADER)'; cat $(TOP)/power_sources.toml; } | cmp - signoff/coal_top.power.toml \
+	  || { echo "signoff/coal_top.power.toml differs from the floorplan's feed points: make top-power-sources"; exit 1; }
 
 signoff:
 	@passed=0; failed=0; \

@@ -9,7 +9,7 @@ in the Harebell-COAL interface specification.
 Placement
 ---------
 
-The top die is 720 µm wide and 180 µm high, four bump rows on the 45 µm bump grid. It must be placed
+The top die is 720 µm wide and 225 µm high, five bump rows on the 45 µm bump grid. It must be placed
 so that its bump columns fall on the chip's bump columns at x = 22.5 + 45k µm from the die's left
 edge, and its bump rows at y = 22.5 + 45i µm from its south edge.
 
@@ -22,11 +22,11 @@ edge, and its bump rows at y = 22.5 + 45i µm from its south edge.
      - orientation
    * - ``u_tile0`` to ``u_tile7``
      - ``coal_tile``
-     - x = 1.8 + 90t, y = 9.6
+     - x = 1.8 + 90t, y = 3.84
      - R0 for all
 
 The tile is 86.4 µm wide, and its height is fixed by its floorplan from the synthesized cell area
-(about 109 µm for the current RTL). All instances share one orientation, so each tile sees its bumps
+(124.74 µm for the current RTL). All instances share one orientation, so each tile sees its bumps
 at the same offsets and one IR map of the tile applies to each instance after the top's drop is added.
 
 Pin edges

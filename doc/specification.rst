@@ -600,7 +600,8 @@ the channels between tiles are 3.6 µm and all instances see the same bumps. Its
 floorplan script computes it from the synthesized, scan-swapped cell area, rounds it up to whole rows
 of 0.27 µm, and adds one clear row above and below the core so that the outer rails' vias stay inside
 the die. The plan assumed about 4,000 µm² of cells, which gives 4,000 / 0.52 / 86.4 = 89.0 µm. The
-current RTL maps to about 4,880 µm², which gives a tile about 109 µm high (see Sizes and margins).
+current RTL maps to 5,575 µm² after the scan swap, which gives 460 rows and a tile 124.74 µm high
+(see Sizes and margins).
 
 Data flows from south to north. Ingress pins line the south edge in bit-major order (bit b of all
 eight lanes side by side), and egress and register pins line the north edge in the same way, so the
@@ -629,8 +630,8 @@ tile.
 
 The tile uses M1 to M6, with signals on M2 to M6, and M6 is also its top supply layer.
 
-The top die is 720 µm wide (eight 90 µm slots) and 180 µm high (four bump rows). The tiles sit in one
-row at the south, tile t with its origin at x = 1.8 + 90t µm and y = 9.6 µm. The y offset is a multiple
+The top die is 720 µm wide (eight 90 µm slots) and 225 µm high (five bump rows). The tiles sit in one
+row at the south, tile t with its origin at x = 1.8 + 90t µm and y = 3.84 µm. The y offset is a multiple
 of 0.192 µm, so the tiles' M4 and M6 pins land on the top's tracks, and it leaves room under the tiles
 for the ingress port buffers. A top port whose net reaches a single tile pin is placed on the die edge
 facing that pin, on the same layer and at the same x (south and north) or y (west and east). The
@@ -639,16 +640,19 @@ read-return ports level with the tiles' pins. The memory-side, register, clock, 
 and top scan ports (1,216 pins) lie at the centre of the north edge on M3 and M5 at a 0.108 µm pitch,
 about 131 µm wide.
 
-The switch strip, planned at about 70 µm high by the track demand given under Sizes and margins, lies
-north of the tiles with each input buffer over its tile, and the arbiter and the port FIFOs at the
-centre. The channels between tiles have
+The switch strip lies north of the tiles with each input buffer over its tile, and the arbiter and
+the port FIFOs at the centre. It is 95.9 µm high, against the 67 µm that the port buses' horizontal
+tracks need (see Sizes and margins). The die was first planned at four bump rows (180 µm), which
+left the strip 50.9 µm over the 124.74 µm tile, and the top's global routing could not clear its
+overflow there. The fifth row keeps the tile's 52% and the RTL as they are. It feeds the strip and
+lies beyond the tiles, which draw from the three rows over them as before. The channels between tiles have
 no rows, because only the read-return bus crosses them. The top routes signals on M2 to M7, and M8 and
 M9 carry power only.
 
 Power
 -----
 
-Bumps lie on a 45 µm grid, in 16 columns at x = 22.5 + 45k µm and four rows at y = 22.5 + 45i µm.
+Bumps lie on a 45 µm grid, in 16 columns at x = 22.5 + 45k µm and five rows at y = 22.5 + 45i µm.
 Columns alternate between VDD and VSS, with VDD at x = 22.5 + 90j µm and VSS at x = 67.5 + 90j µm, so
 each 90 µm slot holds one column of each at the same offset from its tile (20.7 µm and 65.7 µm from the
 tile's left edge). Each bump is modelled as feed points on the M9 strap under its 20 µm pad.
@@ -914,12 +918,13 @@ Swapping the tile's 6,373 flops for scan flops adds 0.073 µm² each (``SDFHx1_A
      - 5,130 µm²
      - 114.2 µm (423 rows)
 
-The tile's die adds the two clear rows, so at ``STAGE_BATCHES`` = 2 it is 109.35 µm high. The die's
-height is fixed at 180 µm by the bumps, so the tile's height comes out of the switch strip. With the
-south margin of 9.6 µm and the tile's halo, about 60 µm remain above the tiles for the strip and the
-north pin buffers, against the 70 µm planned. The strip then needs about 55% of its M4 and M6 tracks
-for the port buses instead of 45%. This is the tightest margin of the floorplan, and the first top
-placement run decides it.
+The tile's die adds the two clear rows. The flow's synthesis at ``STAGE_BATCHES`` = 2 gave 5,575 µm²
+after the scan swap, more than the mapping above, so the tile has 460 rows and is 124.74 µm high. The
+die's height is a whole number of 45 µm bump rows, and the tile's height comes out of the switch
+strip. At four rows (180 µm), with the south margin of 3.84 µm and the tile's halo of 0.54 µm, 50.9 µm
+remained for the strip against the 67 µm that the port buses need at 45% of the tracks (59.5% at
+50.9 µm), and the top's global routing did not clear its overflow (run top-route-1). At five rows
+(225 µm) the strip is 95.9 µm high, and the port buses take about 32% of its M4 and M6 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -945,7 +950,7 @@ placement run decides it.
      - 4,200 tracks (14%)
    * - switch strip at the centre, M4 and M6
      - 4 ports of 276 bits, 1,104 wires from each side
-     - 36.5 tracks/µm, so 67 µm at 45% use, or 55% of 55 µm
+     - 36.5 tracks/µm, so 67 µm at 45% use, or 32% of the 95.9 µm strip
    * - top north edge at the centre, M3 and M5
      - 1,216 pins
      - 131 µm at 0.108 µm pitch

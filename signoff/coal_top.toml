@@ -1,4 +1,4 @@
-include = "signoff/coal_top.limits.toml"
+include = ["signoff/coal_top.limits.toml", "signoff/coal_top.power.toml"]
 design = "designs/coal_top.json"
 patience = 4
 

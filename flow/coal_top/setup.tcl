@@ -31,8 +31,10 @@ set macro_liberty $tile_views/coal_tile_@CORNER@.lib
 # Floorplan
 # The tile row sits on a south margin of port and hold buffers, with tile t at x = 1.8 + 90t.
 # The margin is a multiple of 0.192 um, so the tile's M4 and M6 pins land on the top's tracks.
+# Five bump rows: at four (180 um) the 124.7 um tile left 50.9 um for the strip, which its
+# global routing could not clear (design review T6).
 set die_width 720.0
-set die_height 180.0
+set die_height 225.0
 set row_height 0.27
 set tile_pitch 90.0
 set tile_first_x 1.8
@@ -46,11 +48,11 @@ set north_pin_pitch 0.108
 set north_pin_layers {M3 M5}
 
 # Power grid
-# Bump columns at x = 22.5 + 45k alternate VDD and VSS, in four rows 45 um apart.
+# Bump columns at x = 22.5 + 45k alternate VDD and VSS, in five rows 45 um apart.
 set bump_pitch 45.0
 set bump_first_x 22.5
 set bump_first_y 22.5
-set bump_rows 4
+set bump_rows 5
 set bump_pad 20.0
 set bump_columns 16
 set bump_feed_offsets {-6.0 0.0 6.0}
@@ -101,7 +103,7 @@ set clock_gate_own_max 136
 # middle, after a delay chain that stands for the tile's own insertion delay.
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_tile_trunk_y 131.0
-set clock_strip_trunk_y 155.0
+set clock_strip_trunk_y 177.0
 set clock_strip_chain 4
 # Pads that balance the register groups after the tree builder, and their delay at SS as counted
 # (a BUFx4 into the next pad or a leaf buffer measured 18 to 25 ps on estimated wires)
