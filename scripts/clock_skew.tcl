@@ -2,6 +2,9 @@
 # Run in openroad from the repository root with BLOCK_SETUP (the level's setup.tcl), DESIGN (.odb with a
 # clock tree), REPORT (the text report to write), SKEW_LIMIT in ps (50 if not given) and CLOCK_NAME
 # (the clock whose registers count, clk if not given).
+# At a level with hardened blocks (tile_master in the setup), each block's flops count too, as two
+# registers a block: the arrival at its clock pin plus the block's own minimum and maximum insertion
+# from the clock tree arcs of its timing view (tile_views in the setup).
 
 set slew_limit 60.0
 set script [file normalize [info script]]
@@ -9,6 +12,33 @@ set script [file normalize [info script]]
 proc finish {verdict message} {
   puts "$verdict clock_skew $message"
   exit [expr {$verdict ne "PASS"}]
+}
+
+# A corner session that cannot measure says why, for the report
+proc problem {message} {
+  puts "problem $::env(CLOCK_CORNER) $message"
+  exit 1
+}
+
+# Groups of one kind in Liberty text, as a list of name and body
+proc liberty_groups {text kind} {
+  set groups {}
+  set start 0
+  set pattern [string map [list @KIND@ $kind] {\m@KIND@\s*\(\s*"?([^")]*)"?\s*\)\s*\{}]
+  while {[regexp -indices -start $start $pattern $text header name]} {
+    set depth 1
+    set position [lindex $header 1]
+    while {$depth > 0 && [regexp -indices -start [expr {$position + 1}] {[{}]} $text brace]} {
+      set position [lindex $brace 0]
+      incr depth [expr {[string index $text $position] eq "\{" ? 1 : -1}]
+    }
+    if {$depth > 0} {
+      break
+    }
+    lappend groups [string range $text {*}$name] [string range $text [expr {[lindex $header 1] + 1}] [expr {$position - 1}]]
+    set start [expr {$position + 1}]
+  }
+  return $groups
 }
 
 foreach variable {BLOCK_SETUP DESIGN REPORT} {
@@ -29,8 +59,8 @@ if {![string is double -strict $skew_limit]} {
 }
 
 # One corner
-# With CLOCK_CORNER set, this script measures that corner alone and prints one figures line for
-# the session that started it.
+# With CLOCK_CORNER set, this script measures that corner alone and prints one figures line, or one
+# problem line, for the session that started it.
 if {[info exists ::env(CLOCK_CORNER)]} {
   set stage_corners [list $::env(CLOCK_CORNER)]
   if {![info exists ::env(BUILD_DIR)]} {
@@ -38,6 +68,59 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   }
   source [file join [file dirname $script] .. flow lib open.tcl]
   set_thread_count 4
+
+  # Hardened blocks' own insertion
+  # write_timing_model gives a block's clock pin a min_clock_tree_path and a max_clock_tree_path
+  # arc, with the derates of the SDC set aside, so the rise figures add to the midway arrival at
+  # the pin. A view written from an ideal clock has neither, and the level then cannot be measured.
+  set block_clock_pins {}
+  if {[info exists tile_master]} {
+    if {![info exists tile_views]} {
+      problem "no timing views given for $tile_master"
+    }
+    set view $tile_views/${tile_master}_$::env(CLOCK_CORNER).lib
+    if {![file readable $view]} {
+      problem "$view cannot be read"
+    }
+    set file [open $view]
+    regsub -all {/\*.*?\*/} [read $file] {} text
+    close $file
+    set cells [dict create {*}[liberty_groups $text cell]]
+    if {![dict exists $cells $tile_master]} {
+      problem "$view has no cell $tile_master"
+    }
+    foreach {pin_name body} [liberty_groups [dict get $cells $tile_master] pin] {
+      if {![regexp {\mclock\s*:\s*true\M} $body]} {
+        continue
+      }
+      set insertion {}
+      foreach {unused arc} [liberty_groups $body timing] {
+        if {![regexp {\mtiming_type\s*:\s*"?(min|max)_clock_tree_path\M} $arc -> side]
+            || [regexp {\mtiming_sense\s*:\s*"?negative_unate\M} $arc]} {
+          continue
+        }
+        foreach {unused rise} [liberty_groups $arc cell_rise] {
+          if {![regexp {\mvalues\s*\(\s*"\s*([^",\s]+)\s*"\s*\)} $rise -> figure]
+              || ![string is double -strict $figure]} {
+            problem "the ${side}_clock_tree_path arc of $tile_master/$pin_name in $view is not one figure"
+          }
+          dict set insertion $side $figure
+        }
+      }
+      foreach side {min max} {
+        if {![dict exists $insertion $side]} {
+          problem "$view gives no ${side}_clock_tree_path insertion (rise) for $tile_master/$pin_name"
+        }
+      }
+      lappend block_clock_pins $pin_name [dict get $insertion min] [dict get $insertion max]
+    }
+    if {[llength $block_clock_pins] == 0} {
+      problem "$view has no clock pin on $tile_master"
+    }
+    puts [format "insertion %s %s %s" $::env(CLOCK_CORNER) $view \
+      [join [lmap {pin_name minimum maximum} $block_clock_pins {format "%s %.1f %.1f" $pin_name $minimum $maximum}]]]
+  }
+
   read_db $design
   read_sdc $sdc_func
   source $platform_dir/setRC.tcl
@@ -100,6 +183,42 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     lappend delays [expr {($early + $late) / 2.0}]
   }
 
+  # Hardened blocks' flops, two registers a block instance
+  set block_delays {}
+  set blocks 0
+  if {[llength $block_clock_pins] > 0} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $tile_master} {
+        continue
+      }
+      incr blocks
+      foreach {pin_name minimum maximum} $block_clock_pins {
+        set pin [get_pins [$inst getName]/$pin_name]
+        set names {}
+        foreach clock [get_property $pin clocks] {
+          lappend names [get_full_name $clock]
+        }
+        if {[llength $names] > 0 && [lsearch -exact $names $clock_name] < 0} {
+          continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+          if {[incr unclocked] <= 5} {
+            puts "no clock arrival at [get_full_name $pin]"
+          }
+          continue
+        }
+        set arrival [expr {($early + $late) / 2.0}]
+        puts [format "arrival %s %.1f" [get_full_name $pin] $arrival]
+        lappend block_delays [expr {$arrival + $minimum}] [expr {$arrival + $maximum}]
+      }
+    }
+    if {$blocks == 0} {
+      problem "no instance of $tile_master in [$block getName]"
+    }
+  }
+
   # Clock network: buffers, clock gates and register clock pins
   set buffers 0
   set worst_slew 0.0
@@ -132,14 +251,14 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   }
 
   if {[llength $delays] == 0} {
-    puts "figures $::env(CLOCK_CORNER) 0"
-    exit 1
+    problem "no $clock_name register with a clock arrival"
   }
-  set minimum [tcl::mathfunc::min {*}$delays]
-  set maximum [tcl::mathfunc::max {*}$delays]
+  set all_delays [concat $delays $block_delays]
   set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
-  puts [format "figures %s %d %d %d %d %d %.1f %.1f %.1f %.1f %s %s" $::env(CLOCK_CORNER) [llength $delays] \
-    $unclocked $pins $buffers $direct $minimum $mean $maximum $worst_slew $worst_pin \
+  puts [format "figures %s %d %d %d %d %d %d %.1f %.1f %.1f %.1f %.1f %.1f %s %s" $::env(CLOCK_CORNER) \
+    [llength $delays] $blocks $unclocked $pins $buffers $direct \
+    [tcl::mathfunc::min {*}$delays] $mean [tcl::mathfunc::max {*}$delays] \
+    [tcl::mathfunc::min {*}$all_delays] [tcl::mathfunc::max {*}$all_delays] $worst_slew $worst_pin \
     [expr {$routed ? "extracted" : "estimated"}]]
   exit 0
 }
@@ -147,6 +266,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
 # Corners
 # Each corner runs in a session of its own, so that exactly one corner's Liberty is loaded.
 set lines {}
+set sources {}
 set failures {}
 set parasitics unknown
 file mkdir [file dirname $report]
@@ -156,29 +276,49 @@ foreach corner {SS TT FF} {
   set status [catch {exec timeout 1800 openroad -no_init -exit $script > $log 2>@1}]
   unset ::env(CLOCK_CORNER)
   set figures ""
+  set problem ""
   set file [open $log]
   foreach line [split [read $file] \n] {
     if {[string match "figures $corner *" $line]} {
       set figures [lrange $line 2 end]
+    } elseif {[string match "problem $corner *" $line]} {
+      set problem [join [lrange [split $line] 2 end]]
+    } elseif {[string match "insertion $corner *" $line]} {
+      set view [lindex [split $line] 2]
+      foreach {pin_name minimum maximum} [lrange [split $line] 3 end] {
+        lappend sources [format "%s: clock pin %s plus %s to %s ps from the min_clock_tree_path and max_clock_tree_path arcs (rise) of %s" \
+          $corner $pin_name $minimum $maximum $view]
+      }
     }
   }
   close $file
-  if {$status != 0 || [llength $figures] != 11} {
+  if {$problem ne ""} {
+    lappend failures "$problem at $corner"
+    continue
+  }
+  if {$status != 0 || [llength $figures] != 14} {
     lappend failures "the $corner session failed (see $log)"
     continue
   }
-  lassign $figures registers unclocked pins buffers direct minimum mean maximum slew slew_pin parasitics
+  lassign $figures registers tiles unclocked pins buffers direct minimum mean maximum all_minimum all_maximum \
+    slew slew_pin parasitics
   set skew [expr {$maximum - $minimum}]
-  lappend lines [format "%-6s %9d %10d %8.1f %8.1f %8.1f %8.1f %8.1f  %s" $corner $registers $buffers \
-    $minimum $mean $maximum $skew $slew $slew_pin]
+  set all_skew [expr {$all_maximum - $all_minimum}]
+  lappend lines [format "%-6s %9d %5d %10d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" $corner $registers \
+    $tiles $buffers $minimum $mean $maximum $skew $all_minimum $all_maximum $all_skew $slew $slew_pin]
   if {$buffers == 0 || $direct > 0} {
     lappend failures "no clock tree at $corner ($buffers buffers and inverters, $direct other pins on the clock source nets)"
   }
   if {$unclocked > 0} {
     lappend failures "$unclocked register clock pins without a clock arrival at $corner"
   }
-  if {$skew > $skew_limit} {
-    lappend failures [format "skew %.1f ps at %s over %.1f ps" $skew $corner $skew_limit]
+  if {$all_skew > $skew_limit} {
+    if {$tiles > 0} {
+      lappend failures [format "skew %.1f ps at %s over %.1f ps with the tiles' flops (own registers %.1f ps)" \
+        $all_skew $corner $skew_limit $skew]
+    } else {
+      lappend failures [format "skew %.1f ps at %s over %.1f ps" $all_skew $corner $skew_limit]
+    }
   }
   if {$corner eq "TT" && $slew > $slew_limit} {
     lappend failures [format "slew %.1f ps at %s over %.1f ps (%s)" $slew $corner $slew_limit $slew_pin]
@@ -186,24 +326,38 @@ foreach corner {SS TT FF} {
 }
 
 # Report
+# The verdict takes the skew over all registers, the hardened tiles' flops included.
 set file [open $report w]
 puts $file "Clock tree of $design, mode func, $parasitics parasitics"
 puts $file "Insertion delay at the register clock pins, midway between early and late arrival (ps)."
+if {[llength $sources] > 0} {
+  puts $file "Each hardened tile counts as two registers, at its clock pin's arrival plus the tile's own"
+  puts $file "minimum and maximum insertion from its timing view:"
+  foreach source $sources {
+    puts $file "  $source"
+  }
+}
 puts $file "Slew is the worst at any pin of the clock network (ps)."
 puts $file ""
-puts $file [format "%-6s %9s %10s %8s %8s %8s %8s %8s  %s" corner registers "tree cells" "min" "mean" "max" skew \
-  slew "worst slew pin"]
+puts $file [format "%-6s %9s %5s %10s %35s %26s" "" "" "" "" "own registers" "all registers"]
+set header [format "%-6s %9s %5s %10s %8s %8s %8s %8s %8s %8s %8s %8s  %s" corner registers tiles "tree cells" \
+  min mean max skew min max skew slew "worst slew pin"]
+puts $file $header
 foreach line $lines {
   puts $file $line
 }
 puts $file ""
-puts $file [format "Limits: skew %.1f ps at every corner, slew %.1f ps at TT." $skew_limit $slew_limit]
+puts $file [format "Limits: skew %.1f ps over all registers at every corner, slew %.1f ps at TT." $skew_limit $slew_limit]
 foreach failure $failures {
   puts $file "FAIL $failure"
 }
 close $file
+puts $header
 foreach line $lines {
   puts $line
+}
+foreach source $sources {
+  puts "tile flops $source"
 }
 
 if {[llength $failures] > 0} {
