@@ -53,8 +53,14 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The timing engine sees extracted parasitics only once they are read back from SPEF: without that,
+# the views of tile-route-3 had no wire delay, 118 to 184 ps of clock insertion at SS against 180
+# to 231 ps on the routed tile.
 if {$routed} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views_dir/coal_tile_$corner.spef
+  read_spef $views_dir/coal_tile_$corner.spef
 } else {
   estimate_parasitics -placement
 }
