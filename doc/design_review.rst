@@ -183,7 +183,8 @@ T6 were found later by the testbenches, the protocol models, synthesis, the layo
        that the four 276-bit port buses' horizontal tracks need at 45% use. The top's global routing (run
        top-route-1) could not clear its overflow in fourteen extra iterations.
      - high
-     - The die has five bump rows and is 225 um high, so the strip is 95.9 um. The other ways out
+     - The die has five bump rows and is 225 um high, so the strip is 90.1 um over a south margin
+       of 9.6 um. The other ways out
        were weighed and left. A shorter tile needs a utilization above the specified 52%, or a wider
        tile, which the 90 um row pitch allows only by 3.6 um (4%). Fewer horizontal tracks in the
        strip need the port buses re-pipelined or moved off the centre, which changes the switch's
@@ -192,5 +193,5 @@ T6 were found later by the testbenches, the protocol models, synthesis, the layo
        more die area but leaves the tile and the RTL as they are. It feeds only the strip, so the
        tiles' drop does not change. The longer wire from the tiles' scan pins to the north edge
        (96 um, from 51) is judged by the top's routed timing.
-     - the floorplan stage's strip report (95.88 um) and the top's global routing (run top-route-2)
+     - the floorplan stage's strip report (90.12 um) and the top's global routing (run top-route-2)
 

@@ -22,7 +22,7 @@ edge, and its bump rows at y = 22.5 + 45i µm from its south edge.
      - orientation
    * - ``u_tile0`` to ``u_tile7``
      - ``coal_tile``
-     - x = 1.8 + 90t, y = 3.84
+     - x = 1.8 + 90t, y = 9.6
      - R0 for all
 
 The tile is 86.4 µm wide, and its height is fixed by its floorplan from the synthesized cell area

@@ -631,17 +631,18 @@ tile.
 The tile uses M1 to M6, with signals on M2 to M6, and M6 is also its top supply layer.
 
 The top die is 720 µm wide (eight 90 µm slots) and 225 µm high (five bump rows). The tiles sit in one
-row at the south, tile t with its origin at x = 1.8 + 90t µm and y = 3.84 µm. The y offset is a multiple
+row at the south, tile t with its origin at x = 1.8 + 90t µm and y = 9.6 µm. The y offset is a multiple
 of 0.192 µm, so the tiles' M4 and M6 pins land on the top's tracks, and it leaves room under the tiles
-for the ingress port buffers. A top port whose net reaches a single tile pin is placed on the die edge
-facing that pin, on the same layer and at the same x (south and north) or y (west and east). The
-ingress ports therefore lie directly under their tile, the tile scan ports directly above it, and the
-read-return ports level with the tiles' pins. The memory-side, register, clock, reset, scan-enable
-and top scan ports (1,216 pins) lie at the centre of the north edge on M3 and M5 at a 0.108 µm pitch,
-about 131 µm wide.
+for the ingress port buffers and their hold buffers (about 4,400 ingress pins miss hold by up to 50 ps
+at FF before repair, and a margin of 3.84 µm could not hold the buffers). A top port whose net reaches a
+single tile pin is placed on the die edge facing that pin, on the same layer and at the same x (south
+and north) or y (west and east). The ingress ports therefore lie directly under their tile, the tile
+scan ports directly above it, and the read-return ports level with the tiles' pins. The memory-side,
+register, clock, reset, scan-enable and top scan ports (1,216 pins) lie at the centre of the north edge
+on M3 and M5 at a 0.108 µm pitch, about 131 µm wide.
 
 The switch strip lies north of the tiles with each input buffer over its tile, and the arbiter and
-the port FIFOs at the centre. It is 95.9 µm high, against the 67 µm that the port buses' horizontal
+the port FIFOs at the centre. It is 90.1 µm high, against the 67 µm that the port buses' horizontal
 tracks need (see Sizes and margins). The die was first planned at four bump rows (180 µm), which
 left the strip 50.9 µm over the 124.74 µm tile, and the top's global routing could not clear its
 overflow there. The fifth row keeps the tile's 52% and the RTL as they are. It feeds the strip and
@@ -921,10 +922,11 @@ Swapping the tile's 6,373 flops for scan flops adds 0.073 µm² each (``SDFHx1_A
 The tile's die adds the two clear rows. The flow's synthesis at ``STAGE_BATCHES`` = 2 gave 5,575 µm²
 after the scan swap, more than the mapping above, so the tile has 460 rows and is 124.74 µm high. The
 die's height is a whole number of 45 µm bump rows, and the tile's height comes out of the switch
-strip. At four rows (180 µm), with the south margin of 3.84 µm and the tile's halo of 0.54 µm, 50.9 µm
+strip. At four rows (180 µm), with a south margin of 3.84 µm and the tile's halo of 0.54 µm, 50.9 µm
 remained for the strip against the 67 µm that the port buses need at 45% of the tracks (59.5% at
 50.9 µm), and the top's global routing did not clear its overflow (run top-route-1). At five rows
-(225 µm) the strip is 95.9 µm high, and the port buses take about 32% of its M4 and M6 tracks.
+(225 µm), with the south margin widened to 9.6 µm for hold buffers, the strip is 90.1 µm high, and
+the port buses take about 34% of its M4 and M6 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -950,7 +952,7 @@ remained for the strip against the 67 µm that the port buses need at 45% of the
      - 4,200 tracks (14%)
    * - switch strip at the centre, M4 and M6
      - 4 ports of 276 bits, 1,104 wires from each side
-     - 36.5 tracks/µm, so 67 µm at 45% use, or 32% of the 95.9 µm strip
+     - 36.5 tracks/µm, so 67 µm at 45% use, or 34% of the 90.1 µm strip
    * - top north edge at the centre, M3 and M5
      - 1,216 pins
      - 131 µm at 0.108 µm pitch

@@ -151,5 +151,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 44,489
      - 6,180
      - :doc:`tile_route_3`
+   * - top-cts-3
+     - ``coal_top``
+     - clock tree, stopped in hold repair (RSZ-0060 at 9,292 buffers); 225 um die
+     - +11.0 placed (ideal clocks)
+     - 0
+     - -95 before repair (FF, 5,415 endpoints)
+     - not routed
+     - not routed
+     - 53,027 placed
+     - 95,964 with the tiles
+     - :doc:`top_cts_3`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

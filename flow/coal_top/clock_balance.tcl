@@ -90,7 +90,8 @@ proc clock_pad {pin pads} {
 # The target is the median of the registers' arrivals in the first round and stays there, so that
 # neither the later registers nor a pad's overshoot pull every group after them, and the tiles'
 # flops stand no later than the mean arrival that the port budgets count from (a higher target
-# broke hold at the tiles' ingress pins). Groups later than the target are left to timing repair.
+# broke hold at the tiles' ingress pins). The tiles aim clock_tile_lead ahead of it. Groups later
+# than the target are left to timing repair.
 set tile_delay [tile_insertion]
 set pad_count 0
 for {set round 0} {$round < 2} {incr round} {
@@ -112,7 +113,8 @@ for {set round 0} {$round < 2} {incr round} {
   set padded 0
   set within 0
   foreach {input mean} $means {
-    set pads [expr {int(floor(($target - $mean) / $clock_pad_delay))}]
+    set group_target [expr {[string match u_tile* $input] ? $target - $clock_tile_lead : $target}]
+    set pads [expr {int(floor(($group_target - $mean) / $clock_pad_delay))}]
     if {$pads < 1} {
       incr within
       continue

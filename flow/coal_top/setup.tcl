@@ -30,7 +30,8 @@ set macro_liberty $tile_views/coal_tile_@CORNER@.lib
 
 # Floorplan
 # The tile row sits on a south margin of port and hold buffers, with tile t at x = 1.8 + 90t.
-# The margin is a multiple of 0.192 um, so the tile's M4 and M6 pins land on the top's tracks.
+# The margin is a multiple of 0.192 um, so the tile's M4 and M6 pins land on the top's tracks. At
+# 3.84 um it could not hold the ingress pins' hold buffers (about 4,400 pins, 40 ps each at FF).
 # Five bump rows: at four (180 um) the 124.7 um tile left 50.9 um for the strip, which its
 # global routing could not clear (design review T6).
 set die_width 720.0
@@ -38,11 +39,11 @@ set die_height 225.0
 set row_height 0.27
 set tile_pitch 90.0
 set tile_first_x 1.8
-set tile_y 3.84
+set tile_y 9.6
 set tile_halo_x 0.2
 set tile_halo_y 0.54
 set tap_distance 25
-set strip_min 66.0
+set strip_min 67.3
 set pin_length 0.2
 set north_pin_pitch 0.108
 set north_pin_layers {M3 M5}
@@ -99,18 +100,24 @@ set clock_gate_leaf_size 34
 set clock_gate_own_max 136
 # Designed trunks (clock.tcl): BUFx16f at every level, a size that the tree builder's own list
 # leaves out, so that it takes the taps as roots and not as trees that it built itself. The tile
-# trunk runs 2.4 um north of the tiles' clock pins (y = 128.58), the strip trunk along the strip's
+# trunk runs 2.4 um north of the tiles' clock pins (y = 134.34), the strip trunk along the strip's
 # middle, after a delay chain that stands for the tile's own insertion delay.
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
-set clock_tile_trunk_y 131.0
-set clock_strip_trunk_y 177.0
+set clock_tile_trunk_y 136.8
+set clock_strip_trunk_y 180.0
 set clock_strip_chain 4
 # Pads that balance the register groups after the tree builder, and their delay at SS as counted
 # (a BUFx4 into the next pad or a leaf buffer measured 18 to 25 ps on estimated wires)
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_pad_delay 20.0
+# The tiles' flops are balanced this much ahead of the strip's registers. An ingress pin's hold
+# counts from the early arrival of the top's reference register, which lay 67 ps before the mean
+# at SS, and its buffers would crowd the south margin, while the egress paths' hold buffers have
+# the strip's room.
+set clock_tile_lead 40.0
 set hold_margin 4
-set hold_buffer_percent 15
+# Hold repair took 9,292 buffers at 15% and stopped (RSZ-0060) with the 3.84 um margin.
+set hold_buffer_percent 30
 
 # Routing
 set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
