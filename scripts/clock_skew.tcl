@@ -126,6 +126,10 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   source $platform_dir/setRC.tcl
   set block [ord::get_db_block]
 
+  # The clocks are propagated ahead of the estimate, which skips the nets of an ideal clock: on
+  # top-route-1's tree the trunk buffers then read 18 ps a stage instead of 50.
+  set_propagated_clock [all_clocks]
+
   # Parasitics: extracted once the clock nets are routed, estimated before
   set source_nets {}
   foreach clock [all_clocks] {
@@ -152,7 +156,6 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   } else {
     estimate_parasitics -placement
   }
-  set_propagated_clock [all_clocks]
 
   # Insertion delay at every register clock pin, midway between the early and late arrival so that
   # the OCV derates of the SDC cancel
