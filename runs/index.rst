@@ -162,5 +162,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 53,027 placed
      - 95,964 with the tiles
      - :doc:`top_cts_3`
+   * - top-route-2
+     - ``coal_top``
+     - detailed routing, stopped at 30% of its first pass (10,437 violations)
+     - +0.3 after global-route repair; -54.4 on the next fresh global route
+     - -16,802 (fresh global route)
+     - +4.0 after repair; -60.3 on the fresh global route
+     - 0 (four extra iterations; eight on the second route)
+     - not finished
+     - 55,261 after the tree, then 2,029 hold buffers
+     - 96,674 with the tiles
+     - :doc:`top_route_2`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.
