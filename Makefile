@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile-cts tile-route tile-gds tile-synth tile-floorplan tile-global-place tile-place tile-check tile-constraints \
-	tile-early tile-picture top-picture top-synth top-early model ci ci-tile clean-tile test
+	tile-early tile-picture top-picture top-place-picture top-synth top-early model ci ci-tile clean-tile test
 
 export FLOW_HOME ?= /opt/orfs/flow
 # Yosys's abc hangs on a long TMPDIR.
@@ -184,6 +184,11 @@ top-picture: $(TOP)/6_final.gds
 
 $(BUILD)/coal_tile_place.png: $(TILE)/3_place.odb
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(TILE)/3_place.def -rd png_file=$@ -rd width=1000
+
+# Picture of the placed top (the tiles drawn as boxes)
+top-place-picture: $(TOP)/3_place.odb
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(TOP)/3_place.def -rd png_file=$(BUILD)/coal_top_place.png \
+	  -rd width=1600 -rd height=520
 
 # Floorplan and scan targets on the placed tile, then the same check on a known bad input
 CHECK_ODB ?= $(TILE)/3_place.odb

@@ -18,7 +18,9 @@ tracks (largest over M2 to M6; blue empty, then green, yellow, and red at 100%),
 final DEF by `scripts/congestion_picture.py`, is `doc/images/coal_tile_congestion.png`: the busiest
 bins (up to 96%) lie along the south edge, where the ingress pins and their first registers sit,
 and along the north edge of the egress pins. Both pictures are made by `make tile-picture`. The
-placed top of top-cts-1 is `doc/images/coal_top_place.png`.
+placed top of top-route-2 (225 um die, tiles along the south, the strip's cells over them and up
+to the north-edge pins at the centre) is `doc/images/coal_top_place.png`, drawn from its DEF by the same
+script.
 
 Status
 ------
@@ -28,13 +30,15 @@ run (tile-route-3, commit 41c0997): 22 checks pass, routing, DRC and LVS among t
 power, clocks, equivalence and gate simulation of the final netlist; open are its timing, 1.2 ps
 of setup at one endpoint and 3.2 ps of hold at six, and 44 pins over the 0.32 ns slew limit (the
 run's FAIL verdict came only from pending rows that it cleared, since removed). Its views (LEF and
-SS, TT and FF Liberty, one corner a session) are built from the routed database. The top reached
-global routing (top-route-1, on the tile's clock-tree views): its designed clock tree closed after
-repair on estimated wires, and global routing was stopped while clearing overflow, with the switch
-strip 15.1 um narrower than the port buses need. So the top has no routed database, GDS or sign-off
-run, and flat timing, the IR map and the top's scan shift have only run on their bad cases. The
-RTL is not frozen: the strip's width may yet call for a floorplan or RTL change. Figures below come
-from the runs named, on the commit named (runs are recorded in `runs/`, sign-off figures in
+SS, TT and FF Liberty, one corner a session) are built from the routed database and timed on its
+extracted parasitics (views written before commit 0ddf7df had no wire delay). The top die now has
+five bump rows (225 um), so the switch strip is 90.1 um against the 67 um its port buses need
+(design review T6). On it the top (top-route-2, commit 4905c85) placed at +20 ps with ideal
+clocks, and global routing cleared its overflow and closed at setup +0.3 ps and hold +4.0 ps after
+repair. Detailed routing was stopped 14 minutes into its first pass (10,437 violations at 30%, 23
+GB), so the top has no routed database, GDS or sign-off run, and flat timing, the IR map and the
+top's scan shift have only run on their bad cases. The RTL is not frozen. Figures below come from
+the runs named, on the commit named (runs are recorded in `runs/`, sign-off figures in
 `runs/signoff.csv`).
 
 | target (specification) | limit | measured | run, commit |
@@ -60,11 +64,11 @@ from the runs named, on the commit named (runs are recorded in `runs/`, sign-off
 | tile cells | 50,000 (bar 75,000 synthesized) | 39,755 synthesized, 44,489 placed | tile-route-3, 1d663d3 |
 | top cells | 26,000 (bar 39,000 synthesized) | 38,886 synthesized (signoff `size` passes) | top-cts-1, 6ecc177 |
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
-| top placed setup slack (SS, ideal clocks) | not negative | -4.5 ps | top-cts-1, 6ecc177 |
-| top clock tree (own script, the strip's clk registers; the tiles' flops not counted) | skew at most 60 ps | 95.6 ps at SS, 55.5 at FF (estimated wires): **open** | top-route-1, 6c0a19c |
-| top slack after the tree (SS and FF) | not negative | -11.8 ps setup (TNS -56 ps), +1.4 ps hold, 8,770 hold buffers (estimated wires) | top-route-1, 6c0a19c |
-| top switch strip | fits the port buses' tracks | 50.9 um against 66 um needed: **open** (design review T6) | top-cts-1, 6ecc177; top-route-1, 6c0a19c |
-| top routing | no overflow | global routing stopped while clearing overflow: **open** | top-route-1, 6c0a19c |
+| top placed setup slack (SS, ideal clocks) | not negative | +20.0 ps | top-route-2, 4905c85 |
+| top clock tree (own script, the tiles' flops counted) | skew at most 60 ps, slew at most 60 ps at TT | 204.0 ps at SS, 145.9 at TT, 116.0 at FF; slew 242 ps at TT at `clk_gate_leaf_280/A` (estimated wires, after the tree): **open** | top-route-2, 4905c85 (script of 48a0795) |
+| top slack after global routing (SS and FF, estimated) | not negative | +0.3 ps setup, +4.0 ps hold, 2,029 hold buffers; -54.4 / -60.3 ps on the detailed-routing stage's fresh global route | top-route-2, 4905c85 |
+| top switch strip | fits the port buses' tracks | 90.1 um against 67 um needed (five bump rows, design review T6) | top-route-2, 4905c85 |
+| top routing | no overflow, no router violations | global routing 0 overflow; detailed routing stopped at 30% of its first pass: **open** | top-route-2, 4905c85 |
 | scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 shift zeros, ones and random bits on the final netlist; top: not run | tile-route-3, 1d663d3 |
 | four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
 | SLVT share (own script) | at most 25% | tile 38 of 44,489 routed; top 457 of 52,562 at placement | tile-route-3, 1d663d3; top-cts-1, 6ecc177 |
@@ -74,9 +78,8 @@ from the runs named, on the commit named (runs are recorded in `runs/`, sign-off
 
 Open beyond the table: repair on the routed database, which is off (with the parasitics now read
 from a session of their own, its rerouting stops with DRT-1231 on one scan-enable pin next to the
-new hold buffers); the top's strip
-width, which decides the top's floorplan; the top's synthesized count, 114 cells under its bar; and
-RTL freeze, which waits for the top's routing.
+new hold buffers); the top's clock tree, whose skew and slew the own script fails; the top's
+synthesized count, 114 cells under its bar; and RTL freeze, which waits for the top's routing.
 
 Building and testing
 --------------------
