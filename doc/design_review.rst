@@ -177,21 +177,20 @@ T6 were found later by the testbenches, the protocol models, synthesis, the layo
        ``reg_clk``.
      - scan stitching report of the top; scan shift simulation of the top
    * - T6
-     - The switch strip is too narrow. The tile came out at 39,755 synthesized cells and 5,575 um2 of
-       cells after the scan swap (against about 4,000 planned), so at 52% utilization it is 124.7 um
-       high, not about 89. Under a 180 um die that leaves 50.9 um for the strip, against the 67 um
-       that the four 276-bit port buses' horizontal tracks need at 45% use. The top's global routing (run
-       top-route-1) could not clear its overflow in fourteen extra iterations.
+     - The switch strip is too narrow. The tile came out at 39,755 synthesized cells and 5,575 um2
+       of cells after the scan swap (against about 4,000 planned), so at 52% utilization it is
+       124.7 um high, not about 89. Under a 180 um die that leaves 50.9 um for the strip, against
+       the 67 um that the four 276-bit port buses' horizontal tracks need at 45% use. The top's
+       global routing (run top-route-1) could not clear its overflow in fourteen extra iterations.
      - high
      - The die has five bump rows and is 225 um high, so the strip is 90.1 um over a south margin
-       of 9.6 um. The other ways out
-       were weighed and left. A shorter tile needs a utilization above the specified 52%, or a wider
-       tile, which the 90 um row pitch allows only by 3.6 um (4%). Fewer horizontal tracks in the
-       strip need the port buses re-pipelined or moved off the centre, which changes the switch's
-       RTL and latency. A die between four and five rows (196.8 um) would leave a 67.7 um strip,
-       0.4 um over the need, with nothing for the strip's buffers and vias. The fifth row costs 25%
+       of 9.6 um. The other ways out were weighed and left. A shorter tile needs a utilization above
+       the specified 52%, or a wider tile, which the 90 um row pitch allows only by 3.6 um (4%).
+       Fewer horizontal tracks in the strip need the port buses re-pipelined or moved off the
+       centre, which changes the switch's RTL and latency. A die that is not a whole number of bump
+       rows (196.8 um) would leave a strip about 62 um high, under the need. The fifth row costs 25%
        more die area but leaves the tile and the RTL as they are. It feeds only the strip, so the
-       tiles' drop does not change. The longer wire from the tiles' scan pins to the north edge
-       (96 um, from 51) is judged by the top's routed timing.
+       tiles' drop does not change. The wire from the tiles' scan pins to the north edge grows to
+       91 um (from 51), which the top's routed timing has to show.
      - the floorplan stage's strip report (90.12 um) and the top's global routing (run top-route-2)
 
