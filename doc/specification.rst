@@ -641,14 +641,14 @@ scan ports directly above it, and the read-return ports level with the tiles' pi
 register, clock, reset, scan-enable and top scan ports (1,216 pins) lie at the centre of the north edge
 on M3 and M5 at a 0.108 µm pitch, about 131 µm wide.
 
-The switch strip lies north of the tiles with each input buffer over its tile, and the arbiter and
-the port FIFOs at the centre. It is 90.1 µm high, against the 67 µm that the port buses' horizontal
-tracks need (see Sizes and margins). The die was first planned at four bump rows (180 µm), which
-left the strip 50.9 µm over the 124.74 µm tile, and the top's global routing could not clear its
-overflow there. The fifth row keeps the tile's 52% and the RTL as they are. It feeds the strip and
-lies beyond the tiles, which draw from the three rows over them as before. The channels between tiles have
-no rows, because only the read-return bus crosses them. The top routes signals on M2 to M7, and M8 and
-M9 carry power only.
+The switch strip lies north of the tiles with each input buffer over its tile, and the arbiter and the
+port FIFOs at the centre. It is 90.1 µm high, against the 67 µm that the port buses' horizontal tracks
+need (see Sizes and margins). The die was first planned at four bump rows (180 µm), which left the strip
+50.9 µm over the 124.74 µm tile, and the top's global routing could not clear its overflow there. The
+fifth row keeps the tile's 52% and the RTL as they are. It feeds the strip and lies beyond the tiles,
+which draw from the three rows over them as before. The channels between tiles have no rows, because
+only the read-return bus crosses them. The top routes signals on M2 to M7, and M8 and M9 carry power
+only.
 
 Power
 -----
@@ -921,12 +921,12 @@ Swapping the tile's 6,373 flops for scan flops adds 0.073 µm² each (``SDFHx1_A
 
 The tile's die adds the two clear rows. The flow's synthesis at ``STAGE_BATCHES`` = 2 gave 5,575 µm²
 after the scan swap, more than the mapping above, so the tile has 460 rows and is 124.74 µm high. The
-die's height is a whole number of 45 µm bump rows, and the tile's height comes out of the switch
-strip. At four rows (180 µm), with a south margin of 3.84 µm and the tile's halo of 0.54 µm, 50.9 µm
-remained for the strip against the 67 µm that the port buses need at 45% of the tracks (59.5% at
-50.9 µm), and the top's global routing did not clear its overflow (run top-route-1). At five rows
-(225 µm), with the south margin widened to 9.6 µm for hold buffers, the strip is 90.1 µm high, and
-the port buses take about 34% of its M4 and M6 tracks.
+die is kept a whole number of 45 µm bump rows high, so that its rows sit 22.5 µm from both edges as its
+columns do, and the tile's height comes out of the switch strip. At four rows (180 µm), with a south
+margin of 3.84 µm and the tile's halo of 0.54 µm, 50.9 µm remained for the strip against the 67 µm that
+the port buses need at 45% of the tracks (59.5% at 50.9 µm), and the top's global routing did not clear
+its overflow (run top-route-1). At five rows (225 µm), with the south margin widened to 9.6 µm for hold
+buffers, the strip is 90.1 µm high, and the port buses take about 34% of its M4 and M6 tracks.
 
 .. list-table::
    :header-rows: 1
