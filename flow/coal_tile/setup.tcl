@@ -78,12 +78,9 @@ set route_iterations 64
 # The ECO reroutes only what it touched; a few violations that the main pass left stood through
 # its last iterations at about two minutes each, so the ECO stops after eight.
 set eco_route_iterations 8
-# Repair and rerouting on the routed database are off: on the tile of tile-route-3 the incremental
-# global route and detailed route after 70 hold buffers ran to 555,731 violations at 30% of the
-# first pass, against 0 before the ECO; the extraction at the start of the stage had dropped the
-# router's patches. With the parasitics from a session of their own (eco_parasitics.tcl), 322 hold
-# buffers and one threshold swap, and the wires of the 2,382 new, moved and neighbouring cells'
-# nets removed, the detailed route stopped 20% into its first pass with DRT-1231 (no access point
-# for u_sort.g_bank[5].s3_word[61]_reg/SE). Until that is mended, the stage passes the routed
-# database on, and the misses that repair would take stand open.
+# Repair and rerouting on the routed database stay off until the ECO's route is seen to finish
+# clean. On the tile of tile-route-3, repair took 3 slew and 323 hold buffers, and 4,688 nets were
+# rerouted, among them 282 whose old wire ends lay on scan flop pins away from their access points
+# (these had stopped the route with DRT-1231). The route went through its first pass without that
+# stop, but at about 45 minutes a pass it still had 807 violations after three passes.
 set eco_route_repair 0

@@ -46,15 +46,20 @@ if {!$eco_route_repair} {
   exit 0
 }
 
-# Locations before repair
+# Locations, cells and connections before repair
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+set connections [dict create]
+foreach net [$block getNets] {
+  dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
 
 global_route -start_incremental
 source $block_dir/eco.tcl
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use $reserved_cells
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
@@ -78,10 +83,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # Wires of nets with a moved, new or resized pin are removed, so the router connects them afresh,
-# and so are the wires of every cell that touches such a cell: a new neighbour can leave an old
-# pin without an access point for its old wire (DRT-1231 on a scan enable pin next to a hold
-# buffer, ten minutes into the ECO's routing). On the tile's trial this did not cure that pin,
-# which is why repair stays off (see the level's ECO settings).
+# and so are the wires of every cell that touches such a cell, so that old pins beside a new cell
+# are reached again rather than left to the router's repair passes.
 set changed {}
 set bins [dict create]
 set bin [expr {5 * [$block getDbUnitsPerMicron]}]
@@ -115,22 +118,109 @@ foreach inst $changed {
     }
   }
 }
-set touched 0
+set stale {}
 foreach inst [dict keys $rerouted] {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
+    lappend stale [$iterm getNet]
+  }
+}
+
+# Nets whose pins changed without their cells moving, such as the loads that repair_design hands
+# to a new buffer
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $connections $name]
+      && [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
+    lappend stale $net
+  }
+}
+
+# Old wire ends on pins
+# A net is rerouted when a wire end of it, away from a via, lies on one of its pins in another gcell
+# than that pin's preferred access point, or on a gcell edge. The router's first ECO pass takes such
+# an end as the pin's connection and stops with DRT-1231 when no access point of the pin is in the
+# same routing window (old wires run along the scan flops' long M2 pins on the tile).
+set gcell [lindex [[$block getGCellGrid] getGridX] 1]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set stray 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set ends [dict create]
+  set vias [dict create]
+  set walker [odb::dbWirePathItr]
+  $walker begin [$net getWire]
+  while {[$walker getNextPath $path]} {
+    set point [$path cget -point]
+    dict set ends [list [[$path cget -layer] getName] [$point getX] [$point getY]] 1
+    while {[$walker getNextShape $path_shape]} {
+      set point [$path_shape cget -point]
+      set via [[$path_shape cget -shape] getTechVia]
+      if {$via eq "NULL"} {
+        dict set ends [list [[$path_shape cget -layer] getName] [$point getX] [$point getY]] 1
+      } else {
+        dict set vias [list [[$via getBottomLayer] getName] [$point getX] [$point getY]] 1
+        dict set vias [list [[$via getTopLayer] getName] [$point getX] [$point getY]] 1
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set access [lindex [$iterm getPrefAccessPoints] 0]
+    if {$access eq ""} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] origin_x origin_y
+    lassign [$access getPoint] access_x access_y
+    set access_x [expr {($origin_x + $access_x) / $gcell}]
+    set access_y [expr {($origin_y + $access_y) / $gcell}]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      foreach end [dict keys $ends] {
+        lassign $end end_layer x y
+        if {$end_layer eq [$layer getName] && ![dict exists $vias $end]
+            && $x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]
+            && ($x / $gcell != $access_x || $y / $gcell != $access_y || $x % $gcell == 0 || $y % $gcell == 0)} {
+          lappend stale $net
+          incr stray
+        }
+      }
     }
   }
 }
-puts "ECO: [llength $changed] cells new, moved or changed, [dict size $rerouted] with their neighbours, $touched nets rerouted"
+
+set touched 0
+foreach net [lsort -unique $stale] {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "ECO: [llength $changed] cells new, moved or changed, [dict size $rerouted] with their neighbours, $stray stray wire ends, $touched nets rerouted"
 # The fresh global route of the routing stage needed dozens of extra iterations to clear its
 # overflow, which the incremental mode does not run: it would stop with GRT-0116 on the same
 # demand. The detailed router settles what is left.
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt -allow_congestion
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+
+# A pin that the check above missed still stops the router with DRT-1231. The wires of every net
+# of that pin's cell are then removed and the route runs again, a few times at most.
+set attempts 3
+while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+    -droute_end_iter $eco_route_iterations -verbose 1]} message]} {
+  if {[incr attempts -1] == 0
+      || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $route_log -> name]
+      || [$block findInst $name] eq "NULL"} {
+    error $message
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO route: DRT-1231 on $name, its nets rerouted and the route run again"
+}
 puts "ECO route: [detailed_route_num_drvs] violations"
 global_connect
 write_db $build/5_3_eco.odb
@@ -144,5 +234,6 @@ report_worst_slack -max >> $timing
 report_worst_slack -min >> $timing
 report_tns -max >> $timing
 report_tns -min >> $timing
+report_check_types -max_slew -max_capacitance -violators >> $timing
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded >> $timing
 report_checks -path_delay min -scenes FF -group_path_count 3 -format full_clock_expanded >> $timing
