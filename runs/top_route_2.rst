@@ -74,6 +74,53 @@ command stage) placed 130 um from its two leaf buffers. The latest groups are th
 tap's leaves built by the tree builder (about 810 ps) and the input buffers' slot gates (720 to
 750 ps).
 
+Clock arrivals: estimates against global routing
+-------------------------------------------------
+
+Why hold broke again at global routing was measured on ``5_1_grt.odb``: the latest (late, SS)
+arrival at each register clock pin, by group, on placement estimates with several clock wire
+resistances and on the global route's own parasitics (medians, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock wires
+     - tiles' clock pins
+     - gated registers (own leaves)
+     - other strip registers
+     - strip minus tiles
+   * - estimate, M5 (the tree stage's)
+     - 323.7
+     - 567.2
+     - 583.9
+     - 260
+   * - estimate, M4
+     - 338.7
+     - 586.8
+     - 602.2
+     - 264
+   * - estimate, M3
+     - 369.8
+     - 608.7
+     - 623.2
+     - 253
+   * - estimate, the kit's clock figure (51 ohm/um)
+     - 413.5
+     - 656.2
+     - 670.7
+     - 257
+   * - global route
+     - 355.6
+     - 620.2
+     - 642.5
+     - 287
+
+No single wire figure gives both: on the global route the strip's registers stand 26 to 34 ps later
+against the tiles' pins than on any estimate, as the tiles' long trunk runs on the upper layers and
+the strip's leaves reach their flops through via stacks that the estimate leaves out. The tiles,
+balanced 40 ps ahead, were then about 70 ps ahead, which is the egress paths' hold miss. The next
+trial balances them 10 ps ahead (``clock_tile_lead``).
+
 Detailed route
 --------------
 
@@ -97,6 +144,7 @@ Not run: detailed routing to the end, ECO, fill, GDS, sign-off, flat timing, IR 
 of the top.
 
 What the next run needs: the routed estimate's setup and hold misses come back after every fresh
-global route, so the tree stage should repair hold with a wider margin on its fast placement
-estimates (a trial with 30 ps is under way), and the slot gates' enables, the late gated groups and
-the distant gate of the register master want a look in the tree before the router's time is spent.
+global route. A trial that repaired hold to 30 ps at the tree stage found 18,879 endpoints within
+that margin and was stopped; the clock-arrival figures above point instead at the tiles' lead. The
+slot gates' enables, the late gated groups and the distant gate of the register master also want a
+look in the tree before the router's time is spent.

@@ -76,9 +76,10 @@ the runs named, on the commit named (runs are recorded in `runs/`, sign-off figu
 | static IR drop, top (own map per tile instance) | 1.6% of 0.7 V | not run: no routed top | |
 | DRC, LVS, top | no class beyond a stock block's | not run: no GDS of the top | |
 
-Open beyond the table: repair on the routed database, which is off (with the parasitics now read
-from a session of their own, its rerouting stops with DRT-1231 on one scan-enable pin next to the
-new hold buffers); the top's clock tree, whose skew and slew the own script fails; the top's
+Open beyond the table: repair on the routed database, which is off (its route used to stop with
+DRT-1231 where an old wire ends on a scan flop's long M2 pin away from the pin's access points; those
+nets are now rerouted as well, and a trial ran without the stop but had 807 violations after three
+passes of about 45 minutes each); the top's clock tree, whose skew and slew the own script fails; the top's
 synthesized count, 114 cells under its bar; and RTL freeze, which waits for the top's routing.
 
 Building and testing
