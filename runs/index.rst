@@ -173,5 +173,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 55,261 after the tree, then 2,029 hold buffers
      - 96,674 with the tiles
      - :doc:`top_route_2`
+   * - tile-eco-1
+     - ``coal_tile``
+     - ECO repair trials on tile-route-3's routed database, ended in the fourth pass of the ECO's route
+     - -1.2 before repair (setup repair found nothing after 3 slew buffers)
+     - -1.2 before
+     - -4.9 before, +4.0 estimated after 323 hold buffers
+     - not run
+     - 807 after the third pass, 158 at 80% of the fourth
+     - 44,489 + 326
+     - not recorded
+     - :doc:`tile_eco_1`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.
