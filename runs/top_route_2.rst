@@ -118,8 +118,14 @@ resistances and on the global route's own parasitics (medians, ps):
 No single wire figure gives both: on the global route the strip's registers stand 26 to 34 ps later
 against the tiles' pins than on any estimate, as the tiles' long trunk runs on the upper layers and
 the strip's leaves reach their flops through via stacks that the estimate leaves out. The tiles,
-balanced 40 ps ahead, were then about 70 ps ahead, which is the egress paths' hold miss. The next
-trial balances them 10 ps ahead (``clock_tile_lead``).
+balanced 40 ps ahead, were then about 70 ps ahead of the strip's mean.
+
+A trial with the tiles balanced 10 ps ahead (``clock_tile_lead`` 10, otherwise as this run) did
+worse on both counts: the tree stage took 6,416 hold buffers for 4,521 endpoints, mostly ingress
+pins, and global routing then found 4,697 hold endpoints at worst -96.2 ps (TNS -83,784 ps), again
+at input buffer 3's registers, against 2,975 at -59.9 ps here. It was stopped in that repair, and the
+lead of 40 ps stays. The worst egress endpoints are the gated registers of the two centre input
+buffers, whose clocks the global route delays far more than the medians above show.
 
 Detailed route
 --------------
@@ -145,6 +151,6 @@ of the top.
 
 What the next run needs: the routed estimate's setup and hold misses come back after every fresh
 global route. A trial that repaired hold to 30 ps at the tree stage found 18,879 endpoints within
-that margin and was stopped; the clock-arrival figures above point instead at the tiles' lead. The
-slot gates' enables, the late gated groups and the distant gate of the register master also want a
+that margin and was stopped, and the tiles' lead does not help either (above). The centre input
+buffers' gated clocks, the slot gates' enables, the late gated groups and the distant gate of the register master also want a
 look in the tree before the router's time is spent.
