@@ -152,5 +152,5 @@ of the top.
 What the next run needs: the routed estimate's setup and hold misses come back after every fresh
 global route. A trial that repaired hold to 30 ps at the tree stage found 18,879 endpoints within
 that margin and was stopped, and the tiles' lead does not help either (above). The centre input
-buffers' gated clocks, the slot gates' enables, the late gated groups and the distant gate of the register master also want a
-look in the tree before the router's time is spent.
+buffers' gated clocks, the slot gates' enables, the late gated groups and the distant gate of the
+register master also want a look in the tree before the router's time is spent.

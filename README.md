@@ -71,7 +71,7 @@ the runs named, on the commit named (runs are recorded in `runs/`, sign-off figu
 | top routing | no overflow, no router violations | global routing 0 overflow; detailed routing stopped at 30% of its first pass: **open** | top-route-2, 4905c85 |
 | scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 shift zeros, ones and random bits on the final netlist; top: not run | tile-route-3, 1d663d3 |
 | four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
-| SLVT share (own script) | at most 25% | tile 38 of 44,489 routed; top 457 of 52,562 at placement | tile-route-3, 1d663d3; top-cts-1, 6ecc177 |
+| SLVT share (own script) | at most 25% | tile 38 of 44,489 routed; top 165 of 60,391 after global routing | tile-route-3, 1d663d3; top-route-2, 4905c85 |
 | timing of the top and flat timing (own script) | slack not negative | not run: no routed top | |
 | static IR drop, top (own map per tile instance) | 1.6% of 0.7 V | not run: no routed top | |
 | DRC, LVS, top | no class beyond a stock block's | not run: no GDS of the top | |
