@@ -35,7 +35,7 @@ extracted parasitics (views written before commit 0ddf7df had no wire delay). Th
 five bump rows (225 um), so the switch strip is 90.1 um against the 67 um its port buses need
 (design review T6). On it the top (top-route-2, commit 4905c85) placed at +20 ps with ideal
 clocks, and global routing cleared its overflow and closed at setup +0.3 ps and hold +4.0 ps after
-repair. Detailed routing was stopped 14 minutes into its first pass (10,437 violations at 30%, 23
+repair, though a fresh global route of the repaired placement read -54 ps and -60 ps. Detailed routing was stopped 14 minutes into its first pass (10,437 violations at 30%, 23
 GB), so the top has no routed database, GDS or sign-off run, and flat timing, the IR map and the
 top's scan shift have only run on their bad cases. The RTL is not frozen. Figures below come from
 the runs named, on the commit named (runs are recorded in `runs/`, sign-off figures in
