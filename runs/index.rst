@@ -180,7 +180,7 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - -1.2 before
      - -4.9 before, +4.0 estimated after 323 hold buffers
      - not run
-     - 807 after the third pass, 158 at 80% of the fourth
+     - 807 after the third pass, 158 at 80% of the fourth (trial 2); 4,858 after the first pass without the neighbours' rerouting (trial 3)
      - 44,489 + 326
      - not recorded
      - :doc:`tile_eco_1`

@@ -51,12 +51,20 @@ Trials
      - 4,688 (326 changed cells, 2,417 with their neighbours, 282 nets with stray wire ends)
      - no DRT-1231; 10,607, 1,059 and 807 violations after passes 0 to 2 (53, 63 and 42 minutes),
        158 at 80% of pass 3, where the run ended
+   * - 3 (this fix, the new cells' neighbours not rerouted; a scratch copy of the stage on eight
+       threads)
+     - as 2
+     - 720 (326 changed cells, 282 nets with stray wire ends)
+     - no DRT-1231; 4,858 violations after pass 0 (31 minutes), stopped in pass 1 at the end of the
+       session
 
 Before repair the stage read setup -1.18 ps at SS and hold -4.88 ps at FF (TNS -39.3 ps, 330
 endpoints, on the tile's own parasitics read from SPEF); after repair, on the tool's estimates, hold
 was +4.0 ps. Slack and slew after the ECO's routing were not reached.
 
 The route is now the limit: at about 45 minutes a pass, the eight passes of the stage take as long
-as the tile's whole detailed route. Most of the 4,688 rerouted nets are the new cells' neighbours,
-which were rerouted as a guess at the DRT-1231 cause that this run ruled out, and the 4 ps hold margin
-takes 323 buffers where sign-off flags 6 endpoints. Both are the next changes to try.
+as the tile's whole detailed route. Most of the 4,688 rerouted nets of trial 2 are the new cells'
+neighbours, which were rerouted as a guess at the DRT-1231 cause that this run ruled out. Without
+them (trial 3) the first pass left fewer than half the violations in 60% of the time, so the
+committed stage should drop the neighbours next. The 4 ps hold margin takes 323 buffers where
+sign-off flags 6 endpoints, which is the other change to try.
