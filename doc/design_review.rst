@@ -189,8 +189,9 @@ T6 were found later by the testbenches, the protocol models, synthesis, the layo
        Fewer horizontal tracks in the strip need the port buses re-pipelined or moved off the
        centre, which changes the switch's RTL and latency. A die that is not a whole number of bump
        rows (196.8 um) would leave a strip about 62 um high, under the need. The fifth row costs 25%
-       more die area but leaves the tile and the RTL as they are. It feeds only the strip, so the
-       tiles' drop does not change. The wire from the tiles' scan pins to the north edge grows to
+       more die area but leaves the tile and the RTL as they are. It lies over the strip, beyond
+       the three rows that feed the tiles, so it is not expected to lower their drop (the top's
+       IR map has not been run on the new die). The wire from the tiles' scan pins to the north edge grows to
        91 um (from 51), which the top's routed timing has to show.
      - the floorplan stage's strip report (90.12 um) and the top's global routing (run top-route-2)
 

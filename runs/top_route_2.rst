@@ -134,7 +134,22 @@ The detailed-routing stage routes the repaired placement globally afresh (eight 
 no overflow, 17.66% of the resources). On that route the estimate read setup -54.4 ps (TNS -16,802)
 and hold -60.3 ps (TNS -12,276): the repairs of the global route stage did not hold on a new route.
 The worst setup path runs from the arbiter's ``tile_grant[22]_reg`` to the enable of a slot gate in
-input buffer 5, a clock-gating check about 300 um from the centre.
+input buffer 5, a clock-gating check about 300 um from the centre (``5_2_route_timing.txt``, lines
+kept)::
+
+   Endpoint: input_slice[5].u_input_buffer.storage[1].word[0].u_slot_gate.u_icg
+             (rising clock gating-check end-point clocked by clk)
+      2.12  635.30 ^ tile_grant[22]_reg/CLK (SDFHx1_ASAP7_75t_L)
+     73.90  709.20 v tile_grant[22]_reg/QN (SDFHx1_ASAP7_75t_L)
+      0.03 1313.06 v input_slice[5].u_input_buffer.storage[1].word[0].u_slot_gate.u_icg/ENA (ICGx2_ASAP7_75t_L)
+      1.56 1303.14 ^ input_slice[5].u_input_buffer.storage[1].word[0].u_slot_gate.u_icg/CLK (ICGx2_ASAP7_75t_L)
+    -27.00 1276.14   clock uncertainty
+    -36.56 1258.62   library setup time
+           -54.43   slack (VIOLATED)
+
+The gate's clock arrives 414 ps after the edge, 221 ps before the arbiter's register that launches
+the grant (635 ps, behind the centre tap), so the gate's own early clock, not the wire, takes most
+of the period from this path.
 
 The first pass of the detailed router::
 

@@ -83,8 +83,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # Wires of nets with a moved, new or resized pin are removed, so the router connects them afresh,
-# and so are the wires of every cell that touches such a cell, so that old pins beside a new cell
-# are reached again rather than left to the router's repair passes.
+# and so are the wires of every cell that touches such a cell. The neighbours were a guess at the
+# DRT-1231 stop, which the stray wire ends below explain instead; without them a trial left 4,858
+# violations after the first pass against 10,607 (tile-eco-1).
 set changed {}
 set bins [dict create]
 set bin [expr {5 * [$block getDbUnitsPerMicron]}]
