@@ -130,3 +130,17 @@ A second trial that also removed the wires of the 2,382 new, moved and neighbour
 (4,024 nets) stopped at the same pin. Repair on the routed database stays off; the next step is
 to find why that pin loses its access points once the hold buffers are placed.
 
+
+Sign-off again on commit 3f9bd75
+--------------------------------
+
+With the pending rows of the faults that the earlier run no longer found removed, ``signoff run
+signoff/coal_tile.toml`` ran whole again on the same database (``-j 4``, 36 minutes, before the
+top's sign-off, which reads the tile's report)::
+
+   SIGNOFF OPEN coal_tile (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Every figure was as before: setup -1.2 ps at one endpoint (SS), hold -3.2 ps at six (FF, func and
+scan), and 44 pins over the 0.32 ns slew limit at SS (43 at TT, 62 at FF). The tile's views for the
+top (``make tile-views``) were rebuilt from this database and are byte for byte the views that
+top-route-2 and top-route-3 used.
