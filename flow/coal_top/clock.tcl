@@ -139,8 +139,11 @@ puts "clock trunk: [llength $tile_taps] tile taps, [llength $strip_taps] strip t
 # only one gate and one buffer ahead of its registers: the gates' enables come from the centre on
 # paths that take most of the period, and the tree builder's own trees under a gate of 68 registers
 # were four levels deep (about 185 ps at SS). The registers are split by x into groups of at most
-# clock_gate_leaf_size, each with a buffer at its centre. Gates with more registers than
-# clock_gate_own_max (the port FIFOs' entries) keep trees from the tree builder.
+# clock_gate_leaf_size, each with a buffer at its centre, and the gate moves to the middle of its
+# leaf buffers: the placer had put the gates by their enables, up to 129 um from their leaves, and
+# their long outputs made the leaves late on a fresh global route (top-route-2, run top-cts-4).
+# Gates with more registers than clock_gate_own_max (the port FIFOs' entries) keep trees from the
+# tree builder.
 proc gate_leaves {inst} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::clock_gate_leaf_buffer]
@@ -157,6 +160,8 @@ proc gate_leaves {inst} {
     return 0
   }
   set groups [expr {($count + $::clock_gate_leaf_size - 1) / $::clock_gate_leaf_size}]
+  set leaf_x {}
+  set leaf_y {}
   set sinks [lsort -integer -index 0 $sinks]
   for {set g 0} {$g < $groups} {incr g} {
     set first [expr {$g * $count / $groups}]
@@ -181,7 +186,11 @@ proc gate_leaves {inst} {
       $iterm disconnect
       $iterm connect $leaf
     }
+    lappend leaf_x [expr {$x / [llength $chunk]}]
+    lappend leaf_y [expr {$y / [llength $chunk]}]
   }
+  $inst setLocation [expr {round([::tcl::mathop::+ {*}$leaf_x] / double([llength $leaf_x]))}] \
+    [expr {round([::tcl::mathop::+ {*}$leaf_y] / double([llength $leaf_y]))}]
   return 1
 }
 

@@ -4,8 +4,10 @@
 # The tree builder balances neither the gated branches against the ungated registers of a tap nor
 # the tiles' clock pins against the strip. Each group of registers that one leaf driver clocks, and
 # each tile (its pin's arrival plus the tile's mean insertion delay from its timing model), is
-# measured at the slow corner on estimated wires, and every group earlier than the latest by more
-# than one pad buffer gets pad buffers ahead of its driver. Three rounds, each re-measured.
+# measured at the slow corner on estimated wires, and every group earlier than the target by more
+# than one pad buffer gets pad buffers ahead of its driver, two rounds, each re-measured. A group
+# gets no more pads than the setup slack of the paths its registers launch allows: padded up to
+# the target, the grant registers' group lost 130 ps on the slot gates' enables (run top-cts-4).
 
 # The tile's mean insertion delay at SS from the min and max clock_tree_path arcs of its model
 proc tile_insertion {} {
@@ -29,6 +31,7 @@ proc clock_groups {tile_delay} {
   set groups [dict create]
   foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
+    set register $cell
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
       continue
@@ -60,8 +63,23 @@ proc clock_groups {tile_delay} {
       }
     }
     dict lappend groups [get_full_name $input] $arrival
+    dict lappend ::group_outputs [get_full_name $input] {*}[get_pins -of_objects $register -filter "direction == output"]
   }
   return $groups
+}
+
+# Worst setup slack of the paths that a group's registers launch
+proc launch_slack {input} {
+  set worst 1e9
+  if {[dict exists $::group_outputs $input]} {
+    foreach pin [dict get $::group_outputs $input] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
 }
 
 # A chain of pads ahead of one input pin, made in the database directly (insert_buffer retimes the
@@ -96,6 +114,7 @@ set tile_delay [tile_insertion]
 set pad_count 0
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
+  set ::group_outputs [dict create]
   set groups [clock_groups $tile_delay]
   set means {}
   set all {}
@@ -112,9 +131,17 @@ for {set round 0} {$round < 2} {incr round} {
           [lindex $all [expr {[llength $all] / 2}]] [lindex $all [expr {int(0.9 * [llength $all])}]] [lindex $all end]]
   set padded 0
   set within 0
+  set held 0
   foreach {input mean} $means {
     set group_target [expr {[string match u_tile* $input] ? $target - $clock_tile_lead : $target}]
     set pads [expr {int(floor(($group_target - $mean) / $clock_pad_delay))}]
+    if {$pads >= 1 && ![string match u_tile* $input]} {
+      set room [expr {int(floor([launch_slack $input] / $clock_pad_delay))}]
+      if {$room < $pads} {
+        incr held
+        set pads [expr {max($room, 0)}]
+      }
+    }
     if {$pads < 1} {
       incr within
       continue
@@ -125,8 +152,8 @@ for {set round 0} {$round < 2} {incr round} {
       puts [format "clock balance round %d: %s at %.1f ps, %d pads" $round $input $mean $pads]
     }
   }
-  puts [format "clock balance round %d: %d groups, target %.1f ps, %d padded, %d within one pad" \
-          $round [llength [dict keys $groups]] $target $padded $within]
+  puts [format "clock balance round %d: %d groups, target %.1f ps, %d padded, %d within one pad, %d held back by their launch slack" \
+          $round [llength [dict keys $groups]] $target $padded $within $held]
   if {$padded == 0} {
     break
   }
