@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile-cts tile-route tile-gds tile-synth tile-floorplan tile-global-place tile-place tile-check tile-constraints \
-	tile-early tile-picture top-picture top-place-picture top-synth top-early model ci ci-tile clean-tile test
+	tile-early tile-picture top-picture top-place-picture top-congestion-picture top-synth top-early model ci ci-tile clean-tile test
 
 export FLOW_HOME ?= /opt/orfs/flow
 # Yosys's abc hangs on a long TMPDIR.
@@ -178,9 +178,14 @@ $(BUILD)/coal_tile_congestion.png: $(TILE)/6_final.odb scripts/congestion_pictur
 $(BUILD)/coal_tile_final.png: $(TILE)/6_final.gds
 	klayout -zz -r scripts/layout_picture.py -rd gds_file=$< -rd png_file=$@ -rd width=700 -rd height=980
 
+# The top's routed signal wire per 1 um bin, over the tiles too (their own wires are not in the top's DEF)
+top-congestion-picture: $(TOP)/6_final.odb scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py $(TOP)/6_final.def $(BUILD)/coal_top_congestion.png \
+	  M2:0.039:H M3:0.036:V M4:0.048:H M5:0.048:V M6:0.064:H M7:0.064:V
+
 top-picture: $(TOP)/6_final.gds
 	klayout -zz -r scripts/layout_picture.py -rd gds_file=$< -rd png_file=$(BUILD)/coal_top_final.png \
-	  -rd width=1600 -rd height=400
+	  -rd width=1600 -rd height=520 -rd layers="M2 M3 M4 M5 M6"
 
 $(BUILD)/coal_tile_place.png: $(TILE)/3_place.odb
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(TILE)/3_place.def -rd png_file=$@ -rd width=1000

@@ -77,7 +77,15 @@ def main():
             continue
         layer = words[0]
         previous = None
+        patch = False
         for token in re.findall(r"\( [^)]*\)|[A-Za-z]\S*", words[1]):
+            # A router's patch, RECT ( dx1 dy1 dx2 dy2 ), is an offset box at the last point, not a point
+            if token == "RECT":
+                patch = True
+                continue
+            if patch:
+                patch = False
+                continue
             if not token.startswith("("):
                 via = re.match(r"VIA(\d)(\d)", token)
                 if via:

@@ -8,16 +8,17 @@ view = pya.LayoutView()
 if "gds_file" in globals():
     view.load_layout(gds_file, True)
     view.load_layer_props(os.path.join(kit, "KLayout", "asap7.lyp"))
-    # Metals only, solid, so the routing and the supply straps show
-    shown = ("M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
-    layers = view.begin_layers()
-    while not layers.at_end():
-        properties = layers.current().dup()
+    # Metals only, solid, so the routing and the supply straps show; -rd layers="M2 M3 ..." picks
+    # fewer, so that a top's grid on M7 to M9 does not hide the routing under it
+    shown = layers.split() if "layers" in globals() else ("M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
+    entry = view.begin_layers()
+    while not entry.at_end():
+        properties = entry.current().dup()
         words = properties.name.split()
         properties.visible = len(words) == 5 and words[3] in shown and words[4] == "drawing"
         properties.dither_pattern = 0
-        view.set_layer_properties(layers, properties)
-        layers.next()
+        view.set_layer_properties(entry, properties)
+        entry.next()
 else:
     platform = os.path.join(kit, "lef")
     options = pya.LoadLayoutOptions()
