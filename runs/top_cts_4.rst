@@ -106,3 +106,9 @@ detailed routing while the trials ran). T4 left the fewest failing hold endpoint
 tree-stage hold repair stopped short on scan links between the split leaves (worst hold -101.5 ps
 on the global route, from the reset pipeline's registers into the port FIFOs' and input buffers'
 scan inputs), and its setup WNS was the worst of the four after T1; the leaf split stays a trial.
+
+The committed tree (T3) then went through the global-route stage as the flow runs it, in a build
+folder of its own: before repair setup -52.1 ps (TNS -1,674) and hold -26.1 ps, as in the trial;
+after repair setup +0.5 ps and hold +4.0 ps on the stage's estimates, with 27 buffers and 3,550
+hold buffers for 2,643 endpoints (top-route-2: 2,029 for 2,975). That stage took 68 minutes. Its
+database was not taken to detailed routing in this run.
