@@ -91,12 +91,21 @@ foreach group [concat top [lsort [dict keys $groups]]] {
   }
 }
 
+# The least slack over the path groups (clk, reg_clk, path delay): find_timing_paths gives one path
+# for each group, in group order, so the first is not the worst.
 proc worst {side from to} {
   set paths [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 1]
   if {[llength $paths] == 0} {
     return ""
   }
-  return [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]]
+  set least ""
+  foreach path $paths {
+    set slack [$path slack]
+    if {$least eq "" || $slack < $least} {
+      set least $slack
+    }
+  }
+  return [format %.1f [expr {$least * 1e12}]]
 }
 
 set channel [open $report w]
