@@ -64,6 +64,36 @@ sdc = ["flow/sdc/coal_top_func.sdc"]
 name = "scan"
 sdc = ["flow/sdc/coal_top_scan.sdc"]
 
+# Clock-domain crossings of the register port (specification, Register port and crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_frontend.u_done_sync.d_reg", "u_reg_master.u_request_sync.d_reg"]
+reason = "the register handshake's request level (reg_clk to clk) and done level (clk to reg_clk), each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_pipeline.u_reset_sync.first_stage_reg"]
+reason = "the core reset, asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_reset_sync.first_stage_reg"]
+reason = "the register-port reset, asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["command_we_reg", "command_addr[*]_reg", "command_wdata[*]_reg"]
+to = ["u_reg_master.access_we_reg", "u_reg_master.access_addr[*]_reg", "u_reg_master.access_wdata[*]_reg"]
+reason = "the command word is held in reg_clk from the request until done, and the core side loads it under the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata[*]_reg"]
+to = ["reg_rdata[*]_reg"]
+reason = "the read data is held in clk until the next access, and the register side loads it under the synchronised done"
+
 [[macro]]
 name = "coal_tile"
 lef = "build/coal_tile/views/coal_tile.lef"
