@@ -4,7 +4,7 @@ Harebell-COAL design review
 The plan was reviewed twice against the requirements before the RTL was written. Each finding below
 was shown with a concrete case, and the plan in the specification carries its fix. R1 to R12 come from
 the first review and S1 to S5 from the second, which worked through the first review's fixes. T1 to
-T6 were found later by the testbenches, the protocol models, synthesis, the layout runs and the project's own checks.
+T7 were found later by the testbenches, the protocol models, synthesis, the layout runs and the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -194,4 +194,19 @@ T6 were found later by the testbenches, the protocol models, synthesis, the layo
        IR map has not been run on the new die). The wire from the tiles' scan pins to the north edge grows to
        91 um (from 51), which the top's routed timing has to show.
      - the floorplan stage's strip report (90.12 um) and the top's global routing (run top-route-2)
+   * - T7
+     - Top pins and the links between tiles lie too close to supply shapes. The routed top (run
+       top-route-3) kept 206 router violations through its last sixteen iterations, each between a
+       signal wire and VDD or VSS: 143 at the west edge on the read-return inputs ``rr_in_data``
+       (M4 and M6, x under 5 um), 32 at the south edge on the tiles' ingress inputs (M5, y about
+       0.2 um), 30 on the read-return links between tiles (M6, y = 82.4 and 112.9 um, beside the
+       tiles' VDD pins) and one elsewhere.
+     - high
+     - Open. At two of the west-edge places and one south-edge place the supply shape is a special
+       wire of type DRCFILL on VDD or VSS (M6 at x 0.012 to 0.300 um, M5 at y 0.243 to 0.297 um)
+       beside the pin's end, over the edge row's tap cell and the pin's input buffer; where these
+       shapes come from, and whether the pins or the edge rows move, is still to be found.
+       Sign-off's LVS traced the same fault as two shorts, VSS to ``mem_addr`` pins on the north
+       edge and VDD to ``rr_in_data`` pins on the west edge.
+     - the top's detailed-routing report (``5_2_route_drc.rpt``) and sign-off's routing check
 

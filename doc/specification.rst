@@ -993,3 +993,14 @@ Two Murphi models check the register handshake across the two
 clocks with each reset alone, and the tile's admission, boundary merge, staging and drain with the
 stall. The Harebell-COAL protocol models document gives their scaled sizes, what they found and what
 they leave out.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6ecc177, its last change (the top's ``in_order`` taken from registered
+compares, for ``mem_ready``'s input budget). Both levels were routed from it (tile-route-3 and
+top-route-3) and taken through sign-off: at both levels the benches, coverage and mutants passed,
+and equivalence and gate simulation of the final netlists found no fault; the misses that remain
+are in timing, clocks, layout and the sign-off configuration, which the flow, the floorplan and the
+configuration address. No report, review or failing test of
+these runs called for an RTL change. A later RTL change needs such a reason, named in its commit.

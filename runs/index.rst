@@ -184,5 +184,27 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 44,489 + 326
      - not recorded
      - :doc:`tile_eco_1`
+   * - top-cts-4
+     - ``coal_top``
+     - tree trials on top-route-2's placement, each judged on a fresh global route without repair
+     - -52.1 for T3, taken (base -48.2), global route
+     - -1,674 for T3 (base -5,848)
+     - -26.1 for T3 (base -59.9), TNS -11,790 (base -26,579)
+     - 0
+     - not routed
+     - 286 leaf buffers, 177 pads (T3)
+     - not recorded
+     - :doc:`top_cts_4`
+   * - top-route-3
+     - ``coal_top``
+     - routed (20 iterations), ECO passed on, fill, GDS and a whole sign-off run
+     - -70.4 sign-off at SS (+24.9 on the ECO stage's own extraction)
+     - -22,960 sign-off
+     - -36.0 sign-off at FF (-99.2 on the ECO stage's extraction, shift paths counted)
+     - 0
+     - 206 router violations, all against supply shapes at the die's and tiles' edges
+     - 60,391 + 8 tiles
+     - 96,674 with the tiles
+     - :doc:`top_route_3`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.
