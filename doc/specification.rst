@@ -1002,5 +1002,6 @@ compares, for ``mem_ready``'s input budget). Both levels were routed from it (ti
 top-route-3) and taken through sign-off: at both levels the benches, coverage and mutants passed,
 and equivalence and gate simulation of the final netlists found no fault; the misses that remain
 are in timing, clocks, layout and the sign-off configuration, which the flow, the floorplan and the
-configuration address. No report, review or failing test of
-these runs called for an RTL change. A later RTL change needs such a reason, named in its commit.
+configuration address. No report of these runs called for an RTL change: the worst
+setup path of the routed top starts at a register whose clock the balance padded 130 ps late, which
+the committed tree holds back (run top-cts-4, not yet routed). A later RTL change needs such a reason, named in its commit.

@@ -42,8 +42,9 @@ signal wire and a supply shape:
      - 1
      - M3 spacing to VSS at (256.7, 166.6)
 
-From the fourth iteration on the count barely moved: these are pin and grid geometry faults at the
-die's edges and the tiles' edges, for the floorplan and the grid to mend, not the router.
+From the fourth iteration on the count barely moved, and every violation involves a supply net at
+the die's or the tiles' edges, which points at pin and supply geometry rather than at routing
+demand; the cause is not yet found (design review T7).
 
 ECO stage and timing on extracted wires
 ---------------------------------------
@@ -79,6 +80,14 @@ What stays open, with the run's own figures:
   a register of input buffer 5; hold -28.3 ps at SS (127 endpoints), -25.1 ps at TT (94) and
   -36.0 ps at FF (326), the same in mode ``scan``. The ECO stage's own extraction had read setup
   +24.9 ps; that gap is not yet explained.
+  The worst setup path (``timing/func/SS/setup.rpt``, lines kept)::
+
+     0.0044    0.5029 ^ clk_pad_204/Y (BUFx4_ASAP7_75t_L)      four pads of the balance, 0.459 to 0.581 ns
+     0.0016    0.6161 ^ tile_grant[23]_reg/CLK (SDFHx1_ASAP7_75t_L)
+     0.0130    1.4240 v input_slice[5].u_input_buffer.storage[0].word[1].stored[67]_reg/D (SDFHx1_ASAP7_75t_L)
+     0.0083    1.3765 ^ input_slice[5].u_input_buffer.storage[0].word[1].stored[67]_reg/CLK (SDFHx1_ASAP7_75t_L)
+                        -0.0704   slack (VIOLATED)
+
 - electrical: slew over 0.32 ns on 106 pins at SS (worst 0.377 ns), 68 at TT and 75 at FF.
 - lvs: two supply shorts, VSS to ``mem_addr`` pins and VDD to ``rr_in_data`` pins (design review
   T7).

@@ -74,13 +74,13 @@ reason = "the register handshake's request level (reg_clk to clk) and done level
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_pipeline.u_reset_sync.first_stage_reg"]
-reason = "the core reset, asserted asynchronously and released through its synchroniser"
+reason = "the raw, asynchronous core reset, taken into clk through its two-flop reset synchroniser (specification, Reset)"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_register_reset_sync.first_stage_reg"]
-reason = "the register-port reset, asserted asynchronously and released through its synchroniser"
+reason = "the raw, asynchronous register-port reset, taken into reg_clk through its two-flop reset synchroniser (specification, Reset)"
 
 [[crossing]]
 scheme = "qualified"
@@ -92,7 +92,7 @@ reason = "the command word is held in reg_clk from the request until done, and t
 scheme = "qualified"
 from = ["core_rdata[*]_reg"]
 to = ["reg_rdata[*]_reg"]
-reason = "the read data is held in clk until the next access, and the register side loads it under the synchronised done"
+reason = "the core side loads the read data when an access ends, and the register side loads it under the synchronised done"
 
 [[macro]]
 name = "coal_tile"
