@@ -43,8 +43,9 @@ endef
 # gds_stream LEVEL_DIR DESIGN EXTRA_LEFS EXTRA_GDS
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-KIT_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+	$(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+KIT_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 define gds_stream
 	@mkdir -p $(1)/logs
 	@echo "== 6_gds"

@@ -67,6 +67,10 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     set ::env(BUILD_DIR) [file dirname $report]
   }
   source [file join [file dirname $script] .. flow lib open.tcl]
+  # RVT cells come from the ECO's threshold swaps, off the clock network.
+  foreach lib [kit_liberty R $::env(CLOCK_CORNER)] {
+    read_liberty $lib
+  }
   set_thread_count 4
 
   # Hardened blocks' own insertion

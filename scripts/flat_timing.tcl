@@ -51,7 +51,7 @@ lassign [level_files $::env(TOP_OUT)] top_netlist top_spef
 
 # Kit Liberty of the corner
 source [file join [file dirname [file normalize [info script]]] .. flow lib platform.tcl]
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
   foreach lib [kit_liberty $flavour $corner] {
     read_liberty $lib
   }

@@ -35,7 +35,7 @@ rm -f "$work"/{cells.v,chains.vh,dut.vh,physical.v,shift.vvp,trace.log,compile.l
 # Cell models from the kit's Liberty
 # The typical corner's files serve, since a cell's function is the same at every corner. The clock
 # gate has no function that yosys can read and comes from tests/kit_icg_model.v.
-libraries=$(echo 'source flow/lib/platform.tcl; puts [concat [kit_liberty L TT] [kit_liberty SL TT]]' \
+libraries=$(echo 'source flow/lib/platform.tcl; puts [concat [kit_liberty L TT] [kit_liberty SL TT] [kit_liberty R TT]]' \
   | (cd "$repository" && tclsh)) || fail "cannot list the kit's Liberty files"
 reads=""
 for library in $libraries; do

@@ -84,3 +84,12 @@ set eco_route_iterations 8
 # (these had stopped the route with DRT-1231). The route went through its first pass without that
 # stop, but at about 45 minutes a pass it still had 807 violations after three passes.
 set eco_route_repair 0
+# Threshold swaps on the routed database (flow/lib/vt_swap.tcl), which move no cell and change no
+# wire: SLVT on the paths under the setup margin at SS and on the drivers of nets over the slew
+# limit, then RVT from the launch side of paths under the hold margin at FF, where setup keeps its.
+# The margins cover the gap between this stage's extraction (the routed database before fill) and
+# sign-off's.
+set eco_vt_swap 1
+set eco_vt_setup_margin 3
+set eco_vt_hold_margin 3
+set eco_vt_rounds 4

@@ -10,7 +10,7 @@ file mkdir $views_dir
 
 # Tile database and kit timing
 read_db $tile_db
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
   foreach lib [kit_liberty $flavour $corner] {
     read_liberty $lib
   }

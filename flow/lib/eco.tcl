@@ -2,34 +2,45 @@
 # Cells that repair leaves alone are locked while the new and resized ones are legalized, and
 # only the nets whose pins moved are routed again.
 
-set stage_corners {SS FF}
+set stage_corners {SS TT FF}
 source [file join [file dirname [info script]] open.tcl]
+# The threshold swaps' RVT cells, read here alone: the stages before keep the flavours of the
+# level's timing views, and repair keeps to those flavours too. Liberty goes before the database
+# and the LEF after it; in the other orders the session stopped with a segmentation fault.
+if {$eco_vt_swap} {
+  foreach corner $stage_corners {
+    foreach lib [kit_liberty R $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
 read_db $build/5_2_route.odb
+if {$eco_vt_swap} {
+  read_lef -library $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 restrict_cells
+if {$eco_vt_swap} {
+  set_dont_use [get_lib_cells *_ASAP7_75t_R]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# extract_parasitics drops the router's patches (min-area and end-of-line fills) from the database,
-# so without eco_route_repair the routed database is written on before it: 6_final of tile-route-3,
-# written after an extraction, read 13,193 Min_Area faults on M2 in sign-off where the router's
-# database had none.
-if {!$eco_route_repair} {
-  write_db $build/5_3_eco.odb
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-} else {
-  # With repair, the parasitics come from a session of their own, so that this one keeps the
-  # patches of every net that it does not reroute.
-  exec openroad -no_init -exit [file join $flow_dir eco_parasitics.tcl] >& $build/logs/5_3_eco_parasitics.log
-  foreach corner $stage_corners {
-    read_spef -corner $corner $build/5_3_eco.spef
-  }
+# extract_parasitics drops the router's patches (min-area and end-of-line fills) from the database
+# in memory (6_final of tile-route-3, written after an extraction, read 13,193 Min_Area faults on
+# M2 in sign-off where the router's database had none), and in a session with two corners it
+# annotates neither: the fast corner then timed the wires as bare pins (1.1 fF on a scan link that
+# carries 17.6), which read hold -36.4 ps where sign-off reads +24.7 ps. The parasitics therefore
+# come from a session of their own and are read for each corner.
+exec openroad -no_init -exit [file join $flow_dir eco_parasitics.tcl] >& $build/logs/5_3_eco_parasitics.log
+foreach corner $stage_corners {
+  read_spef -corner $corner $build/5_3_eco.spef
 }
 set timing $reports/5_3_eco_timing.txt
 report_worst_slack -max > $timing
@@ -37,12 +48,27 @@ report_worst_slack -min >> $timing
 report_tns -max >> $timing
 report_tns -min >> $timing
 
-# Without eco_route_repair the stage passes the routed database on as it stands, with the
-# extracted slack and the worst paths reported (see the level's ECO settings for the reason).
+# Threshold swaps, which change no footprint and no wire
+if {$eco_vt_swap} {
+  source [file join $flow_dir vt_swap.tcl]
+  set channel [open $timing a]
+  puts $channel "\nAfter the threshold swaps"
+  close $channel
+  report_worst_slack -max >> $timing
+  report_worst_slack -min >> $timing
+  report_tns -max >> $timing
+  report_tns -min >> $timing
+}
+
+# Without eco_route_repair the stage passes the routed database on with its cells' placement and
+# wires as they stand, with the extracted slack and the worst paths reported (see the level's ECO
+# settings for the reason).
 if {!$eco_route_repair} {
+  report_check_types -max_slew -max_capacitance -violators >> $timing
   report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded >> $timing
   report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded >> $timing
-  puts "ECO: routed database passed on unchanged (eco_route_repair is 0)"
+  write_db $build/5_3_eco.odb
+  puts "ECO: placement and wires passed on unchanged (eco_route_repair is 0)"
   exit 0
 }
 
@@ -226,8 +252,12 @@ puts "ECO route: [detailed_route_num_drvs] violations"
 global_connect
 write_db $build/5_3_eco.odb
 
-# Reports, on the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Reports, on the routed wires, extracted in a session of their own as above
+exec env ECO_PARASITICS_DB=$build/5_3_eco.odb openroad -no_init -exit [file join $flow_dir eco_parasitics.tcl] \
+  >& $build/logs/5_3_eco_parasitics_after.log
+foreach corner $stage_corners {
+  read_spef -corner $corner $build/5_3_eco.spef
+}
 set channel [open $timing a]
 puts $channel "\nAfter repair"
 close $channel
