@@ -156,17 +156,35 @@ lappend centre_pins clk rst_n scan_en
 lappend centre_pins {*}[bus_bits scan_in $scan_chain_first $scan_chains] {*}[bus_bits scan_out $scan_chain_first $scan_chains]
 lappend centre_pins {*}[memory_port_pins 2] {*}[memory_port_pins 3]
 
-set centre_x [expr {$die_width / 2.0 - [llength $centre_pins] * $north_pin_pitch / 2.0}]
+# The core grid's M7 straps (pdn.tcl: one every half of m7_core_pitch, the first a quarter pitch
+# in) reach every rail through via stacks whose M3, M5 and M6 landings, on the top rail, stand in
+# front of a north pin's wire. In top-route-3 that shorted VSS to mem_addr[113], [125] and [136]
+# and left 94 M5 markers, so places under a strap, widened by pin_strap_clearance, are skipped.
+proc under_strap {x} {
+  set half [expr {$::m7_width / 2 + $::pin_strap_clearance}]
+  set step [expr {$::m7_core_pitch / 2}]
+  set phase [expr {fmod($x - $::m7_core_pitch / 4, $step)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $step}]
+  }
+  return [expr {$phase < $half || $phase > $step - $half}]
+}
+set free_share [expr {1 - (2 * ($m7_width / 2 + $pin_strap_clearance)) / ($m7_core_pitch / 2)}]
+set centre_x [expr {$die_width / 2.0 - [llength $centre_pins] * $north_pin_pitch / $free_share / 2.0}]
 set index 0
+set x $centre_x
 foreach name $centre_pins {
   if {[$block findBTerm $name] eq "NULL" || [[$block findBTerm $name] getFirstPinPlacementStatus] ne "NONE"} {
     continue
   }
+  while {[under_strap $x]} {
+    set x [expr {$x + $north_pin_pitch}]
+  }
   set layer [lindex $north_pin_layers [expr {$index % [llength $north_pin_layers]}]]
   set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
-  place_pin -pin_name $name -layer $layer \
-    -location [list [expr {$centre_x + $index * $north_pin_pitch}] $die_height] \
+  place_pin -pin_name $name -layer $layer -location [list $x $die_height] \
     -pin_size [list $width $pin_length] -force_to_die_boundary -placed_status
+  set x [expr {$x + $north_pin_pitch}]
   incr index
 }
 puts "pins at the north centre: $index"

@@ -14,14 +14,18 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_core_pitch \
   -spacing [expr {$m7_core_pitch / 2 - $m7_width}] -offset [expr {$m7_core_pitch / 4}]
 
 # The margins west of the first tile and east of the last hold only 1.6 um of rows, too narrow
-# for the regular M7 pitch, so each gets a pair of its own, 1 um apart.
+# for the regular M7 pitch, so each gets a pair of its own, 0.5 um apart, on the side away from the
+# die's edge. Centred in the margin (top-route-3), the outer strap lay at x = 0.012 to 0.300 um, and
+# the M3, M5 and M6 landings of its vias on every rail stood against the ends of the edge pins
+# (0.2 um long): 143 of the router's 206 violations and an LVS short of VDD to rr_in_data.
 set margin_rows [expr {$tile_first_x - $tile_halo_x}]
-set margin_spacing [expr {1.0 - $margin_strap_width}]
-set margin_first [expr {($margin_rows - 1.0 - $margin_strap_width) / 2}]
+set margin_pair 0.5
+set margin_spacing [expr {$margin_pair - $margin_strap_width}]
+set margin_inner [expr {$margin_strap_width / 2 + 0.07}]
 add_pdn_stripe -grid core -layer M7 -width $margin_strap_width -spacing $margin_spacing \
-  -pitch $die_width -offset $margin_first -number_of_straps 1
+  -pitch $die_width -offset [expr {$margin_rows - $margin_inner - $margin_pair}] -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width $margin_strap_width -spacing $margin_spacing \
-  -pitch $die_width -offset [expr {$die_width - $margin_rows + $margin_first}] -number_of_straps 1
+  -pitch $die_width -offset [expr {$die_width - $margin_rows + $margin_inner}] -number_of_straps 1
 
 # M8 and M9 carry power only
 # The deck allows neither layer wider than 2 um, so each bump column gets a group of M9 straps
@@ -44,7 +48,10 @@ for {set strap 0} {$strap < $m9_straps} {incr strap} {
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# Default V6 arrays between the M6 landings and the M7 straps stand 34 nm apart, where the deck
+# wants 45 (V6.S.1-2-3: 64,348 markers in top-route-3's sign-off), hence the cut pitch, as in the
+# tile grid below.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # Default V8 arrays break the via spacing rule, hence the cut pitch.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

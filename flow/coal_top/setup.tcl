@@ -47,6 +47,8 @@ set strip_min 67.3
 set pin_length 0.2
 set north_pin_pitch 0.108
 set north_pin_layers {M3 M5}
+# North pins keep this far (um) beside the core grid's M7 straps (floorplan.tcl)
+set pin_strap_clearance 0.1
 
 # Power grid
 # Bump columns at x = 22.5 + 45k alternate VDD and VSS, in five rows 45 um apart.
@@ -138,3 +140,12 @@ set eco_route_iterations 8
 # for u_sort.g_bank[5].s3_word[61]_reg/SE). Until that is mended, the stage passes the routed
 # database on, and the misses that repair would take stand open.
 set eco_route_repair 0
+# Threshold swaps on the routed database (flow/lib/vt_swap.tcl), which move no cell and change no
+# wire: SLVT on the paths under the setup margin at SS and on the drivers of nets over the slew
+# limit, then RVT from the launch side of paths under the hold margin at FF, where setup keeps its.
+# The margins cover the gap between this stage's extraction (the routed database before fill) and
+# sign-off's.
+set eco_vt_swap 1
+set eco_vt_setup_margin 3
+set eco_vt_hold_margin 3
+set eco_vt_rounds 4
