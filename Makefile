@@ -150,7 +150,7 @@ $(TILE)/5_2_route.odb: $(TILE)/stamps/detail_route
 	$(call run_stage,$(TILE),$(TILE_SETUP),5_2_route,$(OPENROAD) flow/lib/detail_route.tcl)
 
 $(TILE)/stamps/eco: $(TILE)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(TILE)/5_2_route.odb $(TILE_OPEN) flow/lib/eco.tcl flow/lib/eco_parasitics.tcl flow/coal_tile/eco.tcl flow/sdc/coal_tile_func.sdc \
+	@$(STAMP) $@ $(TILE)/5_2_route.odb $(TILE_OPEN) flow/lib/eco.tcl flow/lib/eco_parasitics.tcl flow/lib/vt_swap.tcl flow/coal_tile/eco.tcl flow/sdc/coal_tile_func.sdc \
 	  $(TILE_SETUP)@Repair $(TILE_SETUP)@Clock\ tree $(TILE_SETUP)@Routing $(TILE_SETUP)@ECO
 
 $(TILE)/5_3_eco.odb: $(TILE)/stamps/eco

@@ -202,11 +202,19 @@ T7 were found later by the testbenches, the protocol models, synthesis, the layo
        0.2 um), 30 on the read-return links between tiles (M6, y = 82.4 and 112.9 um, beside the
        tiles' VDD pins) and one elsewhere.
      - high
-     - Open. At two of the west-edge places and one south-edge place the supply shape is a special
-       wire of type DRCFILL on VDD or VSS (M6 at x 0.012 to 0.300 um, M5 at y 0.243 to 0.297 um)
-       beside the pin's end, over the edge row's tap cell and the pin's input buffer; where these
-       shapes come from, and whether the pins or the edge rows move, is still to be found.
-       Sign-off's LVS traced the same fault as two shorts, VSS to ``mem_addr`` pins on the north
-       edge and VDD to ``rr_in_data`` pins on the west edge.
+     - Partly mended (commit 8e39eb4), not yet routed. The supply shapes are the landings of the
+       core grid's M2-to-M7 via stacks, which pdngen writes as special wires of type DRCFILL on
+       M3, M5 and M6 (77,984 in top-route-3's final DEF), one set on every rail under every M7
+       strap. At the west edge the margin's outer strap lay at x = 0.012 to 0.300 um, so its
+       landings stood against the ends of the 0.2 um edge pins; the margin pair now lies 0.5 um
+       apart on the side away from the edge (x = 0.742 to 1.030 and 1.242 to 1.530 um, and the
+       mirror at the east edge). At the north edge the centre pins, on M3 and M5, fell under core
+       straps at the top rail (sign-off's LVS: VSS shorted to ``mem_addr[113]``, ``[125]`` and
+       ``[136]``, each under the VSS strap at x = 310.5, 321.3 and 332.1 um); the floorplan now skips
+       places within 0.1 um of a strap (59 of 1,352 north pins end 0.085 to 0.1 um from one after
+       the placer's snap). Still open: the south edge, where the ingress pins face the tiles' own
+       pins across the 9.6 um of rows under them and cannot move, and the links between tiles,
+       which only the tile's pins can move. Sign-off's LVS traced the same fault as two shorts,
+       VSS to ``mem_addr`` pins on the north edge and VDD to ``rr_in_data`` pins on the west edge.
      - the top's detailed-routing report (``5_2_route_drc.rpt``) and sign-off's routing check
 

@@ -49,7 +49,7 @@ $(eval $(call top_stage,detail_place,$(TOP)/3_3_repair_design.odb $(TILE_MODELS)
 $(eval $(call top_stage,clock_tree,$(TOP)/3_place.odb $(TILE_MODELS) flow/coal_top/clock.tcl flow/coal_top/clock_balance.tcl flow/lib/scan_reorder.tcl flow/sdc/coal_top_func.sdc $(TOP_SETUP)@Placement $(TOP_SETUP)@Repair $(TOP_SETUP)@Clock\ tree,flow/lib/clock_tree.tcl,$(TOP)/4_cts.odb,$(TOP)/3_place.odb))
 $(eval $(call top_stage,global_route,$(TOP)/4_cts.odb $(TILE_MODELS) flow/sdc/coal_top_func.sdc $(TOP_SETUP)@Placement $(TOP_SETUP)@Repair $(TOP_SETUP)@Clock\ tree $(TOP_SETUP)@Routing,flow/lib/global_route.tcl,$(TOP)/5_1_grt.odb,$(TOP)/4_cts.odb))
 $(eval $(call top_stage,detail_route,$(TOP)/5_1_grt.odb $(TILE_MODELS) flow/sdc/coal_top_func.sdc $(TOP_SETUP)@Routing,flow/lib/detail_route.tcl,$(TOP)/5_2_route.odb,$(TOP)/5_1_grt.odb))
-$(eval $(call top_stage,eco,$(TOP)/5_2_route.odb $(TILE_MODELS) flow/lib/eco_parasitics.tcl flow/coal_top/eco.tcl flow/sdc/coal_top_func.sdc $(TOP_SETUP)@Repair $(TOP_SETUP)@Clock\ tree $(TOP_SETUP)@Routing $(TOP_SETUP)@ECO,flow/lib/eco.tcl,$(TOP)/5_3_eco.odb,$(TOP)/5_2_route.odb))
+$(eval $(call top_stage,eco,$(TOP)/5_2_route.odb $(TILE_MODELS) flow/lib/eco_parasitics.tcl flow/lib/vt_swap.tcl flow/coal_top/eco.tcl flow/sdc/coal_top_func.sdc $(TOP_SETUP)@Repair $(TOP_SETUP)@Clock\ tree $(TOP_SETUP)@Routing $(TOP_SETUP)@ECO,flow/lib/eco.tcl,$(TOP)/5_3_eco.odb,$(TOP)/5_2_route.odb))
 $(eval $(call top_stage,finish,$(TOP)/5_3_eco.odb,flow/lib/finish.tcl,$(TOP)/6_final.odb,$(TOP)/5_3_eco.odb))
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds flow/lib/gds.py

@@ -61,6 +61,53 @@ foreach row [$block getRows] {
 }
 puts "channel rows removed: $channel_rows"
 
+# The core grid's M7 straps (pdn.tcl: one every half of m7_core_pitch, the first a quarter pitch
+# in) reach every rail through via stacks whose M3, M5 and M6 landings, on the top rail, stand in
+# front of a north pin's wire. In top-route-3 that shorted VSS to mem_addr[113], [125] and [136]
+# and left 94 M5 markers, so places under a strap, widened by pin_strap_clearance, are skipped.
+proc under_strap {x} {
+  set half [expr {$::m7_width / 2 + $::pin_strap_clearance}]
+  set step [expr {$::m7_core_pitch / 2}]
+  set phase [expr {fmod($x - $::m7_core_pitch / 4, $step)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $step}]
+  }
+  return [expr {$phase < $half || $phase > $step - $half}]
+}
+# The nearest place to x outside every strap's band, on either side, that no pin of the same layer
+# on that edge holds yet
+proc off_strap {x layer} {
+  set half [expr {$::m7_width / 2 + $::pin_strap_clearance}]
+  set step [expr {$::m7_core_pitch / 2}]
+  set phase [expr {fmod($x - $::m7_core_pitch / 4, $step)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $step}]
+  }
+  if {![under_strap $x] && ![pin_taken $x $layer]} {
+    return $x
+  }
+  set right [expr {$x + ($phase < $half ? $half - $phase : $step - $phase + $half) + 0.024}]
+  set left [expr {$x - ($phase < $half ? $phase + $half : $phase - ($step - $half)) - 0.024}]
+  foreach candidate [expr {$right - $x < $x - $left ? [list $right $left] : [list $left $right]}] {
+    while {[pin_taken $candidate $layer] && ![under_strap $candidate]} {
+      set candidate [expr {$candidate + ($candidate > $x ? 0.108 : -0.108)}]
+    }
+    if {![under_strap $candidate]} {
+      return $candidate
+    }
+  }
+  error "no place off the straps for a north pin near x = $x"
+}
+set north_taken {}
+proc pin_taken {x layer} {
+  foreach {other other_layer} $::north_taken {
+    if {$other_layer eq $layer && abs($other - $x) < 0.1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Pins straight across from tile pins
 # A port whose net reaches a tile pin is put on the die edge facing that pin,
 # on the same layer and at the same x (south, north) or y (west, east).
@@ -104,6 +151,9 @@ dict for {index inst} $tiles {
         set location [list $x 0]
         set size [list $width $pin_length]
       } elseif {$y1 == [$tile_box yMax]} {
+        # North pins keep off the core straps (see above), a few tenths of a micron from straight.
+        set x [off_strap $x $layer]
+        lappend north_taken $x $layer
         set location [list $x $die_height]
         set size [list $width $pin_length]
       } elseif {$x0 == [$tile_box xMin]} {
@@ -156,19 +206,6 @@ lappend centre_pins clk rst_n scan_en
 lappend centre_pins {*}[bus_bits scan_in $scan_chain_first $scan_chains] {*}[bus_bits scan_out $scan_chain_first $scan_chains]
 lappend centre_pins {*}[memory_port_pins 2] {*}[memory_port_pins 3]
 
-# The core grid's M7 straps (pdn.tcl: one every half of m7_core_pitch, the first a quarter pitch
-# in) reach every rail through via stacks whose M3, M5 and M6 landings, on the top rail, stand in
-# front of a north pin's wire. In top-route-3 that shorted VSS to mem_addr[113], [125] and [136]
-# and left 94 M5 markers, so places under a strap, widened by pin_strap_clearance, are skipped.
-proc under_strap {x} {
-  set half [expr {$::m7_width / 2 + $::pin_strap_clearance}]
-  set step [expr {$::m7_core_pitch / 2}]
-  set phase [expr {fmod($x - $::m7_core_pitch / 4, $step)}]
-  if {$phase < 0} {
-    set phase [expr {$phase + $step}]
-  }
-  return [expr {$phase < $half || $phase > $step - $half}]
-}
 set free_share [expr {1 - (2 * ($m7_width / 2 + $pin_strap_clearance)) / ($m7_core_pitch / 2)}]
 set centre_x [expr {$die_width / 2.0 - [llength $centre_pins] * $north_pin_pitch / $free_share / 2.0}]
 set index 0
@@ -177,10 +214,10 @@ foreach name $centre_pins {
   if {[$block findBTerm $name] eq "NULL" || [[$block findBTerm $name] getFirstPinPlacementStatus] ne "NONE"} {
     continue
   }
-  while {[under_strap $x]} {
+  set layer [lindex $north_pin_layers [expr {$index % [llength $north_pin_layers]}]]
+  while {[under_strap $x] || [pin_taken $x $layer]} {
     set x [expr {$x + $north_pin_pitch}]
   }
-  set layer [lindex $north_pin_layers [expr {$index % [llength $north_pin_layers]}]]
   set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
   place_pin -pin_name $name -layer $layer -location [list $x $die_height] \
     -pin_size [list $width $pin_length] -force_to_die_boundary -placed_status

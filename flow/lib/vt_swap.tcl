@@ -100,14 +100,21 @@ proc vt_endpoint_slack {endpoint delay scene} {
   if {$target eq ""} {
     set target [get_ports $endpoint]
   }
-  set end [find_timing_paths -to $target -path_delay $delay -scenes $scene -group_path_count 1]
-  return [get_property $end slack]
+  set worst 1e9
+  foreach end [find_timing_paths -to $target -path_delay $delay -scenes $scene -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return $worst
 }
 
-# A search frees the path ends of the one before, so each is read out at once, into names.
+# A search frees the path ends of the one before, so each is read out at once, into names. A
+# search gives a path for each path group (the top has several clocks and max-delay groups).
 proc vt_worst {delay scene} {
-  set end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1]
-  return [get_property $end slack]
+  set worst 1e9
+  foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return $worst
 }
 proc vt_failing {delay scene margin} {
   set failing {}
@@ -144,6 +151,19 @@ proc vt_slew_pins {} {
 }
 proc vt_slew_count {} {
   llength [vt_slew_pins]
+}
+# Pins over their slew limit on the nets that a cell drives
+proc vt_slew_count_at {inst} {
+  set count 0
+  foreach pin [get_pins -of_objects $::vt_sta($inst) -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set text [sta::with_output_to_variable report {report_check_types -max_slew -violators -net $net}]
+    incr count [regexp -all {\(VIOLATED\)} $report]
+  }
+  return $count
 }
 
 vt_report "before"
@@ -198,7 +218,6 @@ vt_report "after slew"
 
 # Hold: from the launching side on, one cell at a time, each kept only where setup keeps its
 # margin and no pin goes over its slew limit
-set slew_count [vt_slew_count]
 set tried [dict create]
 for {set round 0} {$round < $eco_vt_rounds} {incr round} {
   set changed 0
@@ -211,13 +230,14 @@ for {set round 0} {$round < $eco_vt_rounds} {incr round} {
       }
       dict set tried $inst 1
       set master [[$inst getMaster] getName]
+      set slew_before [vt_slew_count_at $inst]
       vt_apply $inst R "hold $endpoint"
       if {[vt_worst_setup_through $inst] < $setup_margin_ps} {
         vt_undo $inst $master
         puts $vt_log "  undone: setup through [$inst getName] under the margin"
         continue
       }
-      if {[vt_slew_count] > $slew_count} {
+      if {[vt_slew_count_at $inst] > $slew_before} {
         vt_undo $inst $master
         puts $vt_log "  undone: a slew violation more"
         continue
