@@ -13,6 +13,8 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
+# RVT cells come from the ECO's threshold swaps.
+read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach netlist $::env(SCAN_NETLISTS) {
   read_verilog $netlist
 }
