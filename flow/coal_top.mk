@@ -60,3 +60,24 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_2_route.odb
 top-gds: $(TOP)/6_final.gds
+
+# Constraints and supplies on the top's final database, one mode a session (no unconstrained
+# endpoint, no constraint that matches nothing, no loop, no unconnected supply pin), then the same
+# check on constraints that hold the core clock alone, which it must fail. It stands in for
+# sign-off's constraint audits where those do not finish (signoff/pending). The database is named,
+# not built, so that the target never starts the flow.
+TOP_CHECK_ODB ?= $(TOP)/6_final.odb
+.PHONY: top-constraints
+top-constraints:
+	@test -r $(TOP_CHECK_ODB) || { echo "no $(TOP_CHECK_ODB)"; exit 1; }
+	$(call run_stage,$(TOP),$(TOP_SETUP),check_func,CHECK_ODB=$(TOP_CHECK_ODB) CHECK_MODE=func $(TOP_RUN) $(OPENROAD) flow/lib/check_constraints.tcl)
+	$(call run_stage,$(TOP),$(TOP_SETUP),check_scan,CHECK_ODB=$(TOP_CHECK_ODB) CHECK_MODE=scan $(TOP_RUN) $(OPENROAD) flow/lib/check_constraints.tcl)
+	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|no valid objects)' $(TOP)/logs/check_{func,scan}.log; then \
+	  echo "a constraint matches nothing"; exit 1; fi
+	@if env BLOCK_SETUP=$(TOP_SETUP) BUILD_DIR=$(TOP) CHECK_ODB=$(TOP_CHECK_ODB) CHECK_MODE=func \
+	    CHECK_SDC=tests/cases/top_core_clock_only.sdc $(TOP_RUN) $(OPENROAD) flow/lib/check_constraints.tcl \
+	    > $(TOP)/logs/check_bad_case.log 2>&1; then \
+	  echo "check_constraints passed the core clock alone"; exit 1; fi
+	@grep -F 'constraint checks failed: check_setup in func' $(TOP)/logs/check_bad_case.log
+	@echo "check_constraints failed on tests/cases/top_core_clock_only.sdc, as it must"
+

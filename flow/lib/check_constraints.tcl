@@ -1,9 +1,10 @@
-# Constraint and supply checks on a placed block, one mode a session
+# Constraint and supply checks on a placed or routed block, one mode a session
 
 source [file join [file dirname [info script]] open.tcl]
 read_db $::env(CHECK_ODB)
 set mode $::env(CHECK_MODE)
-read_sdc [set sdc_$mode]
+# CHECK_SDC replaces the mode's constraints, for the check's bad case.
+read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : [set sdc_$mode]}]
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 set failures {}
