@@ -206,5 +206,38 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 60,391 + 8 tiles
      - 96,674 with the tiles
      - :doc:`top_route_3`
+   * - tile-eco-2
+     - ``coal_tile``
+     - ECO stage (threshold swaps) on tile-route-3's wires, fill, GDS, views and a whole sign-off run
+     - +4.3 sign-off (-1.2 before)
+     - 0
+     - +3.0 sign-off at FF (-3.2 before)
+     - 0
+     - 0 (tile-route-3's wires; sign-off's routing, DRC and LVS pass)
+     - 44,489 (39 to SLVT, 280 to RVT)
+     - 6,180
+     - :doc:`tile_eco_2`
+   * - top-eco-1
+     - ``coal_top``
+     - ECO stage (threshold swaps) on top-route-3's wires over tile-eco-2, fill, GDS, sign-off's slack, electrical and equivalence
+     - -16.9 sign-off at SS (-70.4 before)
+     - -182 sign-off
+     - -21.9 sign-off at FF (-36.0 before)
+     - 0
+     - 206 router violations (top-route-3's wires)
+     - 60,391 + 8 tiles (1,241 to SLVT, 1,936 to RVT)
+     - not recorded
+     - :doc:`top_eco_1`
+   * - top-route-4
+     - ``coal_top``
+     - floorplan to global route with the tree of top-cts-4, the grid's cut pitch and the edge mends (T7), over tile-eco-2
+     - +0.01 after repair (-58.1 before), global route
+     - 0 after repair (-1,698 before)
+     - +4.0 after repair (-51.1 before, 1,414 hold buffers)
+     - 0
+     - not routed
+     - not recorded
+     - 96,268 with the tiles
+     - :doc:`top_route_4`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

@@ -106,6 +106,50 @@ session ended with it, so those checks of top-route-3 are not judged; the router
 above (206 violations) stands for routing until they are.
 
 
+Second whole sign-off run
+-------------------------
+
+``signoff run signoff/coal_top.toml -j 10`` on the same files, with the configuration of commit
+677248b (the crossing entries in), started at 14:46 the next session and stopped at 18:40. It had
+reported:
+lock, size, design, structure, equivalence, RTL, bench, coverage, gate simulation (24 items),
+placement, crossings (7 items), mutants, grid, macros, parasitics and corners pass; slack,
+electrical, LVS and DRC open with the figures above, to the marker. Its constraint audit of mode
+``func`` at SS had then run for about two hours: it times each of the 6,236 ports in turn, once
+before and once after its own changes, at about 1.3 s a port; the first pass ended after 105
+minutes, the second had reached 1,763 ports about 65 minutes later when the run was stopped, and
+the audit of mode ``scan`` waited behind it. At those rates the audit of one mode takes about five
+hours and the two about ten, beyond a session,
+and the run (its main process held 14 GB) was stopped to free memory for the other runs, after the
+out-of-memory killer had taken three of them. This top's ``sdc``,
+``constrained``, ``exceptions``, ``clocks``, ``levels`` and ``record`` checks are not judged; they
+stand as 'tool:' rows in ``signoff/pending``. Routing and IR drop ran in a run of their own
+(``--only routing,ir``), below.
+
+Routing and IR drop alone (``signoff run signoff/coal_top.toml --only routing,ir -j 4``, 88
+minutes):
+
+- IR drop passes (its pending row, which said the check had not finished, is removed): 1.38% on
+  VDD (9.69 mV) and 1.21% on VSS (8.46 mV) against 1.6%, with the 360 bump feed points of each rail
+  and 298 mW. The own IR map on these drops and the tile's (``make ir-map``): every tile instance
+  within 11.89 mV (1.70%, ``u_tile0`` on VSS) of the 21.0 mV (3%) that the specification gives the
+  two levels together; the bad case still fails.
+- Routing is open: 11 of 15 items fail, every one a signal wire against a supply shape. On the
+  west edge, ``rr_in_data`` against VDD (end-of-line keep-out 31 on M4 and 40 on M5, shorts 12 on
+  M4, 14 on M5, 6 on M6, spacing 7 on M4); on the south edge, ingress pins against VSS at
+  y = 0.235 um (end-of-line spacing 7 and spacing 23 on M5); beside the tiles, the read-return
+  links against the tiles' VDD (65 spacing markers on M6 at y = 82.4 and 112.9 um); one M3
+  spacing; and 98 traced shorts of VSS to north pins on M3 at y = 224.91 um, each pin under a core
+  strap, where the grid's landing on the top rail lies (design review T7).
+
+Own constraint check in their place (``make top-constraints``, ``flow/lib/check_constraints.tcl``
+on ``6_final.odb``): mode ``func`` fails on two unconstrained endpoints, the first stages of the
+two reset synchronisers (``u_register_reset_sync`` and ``u_reset_pipeline.u_reset_sync``). Their
+only paths come from ``reg_rst_n`` and ``rst_n``, which the SDC bounds with ``set_max_delay`` but
+gives no input delay, so the bound applies to no path. That is open; mending it changes the top's
+SDC, and so every stage from global placement on.
+
+
 Own checks
 ----------
 

@@ -32,29 +32,42 @@ Status
 ------
 
 The design is not signed off. Both levels are routed, streamed to GDS and through whole `signoff`
-runs. The tile (tile-route-3, routed on commit 41c0997, sign-off run again on commit 3f9bd75)
-reads SIGNOFF OPEN: 26 checks pass, routing, DRC and LVS among them, as do IR drop, power, clocks,
-equivalence and gate simulation of the final netlist; open are 1.2 ps of setup at one endpoint,
-3.2 ps of hold at six, and 44 pins over the 0.32 ns slew limit. The top (top-route-3: placement,
-tree and global route of commit 4905c85, detailed routing to sign-off with the flow of commit
-3f9bd75) is on a 225 um die with five bump rows, so the switch strip is 90.1 um against the 67 um
-its port buses need (design review T6). Its detailed route ended after twenty iterations with 206
-violations, every one a signal wire against a supply shape at the die's edges or between the tiles
-(design review T7, open), which sign-off's LVS also traces as two shorts. The top's whole sign-off run (started at 11:28
-on the GDS) had reported 24 checks when this was written: lock, size, design, coverage, bench and mutants
-pass, and structure, antenna, equivalence, RTL, gate simulation, placement, grid, macros, power,
-parasitics and corners found nothing beyond pending rows that they cleared (removed); slack,
-electrical, LVS, DRC and crossings are open (the crossing entries since added pass a run of their
-own); routing, IR drop, clocks and the constraint audits had not reported (runs/top_route_3.rst).
-Sign-off reads the top's setup at -70.4 ps at SS (1,067 endpoints; the worst from a grant register
-whose clock the balance padded 130 ps late; the flow's own extraction at the ECO stage had read
-+24.9 ps, a gap not yet explained) and its hold at -36.0 ps at FF (326 endpoints): repair on the
-routed database is still off. The top's clock tree fails the own skew limit (247.6 ps at SS). A new tree
-(gates moved to their leaves, pads held back by launch slack; run top-cts-4) is committed and
-globally routed in a trial, but not yet routed. The scan shift simulation passes on both final
-netlists; flat timing across both levels finds hold from the tiles into the top about 13 ps worse than the top's sign-off on the tile's views (-41.4 against -28.3 ps at SS). The RTL is frozen at commit 6ecc177 (specification, section
-Verification). Figures below come from the runs named, on the commit named (runs are recorded in
-`runs/`, sign-off figures in `runs/signoff.csv`).
+runs, and the ECO stage now mends timing on the routed database by threshold swaps, which move no
+cell and change no wire (`flow/lib/vt_swap.tcl`, commit 6bf8715).
+
+The tile (tile-eco-2: tile-route-3's wires, routed on commit 41c0997, with the swaps of the ECO
+stage) reads SIGNOFF FAIL in its whole run only on a pending row under which nothing fails any more
+(removed): 26 checks pass, slack among them (setup +4.3 ps, hold +3.0 ps), as do routing, DRC, LVS,
+IR drop, power, clocks, equivalence and gate simulation. One check is open: a single net
+(`net1995`, 108 loads) over the 0.32 ns slew limit on 6 pins at SS and 55 at FF, worst 0.340 ns,
+whose slew is set by its wire.
+
+The top has three runs in hand. Top-route-3 (placement, tree and global route of commit 4905c85,
+detailed routing with the flow of 3f9bd75) is on a 225 um die with five bump rows (design review
+T6); its detailed route ended with 206 violations, every one a signal wire against a supply shape
+(design review T7), which sign-off's LVS traces as two shorts. Its second whole sign-off run reported
+every check but routing, IR drop, the constraint audits, the clock checks, levels and record, and was stopped
+after four hours in its audit of mode `func` at SS, which times each of the 6,236 ports in turn at
+about 1 to 2 s a port, twice (about ten hours for both modes, a 'tool:' row in `signoff/pending`).
+A run of routing and IR drop alone passes IR (1.38% on VDD, 1.21% on VSS, against 1.6%), and the
+own IR map puts every tile instance within 1.70% of 3%. Top-eco-1 is that routed top with the ECO's swaps over the
+tile of tile-eco-2: sign-off's slack check reads setup -16.9 ps at SS (33 endpoints, against -70.4
+ps and 1,067) and hold -21.9 ps at FF (109 endpoints, against -36.0 ps and 326); what is left is
+the clock tree's (a balance pad on a launching register, a slow gated leaf). Top-route-4 takes the
+committed tree of top-cts-4 (gates amid their leaves, pads held back by launch slack), the grid's
+cut pitch and the edge mends of T7 from the floorplan on; it is globally routed (no overflow;
+setup +0.01 ps and hold +4.0 ps after repair) and not yet detail-routed (runs/top_route_4.rst).
+
+The ECO stage's figures now equal sign-off's (hold to 0.1 ps on both levels, setup too but on the
+top's port paths, 4.6 ps apart): the stage had extracted in a session with two corners, which
+annotates neither (runs/tile_eco_2.rst). Flat timing across both levels reads hold from the tiles
+into the top at -30.7 ps at FF, about 13 ps worse than sign-off on the tile's views. The own
+constraint check of the top (`make top-constraints`) finds the two reset synchronisers' first
+stages unconstrained: the SDC bounds their asynchronous inputs with `set_max_delay` but gives the
+ports no input delay, so the bound applies to no path (open). The scan
+shift simulation passes on both levels' final netlists. The RTL is frozen at commit 6ecc177
+(specification, section Verification). Figures below come from the runs named, on the commit
+named (runs are recorded in `runs/`, sign-off figures in `runs/signoff.csv`).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -66,8 +79,8 @@ Verification). Figures below come from the runs named, on the commit named (runs
 | coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | signoff coverage (clean clone), 6ecc177; tile again in tile-route-3's sign-off |
 | mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 28 and 18 | signoff mutants (clean clone), 6ecc177 |
 | tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +2.3 ps | tile-route-1, 5e9a95f |
-| tile routed setup and hold (SS and FF, both modes) | not negative | setup -1.2 ps (1 endpoint), hold -3.2 ps (6 endpoints): **open** | tile-route-3 sign-off, 41c0997 |
-| tile slew (Liberty limit) | at most 0.32 ns | 44 pins over at SS, worst 0.331 ns: **open** | tile-route-3 sign-off, 41c0997 |
+| tile routed setup and hold (SS and FF, both modes) | not negative | setup +4.3 ps, hold +3.0 ps (tile-route-3 before the swaps: -1.2 and -3.2 ps) | tile-eco-2 sign-off, 6bf8715 |
+| tile slew (Liberty limit) | at most 0.32 ns | one net, `net1995`: 6 pins over at SS (0.3207 ns), 25 at TT, 55 at FF (0.3404 ns): **open** | tile-eco-2 sign-off, 6bf8715 |
 | tile clock tree (sign-off) | | skew 37.9 ps, slew 39.0 ps, insertion 231 ps at SS | tile-route-3 sign-off, 41c0997 |
 | tile clock tree (own script, extracted) | skew at most 60 ps, slew at most 60 ps at TT | skew 37.8 ps at SS, 31.7 at TT, 28.5 at FF; slew 84.8 ps at TT at a leaf buffer's input (`clkbuf_leaf_0_clk/A`): **open** | tile-route-3, 1d663d3 |
 | tile static IR drop | at most 0.8% | 0.42% on VSS, 0.36% on VDD | tile-route-3 sign-off, 41c0997 |
@@ -75,28 +88,32 @@ Verification). Figures below come from the runs named, on the commit named (runs
 | tile routing, DRC, LVS | no class beyond a stock block's | pass (router 0 violations; the deck ran on 36 of 117 windows, sign-off's sampling) | tile-route-3 sign-off, 41c0997 |
 | tile utilization | 52% at placement | 53% placed, 58.0% routed | tile-route-1, 5e9a95f; tile-route-3 sign-off, 41c0997 |
 | tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-1, 5e9a95f |
-| tile SLVT share | at most 25% of cells | 38 of 44,489 (0.09%) routed | tile-route-3, 1d663d3 |
+| tile SLVT share | at most 25% of cells | 77 of 44,489 (0.17%) routed | tile-eco-2, 6bf8715 |
 | tile cells | 50,000 (bar 75,000 synthesized) | 39,755 synthesized, 44,489 placed | tile-route-3, 1d663d3 |
 | top cells | 26,000 (bar 39,000 synthesized) | 38,886 synthesized (signoff `size` passes) | top-cts-1, 6ecc177 |
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
 | top placed setup slack (SS, ideal clocks) | not negative | +20.0 ps | top-route-2, 4905c85 |
 | top clock tree (own script, the tiles' flops counted) | skew at most 60 ps, slew at most 60 ps at TT | 247.6 ps at SS, 196.0 at TT, 163.0 at FF; slew 253.2 ps at TT at `clk_gate_leaf_114/A` (extracted wires of the routed top): **open** (the committed tree of top-cts-4 is not yet routed) | top-route-3, 3f9bd75 |
-| top slack after global routing (SS and FF, estimated) | not negative | +0.3 ps setup, +4.0 ps hold after repair; -54.4 / -60.3 ps on the detailed-routing stage's fresh global route; with the tree of top-cts-4 -52.1 / -26.1 ps before repair, +0.5 / +4.0 ps after | top-route-2, 4905c85; top-cts-4, 17eb206 |
-| top routed setup and hold (sign-off, SS and FF, both modes) | not negative | setup -70.4 ps at SS (1,067 of 33,628 endpoints, TNS -22.96 ns); hold -28.3 ps at SS (127 endpoints), -25.1 at TT (94), -36.0 at FF (326), the same in mode scan; slew over 0.32 ns on 106 pins at SS (worst 0.377 ns): **open** | top-route-3 sign-off, 3f9bd75 |
+| top slack after global routing (SS and FF, estimated) | not negative | top-route-4 (the new tree, grid and edges): -58.1 / -51.1 ps before repair, +0.01 / +4.0 ps after (1,414 hold buffers); earlier +0.3 / +4.0 ps after repair, -54.4 / -60.3 ps on the detailed-routing stage's fresh global route | top-route-4, eed07a0; top-route-2, 4905c85 |
+| top routed setup and hold (sign-off, SS and FF, both modes) | not negative | top-eco-1: setup -16.9 ps at SS (33 of 33,628 endpoints, TNS -0.18 ns); hold -12.1 ps at SS (24), -8.3 at TT (9), -21.9 at FF (109); slew over 0.32 ns on 68 pins at SS, 73 at FF (worst 0.380 ns). Top-route-3 before the swaps: setup -70.4 ps (1,067 endpoints), hold -36.0 ps at FF (326): **open** | top-eco-1 sign-off (slack, electrical), 8af4219; top-route-3 sign-off, 3f9bd75 |
 | top switch strip | fits the port buses' tracks | 90.1 um against 67 um needed (five bump rows, design review T6) | top-route-2, 4905c85 |
-| top routing | no overflow, no router violations | global routing 0 overflow; detailed routing 206 violations after 20 iterations, all against supply shapes (design review T7): **open** | top-route-3, 3f9bd75 |
-| scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops; top: 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-route-3, 1d663d3; top-route-3, 3f9bd75 |
+| top routing | no overflow, no router violations | global routing 0 overflow; detailed routing 206 violations after 20 iterations, all signal wires against supply shapes (design review T7); sign-off's routing check fails 11 of 15 items, among them 98 traced shorts of VSS to north pins under core straps: **open** (the west and north edges are mended from top-route-4 on, not yet routed) | top-route-3, 3f9bd75; sign-off `--only routing,ir`, 8af4219 |
+| scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops (143 s, on tile-eco-2's netlist with its RVT cells); top: 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
 | four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
-| SLVT share (own script) | at most 25% | tile 38 of 44,489 routed; top 165 of 60,391 routed (0.27%) | tile-route-3, 1d663d3; top-route-3, 3f9bd75 |
-| flat timing across the hierarchy (own script, SS and FF, both modes) | slack not negative | func SS: setup -70.4 ps inside the top, -1.2 ps inside each tile; hold -41.4 ps from the tiles to the top, -8.7 ps inside the top. func FF: hold -40.1 ps tiles to top, -36.0 ps inside the top, -3.9 ps top to tiles, -3.2 ps inside each tile. scan FF: hold -7.2 ps inside the top; scan SS passes: **open** | top-route-3 and tile-route-3 sign-off outputs, script of b768da3 |
-| static IR drop, top (own map per tile instance) | 1.6% of 0.7 V | not judged: sign-off's IR check of top-route-3 had not reported, so the own map has not run | top-route-3 sign-off, 3f9bd75 |
-| DRC, LVS, top | no class beyond a stock block's | DRC (deck on 332 of 1,656 windows): 64,348 V6 spacing markers in the grid's M6 to M7 via arrays, 94 M5 bends at the north edge, 36 spacing and bend markers at the west and south edges (T7): **open**; LVS: two supply shorts, VSS to `mem_addr` pins and VDD to `rr_in_data` pins (design review T7): **open** | top-route-3 sign-off, 3f9bd75 |
+| SLVT share (own script) | at most 25% | tile 77 of 44,489 routed (0.17%; 38 before the swaps); top 1,402 of 60,391 (2.32%; 165 before the swaps) | tile-eco-2, top-eco-1 (`scripts/slvt_share.tcl` on their final databases), 8af4219 |
+| flat timing across the hierarchy (own script, SS and FF, both modes) | slack not negative | top-eco-1 with tile-eco-2: func SS setup -11.5 ps inside the top, +4.9 ps inside each tile; hold -24.9 ps from the tiles to the top (sign-off on the tile's views: -12.1 ps). func FF hold -30.7 ps tiles to top, -21.9 ps inside the top, -1.9 ps top to tiles, +3.0 ps inside each tile. scan SS and FF pass, but in mode scan the script leaves the registers behind clock gates untimed (the kit's clock gate with its test enable held high passes no edge in OpenSTA), so those passes are partial. The bad case fails as it must: **open** | top-eco-1 (slack run) and tile-eco-2 sign-off outputs, script of b768da3 |
+| static IR drop, each tile instance (own map: the top's drop at the instance's pins plus the tile's own, at 1.25 times the workload's power) | 3% of 0.7 V (21.0 mV) on each rail | worst 11.89 mV (1.70%) on VSS at `u_tile0`, 10.88 mV on VDD at `u_tile7`; the top's own drop in sign-off 1.38% on VDD (9.69 mV) and 1.21% on VSS, 298 mW | top-route-3 sign-off (`--only routing,ir`) with tile-route-3's, 8af4219 |
+| DRC, LVS, top | no class beyond a stock block's | DRC (deck on 332 of 1,656 windows): 64,348 V6 spacing markers in the grid's M6 to M7 via arrays, 94 M5 bends at the north edge, 36 spacing and bend markers at the west and south edges (T7): **open**; LVS: two supply shorts, VSS to `mem_addr` pins and VDD to `rr_in_data` pins (design review T7): **open**; both the same in a second whole run. The grid's cut pitch and the west and north edges are mended from top-route-4 on, which is not yet routed | top-route-3 sign-off, 3f9bd75, and again with 677248b's configuration |
 
-Open beyond the table: repair on the routed database, which is off at both levels (on the tile a
-trial ran without the DRT-1231 stop but had 807 violations after three passes of about 45 minutes
-each), so the hold misses of both levels stand; the top's supply faults at its edges (design review
-T7); the top's clock tree, whose new form (run top-cts-4) waits for a routed run; the top's
-synthesized count, 114 cells under its bar; and the tile's slew and timing misses.
+Open beyond the table: repair that adds cells on the routed database is still off at both levels
+(on the tile a trial ran without the DRT-1231 stop but had 807 violations after three passes of
+about 45 minutes each); the threshold swaps leave the tile's one slow net and the top's misses that
+come from its clock tree; the top's supply faults at the south edge and on the links between tiles
+(design review T7); top-route-4, which has the new tree and the edge mends, is globally routed but
+not yet detail-routed; the top's whole sign-off run does not finish within a session, since its
+constraint audits time the 6,236 ports one at a time (a 'tool:' row in `signoff/pending`, with the
+own constraint check `make top-constraints` standing in); and the top's synthesized count, 114
+cells under its bar.
 
 Building and testing
 --------------------
