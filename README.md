@@ -62,9 +62,10 @@ The ECO stage's figures now equal sign-off's (hold to 0.1 ps on both levels, set
 top's port paths, 4.6 ps apart): the stage had extracted in a session with two corners, which
 annotates neither (runs/tile_eco_2.rst). Flat timing across both levels reads hold from the tiles
 into the top at -30.7 ps at FF, about 13 ps worse than sign-off on the tile's views. The own
-constraint check of the top (`make top-constraints`) finds the two reset synchronisers' first
-stages unconstrained: the SDC bounds their asynchronous inputs with `set_max_delay` but gives the
-ports no input delay, so the bound applies to no path (open). The scan
+constraint check of the top (`make top-constraints`) counts the two reset synchronisers' first
+stages as unconstrained, since their only paths come from ports with `set_max_delay` and no input
+delay; sign-off's constrained check passes them as timed by that bound alone (an early run on the
+synthesized top), so the two disagree (open). The scan
 shift simulation passes on both levels' final netlists. The RTL is frozen at commit 6ecc177
 (specification, section Verification). Figures below come from the runs named, on the commit
 named (runs are recorded in `runs/`, sign-off figures in `runs/signoff.csv`).
