@@ -119,7 +119,7 @@ electrical, LVS and DRC open with the figures above, to the marker. Its constrai
 before and once after its own changes, at about 1.3 s a port; the first pass ended after 105
 minutes, the second had reached 1,763 ports about 65 minutes later when the run was stopped, and
 the audit of mode ``scan`` waited behind it. At those rates the audit of one mode takes about five
-hours and the two about ten, beyond a session,
+hours and the two about ten,
 and the run (its main process held 14 GB) was stopped to free memory for the other runs, after the
 out-of-memory killer had taken three of them. This top's ``sdc``,
 ``constrained``, ``exceptions``, ``clocks``, ``levels`` and ``record`` checks are not judged; they

@@ -111,7 +111,7 @@ Open beyond the table: repair that adds cells on the routed database is still of
 about 45 minutes each); the threshold swaps leave the tile's one slow net and the top's misses that
 come from its clock tree; the top's supply faults at the south edge and on the links between tiles
 (design review T7); top-route-4, which has the new tree and the edge mends, is globally routed but
-not yet detail-routed; the top's whole sign-off run does not finish within a session, since its
+not yet detail-routed; the top's whole sign-off run takes longer than ten hours, since its
 constraint audits time the 6,236 ports one at a time (a 'tool:' row in `signoff/pending`, with the
 own constraint check `make top-constraints` standing in); and the top's synthesized count, 114
 cells under its bar.
