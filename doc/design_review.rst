@@ -210,9 +210,9 @@ T7 were found later by the testbenches, the protocol models, synthesis, the layo
        apart on the side away from the edge (x = 0.742 to 1.030 and 1.242 to 1.530 um, and the
        mirror at the east edge). At the north edge the centre pins, on M3 and M5, fell under core
        straps at the top rail (sign-off's LVS: VSS shorted to ``mem_addr[113]``, ``[125]`` and
-       ``[136]``, each under the VSS strap at x = 310.5, 321.3 and 332.1 um); the floorplan now skips
-       places within 0.1 um of a strap (59 of 1,352 north pins end 0.085 to 0.1 um from one after
-       the placer's snap). Still open: the south edge, where the ingress pins face the tiles' own
+       ``[136]``, each under the VSS strap at x = 310.5, 321.3 and 332.1 um); the floorplan now keeps
+       every north pin, the tiles' scan pins among them, 0.1 um off a strap (top-route-4's floorplan:
+       none under a strap, the least space 0.076 um after the placer's snap). Still open: the south edge, where the ingress pins face the tiles' own
        pins across the 9.6 um of rows under them and cannot move, and the links between tiles,
        which only the tile's pins can move. Sign-off's LVS traced the same fault as two shorts,
        VSS to ``mem_addr`` pins on the north edge and VDD to ``rr_in_data`` pins on the west edge.

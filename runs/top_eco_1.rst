@@ -24,7 +24,7 @@ extraction had read +24.9 and -99.2 ps (tile-eco-2 gives the cause). ``reports/5
      - -70.4 ps (TNS -23.39 ns)
      - -36.0 ps (TNS -3.84 ns)
      - 121
-   * - SLVT on the cells of paths under 3 ps (1,226 cells, four rounds)
+   * - SLVT on the cells of paths under 3 ps (1,226 cells)
      - -12.3 ps
      - -36.0 ps
      - 120
@@ -32,8 +32,8 @@ extraction had read +24.9 and -99.2 ps (tile-eco-2 gives the cause). ``reports/5
      - -12.3 ps
      - -36.0 ps
      - 100
-   * - RVT from the launch side of paths under 3 ps (1,936 cells: 1,171 BUFx4, 325 BUFx2, 112
-       scan flops and the rest gates; 12 undone for setup)
+   * - RVT from the launch side of paths under 3 ps (1,948 swaps tried, among them 1,171 BUFx4,
+       325 BUFx2 and 112 scan flops, the rest gates; 12 undone for setup, 1,936 kept)
      - -12.3 ps (TNS -0.16 ns)
      - -21.9 ps (TNS -0.77 ns)
      - 100
@@ -43,6 +43,12 @@ each path group, and the top has several (two clocks and the crossings' max-dela
 script now takes the least slack over them. A second run was stopped in its hold step, which
 counted slew violations over the whole top after every swap; it now checks the swapped cell's own
 nets.
+
+The hold step's slew guard, which counts the pins over the limit on each swapped cell's nets,
+read them through ``with_output_to_variable``, which returns an empty report for ``-net`` there:
+it could not undo a swap in this run (none was undone for slew). The whole top's count of pins
+over the limit stayed at 100 through the hold step, so no swap of this run added one; the guard
+now reads the report through a file, as the stage's other slew reader does.
 
 What is left is the clock tree's. The worst setup path (``reports/5_3_eco_timing.txt``) launches
 from ``tile_grant[23]_reg``, whose clock the balance padded with four BUFx4 (``clk_pad_204`` to

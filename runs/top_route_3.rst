@@ -115,15 +115,14 @@ reported:
 lock, size, design, structure, equivalence, RTL, bench, coverage, gate simulation (24 items),
 placement, crossings (7 items), mutants, grid, macros, parasitics and corners pass; slack,
 electrical, LVS and DRC open with the figures above, to the marker. Its constraint audit of mode
-``func`` at SS had then run for about two hours: it times each of the 6,236 ports in turn, once
-before and once after its own changes, at about 1.3 s a port; the first pass ended after 105
-minutes, the second had reached 1,763 ports about 65 minutes later when the run was stopped, and
-the audit of mode ``scan`` waited behind it. At those rates the audit of one mode takes about five
-hours and the two about ten,
-and the run (its main process held 14 GB) was stopped to free memory for the other runs, after the
-out-of-memory killer had taken three of them. This top's ``sdc``,
-``constrained``, ``exceptions``, ``clocks``, ``levels`` and ``record`` checks are not judged; they
-stand as 'tool:' rows in ``signoff/pending``. Routing and IR drop ran in a run of their own
+``func`` at SS began at 16:24 and times each of the 6,236 ports in turn, twice: at 16:54 it had
+timed 2,894 ports once, at 18:09 all 6,229 once and 485 a second time, and at 18:40, when the run
+was stopped, 1,763 a second time; mode ``scan`` had not begun. At those rates the audits take more
+than seven hours and the whole run more than nine. The run (its main process held 14 GB) was
+stopped to free memory for the other runs, after the out-of-memory killer had taken three of them.
+This top's ``sdc``,
+``constrained``, ``exceptions``, ``clocks``, ``levels`` and ``record`` checks are not judged: the
+first four stand as 'tool:' rows in ``signoff/pending``, the last two as rows of their own. Routing and IR drop ran in a run of their own
 (``--only routing,ir``), below.
 
 Routing and IR drop alone (``signoff run signoff/coal_top.toml --only routing,ir -j 4``, 88

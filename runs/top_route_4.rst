@@ -48,7 +48,9 @@ The first global route was taken by the out-of-memory killer during its hold rep
 other runs on the machine; it ran again with the others' memory freed. The tile's ECO stage ran
 again with the flow of commit eed07a0 (``vt_swap.tcl`` now in its hash) and gave a byte-identical
 database and views, so every stamp of this build, the tile's and the top's, matches that commit
-through the global route: the next step is the detailed route from ``5_1_grt.odb``.
+through the global route. The fix of ``vt_swap.tcl``'s slew guard made after this run changes the
+ECO stage's hash, so the tile's ECO stage runs again first (about 12 minutes; its swaps took no
+slew guard's undo on the tile). The next step is the detailed route from ``5_1_grt.odb``.
 
 The detailed route is the open step (about 4.5 hours on eight threads for top-route-3), and with it
 whether the edge mends clear the router's 206 violations and sign-off's 98 traced shorts at the

@@ -140,13 +140,21 @@ proc vt_slew_pins {} {
   set file $::reports/5_3_vt_slew.txt
   report_check_types -max_slew -violators -no_line_splits > $file
   set pins {}
+  set lines 0
   set channel [open $file]
   foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+    if {[string match {*(VIOLATED)*} $line]} {
+      incr lines
+      if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        lappend pins $pin
+      }
     }
   }
   close $channel
+  # A report line that the pattern does not read stops the stage rather than passing as no miss.
+  if {[llength $pins] != $lines} {
+    error "vt_swap: [expr {$lines - [llength $pins]}] of $lines slew report lines not read in $file"
+  }
   return [lsort -unique $pins]
 }
 proc vt_slew_count {} {
@@ -160,8 +168,14 @@ proc vt_slew_count_at {inst} {
     if {$net eq ""} {
       continue
     }
-    set text [sta::with_output_to_variable report {report_check_types -max_slew -violators -net $net}]
-    incr count [regexp -all {\(VIOLATED\)} $report]
+    # Through a file: with_output_to_variable gave an empty report for -net inside this procedure
+    # (net1995 of the tile read 0 pins over that way and 55 through a file), so in top-eco-1 this
+    # guard never undid a swap.
+    set file $::reports/5_3_vt_slew_net.txt
+    report_check_types -max_slew -violators -net $net > $file
+    set channel [open $file]
+    incr count [regexp -all {\(VIOLATED\)} [read $channel]]
+    close $channel
   }
   return $count
 }

@@ -47,8 +47,8 @@ detailed routing with the flow of 3f9bd75) is on a 225 um die with five bump row
 T6); its detailed route ended with 206 violations, every one a signal wire against a supply shape
 (design review T7), which sign-off's LVS traces as two shorts. Its second whole sign-off run reported
 every check but routing, IR drop, the constraint audits, the clock checks, levels and record, and was stopped
-after four hours in its audit of mode `func` at SS, which times each of the 6,236 ports in turn at
-about 1 to 2 s a port, twice (about ten hours for both modes, a 'tool:' row in `signoff/pending`).
+after four hours in its audit of mode `func` at SS, which times each of the 6,236 ports in turn, twice
+a mode (at the rates seen, more than seven hours for both modes; a 'tool:' row in `signoff/pending`).
 A run of routing and IR drop alone passes IR (1.38% on VDD, 1.21% on VSS, against 1.6%), and the
 own IR map puts every tile instance within 1.70% of 3%. Top-eco-1 is that routed top with the ECO's swaps over the
 tile of tile-eco-2: sign-off's slack check reads setup -16.9 ps at SS (33 endpoints, against -70.4
@@ -111,7 +111,7 @@ Open beyond the table: repair that adds cells on the routed database is still of
 about 45 minutes each); the threshold swaps leave the tile's one slow net and the top's misses that
 come from its clock tree; the top's supply faults at the south edge and on the links between tiles
 (design review T7); top-route-4, which has the new tree and the edge mends, is globally routed but
-not yet detail-routed; the top's whole sign-off run takes longer than ten hours, since its
+not yet detail-routed; the top's whole sign-off run takes more than nine hours, since its
 constraint audits time the 6,236 ports one at a time (a 'tool:' row in `signoff/pending`, with the
 own constraint check `make top-constraints` standing in); and the top's synthesized count, 114
 cells under its bar.

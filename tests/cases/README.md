@@ -13,3 +13,4 @@ check's make target runs it and must see the check fail with the named message.
 | `scan_enable_tied_low.v` | scan shift (`tile-scan-shift`) | a scan enable tied low |
 | `flat_timing_late_capture.sdc` | flat timing (`flat-timing`) | 600 ps of setup uncertainty |
 | `clock_skew_ideal_view/` (tile views at SS, TT and FF) | clock skew (`clock-skew`) | the tile's clock pin without insertion arcs, as written from an ideal clock |
+| `top_core_clock_only.sdc` | constraint check (`top-constraints`) | the top's core clock alone, so endpoints go unconstrained |
