@@ -83,8 +83,8 @@ Sign-off's worst setup path is not the ECO's: it starts at the input ``mem_ready
 budget sign-off counts from the clock's arrival at the port's registers (0.605 ns here, behind a
 slot gate and a balance pad), through two hold buffers that the ECO took to RVT
 (``hold31769``, ``hold27477``). The stage, timing the flow's SDC, read 4.6 ps more slack on that
-path than sign-off does, so its 3 ps setup margin let those swaps stand.
-Sign-off's worst setup path (``timing/func/SS/setup.rpt``, times in ns, lines kept)::
+path than sign-off does, so its 3 ps setup margin let those swaps stand. Hold matches to the
+tenth of a picosecond (-21.9 ps at FF). Sign-off's worst setup path (``timing/func/SS/setup.rpt``, times in ns, lines kept)::
 
           1    2.1303    0.0151    0.0291    0.4974 ^ clk_pad_100/Y (BUFx4_ASAP7_75t_L)
                                    0.3600    0.9646 v input external delay
@@ -94,8 +94,6 @@ Sign-off's worst setup path (``timing/func/SS/setup.rpt``, times in ns, lines ke
           1    0.6534    0.0114    0.0231    1.4052 ^ clk_pad_4/Y (BUFx4_ASAP7_75t_L)
                          0.0229    0.0011    1.4341 ^ accepted_count[15]_reg/CLK (SDFHx1_ASAP7_75t_L)
                                             -0.0169   slack (VIOLATED)
- Hold matches to the
-tenth of a picosecond (-21.9 ps at FF).
 
 Own checks on this database
 ---------------------------
