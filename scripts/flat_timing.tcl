@@ -192,24 +192,10 @@ foreach pin $clock_pins {
 }
 
 # Timed endpoints
-# OpenSTA lists an endpoint as unconstrained when its paths start at an input that has no input
-# delay, even where set_max_delay bounds them (the raw resets), and such an endpoint counts as timed
-# when a bound times the path from every input that reaches it. Both modes' constraints hold scan_en,
-# so the pins that it alone reaches (the scan flops' and clock gates' SE) are timed in neither mode
-# and are counted apart.
-proc bounded_from {port} {
-  set name [get_full_name $port]
-  if {![dict exists $::bounded_ends $name]} {
-    set ends {}
-    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-      if {[$end is_path_delay] && ![$end is_unconstrained]} {
-        dict set ends [get_full_name [$end pin]] 1
-      }
-    }
-    dict set ::bounded_ends $name $ends
-  }
-  return [dict get $::bounded_ends $name]
-}
+# An endpoint that set_max_delay bounds from every input that reaches it counts as timed. Both modes'
+# constraints hold scan_en, so the pins that it alone reaches (the scan flops' and clock gates' SE)
+# are timed in neither mode and are counted apart.
+source [file join [file dirname [file normalize [info script]]] .. flow lib path_bounds.tcl]
 
 set bounded_ends [dict create]
 set bounded 0

@@ -1,6 +1,10 @@
 # Constraint and supply checks on a placed or routed block, one mode a session
 
 source [file join [file dirname [info script]] open.tcl]
+# The ECO's threshold swaps leave RVT cells, whose Liberty goes before the database.
+foreach lib [kit_liberty R SS] {
+  read_liberty $lib
+}
 read_db $::env(CHECK_ODB)
 set mode $::env(CHECK_MODE)
 # CHECK_SDC replaces the mode's constraints, for the check's bad cases, whose reports are named
@@ -15,6 +19,20 @@ if {[info exists ::env(CHECK_SDC)]} {
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 set failures {}
+
+# Cells without a timing model
+# OpenSTA times through such a cell as through a black box, so its paths would pass unseen.
+set block [ord::get_db_block]
+set untimed_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE BLOCK} && [llength [get_lib_cells -quiet */[$master getName]]] == 0} {
+    dict incr untimed_masters [$master getName]
+  }
+}
+if {[dict size $untimed_masters]} {
+  lappend failures "cells without a timing model: $untimed_masters"
+}
 
 # Endpoints, clocks and loops
 # In shift OpenSTA passes no edge through a clock gate whose test enable is held high, so the
@@ -31,23 +49,8 @@ if {[file size $report] > 0} {
 }
 
 # Unconstrained endpoints
-# OpenSTA lists an endpoint as unconstrained when its paths start at an input that has no input
-# delay, even where set_max_delay bounds them (the raw resets). Sign-off counts the bound as a
-# constraint, so such an endpoint passes here when a bound times the path from every input that
-# reaches it.
-proc bounded_from {port} {
-  set name [get_full_name $port]
-  if {![dict exists $::bounded_ends $name]} {
-    set ends {}
-    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-      if {[$end is_path_delay] && ![$end is_unconstrained]} {
-        dict set ends [get_full_name [$end pin]] 1
-      }
-    }
-    dict set ::bounded_ends $name $ends
-  }
-  return [dict get $::bounded_ends $name]
-}
+# Sign-off counts a set_max_delay bound as a constraint, so an endpoint that only bounds reach passes.
+source [file join [file dirname [info script]] path_bounds.tcl]
 
 # Any arrival without a bound rules the endpoint out at once. This keeps a bad case with thousands
 # of unconstrained endpoints short.
@@ -132,7 +135,6 @@ if {$mode eq "func"} {
 }
 
 # Supply pins
-set block [ord::get_db_block]
 set floating 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
