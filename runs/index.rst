@@ -316,5 +316,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - not recorded
      - not recorded
      - :doc:`tile_route_4`
+   * - checks-3
+     - ``coal_top``
+     - own constraint check on top-eco-1 with RVT Liberty
+     - passes in mode func
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`checks_3`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.
