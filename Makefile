@@ -429,7 +429,7 @@ TOP_VIEW_MODELS := $(TOP_VIEWS)/coal_top_SS.lib $(TOP_VIEWS)/coal_top_TT.lib $(T
 .PHONY: handoff top-views
 
 # Top abstract and timing models, one corner a session, over the tile's model of the same corner
-$(TOP_VIEWS)/coal_top_%.lib: $(TOP_DB) $(TILE_VIEWS)/coal_tile_%.lib scripts/top_views.tcl flow/sdc/coal_top_func.sdc $(COMMON)
+$(TOP_VIEWS)/coal_top_%.lib: $(TOP_DB) $(TILE_VIEWS)/coal_tile_%.lib scripts/top_views.tcl flow/lib/timing_model.tcl flow/sdc/coal_top_func.sdc $(COMMON)
 	$(call run_stage,$(TOP),$(TOP_SETUP),top_views_$*,VIEW_CORNER=$* TOP_DB=$(TOP_DB) TOP_SDC=flow/sdc/coal_top_func.sdc VIEWS_DIR=$(TOP_VIEWS) $(TOP_RUN) $(OPENROAD) -threads $(VIEW_THREADS) scripts/top_views.tcl)
 
 $(TOP_VIEWS)/coal_top.lef: $(TOP_VIEWS)/coal_top_SS.lib

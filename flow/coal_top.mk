@@ -23,7 +23,7 @@ top-synth: $(TOP)/1_synth.v
 
 # Tile abstract and timing models from the routed tile, one corner a session
 # With several corners loaded, every model would get the slow corner's clock-to-output.
-$(TILE_VIEWS)/coal_tile_%.lib: $(TILE_DB) flow/coal_top/tile_views.tcl $(TILE_SDC) $(COMMON)
+$(TILE_VIEWS)/coal_tile_%.lib: $(TILE_DB) flow/coal_top/tile_views.tcl flow/lib/timing_model.tcl $(TILE_SDC) $(COMMON)
 	$(call run_stage,$(TOP),$(TOP_SETUP),tile_views_$*,VIEW_CORNER=$* TILE_DB=$(TILE_DB) TILE_SDC=$(TILE_SDC) VIEWS_DIR=$(TILE_VIEWS) $(TOP_RUN) $(OPENROAD) flow/coal_top/tile_views.tcl)
 
 $(TILE_VIEWS)/coal_tile.lef: $(TILE_VIEWS)/coal_tile_SS.lib

@@ -1,6 +1,8 @@
 # coal_top abstract LEF and Liberty timing model for one corner (openroad -exit)
 
-source [file join [file dirname [file normalize [info script]]] .. flow lib platform.tcl]
+set flow_lib [file join [file dirname [file normalize [info script]]] .. flow lib]
+source $flow_lib/platform.tcl
+source $flow_lib/timing_model.tcl
 
 set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
@@ -24,23 +26,21 @@ write_spef $views_dir/coal_top_$corner.spef
 read_spef $views_dir/coal_top_$corner.spef
 
 # Constraints without driving cells
-# write_timing_model counts a port's driving cell into every arc, as on the tile.
-set source [open $::env(TOP_SDC)]
-set text [read $source]
-close $source
 set view_sdc $views_dir/coal_top_views_$corner.sdc
-set sink [open $view_sdc w]
-foreach line [split $text \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $sink $line
-  }
-}
-close $sink
+write_view_sdc $::env(TOP_SDC) $view_sdc
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
 # Views
 write_abstract_lef -bloat_occupied_layers $views_dir/coal_top.lef
-write_timing_model -library_name coal_top_$corner -cell_name coal_top $views_dir/coal_top_$corner.lib
+set model_file $views_dir/coal_top_$corner.lib
+write_timing_model -library_name coal_top_$corner -cell_name coal_top $model_file
+
+# Early twins and derated checks
+set checks [measure_derated_checks]
+set arrivals [measure_early_arrivals $model_file]
+lassign [rewrite_timing_model $model_file $checks $arrivals] twins raised most_raised
 puts "top views for $corner: [llength [get_cells u_tile*]] tiles, parasitics extracted"
+puts [format "top views for %s: %d early arcs, %d check values raised to their derated margins (at most %.1f ps)" \
+        $corner $twins $raised $most_raised]
