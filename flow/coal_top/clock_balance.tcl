@@ -44,10 +44,19 @@ proc clock_groups {tile_delay} {
     }
     # Walk up the tree: a register behind a clock gate joins the gate's group, the others the
     # group of their leaf buffer.
-    set driver_cell [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $pin] \
-                                                    -filter "direction == output"] 0]]
+    set net [get_nets -of_objects $pin]
+    set driver_cell [get_cells -of_objects [lindex [get_pins -of_objects $net -filter "direction == output"] 0]]
     set input [lindex [get_pins -of_objects $driver_cell -filter "direction == input"] 0]
     set cell $driver_cell
+    # A register on a branch buffer that also drives other clock buffers or gates is its own group.
+    # Pads ahead of such a buffer delay its whole subtree: in a trial on tile-route-4's views, one
+    # reset register on a first-level branch took seven pads there and put 7 of its 8 leaves 150 to
+    # 170 ps late.
+    if {[branch_net $net]} {
+      dict lappend groups [get_full_name $pin] $arrival
+      dict lappend ::group_outputs [get_full_name $pin] {*}[get_pins -of_objects $register -filter "direction == output"]
+      continue
+    }
     for {set level 0} {$level < 8} {incr level} {
       if {[string match ICG* [get_property $cell ref_name]]} {
         set input [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
@@ -64,6 +73,23 @@ proc clock_groups {tile_delay} {
     dict lappend ::group_outputs [get_full_name $input] {*}[get_pins -of_objects $register -filter "direction == output"]
   }
   return $groups
+}
+
+# Whether a clock net drives other clock buffers, gates or tiles beside registers
+proc branch_net {net} {
+  set name [get_full_name $net]
+  if {![dict exists $::branch_nets $name]} {
+    set branch 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set ref [get_property [get_cells -of_objects $load] ref_name]
+      if {[regexp {^(BUF|ICG)} $ref] || $ref eq $::tile_master} {
+        set branch 1
+        break
+      }
+    }
+    dict set ::branch_nets $name $branch
+  }
+  return [dict get $::branch_nets $name]
 }
 
 # Worst setup slack of the paths that a group's registers launch
@@ -125,6 +151,7 @@ set pad_count 0
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set ::group_outputs [dict create]
+  set ::branch_nets [dict create]
   set groups [clock_groups $tile_delay]
   set means {}
   set all {}
@@ -191,6 +218,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 estimate_parasitics -placement
+set ::branch_nets [dict create]
 set all {}
 dict for {input arrivals} [clock_groups $tile_delay] {
   lappend all {*}$arrivals
