@@ -26,6 +26,14 @@ proc clock_clusters {sinks size span} {
             [clock_clusters [lrange $sorted $first end] $size $span]]
 }
 
+# Longer side of the box around a list of sinks (DBU)
+proc cluster_extent {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
 # One buffer of ours at the centre of a cluster, on the net that drove it; returns it as a sink
 proc clock_driver {net cluster name} {
   set block [ord::get_db_block]
@@ -89,6 +97,23 @@ proc gate_leaves {inst} {
     foreach cluster $clusters {
       lappend drivers [clock_driver $net $cluster clk_gate_branch_[incr ::gate_branch_count]]
     }
+  }
+  # Branches still wider apart than clock_gate_reach are paired under buffers of their own, level by
+  # level. A slot gate of input buffers 3 and 4 otherwise drove three or four branches across 105 to
+  # 125 um, at up to 110 ps of slew at SS (top-cts-6).
+  while {[llength $drivers] > 1 && [cluster_extent $drivers] > $::clock_gate_reach * $::dbu} {
+    set paired {}
+    foreach cluster [clock_clusters $drivers 2 $::clock_gate_reach] {
+      if {[llength $cluster] == 1} {
+        lappend paired [lindex $cluster 0]
+      } else {
+        lappend paired [clock_driver $net $cluster clk_gate_branch_[incr ::gate_branch_count]]
+      }
+    }
+    if {[llength $paired] >= [llength $drivers]} {
+      break
+    }
+    set drivers $paired
   }
   if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
     $inst swapMaster [[ord::get_db] findMaster $::clock_gate_cell]

@@ -102,7 +102,8 @@ set clock_cluster_diameter 20
 # A clock gate with at most clock_gate_own_max registers drives leaf buffers of our own, each for at
 # most clock_gate_leaf_size registers within clock_gate_leaf_span (um), through levels of branch
 # buffers where there are more than clock_gate_fanout leaves or they lie wider apart than
-# clock_gate_span (um). The gates take ICGx5, which has the ICGx2's clock pin load and setup time
+# clock_gate_span (um), and branches still more than clock_gate_reach apart are paired under
+# buffers of their own. The gates take ICGx5, which has the ICGx2's clock pin load and setup time
 # and drives the leaves' wires at about half the slew. The ICGx8DC's setup time is 35 ps longer.
 set clock_gate_cell ICGx5_ASAP7_75t_L
 set clock_gate_leaf_buffer BUFx12f_ASAP7_75t_L
@@ -110,6 +111,7 @@ set clock_gate_leaf_size 34
 set clock_gate_leaf_span 30.0
 set clock_gate_fanout 4
 set clock_gate_span 30.0
+set clock_gate_reach 60.0
 set clock_gate_own_max 300
 # Designed trunks (clock.tcl): BUFx16f at every level, a size that the tree builder's own list
 # leaves out, so that it takes the taps as roots and not as trees that it built itself. The tile
