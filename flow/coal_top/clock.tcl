@@ -34,8 +34,9 @@ proc cluster_extent {sinks} {
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
 }
 
-# One buffer of ours at the centre of a cluster, on the net that drove it; returns it as a sink
-proc clock_driver {net cluster name} {
+# One buffer of ours at the centre of a cluster, or where given, on the net that drove it; returns
+# it as a sink
+proc clock_driver {net cluster name {location {}}} {
   set block [ord::get_db_block]
   set x 0
   set y 0
@@ -45,6 +46,9 @@ proc clock_driver {net cluster name} {
   }
   set x [expr {$x / [llength $cluster]}]
   set y [expr {$y / [llength $cluster]}]
+  if {[llength $location] == 2} {
+    lassign $location x y
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_gate_leaf_buffer] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -114,6 +118,19 @@ proc gate_leaves {inst} {
       break
     }
     set drivers $paired
+  }
+  # Branches that no pairing brings within reach each get a buffer halfway to the middle of them
+  # all, so that every wire from the gate's middle is cut in two: paired alone, two branches of a
+  # slot gate still stood 92 to 103 um apart at up to 86.7 ps of slew at SS (top-cts-6, trial 3).
+  while {[llength $drivers] > 1 && [cluster_extent $drivers] > $::clock_gate_reach * $::dbu} {
+    set x [expr {[tcl::mathop::+ {*}[lmap driver $drivers {lindex $driver 0}]] / [llength $drivers]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap driver $drivers {lindex $driver 1}]] / [llength $drivers]}]
+    set halved {}
+    foreach driver $drivers {
+      set middle [list [expr {([lindex $driver 0] + $x) / 2}] [expr {([lindex $driver 1] + $y) / 2}]]
+      lappend halved [clock_driver $net [list $driver] clk_gate_branch_[incr ::gate_branch_count] $middle]
+    }
+    set drivers $halved
   }
   if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
     $inst swapMaster [[ord::get_db] findMaster $::clock_gate_cell]
