@@ -470,6 +470,26 @@ port's driver into every arc, and with the parasitics extracted from the routed 
 models are written over the tile's model of the same corner. The models cover mode ``func``; shift
 timing needs the netlists, the SPEF and the ``scan`` constraints.
 
+The model that the timer writes gives each output one arc from its clock, the late arrival, and
+leaves the derates out of its setup and hold values, while a level above derates the model's delay
+arcs but not its checks. Both levels' models are therefore rewritten after they are written
+(``flow/lib/timing_model.tcl``). Every clock-to-output and reset-to-output arc gets an early twin 1 ps
+under the measured early arrival, marked ``min_delay_flag`` and ``sdf_cond : "early"``, because
+OpenSTA keeps only the first of two arcs with the same pins and conditions. Every check value rises
+to its margin measured with the derates on and the clock uncertainty at zero, since the level above
+adds its own uncertainty. On tile-route-4 the tile's model holds 583 early arcs a corner. On
+top-eco-1 over those tile models the top's holds 1,486, with 18,976 check values raised by up to
+48.7 ps at SS, 34.5 ps at TT and 27.7 ps at FF. At FF the early arcs of five outputs of each kind
+(``mem_*``, ``rr_out_*``, ``reg_ack``) stand exactly 1 ps under the arrivals that the top's own
+session reports.
+
+Three properties of the models need care in a chip flow. The bound on each asynchronous reset
+(``set_max_delay -ignore_clock_latency 889`` on ``rst_n`` and ``reg_rst_n``) becomes setup and hold
+checks against the port's clock (``rst_n`` at FF: setup -307 ps, hold 296 ps), though the SDC only
+bounds the reset and times no hold on it, so the chip times the reset against a clock edge. The crossings between ``clk`` and ``reg_clk`` are not in the
+model, so every port is checked against one clock. The early twins copy the late arcs' output slews,
+which the chip then sees on hold paths as well.
+
 The constraints source the sign-off tool's helper for the mean clock arrival (``at_mean_arrival``),
 which sets each port budget against the reference register's clock pin. A chip flow without that
 helper must give the same reference itself.

@@ -327,5 +327,38 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - not recorded
      - not recorded
      - :doc:`checks_3`
+   * - top-cts-6
+     - ``coal_top``
+     - global route and repair, trials over tile-route-4's views
+     - -9.3 after repair (trial 2)
+     - -18.6
+     - -0.4 after repair (trial 2)
+     - 0
+     - not routed
+     - not recorded
+     - 97,553
+     - :doc:`top_cts_6`
+   * - handoff-1
+     - both
+     - ``make handoff`` from end to end on tile-route-4 and top-eco-1
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`handoff_1`
+   * - tile-route-5
+     - ``coal_tile``
+     - detailed route (in progress at this record)
+     - +10.40 at global route after repair
+     - 0
+     - +4.01 at global route after repair
+     - 0 at the global-route stage, 80 on the detailed-routing stage's fresh route
+     - 1,402 after iteration 2
+     - 45,021
+     - not recorded
+     - :doc:`tile_route_5`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

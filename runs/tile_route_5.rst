@@ -1,0 +1,53 @@
+Tile route 5: the wider pin clearance
+=====================================
+
+The tile built again from its floorplan with the pin clearance of 3a200b5 (0.12 um from the tile's
+own supply pins, 0.06 um before), so that the read-return links beside the tiles keep their space at
+the top. Synthesis and the scan swap matched their stamps and were not redone. The stages ran at
+eight threads on cores of their own, beside the top's trials.
+
+The pins moved little. On the south edge the 546 ingress pins stand 31 or 32 to each 5 um as
+before, and the least pitch between them went from 0.099 to 0.093 um.
+
+Detailed route's own global route
+---------------------------------
+
+The global-route stage ended with no overflow, as in tile-route-4, and at +10.40 / +4.01 ps after
+repair (tile-route-4: +10.02 / +4.04). The detailed-routing stage routes the repaired and
+legalized placement afresh, and that route left 80 units of overflow, where tile-route-4's left 3::
+
+   M3   238483   156985   65.83%   0 / 2 / 35
+   M5   288610    89891   31.15%   0 / 2 / 45
+   Global route before detailed routing: 80 units of overflow
+   Error: detail_route.tcl, 37 global route left 80 units of overflow (at most 20 go to the detailed router)
+
+Every one of the 75 congested cells lies in the ingress pin band at the south edge (y under 5.2 um),
+at both ends of the edge (x under 10 um and over 70 um), each cell one track over its capacity of 10
+to 18, five of them two over. The stage now passes up to 100 units, at most two in a cell, to the
+detailed router, which clears such overflow locally, and stops on more. A first rule of one a cell
+stopped the stage again on the five cells at two, which cost one more fresh route of 14 minutes.
+
+The cause is the density of the pin band: 546 pins on 86.4 um of edge and the ingress flops that
+they feed, at a utilization fixed by the outline. A band of lower placement density along the south
+edge was not tried.
+
+Detailed route
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - tile-route-4
+     - tile-route-5
+   * - 0
+     - 13,471
+     - 12,706
+   * - 1
+     - 1,806
+     - 2,019
+   * - 2
+     - 1,216
+     - 1,402
+
+The run continued after the last figure here; the runs table gives where it ended.

@@ -30,35 +30,38 @@ Status
 ------
 
 The design is not signed off, and release 1.0 is not made. The figures below come from the commits
-that each row names; the newest flow is at 3a200b5.
+that each row names; the newest flow is at 29071d2.
 
 The tile of tile-eco-2 (tile-route-3's wires with the ECO's threshold swaps, 6bf8715) passes 26
 sign-off checks, slack among them (setup +4.3 ps, hold +3.0 ps), and fails on one net's slew
 (`net1995`, 0.340 ns at FF). Tile-route-4 (406cfda) rebuilds it from placement with slew repaired
 20% under the limit at SS and FF, setup repaired to 10 ps, the ECO's swaps to 5 ps and a clock
-tree whose gates are clustered in eights within 20 um (run tile-cts-2), so that every pin of the
-tree can meet 60 ps. Its sign-off slack, electrical and clock checks pass on every
-item (setup +2.6 ps, hold +3.8 ps; the electrical check fails only on the pending row that no longer
-covers anything), and the own clock script passes at every corner (skew 43.6 ps, slew 54.7 ps at SS).
-Its whole sign-off run was not made, since the tile is to be built again from its floorplan for
-its wider pin clearance (runs/tile_route_4.rst).
+tree whose gates are clustered in eights within 20 um (run tile-cts-2). Its sign-off slack,
+electrical and clock checks pass on every item (setup +2.6 ps, hold +3.8 ps), and the own clock
+script passes at every corner (skew 43.6 ps, slew 54.7 ps at SS). Tile-route-5 builds the tile
+again from its floorplan with the wider pin clearance (0.12 um): global route +10.40 / +4.01 ps
+after repair, and its detailed route's fresh global route left 80 units of overflow in the ingress
+pin band, which the stage now passes to the router (runs/tile_route_5.rst). No whole sign-off run
+of the tile has been made since tile-eco-2.
 
 The top has routed runs only of its older floorplan and tree (top-route-3, and top-eco-1 with the
-swaps: setup -16.9 ps, hold -21.9 ps at FF, 206 router violations against supply shapes). Its new
-floorplan keeps every south and north pin and their paths clear of the grid's via landings
-(top-floorplan-1), and its new clock tree cuts the own registers' skew from 260.3 to 68.6 ps at SS
-before repair (top-cts-5); neither is routed yet. The links beside the tiles stay too close to the
-tile's own VDD pins until the tile is built again with its new pin clearance (0.12 um from
-3a200b5 on). Holding the input
-buffers over their tiles was tried and dropped (global route -295.9 ps against -58.1 ps).
+swaps: setup -16.9 ps, hold -21.9 ps at FF, 206 router violations against supply shapes). Trials of
+the current flow from floorplan to global route over tile-route-4's views (top-cts-6) found the
+clock balance padding ahead of branch buffers, which put whole subtrees up to 170 ps late; with
+that mended, global route ends with no overflow at setup -9.3 ps and hold -0.4 ps after repair, on
+the tiles' `in_valid` and `rr_in_valid` pins, whose budget windows the clock derates narrow. The
+tree's own skew now passes (59.5 ps at SS with the tiles' flops) and its slew does not (86.7 ps at
+a slot gate's branch). None of these trials is detail-routed. Holding the input buffers over their
+tiles was tried and dropped (global route -295.9 ps against -58.1 ps).
 
-The tile's timing view now carries an early twin of every clock-to-output arc and derated check
-values (tile-views-1): the old view read hold from the tiles 9.1 ps better than flat timing. Flat
-timing now times every register in mode scan, and the own constraint check counts a reset input
-bounded by `set_max_delay` as sign-off does (checks-2). Sign-off's constraint audits still cannot
-finish on the routed top: each of its 4,743 inputs takes 1.15 s a call, twice a mode, because each
-call visits all 35,180 endpoints; the time is the command's (top-audit-1, a 'tool:' row).
-`make handoff` builds and reads back every view of both levels, but has not yet run from end to end.
+Both levels' timing views now carry an early twin of every clock-to-output arc and derated check
+values, written by one shared rewrite (tile-views-1, and the top's views in handoff-1). Flat timing
+times every register in mode scan, and the own constraint check counts a reset input bounded by
+`set_max_delay` as sign-off does (checks-2) and reads the threshold swaps' RVT cells, which it had
+taken for black boxes (checks-3). Sign-off's constraint audits still cannot finish on the routed
+top: each of its 4,743 inputs takes 1.15 s a call, twice a mode, because each call visits all
+35,180 endpoints; the time is the command's (top-audit-1, a 'tool:' row). `make handoff` has run
+from end to end on the last routed databases, which are not signed off (handoff-1).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -84,13 +87,13 @@ call visits all 35,180 endpoints; the time is the command's (top-audit-1, a 'too
 | top cells | 78,000 planned (locked at RTL freeze, twice the corrected estimate of 39,000) | 38,886 synthesized (signoff `size` passes) | top-cts-1, 6ecc177 |
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
 | top placed setup slack (SS, ideal clocks) | not negative | +20.0 ps | top-route-2, 4905c85 |
-| top clock tree (own script, the tiles' flops counted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree | top-route-3: 247.6 ps at SS, 196.0 at TT, 163.0 at FF, slew 253.2 ps at TT at `clk_gate_leaf_114/A` (extracted). Top-route-4's tree on placement estimates: 260.3 ps at SS, slew 171.6 ps. The rebuilt tree (top-cts-5, trial t5, before repair): 68.6 ps at SS, 58.0 at TT, 51.5 at FF, slew 121.9 ps at SS (wide slot gates of input buffers 3 and 4), port registers within 34 ps of their mean at every corner: **open** | top-route-3, 3f9bd75; top-cts-5, fa82621 |
-| top slack after global routing (SS and FF, estimated) | not negative | top-route-4 (the new tree, grid and edges): -58.1 / -51.1 ps before repair, +0.01 / +4.0 ps after (1,414 hold buffers); earlier +0.3 / +4.0 ps after repair, -54.4 / -60.3 ps on the detailed-routing stage's fresh global route | top-route-4, eed07a0; top-route-2, 4905c85 |
+| top clock tree (own script, the tiles' flops counted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree | top-route-3: 247.6 ps at SS, 196.0 at TT, 163.0 at FF, slew 253.2 ps at TT at `clk_gate_leaf_114/A` (extracted). Top-route-4's tree on placement estimates: 260.3 ps at SS, slew 171.6 ps. The rebuilt tree (top-cts-5, trial t5, before repair): 68.6 ps at SS, 58.0 at TT, 51.5 at FF, slew 121.9 ps at SS (wide slot gates of input buffers 3 and 4), port registers within 34 ps of their mean at every corner. After the balance's mend and branch pairing, through repair (top-cts-6, trial 3): skew 59.5 ps at SS, 44.9 at TT, 40.4 at FF with the tiles' flops; slew 86.7 ps at SS at a slot gate's branch (55 pins over 60 ps): **open** | top-route-3, 3f9bd75; top-cts-5, fa82621; top-cts-6, 924544d |
+| top slack after global routing (SS and FF, estimated) | not negative | top-cts-6 trial 2 (the current flow over tile-route-4's views): -122.1 / -40.0 ps before repair, -9.3 / -0.4 ps after (4 setup endpoints at the tiles' `in_valid`, hold at `u_tile0/rr_in_valid`), 0 overflow: **open**. Top-route-4 (the new tree, grid and edges): -58.1 / -51.1 ps before repair, +0.01 / +4.0 ps after (1,414 hold buffers); earlier +0.3 / +4.0 ps after repair, -54.4 / -60.3 ps on the detailed-routing stage's fresh global route | top-cts-6, 6c31267; top-route-4, eed07a0; top-route-2, 4905c85 |
 | top routed setup and hold (sign-off, SS and FF, both modes) | not negative | top-eco-1: setup -16.9 ps at SS (33 of 33,628 endpoints, TNS -0.18 ns); hold -12.1 ps at SS (24), -8.3 at TT (9), -21.9 at FF (109); slew over 0.32 ns on 68 pins at SS, 73 at FF (worst 0.380 ns). Top-route-3 before the swaps: setup -70.4 ps (1,067 endpoints), hold -36.0 ps at FF (326): **open** | top-eco-1 sign-off (slack, electrical), 8af4219; top-route-3 sign-off, 3f9bd75 |
 | top switch strip | fits the port buses' tracks | 90.1 um against 67 um needed (five bump rows, design review T6) | top-route-2, 4905c85 |
 | top routing | no overflow, no router violations | global routing 0 overflow; detailed routing 206 violations after 20 iterations, all signal wires against supply shapes (design review T7); sign-off's routing check fails 11 of 15 items, among them 98 traced shorts of VSS to north pins under core straps: **open**. The west, north and south edges are mended in the floorplan (top-floorplan-1), not yet routed; the links beside the tiles need the tile's pins moved | top-route-3, 3f9bd75; sign-off `--only routing,ir`, 8af4219; top-floorplan-1, 43f7ecc |
 | top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | new floorplan: south pins least 0.125 um and their paths 0.106 um, north 0.118 um, none at west or east within 0.5 um; 28 tile pins on the links at 0.058 um against 0.072 um (the tile's own pins): **open**. The bad case fails as it must | top-floorplan-1, 43f7ecc |
-| top constraints (own stand-in for sign-off's audits, `make top-constraints`) | no unconstrained endpoint but those a set_max_delay bounds, no constraint that matches nothing | func and scan pass on top-route-3's final database (two reset synchronizer stages bounded by set_max_delay alone); both bad cases fail as they must | checks-2, e5988ad |
+| top constraints (own stand-in for sign-off's audits, `make top-constraints`) | no unconstrained endpoint but those a set_max_delay bounds, no constraint that matches nothing | func and scan pass on top-route-3's final database (two reset synchronizer stages bounded by set_max_delay alone); func passes on top-eco-1 with the RVT cells' Liberty read, and fails on any cell without a timing model; both bad cases fail as they must | checks-2, e5988ad; checks-3, 27fd940 |
 | scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops (143 s, on tile-eco-2's netlist with its RVT cells); top: 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
 | four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
 | SLVT share (own script) | at most 25% | tile 77 of 44,489 routed (0.17%; 38 before the swaps); top 1,402 of 60,391 (2.32%; 165 before the swaps) | tile-eco-2, top-eco-1 (`scripts/slvt_share.tcl` on their final databases), 8af4219 |
@@ -99,13 +102,11 @@ call visits all 35,180 endpoints; the time is the command's (top-audit-1, a 'too
 | DRC, LVS, top | no class beyond a stock block's | DRC (deck on 332 of 1,656 windows): 64,348 V6 spacing markers in the grid's M6 to M7 via arrays, 94 M5 bends at the north edge, 36 spacing and bend markers at the west and south edges (T7): **open**; LVS: two supply shorts, VSS to `mem_addr` pins and VDD to `rr_in_data` pins (design review T7): **open**; both the same in a second whole run. The grid's cut pitch and the west and north edges are mended from top-route-4 on, which is not yet routed | top-route-3 sign-off, 3f9bd75, and again with 677248b's configuration |
 
 Open beyond the table: repair that adds cells on the routed database is still off at both levels
-(on the tile a trial had 807 violations after three passes of about 45 minutes each); the tile's
-pin clearance at the read-return links (0.058 um to its own M6 VDD pins, against 0.072 um), set to
-0.12 um in the tile's floorplan from 3a200b5 on and taking effect at the next tile build; the top's rebuilt tree has not been through repair (enable setup -255 ps
-before repair, about 3,600 ingress hold misses of at most 15.3 ps at FF); the top's new global-route
-layer adjustments (M2's long runs down 61% at global route, top-floorplan-1) are not yet judged on
-timing or on the detailed route's time; IR drop is not
-yet measured on the new grid; `make handoff` and a clean `make signoff` have not run from end to end.
+(on the tile a trial had 807 violations after three passes of about 45 minutes each); the tile
+with the wider pin clearance (tile-route-5) has no whole sign-off run and no views yet, so the top
+has not been built over it; the top's current flow is not detail-routed, and its new layer
+adjustments are not yet judged on the detailed route's time; IR drop is not yet measured on the
+new grid; a clean `make signoff` has not run from end to end.
 
 Run time
 --------
@@ -119,11 +120,12 @@ top-route-3, top-route-4 and top-eco-1). A whole `make signoff` from a clean che
 | scan swap, floorplan | 22 s | 554 s (floorplan and grid) |
 | global placement, scan stitching | 355 s | 723 s |
 | repair and detailed placement | 74 s | 160 s |
-| clock tree and repair | 248 s | 901 s (the rebuilt tree alone about 26 minutes on four threads) |
-| global route and repair | 592 to 1,269 s | 2,298 s |
+| clock tree and repair | 248 s | 2,298 to 2,862 s at seven threads (top-cts-6) |
+| global route and repair | 592 to 1,269 s | 3,545 s (top-cts-6, trial 2) |
 | detailed route | 2 h 19 min (tile-route-3) | 4 h 27 min (top-route-3), 32 GB |
 | ECO stage | 643 s | 1,130 s (top-eco-1) |
-| tile timing views, one a corner | | about 100 s each, and about eight minutes more with the rewritten model (tile-views-1) |
+| timing views, one a corner | 153 s at four threads with the shared rewrite | 710 to 797 s at three threads (handoff-1) |
+| hand-off read-backs and bad cases | | about 15 minutes (handoff-1) |
 | whole `signoff run` | 47 minutes | more than nine hours (the constraint audits), so run with `--only` |
 | flat timing, four runs and two bad cases | | about 2.5 hours, about 8 GB each |
 | scan shift simulation | 143 s | 2,062 s |
