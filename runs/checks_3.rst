@@ -42,3 +42,29 @@ Both on top-eco-1's final database with tile-route-4's views, mode func, one thr
 
 The tile's check on its stitched database still passes (0 endpoints bounded alone, 18 s). Mode scan
 and the two SDC bad cases were not run again on top-eco-1.
+
+Flat timing: drivers without parasitics
+---------------------------------------
+
+The flat session had reported 4,802 drivers without parasitics, about 600 a tile, unexplained. They
+are the outputs of the clock tree's dummy loads (``clkload*``, 592 in each tile and 66 in the top),
+which the tree builder leaves unconnected: in both DEFs no net holds a ``clkload`` output, and
+neither SPEF names one. Every driven net of both netlists has its D_NET in its own SPEF (44,749 in
+the tile, 69,681 in the top), and on the tile's port nets OpenSTA adds the top's wire and the tile's
+together (``u_tile0/csr_addr[0]``: 0.35 fF from the top and 7.09 fF from the tile). The flat figures
+were therefore not optimistic for this reason. On a small two-level case, reading the tile's SPEF
+before the top's dropped the tile's side of every port net, so the top's is read first, and the
+script now says why.
+
+``scripts/flat_timing.tcl`` now reads OpenSTA's annotation report strictly (an unread line or a count
+that disagrees with the names fails). A driver pin with no net passes and is named in the report;
+any other driver without parasitics, or with a load missing from them, fails the run before timing.
+A copy that skips one tile's SPEF (by hand, not kept) fails with::
+
+   FAIL flat_timing func FF: 43321 drivers without parasitics and 1428 with a load missing from them,
+   besides 4802 open outputs (first u_tile3/_35196_/Y, ...)
+
+The script at FF in mode func on tile-eco-2's and top-eco-1's sign-off outputs (2,207 s, 8.4 GB)
+writes the same slack table, line for line, as before: hold -30.7 ps tiles to top, -21.9 ps inside
+the top, -1.9 ps top to tiles. Coupling between the levels is not modelled, since each level was
+extracted alone, and the three corners' SPEFs come from one extraction.

@@ -65,6 +65,9 @@ set tiles [get_cells u_tile*]
 if {[llength $tiles] != 8} {
   finish FAIL "$label: [llength $tiles] tile instances linked, 8 expected"
 }
+
+# The top's SPEF must be read first. OpenSTA joins a tile's port net to the top net on the tile pin,
+# and a top D_NET read afterwards would replace the joined network and drop the tile's side of it.
 read_spef $top_spef
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] $tile_spef
@@ -73,6 +76,66 @@ set ::clock_tree_built 1
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/sdc/coal_top_$mode.sdc"}]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Parasitic annotation
+# The clock tree's dummy loads (clkload*) leave their output open. A driver pin with no net has no
+# wire in either SPEF and no fanout to time, so it is counted and named in the report but passes.
+# Any other driver without parasitics, or with a load missing from its parasitics, fails the run
+# before timing, because its net would be timed as a lumped zero wire.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] \n]
+set found [dict create]
+set section ""
+set open_outputs {}
+set unannotated {}
+set partial {}
+foreach line $annotation {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    set section $kind
+    dict set found $kind $count
+  } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && [$pin is_leaf] && [$pin net] eq "NULL"} {
+      lappend open_outputs $name
+    } else {
+      lappend unannotated $name
+    }
+  } elseif {$section eq "partially unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend partial $name
+  } elseif {$section eq "partially unannotated" && [regexp {^  \S+$} $line]} {
+    continue
+  } elseif {$line ne ""} {
+    finish FAIL "$label: unread annotation line '$line'"
+  }
+}
+if {[dict size $found] != 2
+    || [dict get $found unannotated] != [llength $open_outputs] + [llength $unannotated]
+    || [dict get $found "partially unannotated"] != [llength $partial]} {
+  finish FAIL "$label: annotation report does not match its own counts"
+}
+
+set channel [open $report w]
+puts $channel "Flat timing of coal_top, mode $mode, corner $corner"
+puts $channel "netlists $top_netlist $tile_netlist"
+puts $channel "parasitics $top_spef $tile_spef"
+puts $channel "drivers without parasitics [expr {[llength $open_outputs] + [llength $unannotated]}],\
+  open outputs (no net) among them [llength $open_outputs]; drivers with a load missing from their\
+  parasitics [llength $partial]"
+if {[llength $unannotated] || [llength $partial]} {
+  foreach name $unannotated {
+    puts $channel "no parasitics $name"
+  }
+  foreach name $partial {
+    puts $channel "load missing $name"
+  }
+  close $channel
+  set names [lrange [concat $unannotated $partial] 0 4]
+  finish FAIL "$label: [llength $unannotated] drivers without parasitics and [llength $partial] with a\
+    load missing from them, besides [llength $open_outputs] open outputs (first [join $names {, }];\
+    see $report)"
+}
+puts "$label: drivers without parasitics [llength $open_outputs], every one an open output"
 
 # Test control
 # With scan_en held high, as in shift, OpenSTA passes only the falling clock edge through the kit's
@@ -116,10 +179,6 @@ proc worst {side from to} {
   return [format %.1f [expr {$least * 1e12}]]
 }
 
-set channel [open $report w]
-puts $channel "Flat timing of coal_top, mode $mode, corner $corner"
-puts $channel "netlists $top_netlist $tile_netlist"
-puts $channel "parasitics $top_spef $tile_spef"
 puts $channel [format "%-28s %12s %12s" class "setup (ps)" "hold (ps)"]
 set failed {}
 set rows {}
@@ -261,6 +320,9 @@ foreach name [dict keys $unclocked] {
 }
 foreach name $untimed {
   puts $channel "untimed $name"
+}
+foreach name $open_outputs {
+  puts $channel "open output $name"
 }
 puts "$label: register clock pins [llength $clock_pins], unclocked [dict size $unclocked];\
   endpoints bounded by set_max_delay alone $bounded, reached from scan_en alone $scan_enable, untimed [llength $untimed]"

@@ -97,7 +97,7 @@ from end to end on the last routed databases, which are not signed off (handoff-
 | scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops (143 s, on tile-eco-2's netlist with its RVT cells); top: 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
 | four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
 | SLVT share (own script) | at most 25% | tile 77 of 44,489 routed (0.17%; 38 before the swaps); top 1,402 of 60,391 (2.32%; 165 before the swaps) | tile-eco-2, top-eco-1 (`scripts/slvt_share.tcl` on their final databases), 8af4219 |
-| flat timing across the hierarchy (own script, SS and FF, both modes) | slack not negative | top-eco-1 with tile-eco-2: func SS setup -11.5 ps inside the top, +4.9 ps inside each tile; hold -24.9 ps from the tiles to the top. func FF hold -30.7 ps tiles to top, -21.9 ps inside the top, -1.9 ps top to tiles, +3.0 ps inside each tile. Mode scan now times every register (64,318 clock pins, `scan_en` free): SS hold -24.9 ps and FF hold -30.7 ps tiles to top, the same paths as func. The tile's view had read hold from the tiles 9.1 ps better than flat at FF (one late clock-to-output arc); the mended view reads within 0.56 ps, and 1 ps under. Both bad cases fail as they must: **open** | script of b768da3 (func) and e5988ad (scan); tile-views-1, 33b234c |
+| flat timing across the hierarchy (own script, SS and FF, both modes) | slack not negative | top-eco-1 with tile-eco-2: func SS setup -11.5 ps inside the top, +4.9 ps inside each tile; hold -24.9 ps from the tiles to the top. func FF hold -30.7 ps tiles to top, -21.9 ps inside the top, -1.9 ps top to tiles, +3.0 ps inside each tile. Mode scan now times every register (64,318 clock pins, `scan_en` free): SS hold -24.9 ps and FF hold -30.7 ps tiles to top, the same paths as func. The tile's view had read hold from the tiles 9.1 ps better than flat at FF (one late clock-to-output arc); the mended view reads within 0.56 ps, and 1 ps under. Every driver but the clock tree's 4,802 open dummy-load outputs is annotated, and the script fails on any other (checks-3, the same table at FF). Both bad cases fail as they must: **open** | script of b768da3 (func) and e5988ad (scan); tile-views-1, 33b234c |
 | static IR drop, each tile instance (own map: the top's drop at the instance's pins plus the tile's own, at 1.25 times the workload's power) | 3% of 0.7 V (21.0 mV) on each rail | worst 11.89 mV (1.70%) on VSS at `u_tile0`, 10.88 mV on VDD at `u_tile7`; the top's own drop in sign-off 1.38% on VDD (9.69 mV) and 1.21% on VSS, 298 mW | top-route-3 sign-off (`--only routing,ir`) with tile-route-3's, 8af4219 |
 | DRC, LVS, top | no class beyond a stock block's | DRC (deck on 332 of 1,656 windows): 64,348 V6 spacing markers in the grid's M6 to M7 via arrays, 94 M5 bends at the north edge, 36 spacing and bend markers at the west and south edges (T7): **open**; LVS: two supply shorts, VSS to `mem_addr` pins and VDD to `rr_in_data` pins (design review T7): **open**; both the same in a second whole run. The grid's cut pitch and the west and north edges are mended from top-route-4 on, which is not yet routed | top-route-3 sign-off, 3f9bd75, and again with 677248b's configuration |
 
