@@ -351,12 +351,12 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - :doc:`handoff_1`
    * - tile-route-5
      - ``coal_tile``
-     - detailed route (in progress at this record)
-     - +10.40 at global route after repair
+     - GDS
+     - +10.9 after the ECO's swaps
      - 0
-     - +4.01 at global route after repair
+     - +4.8 after the ECO's swaps
      - 0 at the global-route stage, 80 on the detailed-routing stage's fresh route
-     - 1,402 after iteration 2
+     - 0 (router), 32 pins over the slew limit on one net
      - 45,021
      - not recorded
      - :doc:`tile_route_5`

@@ -49,5 +49,37 @@ Detailed route
    * - 2
      - 1,216
      - 1,402
+   * - 3
+     - 30
+     - 47
+   * - end
+     - 0 after 20 iterations, 3 h 18 min
+     - 0 after 7 iterations (5 violations through two of them, on M2 to M4), 2 h 49 min with the
+       fresh global route
 
-The run continued after the last figure here; the runs table gives where it ended.
+ECO and the one net over the slew limit
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage (extracted wires)
+     - tile-route-4
+     - tile-route-5
+   * - before the swaps: setup at SS, hold at FF
+     - -11.7 / -5.7 ps
+     - -17.3 / -2.7 ps
+   * - after the swaps
+     - +2.6 / +3.3 ps
+     - +10.9 / +4.8 ps
+   * - pins over the 0.32 ns slew limit
+     - 0
+     - 32, all loads of ``net1551``, worst 0.348 ns
+
+``net1551`` is driven by ``place1551`` (BUFx10, SLVT) and has 70 loads over a box of 36.3 by 7.9 um.
+It left placement repair 20% under the limit and its routed wire put it 8.6% over, the same class
+of fault as tile-eco-2's ``net1995``. The threshold swaps keep each cell's footprint and cannot
+mend it. Repair that adds cells on the routed database, which the specification's ECO allows, is
+still off, so the tile of this run fails sign-off's electrical check on this net.
+
+Not run in this record: the whole sign-off run, and the top over this tile.

@@ -92,10 +92,50 @@ branches spread 105 to 125 um, since the branches stop when they can no longer b
 Branches still more than 60 um apart are now paired under buffers of their own, level by level
 (``clock_gate_reach``, ``flow/coal_top/clock.tcl``).
 
+Trial 3: branches paired
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial 2
+     - trial 3
+   * - branch buffers of the gates, pad buffers
+     - 582, 1,354
+     - 625, 1,334
+   * - registers' arrivals at SS after the balance (min, median, max, ps)
+     - 619.9, 664.1, 691.7
+     - 634.3, 665.4, 687.2
+   * - own clock script after the tree stage's repair: skew SS / TT / FF with the tiles' flops (ps)
+     - 65.5 / 57.4 / 52.8
+     - 59.5 / 44.9 / 40.4
+   * - slew SS / TT / FF (ps), tree pins over 60 ps at SS
+     - 110.1 / 94.2 / 88.7, 124
+     - 86.7 / 80.9 / 83.3, 55
+   * - setup after the tree stage's repair, hold buffers, hold after (ps)
+     - +0.6, 7,391, -10.6
+     - +0.6, 7,410, -10.8
+   * - global route before repair: setup, TNS, hold (ps)
+     - -122.1, -62,356, -40.0
+     - -115.8, -70,901, -74.0
+   * - global route after setup repair (ps, endpoints)
+     - -9.3 (4)
+     - -8.2 (3, the tiles' ``in_valid``)
+
+Skew now passes at every corner. Pairing left 42 of the slot gates' branch inputs over 60 ps: when
+two branches stood more than 60 um apart, no pair formed, and the gate drove both across 92 to
+103 um. Such branches now each get a buffer halfway to the middle of them all (``29071d2``); on this
+placement the widest net of a gate or branch is then 59.8 um, against 103.9, and in trial 3 no gate
+net up to 79 um read over 60 ps. The other 13 pins over 60 ps are the builder's branches of strip 3
+(up to 72.4 ps) and the end taps' roots (81.0 ps). Trial 3's hold repair at global route had 5,177
+endpoints to mend, against trial 2's 1,735, and had not ended when this record was written.
+
 Open
 ----
 
 - The ``in_valid`` setup and ``rr_in_valid`` hold window at the tiles' pins, against the clock
   derates apart between the budget's reference and the tiles' clock pins.
 - The builder's branches of strip 3 and the end taps' roots over 60 ps.
+- The hold at global route of trial 3, and the halfway buffers of ``29071d2`` on a whole tree stage.
 - Not run: detailed route, the tile of its next build, TT, mode scan, sign-off.

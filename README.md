@@ -41,7 +41,9 @@ electrical and clock checks pass on every item (setup +2.6 ps, hold +3.8 ps), an
 script passes at every corner (skew 43.6 ps, slew 54.7 ps at SS). Tile-route-5 builds the tile
 again from its floorplan with the wider pin clearance (0.12 um): global route +10.40 / +4.01 ps
 after repair, and its detailed route's fresh global route left 80 units of overflow in the ingress
-pin band, which the stage now passes to the router (runs/tile_route_5.rst). No whole sign-off run
+pin band, which the stage now passes to the router. It routed with no violations and reads +10.9 /
++4.8 ps after the ECO's swaps, but one net (`net1551`, 70 loads) stands at 0.348 ns against the
+0.32 ns slew limit, the fault of `net1995` again (runs/tile_route_5.rst). No whole sign-off run
 of the tile has been made since tile-eco-2.
 
 The top has routed runs only of its older floorplan and tree (top-route-3, and top-eco-1 with the
