@@ -82,4 +82,16 @@ of fault as tile-eco-2's ``net1995``. The threshold swaps keep each cell's footp
 mend it. Repair that adds cells on the routed database, which the specification's ECO allows, is
 still off, so the tile of this run fails sign-off's electrical check on this net.
 
+Sign-off with ``--only slack,electrical,clocks`` on this tile::
+
+   PASS  slack        30 of 30 items passed
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/TT: 21 pins over; worst _51824_/B 0.3265 ns (at most 0.32)
+         fail slew/func/FF: 32 pins over; worst _51824_/B 0.3476 ns (at most 0.32)
+         (the same in mode scan)
+
+Setup is +10.9 ps at SS and hold +4.8 ps at FF in mode func. The views were written with the
+shared rewrite: 583 early arcs a corner, 3,400 check values raised, at most 24.1 ps at SS, 17.5 at
+TT and 13.9 at FF.
+
 Not run in this record: the whole sign-off run, and the top over this tile.
