@@ -94,4 +94,9 @@ Setup is +10.9 ps at SS and hold +4.8 ps at FF in mode func. The views were writ
 shared rewrite: 583 early arcs a corner, 3,400 check values raised, at most 24.1 ps at SS, 17.5 at
 TT and 13.9 at FF.
 
-Not run in this record: the whole sign-off run, and the top over this tile.
+The project's clock script passes at every corner: skew 50.3 / 38.8 / 32.8 ps and slew
+58.7 / 51.2 / 48.7 ps at SS / TT / FF, the worst at ``u_ingress.g_lane[0].skid_word[67]_reg/CLK``
+(tile-route-4: 43.6 ps of skew and 54.7 ps of slew at SS).
+
+Not run in this record: the whole sign-off run, and the top over this tile. Sign-off's clocks check
+was still running when the record was written.

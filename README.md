@@ -78,7 +78,7 @@ from end to end on the last routed databases, which are not signed off (handoff-
 | tile routed setup and hold (SS and FF, both modes) | not negative | tile-route-5: setup +10.9 ps at SS, hold +4.8 ps at FF (the wider pin clearance); tile-route-4: setup +2.6 ps at SS, hold +3.8 ps at FF (before the swaps -11.7 and -5.7 ps); tile-eco-2: +4.3 and +3.0 ps | tile-route-5 sign-off `--only slack,electrical,clocks`, bf89235; tile-route-4 sign-off, 406cfda; tile-eco-2 sign-off, 6bf8715 |
 | tile slew (Liberty limit) | at most 0.32 ns | tile-route-5: `net1551` (70 loads) over on 32 pins at FF and 21 at TT, 0.348 ns: **open**; tile-route-4: every slew, capacitance and fanout item passes (repair 20% under the limit at SS and FF); tile-eco-2 had `net1995` over on 6 pins at SS and 55 at FF (0.3404 ns) | tile-route-5 sign-off, bf89235; tile-route-4 sign-off, 406cfda; tile-eco-2 sign-off, 6bf8715 |
 | tile clock tree (sign-off) | | skew 37.9 ps, slew 39.0 ps, insertion 231 ps at SS | tile-route-3 sign-off, 41c0997 |
-| tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | tile-route-4 (gates clustered in eights within 20 um): skew 43.6 ps at SS, 33.4 at TT, 29.1 at FF; slew 54.7 ps at SS, 42.2 at TT, 36.6 at FF, at the root buffer's input: passes. Tile-eco-2 had 92.6 ps at SS at a leaf buffer's input | tile-route-4, 406cfda; tile-eco-2, 1d663d3 |
+| tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | tile-route-5: skew 50.3 ps at SS, 38.8 at TT, 32.8 at FF; slew 58.7 ps at SS at a register's clock pin: passes. Tile-route-4 (gates clustered in eights within 20 um): skew 43.6 ps at SS, 33.4 at TT, 29.1 at FF; slew 54.7 ps at SS, 42.2 at TT, 36.6 at FF, at the root buffer's input: passes. Tile-eco-2 had 92.6 ps at SS at a leaf buffer's input | tile-route-5, bf89235; tile-route-4, 406cfda; tile-eco-2, 1d663d3 |
 | tile static IR drop | at most 0.8% | 0.42% on VSS, 0.36% on VDD | tile-route-3 sign-off, 41c0997 |
 | tile power (TT, workload activity) | | 32.4 mW | tile-route-3 sign-off, 41c0997 |
 | tile routing, DRC, LVS | no class beyond a stock block's | pass (router 0 violations; the deck ran on 36 of 117 windows, sign-off's sampling) | tile-route-3 sign-off, 41c0997 |
