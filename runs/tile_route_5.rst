@@ -98,5 +98,7 @@ The project's clock script passes at every corner: skew 50.3 / 38.8 / 32.8 ps an
 58.7 / 51.2 / 48.7 ps at SS / TT / FF, the worst at ``u_ingress.g_lane[0].skid_word[67]_reg/CLK``
 (tile-route-4: 43.6 ps of skew and 54.7 ps of slew at SS).
 
-Not run in this record: the whole sign-off run, and the top over this tile. Sign-off's clocks check
-was still running when the record was written.
+Sign-off's clocks check passes 10 of 10 items (1,300 s), and the run ends ``SIGNOFF FAIL coal_tile``
+on the electrical check alone.
+
+Not run in this record: the whole sign-off run, and the top over this tile.

@@ -75,7 +75,7 @@ from end to end on the last routed databases, which are not signed off (handoff-
 | coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | signoff coverage (clean clone), 6ecc177; tile again in tile-route-3's sign-off |
 | mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 28 and 18 | signoff mutants (clean clone), 6ecc177 |
 | tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +2.3 ps | tile-route-1, 5e9a95f |
-| tile routed setup and hold (SS and FF, both modes) | not negative | tile-route-5: setup +10.9 ps at SS, hold +4.8 ps at FF (the wider pin clearance); tile-route-4: setup +2.6 ps at SS, hold +3.8 ps at FF (before the swaps -11.7 and -5.7 ps); tile-eco-2: +4.3 and +3.0 ps | tile-route-5 sign-off `--only slack,electrical,clocks`, bf89235; tile-route-4 sign-off, 406cfda; tile-eco-2 sign-off, 6bf8715 |
+| tile routed setup and hold (SS and FF, both modes) | not negative | tile-route-5: setup +10.9 ps at SS, hold +4.8 ps at FF (the wider pin clearance); tile-route-4: setup +2.6 ps at SS, hold +3.8 ps at FF (before the swaps -11.7 and -5.7 ps); tile-eco-2: +4.3 and +3.0 ps | tile-route-5 sign-off `--only slack,electrical,clocks` (clocks 10/10), bf89235; tile-route-4 sign-off, 406cfda; tile-eco-2 sign-off, 6bf8715 |
 | tile slew (Liberty limit) | at most 0.32 ns | tile-route-5: `net1551` (70 loads) over on 32 pins at FF and 21 at TT, 0.348 ns: **open**; tile-route-4: every slew, capacitance and fanout item passes (repair 20% under the limit at SS and FF); tile-eco-2 had `net1995` over on 6 pins at SS and 55 at FF (0.3404 ns) | tile-route-5 sign-off, bf89235; tile-route-4 sign-off, 406cfda; tile-eco-2 sign-off, 6bf8715 |
 | tile clock tree (sign-off) | | skew 37.9 ps, slew 39.0 ps, insertion 231 ps at SS | tile-route-3 sign-off, 41c0997 |
 | tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | tile-route-5: skew 50.3 ps at SS, 38.8 at TT, 32.8 at FF; slew 58.7 ps at SS at a register's clock pin: passes. Tile-route-4 (gates clustered in eights within 20 um): skew 43.6 ps at SS, 33.4 at TT, 29.1 at FF; slew 54.7 ps at SS, 42.2 at TT, 36.6 at FF, at the root buffer's input: passes. Tile-eco-2 had 92.6 ps at SS at a leaf buffer's input | tile-route-5, bf89235; tile-route-4, 406cfda; tile-eco-2, 1d663d3 |
