@@ -125,9 +125,9 @@ Trial 3: branches paired
 
 Skew now passes at every corner. Pairing left 42 of the slot gates' branch inputs over 60 ps: when
 two branches stood more than 60 um apart, no pair formed, and the gate drove both across 92 to
-103 um. Such branches now each get a buffer halfway to the middle of them all (``29071d2``); on this
-placement the widest net of a gate or branch is then 59.8 um, against 103.9, and in trial 3 no gate
-net up to 79 um read over 60 ps. The other 13 pins over 60 ps are the builder's branches of strip 3
+103 um. Such branches now each get a buffer halfway to the middle of them all (``29071d2``), not yet run through a tree stage; on this
+placement the widest net of a gate or branch is then 59.8 um, against 103.9, and in trial 3 every gate net
+under 79 um read under 60 ps (one of 79 um read 61.4 ps). The other 13 pins over 60 ps are the builder's branches of strip 3
 (up to 72.4 ps) and the end taps' roots (81.0 ps). Trial 3's hold repair at global route had 5,177
 endpoints to mend, against trial 2's 1,735, and had not ended when this record was written.
 

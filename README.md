@@ -41,7 +41,7 @@ electrical and clock checks pass on every item (setup +2.6 ps, hold +3.8 ps), an
 script passes at every corner (skew 43.6 ps, slew 54.7 ps at SS). Tile-route-5 builds the tile
 again from its floorplan with the wider pin clearance (0.12 um): global route +10.40 / +4.01 ps
 after repair, and its detailed route's fresh global route left 80 units of overflow in the ingress
-pin band, which the stage now passes to the router. It routed with no violations and reads +10.9 /
+pin band, which the stage now passes to the router (its limit went from 20 units to 100, two a cell). It routed with no violations and reads +10.9 /
 +4.8 ps after the ECO's swaps, but one net (`net1551`, 70 loads) stands at 0.348 ns against the
 0.32 ns slew limit, the fault of `net1995` again (runs/tile_route_5.rst). No whole sign-off run
 of the tile has been made since tile-eco-2.
@@ -50,10 +50,12 @@ The top has routed runs only of its older floorplan and tree (top-route-3, and t
 swaps: setup -16.9 ps, hold -21.9 ps at FF, 206 router violations against supply shapes). Trials of
 the current flow from floorplan to global route over tile-route-4's views (top-cts-6) found the
 clock balance padding ahead of branch buffers, which put whole subtrees up to 170 ps late; with
-that mended, global route ends with no overflow at setup -9.3 ps and hold -0.4 ps after repair, on
-the tiles' `in_valid` and `rr_in_valid` pins, whose budget windows the clock derates narrow. The
-tree's own skew now passes (59.5 ps at SS with the tiles' flops) and its slew does not (86.7 ps at
-a slot gate's branch). None of these trials is detail-routed. Holding the input buffers over their
+that mended, global route ends with no overflow at setup -9.3 ps and hold -0.4 ps after repair
+(trial 2, estimated wires), on the tiles' `in_valid` and `rr_in_valid` pins, whose budget windows
+the clock derates narrow. On placement estimates after the tree stage's repair (trial 3) the tree's
+own skew passes (59.5 ps at SS with the tiles' flops) and its slew does not (86.7 ps at a slot
+gate's branch); the halfway buffers meant to mend that slew (29071d2) have not yet run through a
+tree stage. None of these trials is detail-routed. Holding the input buffers over their
 tiles was tried and dropped (global route -295.9 ps against -58.1 ps).
 
 Both levels' timing views now carry an early twin of every clock-to-output arc and derated check
