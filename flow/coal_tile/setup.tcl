@@ -64,6 +64,13 @@ set tie_separation 0.5
 # global routing just under 0.32 ns and read 0.340 ns at FF once routed and extracted.
 set slew_margin 20
 set cap_margin 20
+# Placement and global-route repair hold every net to max_fanout loads (0: no limit). The routed
+# tile of tile-route-5 at FF: nets of 25 to 32 loads read at most 192 ps of slew, nets of 33 to 64
+# up to 277 ps and of 65 to 96 up to 348 ps (net1551, 70 loads, 0.3476 ns against 0.32), since
+# their long M2 and M3 trees (88 um and 247 vias on net1551) carry resistance that the placement
+# estimate does not see: net1551 left placement 20% under the limit. The routed ECO repairs slew
+# on extracted wires without this limit.
+set max_fanout 32
 set repair_setup 1
 # Setup is repaired to 10 ps at placement, after the tree and at global route. At 0 the routed
 # tile of tile-route-3 read -1.2 ps before the threshold swaps.
@@ -101,7 +108,11 @@ set eco_route_iterations 8
 # rerouted, among them 282 whose old wire ends lay on scan flop pins away from their access points
 # (these had stopped the route with DRT-1231). The route went through its first pass without that
 # stop, but at about 45 minutes a pass it still had 807 violations after three passes.
-set eco_route_repair 0
+# Repair of slew and capacitance with cells (design) runs where a pin is over its limit on the
+# extracted wires, at eco_repair_margin (%), since this stage's extraction reads as sign-off's;
+# setup and hold repair with cells stay off, as the swaps below take those.
+set eco_route_repair {design}
+set eco_repair_margin 5
 # Threshold swaps on the routed database (flow/lib/vt_swap.tcl), which move no cell and change no
 # wire: SLVT on the paths under the setup margin at SS and on the drivers of nets over the slew
 # limit, then RVT from the launch side of paths under the hold margin at FF, where setup keeps its.

@@ -93,6 +93,8 @@ set port_buffer BUFx4_ASAP7_75t_L
 set tie_separation 0.5
 set slew_margin 10
 set cap_margin 10
+# No fanout limit at the top (0); see the tile's setting for the rule.
+set max_fanout 0
 set repair_setup 1
 set setup_margin 0
 
@@ -163,7 +165,7 @@ set eco_route_iterations 8
 # nets removed, the detailed route stopped 20% into its first pass with DRT-1231 (no access point
 # for u_sort.g_bank[5].s3_word[61]_reg/SE). Until that is mended, the stage passes the routed
 # database on, and the misses that repair would take stand open.
-set eco_route_repair 0
+set eco_route_repair {}
 # Threshold swaps on the routed database (flow/lib/vt_swap.tcl), which move no cell and change no
 # wire: SLVT on the paths under the setup margin at SS and on the drivers of nets over the slew
 # limit, then RVT from the launch side of paths under the hold margin at FF, where setup keeps its.

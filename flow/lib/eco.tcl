@@ -48,7 +48,228 @@ report_worst_slack -min >> $timing
 report_tns -max >> $timing
 report_tns -min >> $timing
 
-# Threshold swaps, which change no footprint and no wire
+# Repair with cells on the routed database (eco_route_repair: a list of the steps design, setup
+# and hold, empty for none). The new and resized cells are legalized with the others locked, the
+# nets they touch lose their wires, the route is mended incrementally and the wires are extracted
+# again. With design alone the repair runs only where a pin is over its slew or capacitance limit
+# on the extracted wires; otherwise the stage keeps the routed cells and wires as they stand.
+foreach step $eco_route_repair {
+  if {$step ni {design setup hold}} {
+    error "eco_route_repair: unknown step $step (design, setup, hold)"
+  }
+}
+set repair_steps $eco_route_repair
+if {$repair_steps eq "design"} {
+  set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "ECO: $over pins over the slew or capacitance limits on the extracted wires"
+  if {$over == 0} {
+    set repair_steps {}
+  }
+}
+if {[llength $repair_steps]} {
+  # Locations, cells and connections before repair
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set connections [dict create]
+  foreach net [$block getNets] {
+    dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+
+  global_route -start_incremental
+  source $block_dir/eco.tcl
+  if {"design" in $repair_steps} {
+    repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
+  }
+  if {"setup" in $repair_steps} {
+    unset_dont_use $reserved_cells
+    set_dont_use $dont_use_cells
+    repair_timing -setup -setup_margin $setup_margin
+    set_dont_use $reserved_cells
+  }
+  if {"hold" in $repair_steps} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  }
+
+  # Legalize only what repair added or resized
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires of nets with a moved, new or resized pin are removed, so the router connects them afresh,
+  # and so are the wires of every cell that touches such a cell. The neighbours were a guess at the
+  # DRT-1231 stop, which the stray wire ends below explain instead; without them a trial left 4,858
+  # violations after the first pass against 10,607 (tile-eco-1).
+  set changed {}
+  set bins [dict create]
+  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend changed $inst
+    }
+  }
+  set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+  set rerouted [dict create]
+  foreach inst $changed {
+    dict set rerouted $inst 1
+    set box [$inst getBBox]
+    set bx [expr {[$box xMin] / $bin}]
+    set by [expr {[$box yMin] / $bin}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {![dict exists $bins [expr {$bx + $dx}],[expr {$by + $dy}]]} {
+          continue
+        }
+        foreach other [dict get $bins [expr {$bx + $dx}],[expr {$by + $dy}]] {
+          set obox [$other getBBox]
+          if {[$obox xMin] <= [$box xMax] + $reach && [$obox xMax] >= [$box xMin] - $reach
+              && [$obox yMin] <= [$box yMax] + $reach && [$obox yMax] >= [$box yMin] - $reach} {
+            dict set rerouted $other 1
+          }
+        }
+      }
+    }
+  }
+  set stale {}
+  foreach inst [dict keys $rerouted] {
+    foreach iterm [$inst getITerms] {
+      lappend stale [$iterm getNet]
+    }
+  }
+
+  # Nets whose pins changed without their cells moving, such as the loads that repair_design hands
+  # to a new buffer
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $connections $name]
+        && [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
+      lappend stale $net
+    }
+  }
+
+  # Old wire ends on pins
+  # A net is rerouted when a wire end of it, away from a via, lies on one of its pins in another gcell
+  # than that pin's preferred access point, or on a gcell edge. The router's first ECO pass takes such
+  # an end as the pin's connection and stops with DRT-1231 when no access point of the pin is in the
+  # same routing window (old wires run along the scan flops' long M2 pins on the tile).
+  set gcell [lindex [[$block getGCellGrid] getGridX] 1]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set stray 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set ends [dict create]
+    set vias [dict create]
+    set walker [odb::dbWirePathItr]
+    $walker begin [$net getWire]
+    while {[$walker getNextPath $path]} {
+      set point [$path cget -point]
+      dict set ends [list [[$path cget -layer] getName] [$point getX] [$point getY]] 1
+      while {[$walker getNextShape $path_shape]} {
+        set point [$path_shape cget -point]
+        set via [[$path_shape cget -shape] getTechVia]
+        if {$via eq "NULL"} {
+          dict set ends [list [[$path_shape cget -layer] getName] [$point getX] [$point getY]] 1
+        } else {
+          dict set vias [list [[$via getBottomLayer] getName] [$point getX] [$point getY]] 1
+          dict set vias [list [[$via getTopLayer] getName] [$point getX] [$point getY]] 1
+        }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set access [lindex [$iterm getPrefAccessPoints] 0]
+      if {$access eq ""} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] origin_x origin_y
+      lassign [$access getPoint] access_x access_y
+      set access_x [expr {($origin_x + $access_x) / $gcell}]
+      set access_y [expr {($origin_y + $access_y) / $gcell}]
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        foreach end [dict keys $ends] {
+          lassign $end end_layer x y
+          if {$end_layer eq [$layer getName] && ![dict exists $vias $end]
+              && $x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]
+              && ($x / $gcell != $access_x || $y / $gcell != $access_y || $x % $gcell == 0 || $y % $gcell == 0)} {
+            lappend stale $net
+            incr stray
+          }
+        }
+      }
+    }
+  }
+
+  set touched 0
+  foreach net [lsort -unique $stale] {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "ECO: [llength $changed] cells new, moved or changed, [dict size $rerouted] with their neighbours, $stray stray wire ends, $touched nets rerouted"
+  # The fresh global route of the routing stage needed dozens of extra iterations to clear its
+  # overflow, which the incremental mode does not run: it would stop with GRT-0116 on the same
+  # demand. The detailed router settles what is left.
+  global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt -allow_congestion
+
+  # A pin that the check above missed still stops the router with DRT-1231. The wires of every net
+  # of that pin's cell are then removed and the route runs again, a few times at most.
+  set attempts 3
+  while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+      -droute_end_iter $eco_route_iterations -verbose 1]} message]} {
+    if {[incr attempts -1] == 0
+        || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $route_log -> name]
+        || [$block findInst $name] eq "NULL"} {
+      error $message
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO route: DRT-1231 on $name, its nets rerouted and the route run again"
+  }
+  puts "ECO route: [detailed_route_num_drvs] violations"
+  global_connect
+  write_db $build/5_3_eco.odb
+
+  # Reports, on the routed wires, extracted in a session of their own as above
+  exec env ECO_PARASITICS_DB=$build/5_3_eco.odb openroad -no_init -exit [file join $flow_dir eco_parasitics.tcl] \
+    >& $build/logs/5_3_eco_parasitics_after.log
+  foreach corner $stage_corners {
+    read_spef -corner $corner $build/5_3_eco.spef
+  }
+  set channel [open $timing a]
+  puts $channel "\nAfter repair with cells and the incremental route"
+  close $channel
+  report_worst_slack -max >> $timing
+  report_worst_slack -min >> $timing
+  report_tns -max >> $timing
+  report_tns -min >> $timing
+}
+
+# Threshold swaps, which change no footprint and no wire, after any repair with cells and on its
+# extracted wires
 if {$eco_vt_swap} {
   source [file join $flow_dir vt_swap.tcl]
   set channel [open $timing a]
@@ -60,211 +281,13 @@ if {$eco_vt_swap} {
   report_tns -min >> $timing
 }
 
-# Without eco_route_repair the stage passes the routed database on with its cells' placement and
-# wires as they stand, with the extracted slack and the worst paths reported (see the level's ECO
-# settings for the reason).
-if {!$eco_route_repair} {
-  report_check_types -max_slew -max_capacitance -violators >> $timing
-  report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded >> $timing
-  report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded >> $timing
-  write_db $build/5_3_eco.odb
-  puts "ECO: placement and wires passed on unchanged (eco_route_repair is 0)"
-  exit 0
-}
-
-# Locations, cells and connections before repair
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-}
-
-global_route -start_incremental
-source $block_dir/eco.tcl
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-unset_dont_use $reserved_cells
-set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin $setup_margin
-set_dont_use $reserved_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-
-# Legalize only what repair added or resized
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of nets with a moved, new or resized pin are removed, so the router connects them afresh,
-# and so are the wires of every cell that touches such a cell. The neighbours were a guess at the
-# DRT-1231 stop, which the stray wire ends below explain instead; without them a trial left 4,858
-# violations after the first pass against 10,607 (tile-eco-1).
-set changed {}
-set bins [dict create]
-set bin [expr {5 * [$block getDbUnitsPerMicron]}]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    lappend changed $inst
-  }
-}
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-set rerouted [dict create]
-foreach inst $changed {
-  dict set rerouted $inst 1
-  set box [$inst getBBox]
-  set bx [expr {[$box xMin] / $bin}]
-  set by [expr {[$box yMin] / $bin}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      if {![dict exists $bins [expr {$bx + $dx}],[expr {$by + $dy}]]} {
-        continue
-      }
-      foreach other [dict get $bins [expr {$bx + $dx}],[expr {$by + $dy}]] {
-        set obox [$other getBBox]
-        if {[$obox xMin] <= [$box xMax] + $reach && [$obox xMax] >= [$box xMin] - $reach
-            && [$obox yMin] <= [$box yMax] + $reach && [$obox yMax] >= [$box yMin] - $reach} {
-          dict set rerouted $other 1
-        }
-      }
-    }
-  }
-}
-set stale {}
-foreach inst [dict keys $rerouted] {
-  foreach iterm [$inst getITerms] {
-    lappend stale [$iterm getNet]
-  }
-}
-
-# Nets whose pins changed without their cells moving, such as the loads that repair_design hands
-# to a new buffer
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $connections $name]
-      && [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
-    lappend stale $net
-  }
-}
-
-# Old wire ends on pins
-# A net is rerouted when a wire end of it, away from a via, lies on one of its pins in another gcell
-# than that pin's preferred access point, or on a gcell edge. The router's first ECO pass takes such
-# an end as the pin's connection and stops with DRT-1231 when no access point of the pin is in the
-# same routing window (old wires run along the scan flops' long M2 pins on the tile).
-set gcell [lindex [[$block getGCellGrid] getGridX] 1]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set stray 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set ends [dict create]
-  set vias [dict create]
-  set walker [odb::dbWirePathItr]
-  $walker begin [$net getWire]
-  while {[$walker getNextPath $path]} {
-    set point [$path cget -point]
-    dict set ends [list [[$path cget -layer] getName] [$point getX] [$point getY]] 1
-    while {[$walker getNextShape $path_shape]} {
-      set point [$path_shape cget -point]
-      set via [[$path_shape cget -shape] getTechVia]
-      if {$via eq "NULL"} {
-        dict set ends [list [[$path_shape cget -layer] getName] [$point getX] [$point getY]] 1
-      } else {
-        dict set vias [list [[$via getBottomLayer] getName] [$point getX] [$point getY]] 1
-        dict set vias [list [[$via getTopLayer] getName] [$point getX] [$point getY]] 1
-      }
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set access [lindex [$iterm getPrefAccessPoints] 0]
-    if {$access eq ""} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] origin_x origin_y
-    lassign [$access getPoint] access_x access_y
-    set access_x [expr {($origin_x + $access_x) / $gcell}]
-    set access_y [expr {($origin_y + $access_y) / $gcell}]
-    foreach geometry [$iterm getGeometries] {
-      lassign $geometry layer rect
-      foreach end [dict keys $ends] {
-        lassign $end end_layer x y
-        if {$end_layer eq [$layer getName] && ![dict exists $vias $end]
-            && $x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]
-            && ($x / $gcell != $access_x || $y / $gcell != $access_y || $x % $gcell == 0 || $y % $gcell == 0)} {
-          lappend stale $net
-          incr stray
-        }
-      }
-    }
-  }
-}
-
-set touched 0
-foreach net [lsort -unique $stale] {
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-puts "ECO: [llength $changed] cells new, moved or changed, [dict size $rerouted] with their neighbours, $stray stray wire ends, $touched nets rerouted"
-# The fresh global route of the routing stage needed dozens of extra iterations to clear its
-# overflow, which the incremental mode does not run: it would stop with GRT-0116 on the same
-# demand. The detailed router settles what is left.
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt -allow_congestion
-
-# A pin that the check above missed still stops the router with DRT-1231. The wires of every net
-# of that pin's cell are then removed and the route runs again, a few times at most.
-set attempts 3
-while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/5_3_eco_drc.rpt \
-    -droute_end_iter $eco_route_iterations -verbose 1]} message]} {
-  if {[incr attempts -1] == 0
-      || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $route_log -> name]
-      || [$block findInst $name] eq "NULL"} {
-    error $message
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO route: DRT-1231 on $name, its nets rerouted and the route run again"
-}
-puts "ECO route: [detailed_route_num_drvs] violations"
-global_connect
-write_db $build/5_3_eco.odb
-
-# Reports, on the routed wires, extracted in a session of their own as above
-exec env ECO_PARASITICS_DB=$build/5_3_eco.odb openroad -no_init -exit [file join $flow_dir eco_parasitics.tcl] \
-  >& $build/logs/5_3_eco_parasitics_after.log
-foreach corner $stage_corners {
-  read_spef -corner $corner $build/5_3_eco.spef
-}
-set channel [open $timing a]
-puts $channel "\nAfter repair"
-close $channel
-report_worst_slack -max >> $timing
-report_worst_slack -min >> $timing
-report_tns -max >> $timing
-report_tns -min >> $timing
+# Reports on the final wires, and the database
 report_check_types -max_slew -max_capacitance -violators >> $timing
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded >> $timing
-report_checks -path_delay min -scenes FF -group_path_count 3 -format full_clock_expanded >> $timing
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded >> $timing
+write_db $build/5_3_eco.odb
+if {[llength $repair_steps]} {
+  puts "ECO: repaired with cells ($repair_steps) and rerouted incrementally"
+} else {
+  puts "ECO: placement and wires passed on unchanged"
+}

@@ -11,6 +11,10 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 restrict_cells
+# The level's fanout limit for repair, set in the flow alone (see max_fanout in its settings)
+if {$max_fanout > 0} {
+  set_max_fanout $max_fanout [current_design]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -11,6 +11,10 @@ source $platform_dir/setRC.tcl
 # case analysis is lifted here to give the enable a buffer tree to every scan flop.
 unset_case_analysis [get_ports scan_en]
 restrict_cells
+# The level's fanout limit for repair, set in the flow alone (see max_fanout in its settings)
+if {$max_fanout > 0} {
+  set_max_fanout $max_fanout [current_design]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
