@@ -112,7 +112,7 @@ tile-constraints: $(TILE)/3_2_scan_stitch.odb
 
 # Tile repair and detailed placement
 $(TILE)/stamps/repair_design: $(TILE)/3_2_scan_stitch.odb FORCE
-	@$(STAMP) $@ $(TILE)/3_2_scan_stitch.odb $(TILE_OPEN) flow/lib/repair_design.tcl flow/sdc/coal_tile_func.sdc \
+	@$(STAMP) $@ $(TILE)/3_2_scan_stitch.odb $(TILE_OPEN) flow/lib/repair_design.tcl flow/lib/flow_sdc.tcl flow/sdc/coal_tile_func.sdc \
 	  $(TILE_SETUP)@Placement $(TILE_SETUP)@Repair
 
 $(TILE)/3_3_repair_design.odb: $(TILE)/stamps/repair_design
@@ -129,14 +129,14 @@ tile-place: $(TILE)/3_place.odb
 
 # Tile clock tree, routing and final database
 $(TILE)/stamps/clock_tree: $(TILE)/3_place.odb FORCE
-	@$(STAMP) $@ $(TILE)/3_place.odb $(TILE_OPEN) flow/lib/clock_tree.tcl flow/coal_tile/clock.tcl \
+	@$(STAMP) $@ $(TILE)/3_place.odb $(TILE_OPEN) flow/lib/clock_tree.tcl flow/lib/flow_sdc.tcl flow/coal_tile/clock.tcl \
 	  flow/sdc/coal_tile_func.sdc $(TILE_SETUP)@Placement $(TILE_SETUP)@Repair $(TILE_SETUP)@Clock\ tree
 
 $(TILE)/4_cts.odb: $(TILE)/stamps/clock_tree
 	$(call run_stage,$(TILE),$(TILE_SETUP),4_cts,$(OPENROAD) flow/lib/clock_tree.tcl)
 
 $(TILE)/stamps/global_route: $(TILE)/4_cts.odb FORCE
-	@$(STAMP) $@ $(TILE)/4_cts.odb $(TILE_OPEN) flow/lib/global_route.tcl flow/sdc/coal_tile_func.sdc \
+	@$(STAMP) $@ $(TILE)/4_cts.odb $(TILE_OPEN) flow/lib/global_route.tcl flow/lib/flow_sdc.tcl flow/sdc/coal_tile_func.sdc \
 	  $(TILE_SETUP)@Placement $(TILE_SETUP)@Repair $(TILE_SETUP)@Clock\ tree $(TILE_SETUP)@Routing
 
 $(TILE)/5_1_grt.odb: $(TILE)/stamps/global_route
@@ -150,7 +150,7 @@ $(TILE)/5_2_route.odb: $(TILE)/stamps/detail_route
 	$(call run_stage,$(TILE),$(TILE_SETUP),5_2_route,$(OPENROAD) flow/lib/detail_route.tcl)
 
 $(TILE)/stamps/eco: $(TILE)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(TILE)/5_2_route.odb $(TILE_OPEN) flow/lib/eco.tcl flow/lib/eco_parasitics.tcl flow/lib/vt_swap.tcl flow/coal_tile/eco.tcl flow/sdc/coal_tile_func.sdc \
+	@$(STAMP) $@ $(TILE)/5_2_route.odb $(TILE_OPEN) flow/lib/eco.tcl flow/lib/flow_sdc.tcl flow/lib/eco_parasitics.tcl flow/lib/vt_swap.tcl flow/coal_tile/eco.tcl flow/sdc/coal_tile_func.sdc \
 	  $(TILE_SETUP)@Repair $(TILE_SETUP)@Clock\ tree $(TILE_SETUP)@Routing $(TILE_SETUP)@ECO
 
 $(TILE)/5_3_eco.odb: $(TILE)/stamps/eco

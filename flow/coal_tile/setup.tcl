@@ -71,6 +71,14 @@ set cap_margin 20
 # estimate does not see: net1551 left placement 20% under the limit. The routed ECO repairs slew
 # on extracted wires without this limit.
 set max_fanout 32
+# in_valid feeds the tiles straight from the top's port, whose budget leaves the top 50 ps of the
+# tile's 450. The tile's own worst path from it ends at a lane's clock gate enable, whose clock
+# comes 75 ps before the registers': +37.4 ps inside the tile (tile-route-5 at SS), yet at the top
+# the clock derates between the budget's reference register and the tile's clock pin took about
+# 50 ps and in_valid missed setup by 9.3 ps (top-cts-6, global route). Repair holds the path to a
+# 60 ps tighter input delay, so that the tile's view leaves the top that room; sign-off and the
+# views keep the specification's 450 ps.
+set flow_input_delays {clk in_valid 510}
 set repair_setup 1
 # Setup is repaired to 10 ps at placement, after the tree and at global route. At 0 the routed
 # tile of tile-route-3 read -1.2 ps before the threshold swaps.

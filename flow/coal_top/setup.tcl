@@ -95,6 +95,8 @@ set slew_margin 10
 set cap_margin 10
 # No fanout limit at the top (0); see the tile's setting for the rule.
 set max_fanout 0
+# No tighter input delays in the flow at the top (see the tile's flow_input_delays).
+set flow_input_delays {}
 set repair_setup 1
 set setup_margin 0
 

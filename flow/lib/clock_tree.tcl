@@ -2,8 +2,9 @@
 
 set stage_corners {SS FF}
 source [file join [file dirname [info script]] open.tcl]
+source [file join $flow_dir flow_sdc.tcl]
 read_db $build/3_place.odb
-read_sdc $sdc_func
+read_flow_sdc
 source $platform_dir/setRC.tcl
 restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -14,7 +15,7 @@ source $block_dir/clock.tcl
 # The SDC is read again once the tree stands, so that every port delay counts from the mean
 # clock arrival at the registers.
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_flow_sdc
 set_propagated_clock [all_clocks]
 
 # Shift paths

@@ -4,6 +4,7 @@
 
 set stage_corners {SS TT FF}
 source [file join [file dirname [info script]] open.tcl]
+source [file join $flow_dir flow_sdc.tcl]
 # The threshold swaps' RVT cells, read here alone: the stages before keep the flavours of the
 # level's timing views, and repair keeps to those flavours too. Liberty goes before the database
 # and the LEF after it; in the other orders the session stopped with a segmentation fault.
@@ -19,7 +20,7 @@ if {$eco_vt_swap} {
   read_lef -library $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 }
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_flow_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl

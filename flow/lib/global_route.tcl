@@ -4,9 +4,10 @@
 
 set stage_corners {SS FF}
 source [file join [file dirname [info script]] open.tcl]
+source [file join $flow_dir flow_sdc.tcl]
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_flow_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl

@@ -3,8 +3,9 @@
 # Slew is repaired at the fast corner too, where the tile's worst routed slew lay (net1995).
 set stage_corners {SS FF}
 source [file join [file dirname [info script]] open.tcl]
+source [file join $flow_dir flow_sdc.tcl]
 read_db $build/3_2_scan_stitch.odb
-read_sdc $sdc_func
+read_flow_sdc
 source $platform_dir/setRC.tcl
 
 # scan_en is held at 0 by case analysis in mode func, and repair skips a constant net, so its
