@@ -91,10 +91,13 @@ set clock_layers M4-M7
 # Repair
 set port_buffer BUFx4_ASAP7_75t_L
 set tie_separation 0.5
-set slew_margin 10
-set cap_margin 10
-# No fanout limit at the top (0); see the tile's setting for the rule.
-set max_fanout 0
+# Slew and capacitance are repaired 20% under the Liberty limits, and nets held to 32 loads, as in
+# the tile. At 10% and no limit, top-eco-1 read 68 pins over 0.32 ns at SS and 73 at FF once routed:
+# among the worst, net15551 (78 loads over 37.5 x 14.3 um, 0.380 ns at FF) and wires of 108 and
+# 133 um with three and five loads (0.367 and 0.377 ns), each of which left placement under 10%.
+set slew_margin 20
+set cap_margin 20
+set max_fanout 32
 # No tighter input delays in the flow at the top (see the tile's flow_input_delays).
 set flow_input_delays {}
 set repair_setup 1
