@@ -311,6 +311,48 @@ clock_tree_synthesis -clk_nets $leaf_nets -root_buf BUFx12f_ASAP7_75t_L \
 dict for {name place} $trunk_places {
   [$block findInst $name] setLocation {*}[lindex $place 0]
 }
+
+# Tap nets that reach further than clock_trunk_span (um) from their tap, once the builder has
+# placed its roots and the taps stand on the trunk again, get a repeater halfway between the tap
+# and the middle of their loads. In top-cts-7's first trial the end taps' nets spanned 29.9 x 43.5
+# um (strip 7, 82.8 ps of slew at SS at the builder's root) and 22.2 x 44.3 um (strip 0, 72.7 ps).
+proc pin_centre {pin} {
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+set tap_repeaters 0
+foreach tap_net $strip_taps {
+  set loads {}
+  set driver {}
+  foreach pin [get_pins -of_objects [get_nets $tap_net]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    error "clock trunk: tap net $tap_net has no driver or no loads"
+  }
+  lassign [pin_centre $driver] driver_x driver_y
+  set reach 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $loads {
+    lassign [pin_centre $pin] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {$reach > $clock_trunk_span} {
+    set middle_x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0}]
+    set middle_y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0}]
+    trunk_buffer $tap_net $loads $clock_trunk_buffer ${tap_net}_reach $middle_x $middle_y
+    incr tap_repeaters
+    puts [format "clock trunk: tap net %s reaches %.1f um, repeater at (%.1f, %.1f)" $tap_net $reach $middle_x $middle_y]
+  }
+}
+puts "clock trunk: $tap_repeaters tap repeaters"
 set_propagated_clock [all_clocks]
 
 # Balance: the register groups and the tiles, in a file of its own

@@ -118,7 +118,9 @@ set clock_gate_leaf_size 34
 set clock_gate_leaf_span 30.0
 set clock_gate_fanout 4
 set clock_gate_span 30.0
-set clock_gate_reach 60.0
+# A reach of 60 um left two slot gates' branches of 57.7 and 57.2 um at 61.3 and 60.1 ps (top-cts-7,
+# trial 1), so branches pair from 50 um on.
+set clock_gate_reach 50.0
 set clock_gate_own_max 300
 # Designed trunks (clock.tcl): BUFx16f at every level, a size that the tree builder's own list
 # leaves out, so that it takes the taps as roots and not as trees that it built itself. The tile
