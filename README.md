@@ -96,7 +96,7 @@ from end to end on the last routed databases, which are not signed off (handoff-
 | top routed setup and hold (sign-off, SS and FF, both modes) | not negative | top-eco-1: setup -16.9 ps at SS (33 of 33,628 endpoints, TNS -0.18 ns); hold -12.1 ps at SS (24), -8.3 at TT (9), -21.9 at FF (109); slew over 0.32 ns on 68 pins at SS, 73 at FF (worst 0.380 ns). Top-route-3 before the swaps: setup -70.4 ps (1,067 endpoints), hold -36.0 ps at FF (326): **open** | top-eco-1 sign-off (slack, electrical), 8af4219; top-route-3 sign-off, 3f9bd75 |
 | top switch strip | fits the port buses' tracks | 90.1 um against 67 um needed (five bump rows, design review T6) | top-route-2, 4905c85 |
 | top routing | no overflow, no router violations | global routing 0 overflow; detailed routing 206 violations after 20 iterations, all signal wires against supply shapes (design review T7); sign-off's routing check fails 11 of 15 items, among them 98 traced shorts of VSS to north pins under core straps: **open**. The west, north and south edges are mended in the floorplan (top-floorplan-1), not yet routed; the links beside the tiles need the tile's pins moved | top-route-3, 3f9bd75; sign-off `--only routing,ir`, 8af4219; top-floorplan-1, 43f7ecc |
-| top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | new floorplan: south pins least 0.125 um and their paths 0.106 um, north 0.118 um, none at west or east within 0.5 um; 28 tile pins on the links at 0.058 um against 0.072 um (the tile's own pins): **open**. The bad case fails as it must | top-floorplan-1, 43f7ecc |
+| top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | the floorplan over tile-route-5's pins (0.12 um clearance): every item passes, links between tiles and tile pins on them least 0.122 um, south pins 0.171 um and their paths 0.163 um, north pins 0.109 um and paths 0.147 um, no supply shape within 0.5 um of a west or east pin; the bad case fails as it must (top-floorplan-1 had 28 link pins at 0.058 um) | top-cts-7 floorplan, 23c2720; top-floorplan-1, 43f7ecc |
 | top constraints (own stand-in for sign-off's audits, `make top-constraints`) | no unconstrained endpoint but those a set_max_delay bounds, no constraint that matches nothing | func and scan pass on top-route-3's final database (two reset synchronizer stages bounded by set_max_delay alone); func passes on top-eco-1 with the RVT cells' Liberty read, and fails on any cell without a timing model; both bad cases fail as they must | checks-2, e5988ad; checks-3, 27fd940 |
 | scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops (143 s, on tile-eco-2's netlist with its RVT cells); top: 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
 | four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
