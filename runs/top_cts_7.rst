@@ -99,7 +99,40 @@ run, from trial 1's placement, in a build folder of its own on five cores::
    clock trunk: tap net clk_strip_7_7_net28757 reaches 73.6 um, repeater at (667.4, 158.4)
    clock trunk: 2 tap repeaters
 
-Results: see the table below (filled in from the run's own reports).
+.. list-table::
+   :header-rows: 1
+
+   * - figure (tree stage, placement estimates)
+     - trial 1
+     - trial 2
+   * - balance pads; arrivals at SS (min, median, max)
+     - 1,658; 619.6, 676.6, 708.2 ps
+     - 1,743; 638.4, 680.5, 720.0 ps (23 groups held back)
+   * - hold endpoints, hold buffers; setup and hold after repair
+     - 6,097, 1,442; -3.01 / -6.85 ps
+     - 5,405, 4,891; +1.47 / -20.87 ps (TNS -65.8 ps)
+   * - own clock script, skew with the tiles' flops (SS / TT / FF)
+     - 84.5 / 64.4 / 53.1 ps
+     - 80.7 / 61.4 / 52.8 ps (own registers 76.9 / 55.4 / 46.8)
+   * - own clock script, worst slew at SS; pins over 60 ps
+     - 82.8 ps; 12
+     - 68.8 ps; 6
+
+The tap repeaters and the shorter reach removed the end taps and the memory-port branches from the
+list. The six pins left over 60 ps are all loads of one net, the builder's root net of strip 2's
+registers (``clknet_0_clk_strip_2_2_net28744_regs``, eight loads over 30.4 x 14.8 um, four of them
+the balance's pads). The skew is still set by the groups that the balance holds back for their
+launch slack (input buffer 4's storage words at 589.7 ps).
+
+Trial 3: upsizing the drivers of slow clock nets (733d26f), dropped
+------------------------------------------------------------------
+
+A third tree stage upsized a clock buffer whose net read over 60 ps after the balance. It took the
+strip 2 root from BUFx12f to BUFx16f (76.4 ps) and then BUFx24 (75.9 ps), and the own script then
+read the same 68.7 ps at ``clkbuf_3_7_0_clk_strip_2_2_net28744_regs/A`` and the same skew (80.7 ps
+at SS) as trial 2: the net's slew is in its wire, on the platform's clock resistance, not in its
+driver. The change was taken out again; splitting that net, or hanging the balance's pads below the
+builder's buffers instead of on its root net, is the next step.
 
 Open
 ----

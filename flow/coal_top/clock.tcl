@@ -358,46 +358,6 @@ set_propagated_clock [all_clocks]
 # Balance: the register groups and the tiles, in a file of its own
 source $block_dir/clock_balance.tcl
 
-# Slew after the balance: a clock buffer whose net reads over clock_slew_target (ps, SS, placement
-# estimates) at any load takes the next size of its family, one step a round. In top-cts-7's second
-# trial the one net over 60 ps was the builder's root net of strip 2's registers, a BUFx12f driving
-# four builder buffers and four of the balance's pads over 28.9 x 14.6 um (68.8 ps).
-set clock_upsize {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set upsized 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    set step [lsearch -exact $clock_upsize [[$inst getMaster] getName]]
-    if {$step < 0 || $step == [llength $clock_upsize] - 1} {
-      continue
-    }
-    set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-      if {[get_property $pin direction] eq "input"} {
-        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      }
-    }
-    if {$worst > $clock_slew_target} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_upsize [expr {$step + 1}]]]
-      incr upsized
-      puts [format "clock slew: %s %.1f ps, %s takes %s" [$net getName] $worst [$inst getName] [lindex $clock_upsize [expr {$step + 1}]]]
-    }
-  }
-  puts "clock slew round $round: $upsized drivers upsized"
-  if {$upsized == 0} {
-    break
-  }
-}
-
 # Scan reorder: the own chains regrouped by clock group, so that shift neighbours share a branch
 source $flow_dir/scan_reorder.tcl
 scan_reorder $scan_chain_first $scan_chains

@@ -140,9 +140,6 @@ set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_pad_delay 25.0
 set clock_tile_pad_buffer BUFx12f_ASAP7_75t_L
 set clock_balance_share 0.99
-# Clock buffers whose nets read over this slew (ps, SS, placement estimates) after the balance are
-# upsized (clock.tcl); the specification's limit at every pin of the tree is 60 ps.
-set clock_slew_target 60.0
 set clock_launch_lead 20.0
 # The tiles' flops are balanced this much (ps, late arrival at SS) after the median of the strip's
 # registers, which puts the middle of the tile's own insertion within 7 ps of the strip's mean at
