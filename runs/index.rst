@@ -360,5 +360,38 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 45,021
      - not recorded
      - :doc:`tile_route_5`
+   * - tile-eco-3
+     - ``coal_tile``
+     - ECO repair with cells on tile-route-5, stopped in its detailed route
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 4,037 after the first pass (466 nets rerouted for 2 buffers)
+     - 45,023
+     - not recorded
+     - :doc:`tile_eco_3`
+   * - top-cts-7
+     - ``coal_top``
+     - global route and repair (trial 1), tree stage (trials 2 and 3), over tile-route-5's views
+     - -13.2 after repair (trial 1)
+     - -534.9
+     - -11.4 after repair (trial 1)
+     - 0
+     - not routed
+     - not recorded
+     - 97,618
+     - :doc:`top_cts_7`
+   * - tile-route-6
+     - ``coal_tile``
+     - GDS, whole sign-off run
+     - +6.2 (sign-off)
+     - 0
+     - -1.5 at FF (sign-off, 6 endpoints)
+     - 0 at the global-route stage, 155 on the detailed-routing stage's fresh route
+     - 0 (router and sign-off's deck)
+     - 46,313
+     - 6,348
+     - :doc:`tile_route_6`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

@@ -75,4 +75,49 @@ budget's reference register (bank 2 of the read-return stage) is clocked 37 ps b
 the ECO's hold repair with cells, which tile-eco-3 found slow to reroute (466 nets for two
 buffers), is the next step.
 
-Sign-off and the project's own checks on this tile follow below.
+Whole sign-off run
+------------------
+
+``signoff run signoff/coal_tile.toml --record`` on this tile (b9ef5c3), 1,364 s on eight cores::
+
+   SIGNOFF FAIL coal_tile (not signed off): 24 passed; failed: slack, clocks, electrical
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row coal_tile:electrical: remove the row
+   FAIL  slack        28 of 30 items passed
+         fail hold/func/FF: -0.001527 ns (at least 0), u_ingress.g_lane[6].skid_word[49]_reg/QN to
+              u_ingress.g_lane[7].s0_word[5]_reg/SI; 6 of 12842 endpoints miss, by 0.003287 ns in all
+         (the same in mode scan)
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 67.587 ps (at most 60), u_ingress.g_lane[7].s0_word[43]_reg/CLK; 1 of 6373 pins over
+         (the same in mode scan)
+
+Electrical fails only because its pending row stood: every slew, capacitance and port-buffer item
+passes, so the row is removed. The other figures: setup +6.2 ps at SS (``u_ingress.g_lane[3]``
+to ``u_sort.g_bank[2]``), port skew 34.1 / 28.7 / 26.7 ps at SS / TT / FF against 44.5 ps, IR drop
+0.38% on VDD and 0.43% on VSS, 32.9 mW at TT, 6,348 um2 of cells, 294,615 um of wire; routing,
+DRC (the deck's 258 rules), LVS, grid, equivalence, gate-level simulation, bench, coverage and
+mutants pass.
+
+The worst hold path is a scan link into lane 7's input register, whose hold buffer is already RVT::
+
+   0.1748   data arrival at u_ingress.g_lane[7].s0_word[5]_reg/SI (through hold7795, BUFx2_ASAP7_75t_R)
+   0.1678   clock at the register, after two delay buffers, the lane's gate and two levels of its tree
+  -0.0079   clock reconvergence pessimism
+   0.0085   library hold time
+  -0.0015   slack (VIOLATED)
+
+The project's own checks on this tile:
+
+- ``scripts/clock_skew.tcl`` fails: skew 67.6 / 54.2 / 47.7 ps and slew 77.5 / 67.6 / 63.4 ps at
+  SS / TT / FF, worst at ``u_ingress.g_lane[7].s0_word[43]_reg/CLK`` (tile-route-5 passed with
+  50.3 ps and 58.7 ps). The register lies in the ingress pin band, where the congestion picture is
+  hottest (busiest 1 um bin 98%, 10 bins at 90% or more) and the fresh global route overflowed:
+  lane 7's gated clock nets are among the congested cells' nets, so their routed wire is longer.
+- ``scripts/slvt_share.tcl`` passes: 1,081 SLVT of 46,313 cells (2.33%).
+- ``scripts/scan_shift.sh`` passes: 8 chains of 794 to 797 flops shift zeros, ones and random bits
+  (125 s).
+
+What is left, in order: hold repair with cells on this routed database for the six endpoints (the
+ECO's repair, with its reroute held to the nets it touches), then the pin band's density, which now
+costs the tile its clock slew at one register as well as the router's overflow. The timing views of
+this tile are not written; the top is not built over it.

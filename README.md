@@ -21,8 +21,8 @@ unit in their name take the unit of the nearest named cell they feed, so the leg
 estimates. The tile's own picture, with its units from the south-edge ingress through the sort
 network to the north-edge egress, is `doc/images/coal_tile_units.png` (tile-route-4). Wire maps of
 both routed levels (`make tile-picture`, `make top-picture`) are `doc/images/coal_tile_final.png`
-(tile-route-5) and `doc/images/coal_top_final.png` (top-route-3), and their congestion pictures
-`doc/images/coal_tile_congestion.png` (tile-route-5: busiest bin 97%, 8 bins of 1 um at 90% or
+(tile-route-6) and `doc/images/coal_top_final.png` (top-route-3), and their congestion pictures
+`doc/images/coal_tile_congestion.png` (tile-route-6: busiest bin 98%, 10 bins of 1 um at 90% or
 more, along the south and north pin edges) and `doc/images/coal_top_congestion.png` (top-route-3,
 busiest in the strip's centre under the north-edge ports).
 
@@ -30,7 +30,7 @@ Status
 ------
 
 The design is not signed off, and release 1.0 is not made. The figures below come from the commits
-that each row names; the newest flow is at 29071d2.
+that each row names; the newest flow is at abbea2a.
 
 The tile of tile-eco-2 (tile-route-3's wires with the ECO's threshold swaps, 6bf8715) passes 26
 sign-off checks, slack among them (setup +4.3 ps, hold +3.0 ps), and fails on one net's slew
@@ -44,7 +44,12 @@ after repair, and its detailed route's fresh global route left 80 units of overf
 pin band, which the stage now passes to the router (its limit went from 20 units to 100, two a cell). It routed with no violations and reads +10.9 /
 +4.8 ps after the ECO's swaps, but one net (`net1551`, 70 loads) stands at 0.348 ns against the
 0.32 ns slew limit, the fault of `net1995` again (runs/tile_route_5.rst). No whole sign-off run
-of the tile has been made since tile-eco-2.
+of the tile had been made since tile-eco-2. Tile-route-6 (b9ef5c3) rebuilds it from placement with
+every net held to 32 loads: no pin is over the slew limit once routed, and its whole sign-off run
+passes 24 checks, electrical, routing, DRC, LVS, IR and power among them, and fails two by a hair:
+hold -1.5 ps at FF on 6 of 12,842 endpoints, which the threshold swaps could not slow further, and
+one register clock pin in the ingress pin band at 67.6 ps of slew at TT against 60 ps
+(runs/tile_route_6.rst). Setup is +6.2 ps at SS.
 
 The top has routed runs only of its older floorplan and tree (top-route-3, and top-eco-1 with the
 swaps: setup -16.9 ps, hold -21.9 ps at FF, 206 router violations against supply shapes). Trials of
@@ -54,8 +59,10 @@ that mended, global route ends with no overflow at setup -9.3 ps and hold -0.4 p
 (trial 2, estimated wires), on the tiles' `in_valid` and `rr_in_valid` pins, whose budget windows
 the clock derates narrow. On placement estimates after the tree stage's repair (trial 3) the tree's
 own skew passes (59.5 ps at SS with the tiles' flops) and its slew does not (86.7 ps at a slot
-gate's branch); the halfway buffers meant to mend that slew (29071d2) have not yet run through a
-tree stage. None of these trials is detail-routed. Holding the input buffers over their
+gate's branch); with the halfway buffers, repeaters on the end taps' nets and pairing from 50 um (top-cts-7,
+over tile-route-5's views) six pins of one builder net stay over 60 ps (68.8 ps) and the skew reads
+80.7 ps at SS, set by register groups that the balance holds back for their launch slack. None of
+these trials is detail-routed. Holding the input buffers over their
 tiles was tried and dropped (global route -295.9 ps against -58.1 ps).
 
 Both levels' timing views now carry an early twin of every clock-to-output arc and derated check
@@ -77,22 +84,22 @@ from end to end on the last routed databases, which are not signed off (handoff-
 | coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | signoff coverage (clean clone), 6ecc177; tile again in tile-route-3's sign-off |
 | mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 28 and 18 | signoff mutants (clean clone), 6ecc177 |
 | tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +2.3 ps | tile-route-1, 5e9a95f |
-| tile routed setup and hold (SS and FF, both modes) | not negative | tile-route-5: setup +10.9 ps at SS, hold +4.8 ps at FF (the wider pin clearance); tile-route-4: setup +2.6 ps at SS, hold +3.8 ps at FF (before the swaps -11.7 and -5.7 ps); tile-eco-2: +4.3 and +3.0 ps | tile-route-5 sign-off `--only slack,electrical,clocks` (clocks 10/10), bf89235; tile-route-4 sign-off, 406cfda; tile-eco-2 sign-off, 6bf8715 |
-| tile slew (Liberty limit) | at most 0.32 ns | tile-route-5: `net1551` (70 loads) over on 32 pins at FF and 21 at TT, 0.348 ns: **open**; tile-route-4: every slew, capacitance and fanout item passes (repair 20% under the limit at SS and FF); tile-eco-2 had `net1995` over on 6 pins at SS and 55 at FF (0.3404 ns) | tile-route-5 sign-off, bf89235; tile-route-4 sign-off, 406cfda; tile-eco-2 sign-off, 6bf8715 |
-| tile clock tree (sign-off) | | skew 37.9 ps, slew 39.0 ps, insertion 231 ps at SS | tile-route-3 sign-off, 41c0997 |
-| tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | tile-route-5: skew 50.3 ps at SS, 38.8 at TT, 32.8 at FF; slew 58.7 ps at SS at a register's clock pin: passes. Tile-route-4 (gates clustered in eights within 20 um): skew 43.6 ps at SS, 33.4 at TT, 29.1 at FF; slew 54.7 ps at SS, 42.2 at TT, 36.6 at FF, at the root buffer's input: passes. Tile-eco-2 had 92.6 ps at SS at a leaf buffer's input | tile-route-5, bf89235; tile-route-4, 406cfda; tile-eco-2, 1d663d3 |
-| tile static IR drop | at most 0.8% | 0.42% on VSS, 0.36% on VDD | tile-route-3 sign-off, 41c0997 |
-| tile power (TT, workload activity) | | 32.4 mW | tile-route-3 sign-off, 41c0997 |
-| tile routing, DRC, LVS | no class beyond a stock block's | pass (router 0 violations; the deck ran on 36 of 117 windows, sign-off's sampling) | tile-route-3 sign-off, 41c0997 |
+| tile routed setup and hold (SS and FF, both modes) | not negative | tile-route-6 (nets held to 32 loads): setup +6.2 ps at SS, hold -1.5 ps at FF on 6 of 12,842 endpoints (3.3 ps in all): **open**; tile-route-5: setup +10.9 ps at SS, hold +4.8 ps at FF; tile-route-4: +2.6 and +3.8 ps; tile-eco-2: +4.3 and +3.0 ps | tile-route-6 whole sign-off run, b9ef5c3; tile-route-5 sign-off `--only slack,electrical,clocks`, bf89235; tile-route-4 sign-off, 406cfda; tile-eco-2 sign-off, 6bf8715 |
+| tile slew (Liberty limit) | at most 0.32 ns | tile-route-6: every slew, capacitance and port-buffer item passes at every corner in both modes (no pin over on the ECO's extraction either); tile-route-5 had `net1551` (70 loads) over on 32 pins at FF, 0.348 ns, and tile-eco-2 `net1995` (108 loads), 0.340 ns | tile-route-6 whole sign-off run, b9ef5c3; tile-route-5 sign-off, bf89235; tile-eco-2 sign-off, 6bf8715 |
+| tile clock tree (sign-off) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period (44.5 ps) of their mean | tile-route-6: port skew 34.1 ps at SS, 28.7 at TT, 26.7 at FF; slew 67.6 ps at TT at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, 1 of 6,373 pins: **open** (tile-route-5 passed 10 of 10) | tile-route-6 whole sign-off run, b9ef5c3; tile-route-5, bf89235 |
+| tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | tile-route-6: skew 67.6 ps at SS, 54.2 at TT, 47.7 at FF; slew 77.5 ps at SS at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, in the ingress pin band: **open**. Tile-route-5: skew 50.3 ps at SS, slew 58.7 ps: passed. Tile-route-4: skew 43.6 ps, slew 54.7 ps at SS: passed | tile-route-6, b9ef5c3; tile-route-5, bf89235; tile-route-4, 406cfda |
+| tile static IR drop | at most 0.8% | 0.43% on VSS, 0.38% on VDD | tile-route-6 whole sign-off run, b9ef5c3 |
+| tile power (TT, workload activity) | | 32.9 mW | tile-route-6 whole sign-off run, b9ef5c3 |
+| tile routing, DRC, LVS | no class beyond a stock block's | pass (router 0 violations after 8 iterations; routing 6 of 6, DRC 3 of 3 with the deck's 258 rules, LVS 7 of 7) | tile-route-6 whole sign-off run, b9ef5c3 |
 | tile utilization | 52% at placement | 53% placed, 58.0% routed | tile-route-1, 5e9a95f; tile-route-3 sign-off, 41c0997 |
 | tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-1, 5e9a95f |
-| tile SLVT share | at most 25% of cells | 77 of 44,489 (0.17%) routed | tile-eco-2, 6bf8715 |
+| tile SLVT share | at most 25% of cells | 1,081 of 46,313 (2.33%) routed | tile-route-6 (`scripts/slvt_share.tcl`), b9ef5c3 |
 | tile cells | 50,000 (bar 75,000 synthesized) | 39,755 synthesized, 44,489 placed | tile-route-3, 1d663d3 |
 | top cells | 78,000 planned (locked at RTL freeze, twice the corrected estimate of 39,000) | 38,886 synthesized (signoff `size` passes) | top-cts-1, 6ecc177 |
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
 | top placed setup slack (SS, ideal clocks) | not negative | +20.0 ps | top-route-2, 4905c85 |
-| top clock tree (own script, the tiles' flops counted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree | top-route-3: 247.6 ps at SS, 196.0 at TT, 163.0 at FF, slew 253.2 ps at TT at `clk_gate_leaf_114/A` (extracted). Top-route-4's tree on placement estimates: 260.3 ps at SS, slew 171.6 ps. The rebuilt tree (top-cts-5, trial t5, before repair): 68.6 ps at SS, 58.0 at TT, 51.5 at FF, slew 121.9 ps at SS (wide slot gates of input buffers 3 and 4), port registers within 34 ps of their mean at every corner. After the balance's mend and branch pairing, through repair (top-cts-6, trial 3): skew 59.5 ps at SS, 44.9 at TT, 40.4 at FF with the tiles' flops; slew 86.7 ps at SS at a slot gate's branch (55 pins over 60 ps): **open** | top-route-3, 3f9bd75; top-cts-5, fa82621; top-cts-6, 924544d |
-| top slack after global routing (SS and FF, estimated) | not negative | top-cts-6 trial 2 (the current flow over tile-route-4's views): -122.1 / -40.0 ps before repair, -9.3 / -0.4 ps after (4 setup endpoints at the tiles' `in_valid`, hold at `u_tile0/rr_in_valid`), 0 overflow: **open**. Top-route-4 (the new tree, grid and edges): -58.1 / -51.1 ps before repair, +0.01 / +4.0 ps after (1,414 hold buffers); earlier +0.3 / +4.0 ps after repair, -54.4 / -60.3 ps on the detailed-routing stage's fresh global route | top-cts-6, 6c31267; top-route-4, eed07a0; top-route-2, 4905c85 |
+| top clock tree (own script, the tiles' flops counted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree | top-route-3: 247.6 ps at SS, 196.0 at TT, 163.0 at FF, slew 253.2 ps at TT at `clk_gate_leaf_114/A` (extracted). Top-route-4's tree on placement estimates: 260.3 ps at SS, slew 171.6 ps. The rebuilt tree (top-cts-5, trial t5, before repair): 68.6 ps at SS, 58.0 at TT, 51.5 at FF, slew 121.9 ps at SS (wide slot gates of input buffers 3 and 4), port registers within 34 ps of their mean at every corner. After the balance's mend and branch pairing, through repair (top-cts-6, trial 3): skew 59.5 ps at SS, 44.9 at TT, 40.4 at FF with the tiles' flops; slew 86.7 ps at SS at a slot gate's branch (55 pins over 60 ps). Top-cts-7 trial 2 (halfway buffers, tap repeaters, pairing from 50 um; tree stage over tile-route-5's views): skew 80.7 / 61.4 / 52.8 ps, slew 68.8 ps at SS on one builder net (6 pins over 60 ps): **open** | top-cts-7, 02456c2; top-route-3, 3f9bd75; top-cts-5, fa82621; top-cts-6, 924544d |
+| top slack after global routing (SS and FF, estimated) | not negative | top-cts-7 trial 1 (over tile-route-5's views, repair at 20% slew margin and 32 loads): -100.5 / -31.1 ps before repair, -13.2 / -11.4 ps after (strip paths to the slot gates and port FIFOs; hold at `in_valid[6]`), 0 overflow: **open**. Top-cts-6 trial 2 (the current flow over tile-route-4's views): -122.1 / -40.0 ps before repair, -9.3 / -0.4 ps after (4 setup endpoints at the tiles' `in_valid`, hold at `u_tile0/rr_in_valid`), 0 overflow: **open**. Top-route-4 (the new tree, grid and edges): -58.1 / -51.1 ps before repair, +0.01 / +4.0 ps after (1,414 hold buffers); earlier +0.3 / +4.0 ps after repair, -54.4 / -60.3 ps on the detailed-routing stage's fresh global route | top-cts-7, 23c2720; top-cts-6, 6c31267; top-route-4, eed07a0; top-route-2, 4905c85 |
 | top routed setup and hold (sign-off, SS and FF, both modes) | not negative | top-eco-1: setup -16.9 ps at SS (33 of 33,628 endpoints, TNS -0.18 ns); hold -12.1 ps at SS (24), -8.3 at TT (9), -21.9 at FF (109); slew over 0.32 ns on 68 pins at SS, 73 at FF (worst 0.380 ns). Top-route-3 before the swaps: setup -70.4 ps (1,067 endpoints), hold -36.0 ps at FF (326): **open** | top-eco-1 sign-off (slack, electrical), 8af4219; top-route-3 sign-off, 3f9bd75 |
 | top switch strip | fits the port buses' tracks | 90.1 um against 67 um needed (five bump rows, design review T6) | top-route-2, 4905c85 |
 | top routing | no overflow, no router violations | global routing 0 overflow; detailed routing 206 violations after 20 iterations, all signal wires against supply shapes (design review T7); sign-off's routing check fails 11 of 15 items, among them 98 traced shorts of VSS to north pins under core straps: **open**. The west, north and south edges are mended in the floorplan (top-floorplan-1), not yet routed; the links beside the tiles need the tile's pins moved | top-route-3, 3f9bd75; sign-off `--only routing,ir`, 8af4219; top-floorplan-1, 43f7ecc |
@@ -105,10 +112,10 @@ from end to end on the last routed databases, which are not signed off (handoff-
 | static IR drop, each tile instance (own map: the top's drop at the instance's pins plus the tile's own, at 1.25 times the workload's power) | 3% of 0.7 V (21.0 mV) on each rail | worst 11.89 mV (1.70%) on VSS at `u_tile0`, 10.88 mV on VDD at `u_tile7`; the top's own drop in sign-off 1.38% on VDD (9.69 mV) and 1.21% on VSS, 298 mW | top-route-3 sign-off (`--only routing,ir`) with tile-route-3's, 8af4219 |
 | DRC, LVS, top | no class beyond a stock block's | DRC (deck on 332 of 1,656 windows): 64,348 V6 spacing markers in the grid's M6 to M7 via arrays, 94 M5 bends at the north edge, 36 spacing and bend markers at the west and south edges (T7): **open**; LVS: two supply shorts, VSS to `mem_addr` pins and VDD to `rr_in_data` pins (design review T7): **open**; both the same in a second whole run. The grid's cut pitch and the west and north edges are mended from top-route-4 on, which is not yet routed | top-route-3 sign-off, 3f9bd75, and again with 677248b's configuration |
 
-Open beyond the table: repair that adds cells on the routed database is still off at both levels
-(on the tile a trial had 807 violations after three passes of about 45 minutes each); the tile
-with the wider pin clearance (tile-route-5) has no whole sign-off run and no views yet, so the top
-has not been built over it; the top's current flow is not detail-routed, and its new layer
+Open beyond the table: repair that adds cells on the routed database mends slew on the tile (two
+buffers for `net1551` in tile-eco-3) but its reroute took 466 nets and 42 minutes a pass, and its
+hold repair is not yet run; the tile of tile-route-6 has no timing views yet, so the top has not
+been built over it; the top's current flow is not detail-routed, and its new layer
 adjustments are not yet judged on the detailed route's time; IR drop is not yet measured on the
 new grid; a clean `make signoff` has not run from end to end.
 
@@ -126,11 +133,11 @@ top-route-3, top-route-4 and top-eco-1). A whole `make signoff` from a clean che
 | repair and detailed placement | 74 s | 160 s |
 | clock tree and repair | 248 s | 2,298 to 2,862 s at seven threads (top-cts-6) |
 | global route and repair | 592 to 1,269 s | 3,545 s (top-cts-6, trial 2) |
-| detailed route | 2 h 19 min (tile-route-3) | 4 h 27 min (top-route-3), 32 GB |
+| detailed route | 2 h 19 min (tile-route-3), 2 h 47 min with the fresh global route (tile-route-6) | 4 h 27 min (top-route-3), 32 GB |
 | ECO stage | 643 s | 1,130 s (top-eco-1) |
 | timing views, one a corner | 153 s at four threads with the shared rewrite | 710 to 797 s at three threads (handoff-1) |
 | hand-off read-backs and bad cases | | about 15 minutes (handoff-1) |
-| whole `signoff run` | 47 minutes | more than nine hours (the constraint audits), so run with `--only` |
+| whole `signoff run` | 23 minutes (tile-route-6) | more than nine hours (the constraint audits), so run with `--only` |
 | flat timing, four runs and two bad cases | | about 2.5 hours, about 8 GB each |
 | scan shift simulation | 143 s | 2,062 s |
 
