@@ -120,4 +120,13 @@ The project's own checks on this tile:
 What is left, in order: hold repair with cells on this routed database for the six endpoints (the
 ECO's repair, with its reroute held to the nets it touches), then the pin band's density, which now
 costs the tile its clock slew at one register as well as the router's overflow. The timing views of
-this tile are not written; the top is not built over it.
+this tile were written at the end of the run (``make tile-views``, one corner a session, 14:07 to
+14:13); no top run has used them yet.
+
+The flow's tighter ``in_valid`` budget did not do what it was for. The tile's SS view gives
+``in_valid`` a setup check of 125.4 ps, against 114.3 ps in tile-route-5's view, so the top's
+window at that pin is about 11 ps narrower, not wider: the path ends at clock gates whose clock
+comes early, repair could not shorten it by 60 ps, and the rest of the placement moved. The setting
+stays in this commit so that the routed tile can take its ECO from the stage that changes; it is to
+be dropped at the tile's next rebuild unless a better-founded form (for example the clock gates'
+placement or their clock's arrival) replaces it.

@@ -114,8 +114,9 @@ from end to end on the last routed databases, which are not signed off (handoff-
 
 Open beyond the table: repair that adds cells on the routed database mends slew on the tile (two
 buffers for `net1551` in tile-eco-3) but its reroute took 466 nets and 42 minutes a pass, and its
-hold repair is not yet run; the tile of tile-route-6 has no timing views yet, so the top has not
-been built over it; the top's current flow is not detail-routed, and its new layer
+hold repair is not yet run; the top has not been built over tile-route-6, whose views give
+`in_valid` an 11 ps larger setup check than tile-route-5's (the flow's tighter `in_valid` budget
+did not help, runs/tile_route_6.rst); the top's current flow is not detail-routed, and its new layer
 adjustments are not yet judged on the detailed route's time; IR drop is not yet measured on the
 new grid; a clean `make signoff` has not run from end to end.
 
