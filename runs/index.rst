@@ -393,5 +393,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 46,313
      - 6,348
      - :doc:`tile_route_6`
+   * - top-audit-2
+     - ``coal_top``
+     - sign-off's constraint audit on top-eco-1, first pass of func at SS, stopped in the second
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_audit_2`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

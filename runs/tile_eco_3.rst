@@ -46,8 +46,9 @@ the stage's eight iterations would have taken most of the session, and the rebui
 Findings
 --------
 
-- The ECO's repair with cells works on the routed tile and mends the slew fault with two buffers;
-  the cost is in the reroute.
+- The ECO's repair with cells runs on the routed tile and finds the slew fault: two buffers. Whether
+  they mend it is not measured, since the route was stopped before its end and nothing was
+  extracted after it; the cost seen is in the reroute.
 - The stray-wire-end rule reroutes far more than the repair touched (466 nets for 2 cells). Limiting
   it to the nets of the cells that the repair moved or touched, and to their neighbours, is the next
   step before this repair can serve as a short scripted ECO. Not done in this run.

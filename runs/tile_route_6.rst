@@ -35,7 +35,7 @@ Stages
      - 0; -29.8 ps (in_valid at 510 ps, +30.2 at 450) / +2.98 ps
    * - detailed route's fresh global route
      - 80 units
-     - 155 units in 143 cells, 139 of them under y = 5 um at both ends of the ingress edge, one or
+     - 155 units by the stage's count (156 in the router's table) in 143 cells, 139 of them under y = 5 um at both ends of the ingress edge, one or
        two a cell
    * - detailed route
      - 0 after 7 iterations, 2 h 49 min
@@ -110,9 +110,11 @@ The project's own checks on this tile:
 
 - ``scripts/clock_skew.tcl`` fails: skew 67.6 / 54.2 / 47.7 ps and slew 77.5 / 67.6 / 63.4 ps at
   SS / TT / FF, worst at ``u_ingress.g_lane[7].s0_word[43]_reg/CLK`` (tile-route-5 passed with
-  50.3 ps and 58.7 ps). The register lies in the ingress pin band, where the congestion picture is
-  hottest (busiest 1 um bin 98%, 10 bins at 90% or more) and the fresh global route overflowed:
-  lane 7's gated clock nets are among the congested cells' nets, so their routed wire is longer.
+  50.3 ps and 58.7 ps). The register's leaf net, ``clknet_3_2_0_u_ingress.g_lane[7].s0_clk``, is a
+  BUFx8 driving six registers over 21.8 x 3.8 um just above y = 5 um, the top of the ingress pin
+  band, where the congestion picture is hottest (busiest 1 um bin 98%, 10 bins at 90% or more).
+  Lane 7's skid clock nets are among the nets of the fresh global route's overflowing cells; this
+  leaf net is not, so what lengthened its wire is not established.
 - ``scripts/slvt_share.tcl`` passes: 1,081 SLVT of 46,313 cells (2.33%).
 - ``scripts/scan_shift.sh`` passes: 8 chains of 794 to 797 flops shift zeros, ones and random bits
   (125 s).

@@ -53,7 +53,9 @@ top-floorplan-1 at 0.058 um are gone.
      - -8.2 (3 endpoints)
      - -13.2, -534.9, -11.4 (16 hold buffers)
 
-The halfway buffers work: 12 tree pins over 60 ps against 55. What is left:
+12 tree pins read over 60 ps against trial 3's 55. The halfway buffers are the change aimed at
+those pins, but the views and the repair margins changed in the same run, so the count is not the
+halfway buffers' alone. What is left:
 
 - the end taps' nets: ``clk_strip_7_7_net28757`` (two loads over 29.9 x 43.5 um, 82.8 ps at the
   builder's root) and ``clk_strip_0_0_net28740`` (22.2 x 44.3 um, 72.7 ps), since the taps are put

@@ -170,11 +170,10 @@ if {[llength $tile_pins] != 8} {
   error "clock trunk: [llength $tile_pins] tile clock pins on clk, 8 expected"
 }
 
-# x of a pin's instance in um
-proc trunk_pin_x {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  set box [[$iterm getInst] getBBox]
-  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+# Centre of a pin's instance in um, x and y
+proc pin_centre {pin} {
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
 # One buffer that takes over the given loads of a net, at x y um; returns the new net's name
@@ -193,7 +192,7 @@ proc trunk_buffer {net loads cell name x y} {
 
 # Slot of a load: the tile slot under it
 proc trunk_slot {pin} {
-  set slot [expr {int(floor(([trunk_pin_x $pin] - $::tile_first_x + ($::tile_pitch - 86.4) / 2.0) / $::tile_pitch))}]
+  set slot [expr {int(floor(([lindex [pin_centre $pin] 0] - $::tile_first_x + ($::tile_pitch - 86.4) / 2.0) / $::tile_pitch))}]
   return [expr {max(0, min(7, $slot))}]
 }
 
@@ -316,10 +315,6 @@ dict for {name place} $trunk_places {
 # placed its roots and the taps stand on the trunk again, get a repeater halfway between the tap
 # and the middle of their loads. In top-cts-7's first trial the end taps' nets spanned 29.9 x 43.5
 # um (strip 7, 82.8 ps of slew at SS at the builder's root) and 22.2 x 44.3 um (strip 0, 72.7 ps).
-proc pin_centre {pin} {
-  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
 set tap_repeaters 0
 foreach tap_net $strip_taps {
   set loads {}

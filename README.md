@@ -48,7 +48,7 @@ of the tile had been made since tile-eco-2. Tile-route-6 (b9ef5c3) rebuilds it f
 every net held to 32 loads: no pin is over the slew limit once routed, and its whole sign-off run
 passes 24 checks, electrical, routing, DRC, LVS, IR and power among them, and fails two by a hair:
 hold -1.5 ps at FF on 6 of 12,842 endpoints, which the threshold swaps could not slow further, and
-one register clock pin in the ingress pin band at 67.6 ps of slew at TT against 60 ps
+one register clock pin at the top of the ingress pin band at 67.6 ps of slew at TT against 60 ps
 (runs/tile_route_6.rst). Setup is +6.2 ps at SS.
 
 The top has routed runs only of its older floorplan and tree (top-route-3, and top-eco-1 with the
@@ -112,9 +112,12 @@ from end to end on the last routed databases, which are not signed off (handoff-
 | static IR drop, each tile instance (own map: the top's drop at the instance's pins plus the tile's own, at 1.25 times the workload's power) | 3% of 0.7 V (21.0 mV) on each rail | worst 11.89 mV (1.70%) on VSS at `u_tile0`, 10.88 mV on VDD at `u_tile7`; the top's own drop in sign-off 1.38% on VDD (9.69 mV) and 1.21% on VSS, 298 mW | top-route-3 sign-off (`--only routing,ir`) with tile-route-3's, 8af4219 |
 | DRC, LVS, top | no class beyond a stock block's | DRC (deck on 332 of 1,656 windows): 64,348 V6 spacing markers in the grid's M6 to M7 via arrays, 94 M5 bends at the north edge, 36 spacing and bend markers at the west and south edges (T7): **open**; LVS: two supply shorts, VSS to `mem_addr` pins and VDD to `rr_in_data` pins (design review T7): **open**; both the same in a second whole run. The grid's cut pitch and the west and north edges are mended from top-route-4 on, which is not yet routed | top-route-3 sign-off, 3f9bd75, and again with 677248b's configuration |
 
-Open beyond the table: repair that adds cells on the routed database mends slew on the tile (two
-buffers for `net1551` in tile-eco-3) but its reroute took 466 nets and 42 minutes a pass, and its
-hold repair is not yet run; the top has not been built over tile-route-6, whose views give
+Open beyond the table: repair that adds cells on the routed database put two buffers on `net1551`
+in a trial on tile-route-5 (tile-eco-3), but its reroute took 466 nets and 42 minutes a pass and was
+stopped before it ended, so the mend is not measured; its hold repair is not yet run. The
+detailed-routing stage's own guard on the fresh global route's overflow now passes 200 units, two
+a cell (100 before tile-route-6, 20 before tile-route-5), since the ingress pin band's density
+is not mended; the top has not been built over tile-route-6, whose views give
 `in_valid` an 11 ps larger setup check than tile-route-5's (the flow's tighter `in_valid` budget
 did not help, runs/tile_route_6.rst); the top's current flow is not detail-routed, and its new layer
 adjustments are not yet judged on the detailed route's time; IR drop is not yet measured on the
