@@ -108,19 +108,25 @@ set layer_adjustments {M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15}
 set route_iterations 64
 
 # ECO
-# The ECO reroutes only what it touched; a few violations that the main pass left stood through
-# its last iterations at about two minutes each, so the ECO stops after eight.
-set eco_route_iterations 8
-# Repair and rerouting on the routed database stay off until the ECO's route is seen to finish
-# clean. On the tile of tile-route-3, repair took 3 slew and 323 hold buffers, and 4,688 nets were
-# rerouted, among them 282 whose old wire ends lay on scan flop pins away from their access points
-# (these had stopped the route with DRT-1231). The route went through its first pass without that
-# stop, but at about 45 minutes a pass it still had 807 violations after three passes.
+# The ECO's route starts from the routed wires, but the router takes every net through its first
+# pass again (tile-eco-3: 42 minutes and 4,037 violations for 466 cleared nets), so it needs about
+# as many passes as the main route (tile-route-6: 0 after eight); it stops after twelve at most.
+set eco_route_iterations 12
+# On the tile of tile-route-3, repair took 3 slew and 323 hold buffers at the tree's 4 ps hold
+# margin, and 4,688 nets were rerouted, among them 282 whose old wire ends lay on scan flop pins
+# away from their access points (these had stopped the route with DRT-1231).
 # Repair of slew and capacitance with cells (design) runs where a pin is over its limit on the
-# extracted wires, at eco_repair_margin (%), since this stage's extraction reads as sign-off's;
-# setup and hold repair with cells stay off, as the swaps below take those.
-set eco_route_repair {design}
+# extracted wires, at eco_repair_margin (%), since this stage's extraction reads as sign-off's.
+# Hold repair with cells runs after a first round of threshold swaps, on what the swaps leave under
+# eco_hold_margin (ps) at FF: on tile-route-6 that was 23 endpoints under 3 ps (10 under 0), 19 of
+# them read-return inputs into bank 0's output registers, whose paths are an input buffer and an
+# AND gate already at RVT. The margin leaves room for the wires that the ECO's route changes.
+set eco_route_repair {design hold}
 set eco_repair_margin 5
+set eco_hold_margin 3
+# Clock nets with a pin over this slew (ps, at the worst corner on the extracted wires) are routed
+# again: the specification's 60 ps, which the tree is built to meet at SS.
+set eco_clock_slew_limit 60
 # Threshold swaps on the routed database (flow/lib/vt_swap.tcl), which move no cell and change no
 # wire: SLVT on the paths under the setup margin at SS and on the drivers of nets over the slew
 # limit, then RVT from the launch side of paths under the hold margin at FF, where setup keeps its.

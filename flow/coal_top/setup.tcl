@@ -173,6 +173,10 @@ set eco_route_iterations 8
 # for u_sort.g_bank[5].s3_word[61]_reg/SE). Until that is mended, the stage passes the routed
 # database on, and the misses that repair would take stand open.
 set eco_route_repair {}
+set eco_hold_margin 3
+# Clock nets over this slew (ps) on the extracted wires are routed again (0: off). Off at the top
+# until its routed tree is read with it: the top's current tree is not yet detail-routed.
+set eco_clock_slew_limit 0
 # Threshold swaps on the routed database (flow/lib/vt_swap.tcl), which move no cell and change no
 # wire: SLVT on the paths under the setup margin at SS and on the drivers of nets over the slew
 # limit, then RVT from the launch side of paths under the hold margin at FF, where setup keeps its.

@@ -49,25 +49,69 @@ report_worst_slack -min >> $timing
 report_tns -max >> $timing
 report_tns -min >> $timing
 
+# Clock nets routed too slow: a net of the tree with a pin over eco_clock_slew_limit (ps, at the
+# worst corner on the extracted wires; 0: off) loses its wire, so that the global route gives it a
+# fresh guide and the router a fresh path. Tile-route-6's lane 7 input-register leaf net (a BUFx8,
+# six loads within 22 x 4 um) had a guide around the ingress pin band's congestion up to y = 23 um,
+# 99 um of wire, and 77.5 ps of slew at SS at its far register; the incremental global route, run on
+# that routed tile with this net alone cleared, gave it a direct guide within the net's own box.
+set clock_reroute {}
+if {$eco_clock_slew_limit > 0} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        error "ECO: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on clock net [$net getName]"
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $eco_clock_slew_limit} {
+      lappend clock_reroute $net
+      puts [format "ECO: clock net %s reads %.1f ps at its slowest pin, over %.1f ps: rerouted" \
+        [$net getName] $worst $eco_clock_slew_limit]
+    }
+  }
+}
+
 # Repair with cells on the routed database (eco_route_repair: a list of the steps design, setup
 # and hold, empty for none). The new and resized cells are legalized with the others locked, the
 # nets they touch lose their wires, the route is mended incrementally and the wires are extracted
-# again. With design alone the repair runs only where a pin is over its slew or capacitance limit
-# on the extracted wires; otherwise the stage keeps the routed cells and wires as they stand.
+# again. Design runs only where a pin is over its slew or capacitance limit on the extracted
+# wires. With hold among the steps the threshold swaps run first, so that the cells go only where
+# the swaps leave hold under eco_hold_margin (ps) at the fast corner, and they run again on the
+# new wires at the end.
 foreach step $eco_route_repair {
   if {$step ni {design setup hold}} {
     error "eco_route_repair: unknown step $step (design, setup, hold)"
   }
 }
 set repair_steps $eco_route_repair
-if {$repair_steps eq "design"} {
+if {"design" in $repair_steps} {
   set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "ECO: $over pins over the slew or capacitance limits on the extracted wires"
   if {$over == 0} {
-    set repair_steps {}
+    set repair_steps [lsearch -all -inline -not -exact $repair_steps design]
   }
 }
-if {[llength $repair_steps]} {
+if {"hold" in $repair_steps && $eco_vt_swap} {
+  set vt_swap_log $reports/5_3_vt_swap_first.txt
+  source [file join $flow_dir vt_swap.tcl]
+  set channel [open $timing a]
+  puts $channel "\nAfter the first threshold swaps, ahead of repair with cells"
+  close $channel
+  report_worst_slack -max >> $timing
+  report_worst_slack -min >> $timing
+  report_tns -max >> $timing
+  report_tns -min >> $timing
+}
+if {[llength $repair_steps] || [llength $clock_reroute]} {
   # Locations, cells and connections before repair
   set block [ord::get_db_block]
   set before [dict create]
@@ -91,7 +135,7 @@ if {[llength $repair_steps]} {
     set_dont_use $reserved_cells
   }
   if {"hold" in $repair_steps} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   }
 
   # Legalize only what repair added or resized
@@ -219,6 +263,7 @@ if {[llength $repair_steps]} {
     }
   }
 
+  lappend stale {*}$clock_reroute
   set touched 0
   foreach net [lsort -unique $stale] {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -226,7 +271,7 @@ if {[llength $repair_steps]} {
       incr touched
     }
   }
-  puts "ECO: [llength $changed] cells new, moved or changed, [dict size $rerouted] with their neighbours, $stray stray wire ends, $touched nets rerouted"
+  puts "ECO: [llength $changed] cells new, moved or changed, [dict size $rerouted] with their neighbours, $stray stray wire ends, [llength $clock_reroute] slow clock nets, $touched nets rerouted"
   # The fresh global route of the routing stage needed dozens of extra iterations to clear its
   # overflow, which the incremental mode does not run: it would stop with GRT-0116 on the same
   # demand. The detailed router settles what is left.
@@ -272,6 +317,7 @@ if {[llength $repair_steps]} {
 # Threshold swaps, which change no footprint and no wire, after any repair with cells and on its
 # extracted wires
 if {$eco_vt_swap} {
+  set vt_swap_log $reports/5_3_vt_swap.txt
   source [file join $flow_dir vt_swap.tcl]
   set channel [open $timing a]
   puts $channel "\nAfter the threshold swaps"
@@ -287,8 +333,8 @@ report_check_types -max_slew -max_capacitance -violators >> $timing
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded >> $timing
 report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded >> $timing
 write_db $build/5_3_eco.odb
-if {[llength $repair_steps]} {
-  puts "ECO: repaired with cells ($repair_steps) and rerouted incrementally"
+if {[llength $repair_steps] || [llength $clock_reroute]} {
+  puts "ECO: repaired with cells ([join $repair_steps {, }]), [llength $clock_reroute] slow clock nets cleared, rerouted incrementally"
 } else {
   puts "ECO: placement and wires passed on unchanged"
 }

@@ -7,13 +7,16 @@
 #                        one at a time
 # Setup and slew go first; hold then takes only what they leave in margin. Clock network cells,
 # taps, fillers and, for setup and slew, flops are left alone. Swaps are
-# written to reports/5_3_vt_swap.txt, one a line, with the figures before and after.
+# written to vt_swap_log (reports/5_3_vt_swap.txt unless the stage names another), one a line, with the figures before and after.
 # Settings (the level's ECO section): eco_vt_setup_margin, eco_vt_hold_margin (ps), eco_vt_rounds.
 # The ECO stage reads the RVT cells' Liberty and LEF.
 
 set vt_slow [lindex $stage_corners 0]
 set vt_fast [lindex $stage_corners end]
-set vt_log [open $reports/5_3_vt_swap.txt w]
+if {![info exists vt_swap_log]} {
+  set vt_swap_log $reports/5_3_vt_swap.txt
+}
+set vt_log [open $vt_swap_log w]
 set vt_block [ord::get_db_block]
 set vt_db [ord::get_db]
 set vt_count [dict create R 0 SL 0]
