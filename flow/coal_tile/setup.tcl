@@ -118,12 +118,13 @@ set eco_route_iterations 12
 # Repair of slew and capacitance with cells (design) runs where a pin is over its limit on the
 # extracted wires, at eco_repair_margin (%), since this stage's extraction reads as sign-off's.
 # Hold repair with cells runs after a first round of threshold swaps, on what the swaps leave under
-# eco_hold_margin (ps) at FF: on tile-route-6 that was 23 endpoints under 3 ps (10 under 0), 19 of
-# them read-return inputs into bank 0's output registers, whose paths are an input buffer and an
-# AND gate already at RVT. The margin leaves room for the wires that the ECO's route changes.
+# eco_hold_margin (ps) at FF: on tile-route-6 that was 35 endpoints under 5 ps (23 under 3, 10 under
+# 0), most of them read-return inputs into bank 0's output registers, whose paths are an input
+# buffer and an AND gate already at RVT. At 3 ps (tile-eco-4, first run) the 23 buffers read
+# +3.1 ps on the repair's estimates and +0.24 ps once routed and extracted, so the margin is 5.
 set eco_route_repair {design hold}
 set eco_repair_margin 5
-set eco_hold_margin 3
+set eco_hold_margin 5
 # Clock nets with a pin over this slew (ps, at the worst corner on the extracted wires) are routed
 # again: the specification's 60 ps, which the tree is built to meet at SS.
 set eco_clock_slew_limit 60

@@ -50,8 +50,8 @@ report_tns -max >> $timing
 report_tns -min >> $timing
 
 # Clock nets routed too slow: a net of the tree with a pin over eco_clock_slew_limit (ps, at the
-# worst corner on the extracted wires; 0: off) loses its wire, so that the global route gives it a
-# fresh guide and the router a fresh path. Tile-route-6's lane 7 input-register leaf net (a BUFx8,
+# worst corner on the extracted wires; 0: off) is routed again: the global route gives it a fresh
+# guide and the router a fresh path. Tile-route-6's lane 7 input-register leaf net (a BUFx8,
 # six loads within 22 x 4 um) had a guide around the ingress pin band's congestion up to y = 23 um,
 # 99 um of wire, and 77.5 ps of slew at SS at its far register; the incremental global route, run on
 # that routed tile with this net alone cleared, gave it a direct guide within the net's own box.
@@ -263,6 +263,19 @@ if {[llength $repair_steps] || [llength $clock_reroute]} {
     }
   }
 
+  # A net whose wire alone is removed keeps its global-route guide, and the router follows it
+  # again: tile-eco-4's first run rerouted tile-route-6's slow clock net along its old guide (102 um
+  # of wire against 99). Reconnecting a load marks the net for the incremental global route, which
+  # then gives it a fresh guide.
+  foreach net $clock_reroute {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+  }
   lappend stale {*}$clock_reroute
   set touched 0
   foreach net [lsort -unique $stale] {
