@@ -404,5 +404,27 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - not recorded
      - not recorded
      - :doc:`top_audit_2`
+   * - tile-eco-4 run 1
+     - ``coal_tile``
+     - ECO on tile-route-6's routed database (23 hold buffers), GDS, whole sign-off run
+     - +8.4 (sign-off)
+     - 0
+     - +0.24 at FF (sign-off)
+     - not reported by the incremental route
+     - 0 (the ECO's route and sign-off's deck)
+     - tile-route-6's 46,313 and 23 hold buffers
+     - 6,350 (sign-off)
+     - :doc:`tile_eco_4`
+   * - top-cts-8
+     - ``coal_top``
+     - tree stage over tile-route-6's views; global route stopped in its overflow iterations
+     - -1.82 after the tree's repair (a reset synchronizer's max-delay path)
+     - -1.82
+     - -14.0 after the tree's repair (14,868 hold buffers)
+     - not reported (stopped after 39 extra iterations)
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`top_cts_8`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

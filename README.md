@@ -30,7 +30,7 @@ Status
 ------
 
 The design is not signed off, and release 1.0 is not made. The figures below come from the commits
-that each row names; the newest flow is at abbea2a.
+that each row names; the newest flow is at 7c11fcd.
 
 The tile of tile-eco-2 (tile-route-3's wires with the ECO's threshold swaps, 6bf8715) passes 26
 sign-off checks, slack among them (setup +4.3 ps, hold +3.0 ps), and fails on one net's slew
@@ -49,7 +49,13 @@ every net held to 32 loads: no pin is over the slew limit once routed, and its w
 passes 24 checks, electrical, routing, DRC, LVS, IR and power among them, and fails two by a hair:
 hold -1.5 ps at FF on 6 of 12,842 endpoints, which the threshold swaps could not slow further, and
 one register clock pin at the top of the ingress pin band at 67.6 ps of slew at TT against 60 ps
-(runs/tile_route_6.rst). Setup is +6.2 ps at SS.
+(runs/tile_route_6.rst). Setup is +6.2 ps at SS. The ECO stage on that routed tile (tile-eco-4,
+runs/tile_eco_4.rst) now repairs hold with cells after a first round of threshold swaps and routes
+again any clock net with a pin over 60 ps. Its first run (d0d44a6) put 23 hold buffers in and
+routed to 0 violations; its whole sign-off run passes every slack item (setup +8.4 ps at SS, hold
++0.24 ps at FF) and 25 checks, and fails only the clock pin, now at 75.3 ps at TT, since the slow
+net was routed along its old detoured guide again. The stage now marks such a net for the global
+route (7c11fcd); its second run is recorded in runs/tile_eco_4.rst.
 
 The top has routed runs only of its older floorplan and tree (top-route-3, and top-eco-1 with the
 swaps: setup -16.9 ps, hold -21.9 ps at FF, 206 router violations against supply shapes). Trials of
@@ -84,13 +90,13 @@ from end to end on the last routed databases, which are not signed off (handoff-
 | coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | signoff coverage (clean clone), 6ecc177; tile again in tile-route-3's sign-off |
 | mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 28 and 18 | signoff mutants (clean clone), 6ecc177 |
 | tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +2.3 ps | tile-route-1, 5e9a95f |
-| tile routed setup and hold (SS and FF, both modes) | not negative | tile-route-6 (nets held to 32 loads): setup +6.2 ps at SS, hold -1.5 ps at FF on 6 of 12,842 endpoints (3.3 ps in all): **open**; tile-route-5: setup +10.9 ps at SS, hold +4.8 ps at FF; tile-route-4: +2.6 and +3.8 ps; tile-eco-2: +4.3 and +3.0 ps | tile-route-6 whole sign-off run, b9ef5c3; tile-route-5 sign-off `--only slack,electrical,clocks`, bf89235; tile-route-4 sign-off, 406cfda; tile-eco-2 sign-off, 6bf8715 |
+| tile routed setup and hold (SS and FF, both modes) | not negative | tile-eco-4 run 1 (23 hold buffers on tile-route-6's routed database): setup +8.4 ps at SS, hold +0.24 ps at FF, every item passes; tile-route-6 (nets held to 32 loads): setup +6.2 ps at SS, hold -1.5 ps at FF on 6 of 12,842 endpoints (3.3 ps in all); tile-route-5: setup +10.9 ps at SS, hold +4.8 ps at FF; tile-route-4: +2.6 and +3.8 ps; tile-eco-2: +4.3 and +3.0 ps | tile-eco-4 run 1 whole sign-off run, d0d44a6; tile-route-6 whole sign-off run, b9ef5c3; tile-route-5 sign-off `--only slack,electrical,clocks`, bf89235; tile-route-4 sign-off, 406cfda; tile-eco-2 sign-off, 6bf8715 |
 | tile slew (Liberty limit) | at most 0.32 ns | tile-route-6: every slew, capacitance and port-buffer item passes at every corner in both modes (no pin over on the ECO's extraction either); tile-route-5 had `net1551` (70 loads) over on 32 pins at FF, 0.348 ns, and tile-eco-2 `net1995` (108 loads), 0.340 ns | tile-route-6 whole sign-off run, b9ef5c3; tile-route-5 sign-off, bf89235; tile-eco-2 sign-off, 6bf8715 |
-| tile clock tree (sign-off) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period (44.5 ps) of their mean | tile-route-6: port skew 34.1 ps at SS, 28.7 at TT, 26.7 at FF; slew 67.6 ps at TT at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, 1 of 6,373 pins: **open** (tile-route-5 passed 10 of 10) | tile-route-6 whole sign-off run, b9ef5c3; tile-route-5, bf89235 |
+| tile clock tree (sign-off) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period (44.5 ps) of their mean | tile-eco-4 run 1: slew 75.3 ps at TT at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, the same net routed along its old guide again: **open**; tile-route-6: port skew 34.1 ps at SS, 28.7 at TT, 26.7 at FF; slew 67.6 ps at TT at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, 1 of 6,373 pins (tile-route-5 passed 10 of 10) | tile-eco-4 run 1 whole sign-off run, d0d44a6; tile-route-6 whole sign-off run, b9ef5c3; tile-route-5, bf89235 |
 | tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | tile-route-6: skew 67.6 ps at SS, 54.2 at TT, 47.7 at FF; slew 77.5 ps at SS at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, in the ingress pin band: **open**. Tile-route-5: skew 50.3 ps at SS, slew 58.7 ps: passed. Tile-route-4: skew 43.6 ps, slew 54.7 ps at SS: passed | tile-route-6, b9ef5c3; tile-route-5, bf89235; tile-route-4, 406cfda |
-| tile static IR drop | at most 0.8% | 0.43% on VSS, 0.38% on VDD | tile-route-6 whole sign-off run, b9ef5c3 |
-| tile power (TT, workload activity) | | 32.9 mW | tile-route-6 whole sign-off run, b9ef5c3 |
-| tile routing, DRC, LVS | no class beyond a stock block's | pass (router 0 violations after 8 iterations; routing 6 of 6, DRC 3 of 3 with the deck's 258 rules, LVS 7 of 7) | tile-route-6 whole sign-off run, b9ef5c3 |
+| tile static IR drop | at most 0.8% | passes (tile-eco-4 run 1); 0.43% on VSS, 0.38% on VDD (tile-route-6) | tile-eco-4 run 1 whole sign-off run, d0d44a6; tile-route-6 whole sign-off run, b9ef5c3 |
+| tile power (TT, workload activity) | | 32.9 mW (tile-eco-4 run 1 and tile-route-6) | tile-eco-4 run 1 whole sign-off run, d0d44a6; tile-route-6, b9ef5c3 |
+| tile routing, DRC, LVS | no class beyond a stock block's | pass in tile-eco-4 run 1 (the ECO's route 0 violations after 4 passes) and in tile-route-6 (router 0 violations after 8 iterations; routing 6 of 6, DRC 3 of 3 with the deck's 258 rules, LVS 7 of 7) | tile-eco-4 run 1 whole sign-off run, d0d44a6; tile-route-6 whole sign-off run, b9ef5c3 |
 | tile utilization | 52% at placement | 53% placed, 58.0% routed | tile-route-1, 5e9a95f; tile-route-3 sign-off, 41c0997 |
 | tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-1, 5e9a95f |
 | tile SLVT share | at most 25% of cells | 1,081 of 46,313 (2.33%) routed | tile-route-6 (`scripts/slvt_share.tcl`), b9ef5c3 |
@@ -112,16 +118,23 @@ from end to end on the last routed databases, which are not signed off (handoff-
 | static IR drop, each tile instance (own map: the top's drop at the instance's pins plus the tile's own, at 1.25 times the workload's power) | 3% of 0.7 V (21.0 mV) on each rail | worst 11.89 mV (1.70%) on VSS at `u_tile0`, 10.88 mV on VDD at `u_tile7`; the top's own drop in sign-off 1.38% on VDD (9.69 mV) and 1.21% on VSS, 298 mW | top-route-3 sign-off (`--only routing,ir`) with tile-route-3's, 8af4219 |
 | DRC, LVS, top | no class beyond a stock block's | DRC (deck on 332 of 1,656 windows): 64,348 V6 spacing markers in the grid's M6 to M7 via arrays, 94 M5 bends at the north edge, 36 spacing and bend markers at the west and south edges (T7): **open**; LVS: two supply shorts, VSS to `mem_addr` pins and VDD to `rr_in_data` pins (design review T7): **open**; both the same in a second whole run. The grid's cut pitch and the west and north edges are mended from top-route-4 on, which is not yet routed | top-route-3 sign-off, 3f9bd75, and again with 677248b's configuration |
 
-Open beyond the table: repair that adds cells on the routed database put two buffers on `net1551`
-in a trial on tile-route-5 (tile-eco-3), but its reroute took 466 nets and 42 minutes a pass and was
-stopped before it ended, so the mend is not measured; its hold repair is not yet run. The
-detailed-routing stage's own guard on the fresh global route's overflow now passes 200 units, two
-a cell (100 before tile-route-6, 20 before tile-route-5), since the ingress pin band's density
-is not mended; the top has not been built over tile-route-6, whose views give
-`in_valid` an 11 ps larger setup check than tile-route-5's (the flow's tighter `in_valid` budget
-did not help, runs/tile_route_6.rst); the top's current flow is not detail-routed, and its new layer
-adjustments are not yet judged on the detailed route's time; IR drop is not yet measured on the
-new grid; a clean `make signoff` has not run from end to end.
+Open beyond the table: the ECO's route takes every net of the tile through its first pass again,
+however few were cleared (tile-eco-4: 36 minutes for 839 nets), so a routed ECO costs about as
+much as the main route's passes. The detailed-routing stage's own guard on the fresh global
+route's overflow now passes 200 units, two a cell (100 before tile-route-6, 20 before
+tile-route-5), since the ingress pin band's density is not mended; it also gave the slow clock net
+its detoured guide. The top was built over tile-route-6's views to its tree stage (top-cts-8,
+runs/top_cts_8.rst): before repair 4,620 of its 4,907 hold misses at FF are tile input pins, the
+ingress buses fed straight from the top's south ports (`in_data` and `in_addr` down to -29.5 ps)
+and `rr_in_data` (-38.0 ps at `u_tile0`). The views' hold checks at those pins are no larger than
+tile-route-5's (mean 91 ps after the tile's clock pin at FF on `in_data`, against 95), so the
+misses lie in the top's clock; the derates on its long unshared latency are the likely cause, not
+yet measured path by path. The repair took 14,868 hold buffers, and the
+global route then ran 39 extra iterations against its overflow (13 in top-cts-7) before it was
+stopped. Those views give `in_valid` an 11 ps larger setup check than tile-route-5's (the
+flow's tighter `in_valid` budget did not help, runs/tile_route_6.rst); the top's current flow is
+not detail-routed, and its new layer adjustments are not yet judged on the detailed route's time;
+IR drop is not yet measured on the new grid; a clean `make signoff` has not run from end to end.
 
 Run time
 --------
@@ -138,7 +151,7 @@ top-route-3, top-route-4 and top-eco-1). A whole `make signoff` from a clean che
 | clock tree and repair | 248 s | 2,298 to 2,862 s at seven threads (top-cts-6) |
 | global route and repair | 592 to 1,269 s | 3,545 s (top-cts-6, trial 2) |
 | detailed route | 2 h 19 min (tile-route-3), 2 h 47 min with the fresh global route (tile-route-6) | 4 h 27 min (top-route-3), 32 GB |
-| ECO stage | 643 s | 1,130 s (top-eco-1) |
+| ECO stage | 643 s with swaps alone; 7,516 s with hold repair and the route (tile-eco-4 run 1: four route passes, 1 h 49 min, 18.0 GB) | 1,130 s (top-eco-1) |
 | timing views, one a corner | 153 s at four threads with the shared rewrite | 710 to 797 s at three threads (handoff-1) |
 | hand-off read-backs and bad cases | | about 15 minutes (handoff-1) |
 | whole `signoff run` | 23 minutes (tile-route-6) | more than nine hours (the constraint audits), so run with `--only` |
