@@ -66,10 +66,25 @@ Of 4,907 endpoints, 4,620 are tile input pins, and most of those are the ingress
 top feeds straight from its south ports to the tiles. The tile views' hold checks at those pins are
 no larger than tile-route-5's (FF view, hold after the tile's clock pin: ``in_data`` mean 91.1 ps
 and at most 103.4 against 94.9 and 105.8; ``rr_in_data`` 97.2 and 108.8 against 95.6 and 104.3),
-so the misses lie in the top's clock and budgets: the ports' delays count from the registers' mean
-arrival, about 600 ps down the tree at SS, while the tiles' clock pins come by the tile trunk, and
-the 5% derates on each side take more than the budgets leave. That reading is the likely cause;
-it is not yet measured path by path. The scan links into the input buffers' storage and the port
+so the misses lie in the top's clock. Two paths at FF on the same database::
+
+   rr_in_data[31] -> u_tile0/rr_in_data[31]      -37.96 ps
+     reference register input_slice[4]...storage[0].word[0].stored[13]_reg/CLK   387.4 ps
+     input delay 0 (min), port buffer                                  arrival 401.8 ps
+     u_tile0/clk (ten tile-trunk BUFx16f and three pads)               323.0 ps
+     + uncertainty 8 + the view's hold check 108.8                     required 439.8 ps
+   in_data[40] -> u_tile3/in_data[40]            -11.24 ps
+     u_tile3/clk 321.0 ps, the view's hold check 87.4 ps, arrival 405.2 ps
+
+The ports' budgets count from the register nearest the mean arrival (signoff's
+``at_mean_arrival``), here one of input buffer 4's storage registers at 387.4 ps at FF, while a
+tile's clock pin at 321 to 323 ps plus the tile's own insertion inside its view's hold check comes
+out about 35 ps later at FF. The balance puts the tiles 1 ps after the strip's median at SS
+(``clock_tile_offset``), whose comment found them within 7 ps at every corner on an earlier
+build; on this build they are not, at FF. The worst read-return bits are also the tile's own worst
+hold paths (``rr_in_data[31]`` in tile-route-6), which tile-eco-4 buffers inside the tile. Balancing
+the tiles at FF as well as SS, and views with the tile's new hold buffers, are the next trials; the
+derates were not separated from these figures. The scan links into the input buffers' storage and the port
 FIFOs (-53.5 and -52.1 ps) are the other large group.
 
 Global route
