@@ -77,14 +77,17 @@ so the misses lie in the top's clock. Two paths at FF on the same database::
      u_tile3/clk 321.0 ps, the view's hold check 87.4 ps, arrival 405.2 ps
 
 The ports' budgets count from the register nearest the mean arrival (signoff's
-``at_mean_arrival``), here one of input buffer 4's storage registers at 387.4 ps at FF, while a
-tile's clock pin at 321 to 323 ps plus the tile's own insertion inside its view's hold check comes
-out about 35 ps later at FF. The balance puts the tiles 1 ps after the strip's median at SS
-(``clock_tile_offset``), whose comment found them within 7 ps at every corner on an earlier
-build; on this build they are not, at FF. The worst read-return bits are also the tile's own worst
-hold paths (``rr_in_data[31]`` in tile-route-6), which tile-eco-4 buffers inside the tile. Balancing
-the tiles at FF as well as SS, and views with the tile's new hold buffers, are the next trials; the
-derates were not separated from these figures. The scan links into the input buffers' storage and the port
+``at_mean_arrival``), here one of input buffer 4's storage registers. Its late arrivals are 679.2
+ps at SS and 451.3 ps at FF; its early arrival in the hold check above is 387.4 ps. The clocks
+themselves are balanced on late arrivals at both corners: the top's own registers' mean is 670.0
+ps at SS and 442.0 ps at FF, and a tile's clock pin plus the middle of its view's insertion (161.6
+to 241.0 ps at SS, 101.8 to 156.1 ps at FF) comes to 665 to 670 ps at SS and 447 to 452 ps at FF.
+What the hold check loses is the derate: it takes the reference register's early arrival, 5%
+under, against the tile's late one, 5% over, on about 420 ps of latency at FF that the two share
+only at ``clk_root``, which is about 64 ps between the reference's own early and late arrivals.
+The budgets' 0 ps minimum input delay leaves nothing for that. Trees that share more between the
+strip's registers and the tiles' clock pins, or less latency, are what would mend it; views with
+the tile's new hold buffers lower the read-return bits' checks a little. The scan links into the input buffers' storage and the port
 FIFOs (-53.5 and -52.1 ps) are the other large group.
 
 Global route

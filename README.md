@@ -128,9 +128,10 @@ runs/top_cts_8.rst): before repair 4,620 of its 4,907 hold misses at FF are tile
 ingress buses fed straight from the top's south ports (`in_data` and `in_addr` down to -29.5 ps)
 and `rr_in_data` (-38.0 ps at `u_tile0`). The views' hold checks at those pins are no larger than
 tile-route-5's (mean 91 ps after the tile's clock pin at FF on `in_data`, against 95), so the
-misses lie in the top's clock: at FF a tile's clock pin plus its own insertion comes about 35 ps
-after the register that the ports' budgets count from, and the balance sets the tiles at SS
-alone. The repair took 14,868 hold buffers, and the
+misses lie in the top's clock: the clocks are balanced on late arrivals at SS and FF, but the
+hold check takes the budgets' reference register 5% early against the tile 5% late, on about 420
+ps of latency at FF that they share only at the clock root. The repair took 14,868 hold buffers,
+and the
 global route then ran 39 extra iterations against its overflow (13 in top-cts-7) before it was
 stopped. Those views give `in_valid` an 11 ps larger setup check than tile-route-5's (the
 flow's tighter `in_valid` budget did not help, runs/tile_route_6.rst); the top's current flow is
