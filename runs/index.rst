@@ -415,6 +415,17 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - tile-route-6's 46,313 and 23 hold buffers
      - 6,350 (sign-off)
      - :doc:`tile_eco_4`
+   * - tile-eco-4 run 2
+     - ``coal_tile``
+     - ECO on tile-route-6's routed database (35 hold buffers), GDS, whole sign-off run
+     - +7.6 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - not reported by the incremental route
+     - 0 (the ECO's route and sign-off's deck)
+     - 46,348 standard cells (the SLVT script's count)
+     - 6,351 (sign-off)
+     - :doc:`tile_eco_4`
    * - top-cts-8
      - ``coal_top``
      - tree stage over tile-route-6's views; global route stopped in its overflow iterations

@@ -125,8 +125,9 @@ set eco_route_iterations 12
 set eco_route_repair {design hold}
 set eco_repair_margin 5
 set eco_hold_margin 5
-# Clock nets with a pin over this slew (ps, at the worst corner on the extracted wires) are routed
-# again: the specification's 60 ps, which the tree is built to meet at SS.
+# Clock nets with a pin over this slew (ps, at the worst corner on the extracted wires) are named
+# and routed again along their guides: the specification's 60 ps, which the tree is built to meet at
+# SS. Tile-eco-4 showed that this does not mend a net whose guide detours (see flow/lib/eco.tcl).
 set eco_clock_slew_limit 60
 # Threshold swaps on the routed database (flow/lib/vt_swap.tcl), which move no cell and change no
 # wire: SLVT on the paths under the setup margin at SS and on the drivers of nets over the slew

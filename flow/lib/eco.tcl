@@ -50,11 +50,14 @@ report_tns -max >> $timing
 report_tns -min >> $timing
 
 # Clock nets routed too slow: a net of the tree with a pin over eco_clock_slew_limit (ps, at the
-# worst corner on the extracted wires; 0: off) is routed again: the global route gives it a fresh
-# guide and the router a fresh path. Tile-route-6's lane 7 input-register leaf net (a BUFx8,
-# six loads within 22 x 4 um) had a guide around the ingress pin band's congestion up to y = 23 um,
-# 99 um of wire, and 77.5 ps of slew at SS at its far register; the incremental global route, run on
-# that routed tile with this net alone cleared, gave it a direct guide within the net's own box.
+# worst corner on the extracted wires; 0: off) is named here and loses its wire below. That alone
+# does not mend it. Tile-route-6's lane 7 input-register leaf net (a BUFx8, five registers and a
+# dummy load within 22 x 4 um) has a global-route guide around the ingress pin band up to y = 23 um,
+# 99 um of wire, and 77.5 ps of slew at SS at its far register; the incremental global route keeps
+# the guide of a net whose pins stay where they are, so both of tile-eco-4's runs routed it along
+# the same 108 guide boxes again (102 um). A fresh guide needs the net's pins to change, such as a
+# load moved to a nearer leaf net of the same gate; that edit belongs in the block's eco.tcl and is
+# not yet made.
 set clock_reroute {}
 if {$eco_clock_slew_limit > 0} {
   foreach net [[ord::get_db_block] getNets] {
@@ -263,10 +266,8 @@ if {[llength $repair_steps] || [llength $clock_reroute]} {
     }
   }
 
-  # A net whose wire alone is removed keeps its global-route guide, and the router follows it
-  # again: tile-eco-4's first run rerouted tile-route-6's slow clock net along its old guide (102 um
-  # of wire against 99). Reconnecting a load marks the net for the incremental global route, which
-  # then gives it a fresh guide.
+  # Reconnecting a load does not mark the net for the incremental global route either: tile-eco-4's
+  # second run, which does so, kept the same guide, box for box.
   foreach net $clock_reroute {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {

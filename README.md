@@ -54,8 +54,11 @@ runs/tile_eco_4.rst) now repairs hold with cells after a first round of threshol
 again any clock net with a pin over 60 ps. Its first run (d0d44a6) put 23 hold buffers in and
 routed to 0 violations; its whole sign-off run passes every slack item (setup +8.4 ps at SS, hold
 +0.24 ps at FF) and 25 checks, and fails only the clock pin, now at 75.3 ps at TT, since the slow
-net was routed along its old detoured guide again. The stage now marks such a net for the global
-route (7c11fcd); its second run is recorded in runs/tile_eco_4.rst.
+net was routed along its old detoured guide again. Its second run (7c11fcd, 35 hold buffers at a
+5 ps margin, a load of the slow net reconnected) passes 26 checks with setup +7.6 ps and hold
++5.0 ps, and is open on that one clock pin alone (73.8 ps at TT): the incremental global route
+keeps the guide of a net whose pins do not move, so the net needs a load moved to a nearer leaf
+net, which is not yet made.
 
 The top has routed runs only of its older floorplan and tree (top-route-3, and top-eco-1 with the
 swaps: setup -16.9 ps, hold -21.9 ps at FF, 206 router violations against supply shapes). Trials of
@@ -90,16 +93,16 @@ from end to end on the last routed databases, which are not signed off (handoff-
 | coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | signoff coverage (clean clone), 6ecc177; tile again in tile-route-3's sign-off |
 | mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 28 and 18 | signoff mutants (clean clone), 6ecc177 |
 | tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +2.3 ps | tile-route-1, 5e9a95f |
-| tile routed setup and hold (SS and FF, both modes) | not negative | tile-eco-4 run 1 (23 hold buffers on tile-route-6's routed database): setup +8.4 ps at SS, hold +0.24 ps at FF, every item passes; tile-route-6 (nets held to 32 loads): setup +6.2 ps at SS, hold -1.5 ps at FF on 6 of 12,842 endpoints (3.3 ps in all); tile-route-5: setup +10.9 ps at SS, hold +4.8 ps at FF; tile-route-4: +2.6 and +3.8 ps; tile-eco-2: +4.3 and +3.0 ps | tile-eco-4 run 1 whole sign-off run, d0d44a6; tile-route-6 whole sign-off run, b9ef5c3; tile-route-5 sign-off `--only slack,electrical,clocks`, bf89235; tile-route-4 sign-off, 406cfda; tile-eco-2 sign-off, 6bf8715 |
+| tile routed setup and hold (SS and FF, both modes) | not negative | tile-eco-4 run 2 (35 hold buffers on tile-route-6's routed database): setup +7.6 ps at SS, hold +5.0 ps at FF, every item passes; run 1 (23 buffers): +8.4 and +0.24 ps; tile-route-6 (nets held to 32 loads): setup +6.2 ps at SS, hold -1.5 ps at FF on 6 of 12,842 endpoints (3.3 ps in all); tile-route-5: setup +10.9 ps at SS, hold +4.8 ps at FF; tile-route-4: +2.6 and +3.8 ps; tile-eco-2: +4.3 and +3.0 ps | tile-eco-4 runs 2 and 1 whole sign-off runs, 7c11fcd and d0d44a6; tile-route-6 whole sign-off run, b9ef5c3; tile-route-5 sign-off `--only slack,electrical,clocks`, bf89235; tile-route-4 sign-off, 406cfda; tile-eco-2 sign-off, 6bf8715 |
 | tile slew (Liberty limit) | at most 0.32 ns | tile-route-6: every slew, capacitance and port-buffer item passes at every corner in both modes (no pin over on the ECO's extraction either); tile-route-5 had `net1551` (70 loads) over on 32 pins at FF, 0.348 ns, and tile-eco-2 `net1995` (108 loads), 0.340 ns | tile-route-6 whole sign-off run, b9ef5c3; tile-route-5 sign-off, bf89235; tile-eco-2 sign-off, 6bf8715 |
-| tile clock tree (sign-off) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period (44.5 ps) of their mean | tile-eco-4 run 1: slew 75.3 ps at TT at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, the same net routed along its old guide again: **open**; tile-route-6: port skew 34.1 ps at SS, 28.7 at TT, 26.7 at FF; slew 67.6 ps at TT at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, 1 of 6,373 pins (tile-route-5 passed 10 of 10) | tile-eco-4 run 1 whole sign-off run, d0d44a6; tile-route-6 whole sign-off run, b9ef5c3; tile-route-5, bf89235 |
-| tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | tile-route-6: skew 67.6 ps at SS, 54.2 at TT, 47.7 at FF; slew 77.5 ps at SS at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, in the ingress pin band: **open**. Tile-route-5: skew 50.3 ps at SS, slew 58.7 ps: passed. Tile-route-4: skew 43.6 ps, slew 54.7 ps at SS: passed | tile-route-6, b9ef5c3; tile-route-5, bf89235; tile-route-4, 406cfda |
-| tile static IR drop | at most 0.8% | passes (tile-eco-4 run 1); 0.43% on VSS, 0.38% on VDD (tile-route-6) | tile-eco-4 run 1 whole sign-off run, d0d44a6; tile-route-6 whole sign-off run, b9ef5c3 |
-| tile power (TT, workload activity) | | 32.9 mW (tile-eco-4 run 1 and tile-route-6) | tile-eco-4 run 1 whole sign-off run, d0d44a6; tile-route-6, b9ef5c3 |
-| tile routing, DRC, LVS | no class beyond a stock block's | pass in tile-eco-4 run 1 (the ECO's route 0 violations after 4 passes) and in tile-route-6 (router 0 violations after 8 iterations; routing 6 of 6, DRC 3 of 3 with the deck's 258 rules, LVS 7 of 7) | tile-eco-4 run 1 whole sign-off run, d0d44a6; tile-route-6 whole sign-off run, b9ef5c3 |
+| tile clock tree (sign-off) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period (44.5 ps) of their mean | tile-eco-4 run 2: slew 73.8 ps at TT, 1 of 6,373 pins, port skew passes: **open**; run 1: 75.3 ps at TT at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, the same net routed along its old guide again; tile-route-6: port skew 34.1 ps at SS, 28.7 at TT, 26.7 at FF; slew 67.6 ps at TT at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, 1 of 6,373 pins (tile-route-5 passed 10 of 10) | tile-eco-4 runs 2 and 1 whole sign-off runs, 7c11fcd and d0d44a6; tile-route-6 whole sign-off run, b9ef5c3; tile-route-5, bf89235 |
+| tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | tile-eco-4 run 2: skew 68.8 ps at SS, slew 83.4 / 73.8 / 69.8 ps at SS / TT / FF at the same pin: **open**. Tile-route-6: skew 67.6 ps at SS, 54.2 at TT, 47.7 at FF; slew 77.5 ps at SS at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, in the ingress pin band. Tile-route-5: skew 50.3 ps at SS, slew 58.7 ps: passed. Tile-route-4: skew 43.6 ps, slew 54.7 ps at SS: passed | tile-eco-4 run 2, 7c11fcd; tile-route-6, b9ef5c3; tile-route-5, bf89235; tile-route-4, 406cfda |
+| tile static IR drop | at most 0.8% | passes (tile-eco-4 runs 1 and 2); 0.43% on VSS, 0.38% on VDD (tile-route-6) | tile-eco-4 whole sign-off runs, d0d44a6 and 7c11fcd; tile-route-6 whole sign-off run, b9ef5c3 |
+| tile power (TT, workload activity) | | 32.9 mW (tile-eco-4 runs 1 and 2, tile-route-6) | tile-eco-4 run 2 whole sign-off run, 7c11fcd; run 1, d0d44a6; tile-route-6, b9ef5c3 |
+| tile routing, DRC, LVS | no class beyond a stock block's | pass in tile-eco-4 runs 1 and 2 (the ECO's route 0 violations after 4 and 7 passes) and in tile-route-6 (router 0 violations after 8 iterations; routing 6 of 6, DRC 3 of 3 with the deck's 258 rules, LVS 7 of 7) | tile-eco-4 whole sign-off runs, d0d44a6 and 7c11fcd; tile-route-6 whole sign-off run, b9ef5c3 |
 | tile utilization | 52% at placement | 53% placed, 58.0% routed | tile-route-1, 5e9a95f; tile-route-3 sign-off, 41c0997 |
 | tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-1, 5e9a95f |
-| tile SLVT share | at most 25% of cells | 1,081 of 46,313 (2.33%) routed | tile-route-6 (`scripts/slvt_share.tcl`), b9ef5c3 |
+| tile SLVT share | at most 25% of cells | 1,096 of 46,348 (2.36%) routed (tile-eco-4 run 2); 1,081 of 46,313 (2.33%) in tile-route-6 | tile-eco-4 run 2 (`scripts/slvt_share.tcl`), 7c11fcd; tile-route-6, b9ef5c3 |
 | tile cells | 50,000 (bar 75,000 synthesized) | 39,755 synthesized, 44,489 placed | tile-route-3, 1d663d3 |
 | top cells | 78,000 planned (locked at RTL freeze, twice the corrected estimate of 39,000) | 38,886 synthesized (signoff `size` passes) | top-cts-1, 6ecc177 |
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
@@ -153,10 +156,10 @@ top-route-3, top-route-4 and top-eco-1). A whole `make signoff` from a clean che
 | clock tree and repair | 248 s | 2,298 to 2,862 s at seven threads (top-cts-6) |
 | global route and repair | 592 to 1,269 s | 3,545 s (top-cts-6, trial 2) |
 | detailed route | 2 h 19 min (tile-route-3), 2 h 47 min with the fresh global route (tile-route-6) | 4 h 27 min (top-route-3), 32 GB |
-| ECO stage | 643 s with swaps alone; 7,516 s with hold repair and the route (tile-eco-4 run 1: four route passes, 1 h 49 min, 18.0 GB) | 1,130 s (top-eco-1) |
+| ECO stage | 643 s with swaps alone; 7,516 to 7,814 s with hold repair and the route (tile-eco-4: four to seven route passes, 1 h 44 min to 1 h 49 min, 18.6 GB) | 1,130 s (top-eco-1) |
 | timing views, one a corner | 153 s at four threads with the shared rewrite | 710 to 797 s at three threads (handoff-1) |
 | hand-off read-backs and bad cases | | about 15 minutes (handoff-1) |
-| whole `signoff run` | 23 minutes (tile-route-6) | more than nine hours (the constraint audits), so run with `--only` |
+| whole `signoff run` | 23 minutes (tile-route-6, tile-eco-4 run 2) | more than nine hours (the constraint audits), so run with `--only` |
 | flat timing, four runs and two bad cases | | about 2.5 hours, about 8 GB each |
 | scan shift simulation | 143 s | 2,062 s |
 
