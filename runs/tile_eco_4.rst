@@ -3,8 +3,9 @@ Tile ECO 4: hold repair with cells and a slow clock net, on tile-route-6's route
 
 The ECO stage on tile-route-6's routed database (``5_2_route.odb`` of b9ef5c3), aimed at the two
 misses of its whole sign-off run: hold -1.5 ps at FF on 6 endpoints and one register clock pin at
-67.6 ps of slew at TT. Each run took the stage from that database in a build folder of its own on
-eight cores, beside the top's trial (top-cts-8) on seven others.
+67.6 ps of slew at TT. Run 1 took the stage from that database in tile-route-6's own build folder
+(its results kept aside first), run 2 in a copy of the folder up to the routed database, each on
+eight cores, beside the top's trial (top-cts-8), probes and a CI run on the other seven.
 
 What the stage now does (d0d44a6, 7c11fcd)
 ------------------------------------------
