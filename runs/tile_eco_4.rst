@@ -129,7 +129,15 @@ eight cores)::
 
 Every other check passes: slack (setup +7.6 ps at SS, hold +5.0 ps at FF), electrical, routing,
 DRC, LVS, IR, power, equivalence, gate-level simulation, bench, coverage and mutants. The one miss
-left is the clock pin, 73.8 ps at TT against 60 ps.
+left is the clock pin, 73.8 ps at TT against 60 ps. Worst paths in sign-off's reports::
+
+   setup, func, SS: u_ingress.g_lane[3].s0_word[53]_reg -> u_sort.g_bank[2].s1_element[39]_reg   +0.0076 ns
+   hold,  func, FF: u_ingress.g_lane[5].skid_word[47]_reg -> u_ingress.g_lane[5].s0_word[47]_reg  +0.0050 ns
+                    (arrival 0.1680, required 0.1630: CRPR -0.0079, library hold 0.0060)
+
+The layout pictures ``doc/images/coal_tile_final.png`` and ``doc/images/coal_tile_congestion.png``
+are of this run (``scripts/layout_picture.py`` and ``scripts/congestion_picture.py`` on its final
+GDS and DEF): busiest 1 um bin 98%, 9 bins at 90% or more, along the south and north pin edges.
 
 The project's own checks on this tile:
 

@@ -1,8 +1,8 @@
 Top clock tree 8: the current flow over tile-route-6's views
 =============================================================
 
-The top from its placement to global route on the flow of dcb4cfd (the clock script with one
-pin-centre procedure, which no tree stage had run), over the views of tile-route-6 (b9ef5c3), on
+The top from its placement to global route on the flow of d0d44a6 (its tree stage's files as in
+dcb4cfd, the clock script with one pin-centre procedure, which no tree stage had run), over the views of tile-route-6 (b9ef5c3), on
 seven cores (8 to 14) beside the tile's ECO runs (tile-eco-4). Synthesis, the scan swap and the
 floorplan were taken from the build folder of top-cts-7's third trial, whose stamps matched: the
 new views' abstract has the same pins. Every figure is on placement or global-route estimates.

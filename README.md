@@ -21,9 +21,9 @@ unit in their name take the unit of the nearest named cell they feed, so the leg
 estimates. The tile's own picture, with its units from the south-edge ingress through the sort
 network to the north-edge egress, is `doc/images/coal_tile_units.png` (tile-route-4). Wire maps of
 both routed levels (`make tile-picture`, `make top-picture`) are `doc/images/coal_tile_final.png`
-(tile-route-6) and `doc/images/coal_top_final.png` (top-route-3), and their congestion pictures
-`doc/images/coal_tile_congestion.png` (tile-route-6: busiest bin 98%, 10 bins of 1 um at 90% or
-more, along the south and north pin edges) and `doc/images/coal_top_congestion.png` (top-route-3,
+(tile-eco-4 run 2, 7c11fcd) and `doc/images/coal_top_final.png` (top-route-3), and their congestion
+pictures `doc/images/coal_tile_congestion.png` (tile-eco-4 run 2: busiest bin 98%, 9 bins of 1 um
+at 90% or more, along the south and north pin edges) and `doc/images/coal_top_congestion.png` (top-route-3,
 busiest in the strip's centre under the north-edge ports).
 
 Status
@@ -126,7 +126,7 @@ however few were cleared (tile-eco-4: 36 minutes for 839 nets), so a routed ECO 
 much as the main route's passes. The detailed-routing stage's own guard on the fresh global
 route's overflow now passes 200 units, two a cell (100 before tile-route-6, 20 before
 tile-route-5), since the ingress pin band's density is not mended; it also gave the slow clock net
-its detoured guide. The top was built over tile-route-6's views to its tree stage (top-cts-8,
+its detoured guide. The top was built over tile-route-6's views to its tree stage (top-cts-8, d0d44a6,
 runs/top_cts_8.rst): before repair 4,620 of its 4,907 hold misses at FF are tile input pins, the
 ingress buses fed straight from the top's south ports (`in_data` and `in_addr` down to -29.5 ps)
 and `rr_in_data` (-38.0 ps at `u_tile0`). The views' hold checks at those pins are no larger than
