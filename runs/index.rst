@@ -429,7 +429,7 @@ Cell counts include taps; area is standard-cell area without taps or fill.
    * - top-cts-8
      - ``coal_top``
      - tree stage over tile-route-6's views; global route stopped in its overflow iterations
-     - -1.82 after the tree's repair (a reset synchronizer's max-delay path)
+     - -1.82 after the tree's repair (the register port's done synchronizer, a max-delay crossing path)
      - -1.82
      - -14.0 after the tree's repair (14,868 hold buffers)
      - not reported (stopped after 39 extra iterations)

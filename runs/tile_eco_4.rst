@@ -59,8 +59,9 @@ Run 1 (d0d44a6): hold margin 3 ps
      - 7,516 s
      - setup -9.1 ps at SS (``in_valid`` at the flow's 510 ps alone), hold +0.24 ps at FF
 
-The router takes every net through its first pass again, whatever was cleared: the pass took
-36 minutes, as the main route's first pass does. The route converged in four passes.
+The router read 520,347 guide boxes, far more than the cleared nets' own, and its first pass took 36 minutes, about as
+long as the main route's first pass, whatever was cleared; whether it reroutes the untouched nets
+is not established. The route converged in four passes.
 
 The clock net was not mended: its routed wire came out 102 um long (M4 49.0, M3 24.4, M5 19.2, M2
 9.8 um). Its guide in the ECO's database is the old one, gcell for gcell: removing a net's wire
@@ -153,8 +154,8 @@ Findings
 - Hold repair with cells after the swaps works on the routed tile: 23 to 35 buffers, a route that
   converges in four to seven passes, and hold at FF +0.24 ps (3 ps margin) or +4.7 ps on the
   stage's extraction (5 ps margin).
-- The router takes every net through its first pass again in an ECO (35 minutes for 839 to 971
-  cleared nets), so a routed ECO costs about two hours on this tile.
+- The ECO's first route pass takes as long as the main route's (35 minutes for 839 to 971 cleared
+  nets), so a routed ECO costs about two hours on this tile.
 - Clearing a net's wire, or reconnecting its load, does not give it a fresh global-route guide. The
   slow clock net needs its pins changed: moving ``u_ingress.g_lane[7].s0_word[43]_reg/CLK`` (at
   15.4, 7.6 um) to ``clknet_3_0_0_u_ingress.g_lane[7].s0_clk``, whose BUFx8 of the same gate and

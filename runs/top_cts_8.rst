@@ -39,8 +39,9 @@ Stages
      - 
      - 2,403 s
 
-The clock script of dcb4cfd ran as its twin did: the same trunk, the same tap-repeater rule, and a
-balance whose spread after padding is 70 ps on estimates against trial 3's 82 ps. The hold repair
+The clock script of dcb4cfd ran to its end: its tap-repeater rule gave three repeaters on this
+placement (two on trial 3's), and the balance a spread after padding of 70 ps on estimates against
+trial 3's 82 ps. The refactored procedure and its removed twin were not compared on one placement. The hold repair
 is the new figure: nearly three times the buffers of trial 3 for about as many endpoints (the
 repair's area figure rose only from +1.0% to +1.1%), its worst
 endpoints the scan links into the memory ports' FIFO entries, and the worst left at

@@ -108,9 +108,10 @@ set layer_adjustments {M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15}
 set route_iterations 64
 
 # ECO
-# The ECO's route starts from the routed wires, but the router takes every net through its first
-# pass again (tile-eco-3: 42 minutes and 4,037 violations for 466 cleared nets), so it needs about
-# as many passes as the main route (tile-route-6: 0 after eight); it stops after twelve at most.
+# The ECO's route starts from the routed wires, but it reads the guides of the whole tile (520,347
+# boxes in tile-eco-4) and its first pass takes as long as the main route's (tile-eco-3: 42 minutes and 4,037 violations for 466 cleared
+# nets; tile-eco-4: 35 to 36 minutes), so it needs several passes (tile-eco-4: four and seven);
+# it stops after twelve at most.
 set eco_route_iterations 12
 # On the tile of tile-route-3, repair took 3 slew and 323 hold buffers at the tree's 4 ps hold
 # margin, and 4,688 nets were rerouted, among them 282 whose old wire ends lay on scan flop pins
@@ -119,7 +120,7 @@ set eco_route_iterations 12
 # extracted wires, at eco_repair_margin (%), since this stage's extraction reads as sign-off's.
 # Hold repair with cells runs after a first round of threshold swaps, on what the swaps leave under
 # eco_hold_margin (ps) at FF: on tile-route-6 that was 35 endpoints under 5 ps (23 under 3, 10 under
-# 0), most of them read-return inputs into bank 0's output registers, whose paths are an input
+# 0), 19 of the 23 under 3 ps read-return inputs into bank 0's output registers, whose paths are an input
 # buffer and an AND gate already at RVT. At 3 ps (tile-eco-4, first run) the 23 buffers read
 # +3.1 ps on the repair's estimates and +0.24 ps once routed and extracted, so the margin is 5.
 set eco_route_repair {design hold}

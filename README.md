@@ -121,9 +121,9 @@ from end to end on the last routed databases, which are not signed off (handoff-
 | static IR drop, each tile instance (own map: the top's drop at the instance's pins plus the tile's own, at 1.25 times the workload's power) | 3% of 0.7 V (21.0 mV) on each rail | worst 11.89 mV (1.70%) on VSS at `u_tile0`, 10.88 mV on VDD at `u_tile7`; the top's own drop in sign-off 1.38% on VDD (9.69 mV) and 1.21% on VSS, 298 mW | top-route-3 sign-off (`--only routing,ir`) with tile-route-3's, 8af4219 |
 | DRC, LVS, top | no class beyond a stock block's | DRC (deck on 332 of 1,656 windows): 64,348 V6 spacing markers in the grid's M6 to M7 via arrays, 94 M5 bends at the north edge, 36 spacing and bend markers at the west and south edges (T7): **open**; LVS: two supply shorts, VSS to `mem_addr` pins and VDD to `rr_in_data` pins (design review T7): **open**; both the same in a second whole run. The grid's cut pitch and the west and north edges are mended from top-route-4 on, which is not yet routed | top-route-3 sign-off, 3f9bd75, and again with 677248b's configuration |
 
-Open beyond the table: the ECO's route takes every net of the tile through its first pass again,
-however few were cleared (tile-eco-4: 36 minutes for 839 nets), so a routed ECO costs about as
-much as the main route's passes. The detailed-routing stage's own guard on the fresh global
+Open beyond the table: the ECO's router reads the whole tile's guides and its first pass takes as long as the main route's, however few nets were cleared (tile-eco-4: 36 minutes for 839
+nets), so a routed ECO costs about two hours; whether the router reroutes the untouched nets in
+that pass is not established. The detailed-routing stage's own guard on the fresh global
 route's overflow now passes 200 units, two a cell (100 before tile-route-6, 20 before
 tile-route-5), since the ingress pin band's density is not mended; it also gave the slow clock net
 its detoured guide. The top was built over tile-route-6's views to its tree stage (top-cts-8, d0d44a6,
