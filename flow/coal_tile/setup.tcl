@@ -99,6 +99,8 @@ set clock_gate_cluster_diameter 20
 # swaps add theirs.
 set hold_margin 4
 set hold_buffer_percent 15
+# Hold repair keeps to the LVT buffers, with which the routed tile (tile-route-6 and its ECO) was built.
+set hold_cells {}
 
 # Routing
 # Every pin is reached on M2 and M3, so global routing keeps more of their tracks free and sends long

@@ -149,6 +149,12 @@ set clock_tile_offset 1.0
 set hold_margin 4
 # Hold repair took 9,292 buffers at 15% and stopped (RSZ-0060) with the 3.84 um margin.
 set hold_buffer_percent 30
+# Hold repair may also take the kit's four-stage hold buffer, which the fractional-drive rule keeps
+# out of every other step. Repair picks the buffer with the most delay per area, which was BUFx2
+# (12 ps at FF): the tiles' ingress and read-return pins missed hold by 10 to 38 ps at FF, and
+# top-cts-8 took 14,868 of them, after which global routing did not clear its overflow. HB4xp67
+# gives 30 to 35 ps at FF in 1.4 times the area.
+set hold_cells {HB4xp67_ASAP7_75t_L}
 
 # Routing
 # Global routing keeps more of M2 and M3 free and less of M5 and M7, so that long runs leave M2,

@@ -27,13 +27,20 @@ estimate_parasitics -placement
 detailed_placement
 write_db $build/4_1_tree.odb
 
-# Setup repair may take the reserved SLVT cells, hold repair only LVT buffers
+# Setup repair may take the reserved SLVT cells, hold repair only LVT buffers and the level's hold
+# cells
 estimate_parasitics -placement
 unset_dont_use $reserved_cells
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $reserved_cells
+if {[llength $hold_cells]} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[llength $hold_cells]} {
+  set_dont_use $hold_cells
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -137,7 +137,13 @@ if {[llength $repair_steps] || [llength $clock_reroute]} {
     set_dont_use $reserved_cells
   }
   if {"hold" in $repair_steps} {
+    if {[llength $hold_cells]} {
+      unset_dont_use $hold_cells
+    }
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    if {[llength $hold_cells]} {
+      set_dont_use $hold_cells
+    }
   }
 
   # Legalize only what repair added or resized
