@@ -437,5 +437,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - not recorded
      - not recorded
      - :doc:`top_cts_8`
+   * - top-cts-9
+     - ``coal_top``
+     - global route over tile-route-6's views, hold repair with HB4xp67
+     - -24.75 after the global route's repair (a reset register through a tile's ``rst_n`` to ``out_word_valid`` arc into a slot gate enable)
+     - -71.7
+     - -7.10 after repair (``u_tile0/rr_in_valid``), 5,588 hold cells in the tree stage
+     - 0 (12 extra iterations)
+     - not routed
+     - 71,684 instances
+     - not recorded
+     - :doc:`top_cts_9`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.
