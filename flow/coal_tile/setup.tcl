@@ -101,6 +101,7 @@ set hold_margin 4
 set hold_buffer_percent 15
 # Hold repair keeps to the LVT buffers, with which the routed tile (tile-route-6 and its ECO) was built.
 set hold_cells {}
+set hold_setup_margin 0
 
 # Routing
 # Every pin is reached on M2 and M3, so global routing keeps more of their tracks free and sends long

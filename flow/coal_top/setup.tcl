@@ -155,6 +155,11 @@ set hold_buffer_percent 30
 # top-cts-8 took 14,868 of them, after which global routing did not clear its overflow. HB4xp67
 # gives 30 to 35 ps at FF in 1.4 times the area.
 set hold_cells {HB4xp67_ASAP7_75t_L}
+# The tree stage's hold repair leaves this much setup slack (ps) on placement estimates. At 0 an
+# HB4xp67 went onto an input buffer's storage path that then read -9.9 ps at global route, where the
+# cell took 113 ps at SS (top-cts-9); hold that the tree stage leaves is repaired on the global
+# route's wires, where setup is nearer the routed figure.
+set hold_setup_margin 40
 
 # Routing
 # Global routing keeps more of M2 and M3 free and less of M5 and M7, so that long runs leave M2,

@@ -37,7 +37,7 @@ set_dont_use $reserved_cells
 if {[llength $hold_cells]} {
   unset_dont_use $hold_cells
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 if {[llength $hold_cells]} {
   set_dont_use $hold_cells
 }
