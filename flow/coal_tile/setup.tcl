@@ -3,6 +3,9 @@
 # Every stage
 set block_dir [file dirname [file normalize [info script]]]
 set flow_threads 8
+# The detailed route and the ECO's route run alone on the machine's 15 cores, at a pinned count of
+# their own (tile-route-6 took 2 h 47 min at eight threads).
+set route_threads 14
 set sdc_func flow/sdc/coal_tile_func.sdc
 set sdc_scan flow/sdc/coal_tile_scan.sdc
 

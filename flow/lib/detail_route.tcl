@@ -49,6 +49,9 @@ report_tns -max >> $timing
 report_tns -min >> $timing
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded >> $timing
 
+if {[info exists route_threads]} {
+  set_thread_count $route_threads
+}
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
   -droute_end_iter $route_iterations \
   -verbose 1

@@ -298,6 +298,9 @@ if {[llength $repair_steps] || [llength $clock_reroute]} {
 
   # A pin that the check above missed still stops the router with DRT-1231. The wires of every net
   # of that pin's cell are then removed and the route runs again, a few times at most.
+  if {[info exists route_threads]} {
+    set_thread_count $route_threads
+  }
   set attempts 3
   while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/5_3_eco_drc.rpt \
       -droute_end_iter $eco_route_iterations -verbose 1]} message]} {
