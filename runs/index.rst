@@ -448,5 +448,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 71,684 instances
      - not recorded
      - :doc:`top_cts_9`
+   * - tile-eco-5
+     - ``coal_tile``
+     - ECO on tile-route-6's routed database (slow clock net's far register moved, 34 hold buffers), GDS; no sign-off (build folder lost)
+     - -9.1 (the stage's, flow-only ``in_valid`` budget)
+     - not recorded
+     - +4.73 at FF (the stage's)
+     - not reported by the incremental route
+     - 0 (the ECO's route)
+     - not recorded
+     - not recorded
+     - :doc:`tile_eco_5`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.
