@@ -459,5 +459,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - not recorded
      - not recorded
      - :doc:`tile_eco_5`
+   * - tile-route-7
+     - ``coal_tile``
+     - rebuilt from synthesis with the ECO's edits (clock leaf register moved, valid hold cells, 34 hold buffers), GDS, whole sign-off run: SIGNOFF PASS
+     - +6.3 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 155 units in the detailed-routing stage's fresh global route, cleared by the router
+     - 0 (router, the ECO's route and sign-off's deck)
+     - 46,352 standard cells (the SLVT script's count)
+     - 6,351 (sign-off)
+     - :doc:`tile_route_7`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

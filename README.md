@@ -29,59 +29,29 @@ busiest in the strip's centre under the north-edge ports).
 Status
 ------
 
-The design is not signed off, and release 1.0 is not made. The figures below come from the commits
-that each row names; the newest flow is at 7c11fcd.
+The tile is signed off and the top is not, so the design is not signed off and release 1.0 is
+not made. The figures below come from the runs and commits that each row names.
 
-The tile of tile-eco-2 (tile-route-3's wires with the ECO's threshold swaps, 6bf8715) passes 26
-sign-off checks, slack among them (setup +4.3 ps, hold +3.0 ps), and fails on one net's slew
-(`net1995`, 0.340 ns at FF). Tile-route-4 (406cfda) rebuilds it from placement with slew repaired
-20% under the limit at SS and FF, setup repaired to 10 ps, the ECO's swaps to 5 ps and a clock
-tree whose gates are clustered in eights within 20 um (run tile-cts-2). Its sign-off slack,
-electrical and clock checks pass on every item (setup +2.6 ps, hold +3.8 ps), and the own clock
-script passes at every corner (skew 43.6 ps, slew 54.7 ps at SS). Tile-route-5 builds the tile
-again from its floorplan with the wider pin clearance (0.12 um): global route +10.40 / +4.01 ps
-after repair, and its detailed route's fresh global route left 80 units of overflow in the ingress
-pin band, which the stage now passes to the router (its limit went from 20 units to 100, two a cell). It routed with no violations and reads +10.9 /
-+4.8 ps after the ECO's swaps, but one net (`net1551`, 70 loads) stands at 0.348 ns against the
-0.32 ns slew limit, the fault of `net1995` again (runs/tile_route_5.rst). No whole sign-off run
-of the tile had been made since tile-eco-2. Tile-route-6 (b9ef5c3) rebuilds it from placement with
-every net held to 32 loads: no pin is over the slew limit once routed, and its whole sign-off run
-passes 24 checks, electrical, routing, DRC, LVS, IR and power among them, and fails two by a hair:
-hold -1.5 ps at FF on 6 of 12,842 endpoints, which the threshold swaps could not slow further, and
-one register clock pin at the top of the ingress pin band at 67.6 ps of slew at TT against 60 ps
-(runs/tile_route_6.rst). Setup is +6.2 ps at SS. The ECO stage on that routed tile (tile-eco-4,
-runs/tile_eco_4.rst) now repairs hold with cells after a first round of threshold swaps and routes
-again any clock net with a pin over 60 ps. Its first run (d0d44a6) put 23 hold buffers in and
-routed to 0 violations; its whole sign-off run passes every slack item (setup +8.4 ps at SS, hold
-+0.24 ps at FF) and 25 checks, and fails only the clock pin, now at 75.3 ps at TT, since the slow
-net was routed along its old detoured guide again. Its second run (7c11fcd, 35 hold buffers at a
-5 ps margin, a load of the slow net reconnected) passes 26 checks with setup +7.6 ps and hold
-+5.0 ps, and is open on that one clock pin alone (73.8 ps at TT): the incremental global route
-keeps the guide of a net whose pins do not move, so the net needs a load moved to a nearer leaf
-net, which is not yet made.
+The tile (`coal_tile`) gives SIGNOFF PASS in a whole `signoff run` on tile-route-7 (32fca79,
+runs/tile_route_7.rst), rebuilt from synthesis: 27 checks pass, with setup +6.3 ps at SS, hold
++5.0 ps at FF, clock-pin slew 36.7 ps at TT, IR drop 0.41% and 32.9 mW at TT. Its ECO stage repairs
+hold with 34 cells after a first round of threshold swaps, moves the far register of a clock leaf
+net that the global route had sent round the ingress pin band (tile-eco-5), and puts hold cells on
+the valid registers' D pins, which open the valid inputs' window at the top. Of the project's own
+checks on it, the SLVT share (2.33%) and the scan shift simulation pass, and the clock script
+fails on skew alone: 68.5 ps at SS against the specification's 60 ps, with every pin's slew under
+60 ps. The tree holds the gated banks of the boundary stage about 70 ps ahead of the single control
+flops of staging, drain and admission; sign-off's own skew check, on the port registers, passes.
 
-The top has routed runs only of its older floorplan and tree (top-route-3, and top-eco-1 with the
-swaps: setup -16.9 ps, hold -21.9 ps at FF, 206 router violations against supply shapes). Trials of
-the current flow from floorplan to global route over tile-route-4's views (top-cts-6) found the
-clock balance padding ahead of branch buffers, which put whole subtrees up to 170 ps late; with
-that mended, global route ends with no overflow at setup -9.3 ps and hold -0.4 ps after repair
-(trial 2, estimated wires), on the tiles' `in_valid` and `rr_in_valid` pins, whose budget windows
-the clock derates narrow. On placement estimates after the tree stage's repair (trial 3) the tree's
-own skew passes (59.5 ps at SS with the tiles' flops) and its slew does not (86.7 ps at a slot
-gate's branch); with the halfway buffers, repeaters on the end taps' nets and pairing from 50 um (top-cts-7,
-over tile-route-5's views) six pins of one builder net stay over 60 ps (68.8 ps) and the skew reads
-80.7 ps at SS, set by register groups that the balance holds back for their launch slack. None of
-these trials is detail-routed. Holding the input buffers over their
-tiles was tried and dropped (global route -295.9 ps against -58.1 ps).
-
-Both levels' timing views now carry an early twin of every clock-to-output arc and derated check
-values, written by one shared rewrite (tile-views-1, and the top's views in handoff-1). Flat timing
-times every register in mode scan, and the own constraint check counts a reset input bounded by
-`set_max_delay` as sign-off does (checks-2) and reads the threshold swaps' RVT cells, which it had
-taken for black boxes (checks-3). Sign-off's constraint audits still cannot finish on the routed
-top: each of its 4,743 inputs takes 1.15 s a call, twice a mode, because each call visits all
-35,180 endpoints; the time is the command's (top-audit-1, a 'tool:' row). `make handoff` has run
-from end to end on the last routed databases, which are not signed off (handoff-1).
+The top (`coal_top`) has routed runs only of its older floorplan and tree (top-route-3, and
+top-eco-1 with the swaps: setup -16.9 ps, hold -21.9 ps at FF, 206 router violations against
+supply shapes). Its current flow, with the mended edges and grid, the rebuilt and balanced tree
+and hold repair with the kit's hold buffer, reaches global route with no overflow (top-cts-9 over
+tile-route-6's views: setup -24.75 ps and hold -7.10 ps after repair, runs/top_cts_9.rst) and is
+not yet detail-routed. Sign-off's constraint audits cannot finish on the routed top, since each of
+its 4,743 inputs takes about a second a call (top-audit-1 and -2, a 'tool:' row with `make
+top-constraints` standing in). `make handoff` has run from end to end on earlier databases, which
+are not signed off (handoff-1).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -93,16 +63,16 @@ from end to end on the last routed databases, which are not signed off (handoff-
 | coverage, both levels | 90% of lines and branches | 100% and 100% at both levels | signoff coverage (clean clone), 6ecc177; tile again in tile-route-3's sign-off |
 | mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 28 and 18 | signoff mutants (clean clone), 6ecc177 |
 | tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +2.3 ps | tile-route-1, 5e9a95f |
-| tile routed setup and hold (SS and FF, both modes) | not negative | tile-eco-4 run 2 (35 hold buffers on tile-route-6's routed database): setup +7.6 ps at SS, hold +5.0 ps at FF, every item passes; run 1 (23 buffers): +8.4 and +0.24 ps; tile-route-6 (nets held to 32 loads): setup +6.2 ps at SS, hold -1.5 ps at FF on 6 of 12,842 endpoints (3.3 ps in all); tile-route-5: setup +10.9 ps at SS, hold +4.8 ps at FF; tile-route-4: +2.6 and +3.8 ps; tile-eco-2: +4.3 and +3.0 ps | tile-eco-4 runs 2 and 1 whole sign-off runs, 7c11fcd and d0d44a6; tile-route-6 whole sign-off run, b9ef5c3; tile-route-5 sign-off `--only slack,electrical,clocks`, bf89235; tile-route-4 sign-off, 406cfda; tile-eco-2 sign-off, 6bf8715 |
-| tile slew (Liberty limit) | at most 0.32 ns | tile-route-6: every slew, capacitance and port-buffer item passes at every corner in both modes (no pin over on the ECO's extraction either); tile-route-5 had `net1551` (70 loads) over on 32 pins at FF, 0.348 ns, and tile-eco-2 `net1995` (108 loads), 0.340 ns | tile-route-6 whole sign-off run, b9ef5c3; tile-route-5 sign-off, bf89235; tile-eco-2 sign-off, 6bf8715 |
-| tile clock tree (sign-off) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period (44.5 ps) of their mean | tile-eco-4 run 2: slew 73.8 ps at TT, 1 of 6,373 pins, port skew passes: **open**; run 1: 75.3 ps at TT at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, the same net routed along its old guide again; tile-route-6: port skew 34.1 ps at SS, 28.7 at TT, 26.7 at FF; slew 67.6 ps at TT at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, 1 of 6,373 pins (tile-route-5 passed 10 of 10) | tile-eco-4 runs 2 and 1 whole sign-off runs, 7c11fcd and d0d44a6; tile-route-6 whole sign-off run, b9ef5c3; tile-route-5, bf89235 |
-| tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | tile-eco-4 run 2: skew 68.8 ps at SS, slew 83.4 / 73.8 / 69.8 ps at SS / TT / FF at the same pin: **open**. Tile-route-6: skew 67.6 ps at SS, 54.2 at TT, 47.7 at FF; slew 77.5 ps at SS at `u_ingress.g_lane[7].s0_word[43]_reg/CLK`, in the ingress pin band. Tile-route-5: skew 50.3 ps at SS, slew 58.7 ps: passed. Tile-route-4: skew 43.6 ps, slew 54.7 ps at SS: passed | tile-eco-4 run 2, 7c11fcd; tile-route-6, b9ef5c3; tile-route-5, bf89235; tile-route-4, 406cfda |
-| tile static IR drop | at most 0.8% | passes (tile-eco-4 runs 1 and 2); 0.43% on VSS, 0.38% on VDD (tile-route-6) | tile-eco-4 whole sign-off runs, d0d44a6 and 7c11fcd; tile-route-6 whole sign-off run, b9ef5c3 |
-| tile power (TT, workload activity) | | 32.9 mW (tile-eco-4 runs 1 and 2, tile-route-6) | tile-eco-4 run 2 whole sign-off run, 7c11fcd; run 1, d0d44a6; tile-route-6, b9ef5c3 |
-| tile routing, DRC, LVS | no class beyond a stock block's | pass in tile-eco-4 runs 1 and 2 (the ECO's route 0 violations after 4 and 7 passes) and in tile-route-6 (router 0 violations after 8 iterations; routing 6 of 6, DRC 3 of 3 with the deck's 258 rules, LVS 7 of 7) | tile-eco-4 whole sign-off runs, d0d44a6 and 7c11fcd; tile-route-6 whole sign-off run, b9ef5c3 |
+| tile routed setup and hold (SS and FF, both modes) | not negative | tile-route-7: setup +6.3 ps at SS, hold +5.0 ps at FF, every item passes (earlier: tile-eco-4 run 2 +7.6 / +5.0 ps, tile-route-6 -1.5 ps of hold at FF, tile-eco-2 +4.3 / +3.0 ps) | tile-route-7 whole sign-off run, 32fca79; tile-eco-4, 7c11fcd; tile-route-6, b9ef5c3; tile-eco-2, 6bf8715 |
+| tile slew (Liberty limit) | at most 0.32 ns | tile-route-7: every slew, capacitance and port-buffer item passes at every corner in both modes (worst 0.271 ns at SS); the fault of tile-eco-2 (`net1995`, 108 loads, 0.340 ns) ended when nets were held to 32 loads from tile-route-6 on | tile-route-7 whole sign-off run, 32fca79; tile-eco-2, 6bf8715 |
+| tile clock tree (sign-off) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period (44.45 ps) of their mean | tile-route-7: slew 36.7 ps at TT; port registers within 35.0 ps at SS, 25.4 at TT, 19.8 at FF. Tile-eco-4 run 2 had 73.8 ps at TT at one clock pin on a detoured leaf net, mended by moving its far register (tile-eco-5) | tile-route-7 whole sign-off run, 32fca79; tile-eco-4, 7c11fcd |
+| tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | tile-route-7: slew 55.0 / 44.4 / 42.4 ps at SS / TT / FF passes; skew 68.5 ps at SS, 50.7 at TT, 40.8 at FF: **open** at SS (tile-route-6 67.6 ps; tile-route-5 passed at 50.3 ps, tile-route-4 at 43.6 ps) | tile-route-7, 32fca79; tile-route-6, b9ef5c3; tile-route-5, bf89235; tile-route-4, 406cfda |
+| tile static IR drop | at most 0.8% | 0.37% on VDD, 0.41% on VSS | tile-route-7 whole sign-off run, 32fca79 |
+| tile power (TT, workload activity) | | 32.9 mW | tile-route-7 whole sign-off run, 32fca79 |
+| tile routing, DRC, LVS | no class beyond a stock block's | pass: router 0 violations after 8 iterations and the ECO's route after 7 passes; routing 6 of 6, DRC 3 of 3 with the deck's 258 rules, LVS 7 of 7 | tile-route-7 whole sign-off run, 32fca79 |
 | tile utilization | 52% at placement | 53% placed, 58.0% routed | tile-route-1, 5e9a95f; tile-route-3 sign-off, 41c0997 |
 | tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-1, 5e9a95f |
-| tile SLVT share | at most 25% of cells | 1,096 of 46,348 (2.36%) routed (tile-eco-4 run 2); 1,081 of 46,313 (2.33%) in tile-route-6 | tile-eco-4 run 2 (`scripts/slvt_share.tcl`), 7c11fcd; tile-route-6, b9ef5c3 |
+| tile SLVT share | at most 25% of cells | 1,081 of 46,352 (2.33%) routed | tile-route-7 (`scripts/slvt_share.tcl`), 32fca79 |
 | tile cells | 50,000 (bar 75,000 synthesized) | 39,755 synthesized, 44,489 placed | tile-route-3, 1d663d3 |
 | top cells | 78,000 planned (locked at RTL freeze, twice the corrected estimate of 39,000) | 38,886 synthesized (signoff `size` passes) | top-cts-1, 6ecc177 |
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
@@ -114,54 +84,46 @@ from end to end on the last routed databases, which are not signed off (handoff-
 | top routing | no overflow, no router violations | global routing 0 overflow; detailed routing 206 violations after 20 iterations, all signal wires against supply shapes (design review T7); sign-off's routing check fails 11 of 15 items, among them 98 traced shorts of VSS to north pins under core straps: **open**. The west, north and south edges are mended in the floorplan (top-floorplan-1), not yet routed; the links beside the tiles need the tile's pins moved | top-route-3, 3f9bd75; sign-off `--only routing,ir`, 8af4219; top-floorplan-1, 43f7ecc |
 | top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | the floorplan over tile-route-5's pins (0.12 um clearance): every item passes, links between tiles and tile pins on them least 0.122 um, south pins 0.171 um and their paths 0.163 um, north pins 0.109 um and paths 0.147 um, no supply shape within 0.5 um of a west or east pin; the bad case fails as it must (top-floorplan-1 had 28 link pins at 0.058 um) | top-cts-7 floorplan, 23c2720; top-floorplan-1, 43f7ecc |
 | top constraints (own stand-in for sign-off's audits, `make top-constraints`) | no unconstrained endpoint but those a set_max_delay bounds, no constraint that matches nothing | func and scan pass on top-route-3's final database (two reset synchronizer stages bounded by set_max_delay alone); func passes on top-eco-1 with the RVT cells' Liberty read, and fails on any cell without a timing model; both bad cases fail as they must | checks-2, e5988ad; checks-3, 27fd940 |
-| scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops (143 s, on tile-eco-2's netlist with its RVT cells); top: 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
+| scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops shift zeros, ones and random bits (90 s, tile-route-7's final netlist, 32fca79); top: 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
 | four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
-| SLVT share (own script) | at most 25% | tile 77 of 44,489 routed (0.17%; 38 before the swaps); top 1,402 of 60,391 (2.32%; 165 before the swaps) | tile-eco-2, top-eco-1 (`scripts/slvt_share.tcl` on their final databases), 8af4219 |
+| SLVT share (own script) | at most 25% | tile 1,081 of 46,352 routed (2.33%); top 1,402 of 60,391 (2.32%; 165 before the swaps) | tile-route-7, 32fca79; top-eco-1, 8af4219 (`scripts/slvt_share.tcl` on their final databases) |
 | flat timing across the hierarchy (own script, SS and FF, both modes) | slack not negative | top-eco-1 with tile-eco-2: func SS setup -11.5 ps inside the top, +4.9 ps inside each tile; hold -24.9 ps from the tiles to the top. func FF hold -30.7 ps tiles to top, -21.9 ps inside the top, -1.9 ps top to tiles, +3.0 ps inside each tile. Mode scan now times every register (64,318 clock pins, `scan_en` free): SS hold -24.9 ps and FF hold -30.7 ps tiles to top, the same paths as func. The tile's view had read hold from the tiles 9.1 ps better than flat at FF (one late clock-to-output arc); the mended view reads within 0.56 ps, and 1 ps under. Every driver but the clock tree's 4,802 open dummy-load outputs is annotated, and the script fails on any other (checks-3, the same table at FF). Both bad cases fail as they must: **open** | script of b768da3 (func) and e5988ad (scan); tile-views-1, 33b234c |
 | static IR drop, each tile instance (own map: the top's drop at the instance's pins plus the tile's own, at 1.25 times the workload's power) | 3% of 0.7 V (21.0 mV) on each rail | worst 11.89 mV (1.70%) on VSS at `u_tile0`, 10.88 mV on VDD at `u_tile7`; the top's own drop in sign-off 1.38% on VDD (9.69 mV) and 1.21% on VSS, 298 mW | top-route-3 sign-off (`--only routing,ir`) with tile-route-3's, 8af4219 |
 | DRC, LVS, top | no class beyond a stock block's | DRC (deck on 332 of 1,656 windows): 64,348 V6 spacing markers in the grid's M6 to M7 via arrays, 94 M5 bends at the north edge, 36 spacing and bend markers at the west and south edges (T7): **open**; LVS: two supply shorts, VSS to `mem_addr` pins and VDD to `rr_in_data` pins (design review T7): **open**; both the same in a second whole run. The grid's cut pitch and the west and north edges are mended from top-route-4 on, which is not yet routed | top-route-3 sign-off, 3f9bd75, and again with 677248b's configuration |
 
-Open beyond the table: the ECO's router reads the whole tile's guides and its first pass takes as long as the main route's, however few nets were cleared (tile-eco-4: 36 minutes for 839
-nets), so a routed ECO costs about two hours; whether the router reroutes the untouched nets in
-that pass is not established. The detailed-routing stage's own guard on the fresh global
-route's overflow now passes 200 units, two a cell (100 before tile-route-6, 20 before
-tile-route-5), since the ingress pin band's density is not mended; it also gave the slow clock net
-its detoured guide. The top was built over tile-route-6's views to its tree stage (top-cts-8, d0d44a6,
-runs/top_cts_8.rst): before repair 4,620 of its 4,907 hold misses at FF are tile input pins, the
-ingress buses fed straight from the top's south ports (`in_data` and `in_addr` down to -29.5 ps)
-and `rr_in_data` (-38.0 ps at `u_tile0`). The views' hold checks at those pins are no larger than
-tile-route-5's (mean 91 ps after the tile's clock pin at FF on `in_data`, against 95), so the
-misses lie in the top's clock: the clocks are balanced on late arrivals at SS and FF, but the
-hold check takes the budgets' reference register 5% early against the tile 5% late, on about 420
-ps of latency at FF that they share only at the clock root. The repair took 14,868 hold buffers,
-and the
-global route then ran 39 extra iterations against its overflow (13 in top-cts-7) before it was
-stopped. Those views give `in_valid` an 11 ps larger setup check than tile-route-5's (the
-flow's tighter `in_valid` budget did not help, runs/tile_route_6.rst); the top's current flow is
-not detail-routed, and its new layer adjustments are not yet judged on the detailed route's time;
-IR drop is not yet measured on the new grid; a clean `make signoff` has not run from end to end.
+Open beyond the table: the detailed-routing stage's guard on the fresh global route's overflow
+passes 200 units, two a cell, since the ingress pin band's density is not mended (155 units in
+tile-route-6 and -7, cleared by the router). At the top, the tree stage's hold repair on the tiles'
+input pins comes from the clock: the clocks are balanced on late arrivals at SS and FF, but the
+hold check takes the budgets' reference register 5% early against the tile 5% late, on about 420 ps
+of latency at FF that they share only at the clock root (top-cts-8). The top's current flow is not
+detail-routed, its layer adjustments are not yet judged on the detailed route's time, IR drop is
+not yet measured on its new grid, and a clean `make signoff` has not run from end to end.
 
 Run time
 --------
 
-Measured stage by stage on this machine at eight threads (tile: tile-route-3 and tile-route-4; top:
-top-route-3, top-route-4 and top-eco-1). A whole `make signoff` from a clean checkout has not yet been timed.
+Measured stage by stage at eight threads, the detailed routes at their own thread counts. The
+tile's figures are tile-route-7's, on the present machine; the top's are top-route-3's, top-cts-6's
+and top-eco-1's, on an earlier and slower machine of the same size, where the tile's detailed route
+took 2 h 47 min at eight threads. A whole `make signoff` from a clean checkout has not yet been
+timed.
 
 | stage | tile | top |
 |---|---|---|
-| synthesis | 103 s | 148 s |
-| scan swap, floorplan | 22 s | 554 s (floorplan and grid) |
-| global placement, scan stitching | 355 s | 723 s |
-| repair and detailed placement | 74 s | 160 s |
-| clock tree and repair | 248 s | 2,298 to 2,862 s at seven threads (top-cts-6) |
-| global route and repair | 592 to 1,269 s | 3,545 s (top-cts-6, trial 2) |
-| detailed route | 2 h 19 min (tile-route-3), 2 h 47 min with the fresh global route (tile-route-6) | 4 h 27 min (top-route-3), 32 GB |
-| ECO stage | 643 s with swaps alone; 7,516 to 7,814 s with hold repair and the route (tile-eco-4: four to seven route passes, 1 h 44 min to 1 h 49 min, 18.6 GB) | 1,130 s (top-eco-1) |
-| timing views, one a corner | 153 s at four threads with the shared rewrite | 710 to 797 s at three threads (handoff-1) |
+| synthesis | 49 s | 148 s |
+| scan swap, floorplan | 9 s | 554 s (floorplan and grid) |
+| global placement, scan stitching | 272 s | 723 s |
+| repair and detailed placement | 53 s | 160 s |
+| clock tree and repair | 240 s | 2,298 to 2,862 s at seven threads (top-cts-6) |
+| global route and repair | 648 s | 3,545 s (top-cts-6, trial 2) |
+| detailed route | 56 min at 14 threads with the fresh global route, 18.4 GB | 4 h 27 min (top-route-3), 32 GB |
+| ECO stage | 2,477 s with hold repair and seven route passes at 14 threads, 20.5 GB | 1,130 s (top-eco-1) |
+| timing views, one a corner | 88 to 93 s | 710 to 797 s at three threads (handoff-1) |
 | hand-off read-backs and bad cases | | about 15 minutes (handoff-1) |
-| whole `signoff run` | 23 minutes (tile-route-6, tile-eco-4 run 2) | more than nine hours (the constraint audits), so run with `--only` |
+| whole `signoff run` | 15 minutes on six cores | more than nine hours (the constraint audits), so run with `--only` |
 | flat timing, four runs and two bad cases | | about 2.5 hours, about 8 GB each |
-| scan shift simulation | 143 s | 2,062 s |
+| scan shift simulation | 90 s | 2,062 s |
 
 Building and testing
 --------------------
