@@ -87,6 +87,19 @@ The project's own checks on this tile
 -------------------------------------
 
 - ``scripts/slvt_share.tcl`` passes: 1,081 SLVT of 46,352 cells (2.33%).
+- ``scripts/scan_shift.sh`` passes: 8 chains of 794 to 797 flops shift zeros, ones and random bits
+  back out (90 s), and both bad cases fail as they must.
+- ``scripts/reset_x.sh`` passes on the RTL and the synthesized netlists of both levels, and the
+  bad case fails as it must.
 - ``scripts/clock_skew.tcl`` fails on skew alone: 68.5 ps at SS (189.1 to 257.6 ps), 50.7 at TT,
   40.8 at FF, against 60 ps at every corner. Slew passes at every pin of the tree: 55.0 ps at SS
   (``clkbuf_0_clk/A``), 44.4 at TT, 42.4 at FF. Tile-route-6 read 67.6 ps at SS on the same tree.
+
+The layout pictures ``doc/images/coal_tile_final.png``, ``doc/images/coal_tile_congestion.png`` and
+``doc/images/coal_tile_place.png`` are of this run (``make tile-picture``): busiest 1 um bin 98%,
+10 bins at 90% or more, along the south and north pin edges.
+
+The skew is the tree's own: the earliest registers are the boundary stage's gated bank 5 (about
+204 ps at SS on the ECO's extraction) and the latest the single control flops of staging, drain and
+admission (about 276 ps), which the tree builder balanced through its delay buffers. Mending it
+means building the tree again, and with it the route; it is not done in this run.

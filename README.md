@@ -21,8 +21,8 @@ unit in their name take the unit of the nearest named cell they feed, so the leg
 estimates. The tile's own picture, with its units from the south-edge ingress through the sort
 network to the north-edge egress, is `doc/images/coal_tile_units.png` (tile-route-4). Wire maps of
 both routed levels (`make tile-picture`, `make top-picture`) are `doc/images/coal_tile_final.png`
-(tile-eco-4 run 2, 7c11fcd) and `doc/images/coal_top_final.png` (top-route-3), and their congestion
-pictures `doc/images/coal_tile_congestion.png` (tile-eco-4 run 2: busiest bin 98%, 9 bins of 1 um
+(tile-route-7, 32fca79) and `doc/images/coal_top_final.png` (top-route-3), and their congestion
+pictures `doc/images/coal_tile_congestion.png` (tile-route-7: busiest bin 98%, 10 bins of 1 um
 at 90% or more, along the south and north pin edges) and `doc/images/coal_top_congestion.png` (top-route-3,
 busiest in the strip's centre under the north-edge ports).
 
