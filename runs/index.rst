@@ -470,5 +470,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 46,352 standard cells (the SLVT script's count)
      - 6,351 (sign-off)
      - :doc:`tile_route_7`
+   * - top-cts-10
+     - ``coal_top``
+     - global route over tile-route-7's views (signed off), tree-stage hold repair with a 40 ps setup margin
+     - -25.41 after the global route's repair (a grant register behind seven balance pads into an input buffer's storage)
+     - -2,057
+     - -4.94 after repair; 5,130 hold cells
+     - 0 (11 extra iterations)
+     - not routed
+     - 71,042 instances
+     - not recorded
+     - :doc:`top_cts_10`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.
