@@ -481,5 +481,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 71,042 instances
      - not recorded
      - :doc:`top_cts_10`
+   * - top-route-5
+     - ``coal_top``
+     - detailed route of top-cts-10 at 12 threads, killed for memory in its ninth iteration
+     - not reached
+     - not reached
+     - not reached
+     - 0 in the fresh global route
+     - 25 at iteration 8 (router's count, M3 and M4), no report written
+     - not recorded
+     - not recorded
+     - :doc:`top_route_5`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

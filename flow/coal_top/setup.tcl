@@ -170,9 +170,10 @@ set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.25 M7 0.15}
 # The tile's routing fell from 13,648 violations to 25 in five iterations and then stood at 23 for
 # the rest, so the top stops after twenty.
 set route_iterations 20
-# The detailed route runs alone on the machine (47 GB) at its own pinned thread count, since
-# top-route-3 took 32 GB at eight threads.
-set route_threads 12
+# The detailed route runs alone on the machine (47 GB) at its own pinned thread count. At twelve
+# threads its first stubborn-tiles iteration grew from 28 to 47 GB and was killed for memory
+# (top-route-5); top-route-3 ran all twenty iterations in 32 GB at eight.
+set route_threads 8
 
 # ECO
 # The ECO reroutes only what it touched; a few violations that the main pass left stood through
