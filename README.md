@@ -43,15 +43,16 @@ fails on skew alone: 68.5 ps at SS against the specification's 60 ps, with every
 60 ps. The tree holds the gated banks of the boundary stage about 70 ps ahead of the single control
 flops of staging, drain and admission; sign-off's own skew check, on the port registers, passes.
 
-The top (`coal_top`) has routed runs only of its older floorplan and tree (top-route-3, and
+The top (`coal_top`) has a finished route only of its older floorplan and tree (top-route-3, and
 top-eco-1 with the swaps: setup -16.9 ps, hold -21.9 ps at FF, 206 router violations against
-supply shapes). Its current flow, with the mended edges and grid, the rebuilt and balanced tree
-and hold repair with the kit's hold buffer, reaches global route with no overflow (top-cts-9 over
-tile-route-6's views: setup -24.75 ps and hold -7.10 ps after repair, runs/top_cts_9.rst) and is
-not yet detail-routed. Sign-off's constraint audits cannot finish on the routed top, since each of
-its 4,743 inputs takes about a second a call (top-audit-1 and -2, a 'tool:' row with `make
-top-constraints` standing in). `make handoff` has run from end to end on earlier databases, which
-are not signed off (handoff-1).
+supply shapes). Its current flow, over the signed-off tile's views, reaches global route with no
+overflow and setup -25.41 ps, hold -4.94 ps after repair (top-cts-10, runs/top_cts_10.rst). Its
+first detailed route reached 25 violations on M3 and M4, none against the supply shapes, in 66
+minutes, and was killed for memory in its ninth iteration at twelve threads (top-route-5); the
+stage runs at eight threads again. Sign-off's constraint audits cannot finish on a routed top,
+since each of its 4,743 inputs takes about a second a call (top-audit-1 and -2, a 'tool:' row
+with `make top-constraints` standing in). `make handoff` has run from end to end on earlier
+databases, which are not signed off (handoff-1).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -78,11 +79,11 @@ are not signed off (handoff-1).
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
 | top placed setup slack (SS, ideal clocks) | not negative | +20.0 ps | top-route-2, 4905c85 |
 | top clock tree (own script, the tiles' flops counted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree | top-route-3: 247.6 ps at SS, 196.0 at TT, 163.0 at FF, slew 253.2 ps at TT at `clk_gate_leaf_114/A` (extracted). Top-route-4's tree on placement estimates: 260.3 ps at SS, slew 171.6 ps. The rebuilt tree (top-cts-5, trial t5, before repair): 68.6 ps at SS, 58.0 at TT, 51.5 at FF, slew 121.9 ps at SS (wide slot gates of input buffers 3 and 4), port registers within 34 ps of their mean at every corner. After the balance's mend and branch pairing, through repair (top-cts-6, trial 3): skew 59.5 ps at SS, 44.9 at TT, 40.4 at FF with the tiles' flops; slew 86.7 ps at SS at a slot gate's branch (55 pins over 60 ps). Top-cts-7 trial 2 (halfway buffers, tap repeaters, pairing from 50 um; tree stage over tile-route-5's views): skew 80.7 / 61.4 / 52.8 ps, slew 68.8 ps at SS on one builder net (6 pins over 60 ps): **open** | top-cts-7, 02456c2; top-route-3, 3f9bd75; top-cts-5, fa82621; top-cts-6, 924544d |
-| top slack after global routing (SS and FF, estimated) | not negative | top-cts-7 trial 1 (over tile-route-5's views, repair at 20% slew margin and 32 loads): -100.5 / -31.1 ps before repair, -13.2 / -11.4 ps after (strip paths to the slot gates and port FIFOs; hold at `in_valid[6]`), 0 overflow: **open**. Top-cts-6 trial 2 (the current flow over tile-route-4's views): -122.1 / -40.0 ps before repair, -9.3 / -0.4 ps after (4 setup endpoints at the tiles' `in_valid`, hold at `u_tile0/rr_in_valid`), 0 overflow: **open**. Top-route-4 (the new tree, grid and edges): -58.1 / -51.1 ps before repair, +0.01 / +4.0 ps after (1,414 hold buffers); earlier +0.3 / +4.0 ps after repair, -54.4 / -60.3 ps on the detailed-routing stage's fresh global route | top-cts-7, 23c2720; top-cts-6, 6c31267; top-route-4, eed07a0; top-route-2, 4905c85 |
+| top slack after global routing (SS and FF, estimated) | not negative | top-cts-10 (over tile-route-7's signed-off views): -120.25 / -33.19 ps before repair, -25.41 / -4.94 ps after (257 setup endpoints: launch groups that the balance padded against their launch slack, a grant register into an input buffer's storage and the tiles' reset registers into slot gate enables; the port FIFOs to `mem_data`), 0 overflow: **open**. Top-cts-9 (over tile-route-6's views): -24.75 / -7.10 ps after repair. Top-route-4 (older tree): +0.01 / +4.0 ps after repair | top-cts-10, b22945f; top-cts-9, 14a95dc; top-route-4, eed07a0 |
 | top routed setup and hold (sign-off, SS and FF, both modes) | not negative | top-eco-1: setup -16.9 ps at SS (33 of 33,628 endpoints, TNS -0.18 ns); hold -12.1 ps at SS (24), -8.3 at TT (9), -21.9 at FF (109); slew over 0.32 ns on 68 pins at SS, 73 at FF (worst 0.380 ns). Top-route-3 before the swaps: setup -70.4 ps (1,067 endpoints), hold -36.0 ps at FF (326): **open** | top-eco-1 sign-off (slack, electrical), 8af4219; top-route-3 sign-off, 3f9bd75 |
 | top switch strip | fits the port buses' tracks | 90.1 um against 67 um needed (five bump rows, design review T6) | top-route-2, 4905c85 |
-| top routing | no overflow, no router violations | global routing 0 overflow; detailed routing 206 violations after 20 iterations, all signal wires against supply shapes (design review T7); sign-off's routing check fails 11 of 15 items, among them 98 traced shorts of VSS to north pins under core straps: **open**. The west, north and south edges are mended in the floorplan (top-floorplan-1), not yet routed; the links beside the tiles need the tile's pins moved | top-route-3, 3f9bd75; sign-off `--only routing,ir`, 8af4219; top-floorplan-1, 43f7ecc |
-| top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | the floorplan over tile-route-5's pins (0.12 um clearance): every item passes, links between tiles and tile pins on them least 0.122 um, south pins 0.171 um and their paths 0.163 um, north pins 0.109 um and paths 0.147 um, no supply shape within 0.5 um of a west or east pin; the bad case fails as it must (top-floorplan-1 had 28 link pins at 0.058 um) | top-cts-7 floorplan, 23c2720; top-floorplan-1, 43f7ecc |
+| top routing | no overflow, no router violations | the current floorplan (top-route-5, b22945f): global routing 0 overflow; the detailed router reached 25 violations, all on M3 and M4 and none against the supply shapes of M5 to M7, in 66 minutes at 12 threads, and was then killed for memory in its ninth iteration: **open**. Top-route-3 (older floorplan): 206 violations after 20 iterations, all signal wires against supply shapes, and sign-off's routing check failed 11 of 15 items | top-route-5, b22945f; top-route-3, 3f9bd75 |
+| top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | the floorplan over tile-route-7's pins (0.12 um clearance): every item passes, links between tiles and tile pins on them least 0.122 um, south pins 0.171 um and their paths 0.163 um, north pins 0.109 um and paths 0.147 um, no supply shape within 0.5 um of a west or east pin; the bad case fails as it must (top-floorplan-1 had 28 link pins at 0.058 um) | top-cts-10 floorplan, b22945f; top-floorplan-1, 43f7ecc |
 | top constraints (own stand-in for sign-off's audits, `make top-constraints`) | no unconstrained endpoint but those a set_max_delay bounds, no constraint that matches nothing | func and scan pass on top-route-3's final database (two reset synchronizer stages bounded by set_max_delay alone); func passes on top-eco-1 with the RVT cells' Liberty read, and fails on any cell without a timing model; both bad cases fail as they must | checks-2, e5988ad; checks-3, 27fd940 |
 | scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops shift zeros, ones and random bits (90 s, tile-route-7's final netlist, 32fca79); top: 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
 | four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
@@ -104,20 +105,20 @@ Run time
 --------
 
 Measured stage by stage at eight threads, the detailed routes at their own thread counts. The
-tile's figures are tile-route-7's, on the present machine; the top's are top-route-3's, top-cts-6's
-and top-eco-1's, on an earlier and slower machine of the same size, where the tile's detailed route
-took 2 h 47 min at eight threads. A whole `make signoff` from a clean checkout has not yet been
+tile's figures are tile-route-7's and the top's top-cts-10's and top-route-5's, on the present
+machine; the rest of the top's are top-route-3's and top-eco-1's, on an earlier and slower machine
+of the same size, where the tile's detailed route took 2 h 47 min at eight threads. A whole `make signoff` from a clean checkout has not yet been
 timed.
 
 | stage | tile | top |
 |---|---|---|
-| synthesis | 49 s | 148 s |
-| scan swap, floorplan | 9 s | 554 s (floorplan and grid) |
-| global placement, scan stitching | 272 s | 723 s |
-| repair and detailed placement | 53 s | 160 s |
-| clock tree and repair | 240 s | 2,298 to 2,862 s at seven threads (top-cts-6) |
-| global route and repair | 648 s | 3,545 s (top-cts-6, trial 2) |
-| detailed route | 56 min at 14 threads with the fresh global route, 18.4 GB | 4 h 27 min (top-route-3), 32 GB |
+| synthesis | 49 s | 55 s |
+| scan swap, floorplan | 9 s | 304 s (floorplan and grid) |
+| global placement, scan stitching | 272 s | 191 s |
+| repair and detailed placement | 53 s | 112 s |
+| clock tree and repair | 240 s | 1,013 s |
+| global route and repair | 648 s | 1,649 s |
+| detailed route | 56 min at 14 threads with the fresh global route, 18.4 GB | 81 min to 25 violations at 12 threads with the fresh global route, then killed at 47 GB (top-route-5); 4 h 27 min at eight threads on the earlier machine, 32 GB (top-route-3) |
 | ECO stage | 2,477 s with hold repair and seven route passes at 14 threads, 20.5 GB | 1,130 s (top-eco-1) |
 | timing views, one a corner | 88 to 93 s | 710 to 797 s at three threads (handoff-1) |
 | hand-off read-backs and bad cases | | about 15 minutes (handoff-1) |
