@@ -492,5 +492,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - not recorded
      - not recorded
      - :doc:`top_route_5`
+   * - top-cts-11
+     - ``coal_top``
+     - tree stage and global route of top-cts-10 with launch groups held up to 60 ps ahead of the balance target
+     - -13.01 after the global route's repair (an input buffer's read row and the grant registers)
+     - -573.6
+     - +0.21 after repair
+     - 0 (13 extra iterations)
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`top_cts_11`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

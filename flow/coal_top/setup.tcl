@@ -140,7 +140,10 @@ set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_pad_delay 25.0
 set clock_tile_pad_buffer BUFx12f_ASAP7_75t_L
 set clock_balance_share 0.99
-set clock_launch_lead 20.0
+# A group whose launch paths cannot take its pads may stay this far (ps) ahead of the target. At 20
+# the reset and grant registers' groups took seven pads and missed setup by 25 ps after the global
+# route (top-cts-10); at 60 the global route's repair ends at -13.0 / +0.2 ps (top-cts-11).
+set clock_launch_lead 60.0
 # The tiles' flops are balanced this much (ps, late arrival at SS) after the median of the strip's
 # registers, which puts the middle of the tile's own insertion within 7 ps of the strip's mean at
 # SS, TT and FF. Ingress hold then leans on repair (3,574 tile pins before repair, the worst
