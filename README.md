@@ -46,7 +46,9 @@ flops of staging, drain and admission; sign-off's own skew check, on the port re
 The top (`coal_top`) has a finished route only of its older floorplan and tree (top-route-3, and
 top-eco-1 with the swaps: setup -16.9 ps, hold -21.9 ps at FF, 206 router violations against
 supply shapes). Its current flow, over the signed-off tile's views, reaches global route with no
-overflow and setup -25.41 ps, hold -4.94 ps after repair (top-cts-10, runs/top_cts_10.rst). Its
+overflow and setup -25.41 ps, hold -4.94 ps after repair (top-cts-10, runs/top_cts_10.rst), and
+at -13.01 ps and +0.21 ps once launch groups short of slack may stay 60 ps ahead of the clock
+balance's target (top-cts-11, fa90c53). Its
 first detailed route reached 25 violations on M3 and M4, none against the supply shapes, in 66
 minutes, and was killed for memory in its ninth iteration at twelve threads (top-route-5); the
 stage runs at eight threads again. Sign-off's constraint audits cannot finish on a routed top,
@@ -79,7 +81,7 @@ databases, which are not signed off (handoff-1).
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
 | top placed setup slack (SS, ideal clocks) | not negative | +20.0 ps | top-route-2, 4905c85 |
 | top clock tree (own script, the tiles' flops counted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree | top-route-3: 247.6 ps at SS, 196.0 at TT, 163.0 at FF, slew 253.2 ps at TT at `clk_gate_leaf_114/A` (extracted). Top-route-4's tree on placement estimates: 260.3 ps at SS, slew 171.6 ps. The rebuilt tree (top-cts-5, trial t5, before repair): 68.6 ps at SS, 58.0 at TT, 51.5 at FF, slew 121.9 ps at SS (wide slot gates of input buffers 3 and 4), port registers within 34 ps of their mean at every corner. After the balance's mend and branch pairing, through repair (top-cts-6, trial 3): skew 59.5 ps at SS, 44.9 at TT, 40.4 at FF with the tiles' flops; slew 86.7 ps at SS at a slot gate's branch (55 pins over 60 ps). Top-cts-7 trial 2 (halfway buffers, tap repeaters, pairing from 50 um; tree stage over tile-route-5's views): skew 80.7 / 61.4 / 52.8 ps, slew 68.8 ps at SS on one builder net (6 pins over 60 ps): **open** | top-cts-7, 02456c2; top-route-3, 3f9bd75; top-cts-5, fa82621; top-cts-6, 924544d |
-| top slack after global routing (SS and FF, estimated) | not negative | top-cts-10 (over tile-route-7's signed-off views): -120.25 / -33.19 ps before repair, -25.41 / -4.94 ps after (257 setup endpoints: launch groups that the balance padded against their launch slack, a grant register into an input buffer's storage and the tiles' reset registers into slot gate enables; the port FIFOs to `mem_data`), 0 overflow: **open**. Top-cts-9 (over tile-route-6's views): -24.75 / -7.10 ps after repair. Top-route-4 (older tree): +0.01 / +4.0 ps after repair | top-cts-10, b22945f; top-cts-9, 14a95dc; top-route-4, eed07a0 |
+| top slack after global routing (SS and FF, estimated) | not negative | top-cts-11 (launch groups up to 60 ps ahead of the balance target): -113.83 / -33.91 ps before repair, -13.01 / +0.21 ps after (96 setup endpoints, an input buffer's read row and the grant registers), 0 overflow: **open**. Top-cts-10 (over tile-route-7's signed-off views): -120.25 / -33.19 ps before repair, -25.41 / -4.94 ps after (257 setup endpoints: launch groups that the balance padded against their launch slack, a grant register into an input buffer's storage and the tiles' reset registers into slot gate enables; the port FIFOs to `mem_data`), 0 overflow: **open**. Top-cts-9 (over tile-route-6's views): -24.75 / -7.10 ps after repair. Top-route-4 (older tree): +0.01 / +4.0 ps after repair | top-cts-11, fa90c53; top-cts-10, b22945f; top-cts-9, 14a95dc; top-route-4, eed07a0 |
 | top routed setup and hold (sign-off, SS and FF, both modes) | not negative | top-eco-1: setup -16.9 ps at SS (33 of 33,628 endpoints, TNS -0.18 ns); hold -12.1 ps at SS (24), -8.3 at TT (9), -21.9 at FF (109); slew over 0.32 ns on 68 pins at SS, 73 at FF (worst 0.380 ns). Top-route-3 before the swaps: setup -70.4 ps (1,067 endpoints), hold -36.0 ps at FF (326): **open** | top-eco-1 sign-off (slack, electrical), 8af4219; top-route-3 sign-off, 3f9bd75 |
 | top switch strip | fits the port buses' tracks | 90.1 um against 67 um needed (five bump rows, design review T6) | top-route-2, 4905c85 |
 | top routing | no overflow, no router violations | the current floorplan (top-route-5, b22945f): global routing 0 overflow; the detailed router reached 25 violations, all on M3 and M4 and none against the supply shapes of M5 to M7, in 66 minutes at 12 threads, and was then killed for memory in its ninth iteration: **open**. Top-route-3 (older floorplan): 206 violations after 20 iterations, all signal wires against supply shapes, and sign-off's routing check failed 11 of 15 items | top-route-5, b22945f; top-route-3, 3f9bd75 |
