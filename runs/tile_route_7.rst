@@ -10,8 +10,8 @@ the ECO's route at a pinned 14 (``route_threads``).
 The rebuild repeats tile-route-6 figure for figure wherever both were read: 3,457 hold buffers in
 the tree stage, -29.77 / +2.98 ps after the global route's repair (``in_valid`` at the flow's
 510 ps budget), 155 units of overflow in the detailed-routing stage's fresh global route, and the
-router's violations by iteration (13,350, 2,267, 1,498, 56, 10, 8, 8, 0). The router's result does
-not change with its thread count.
+router's violations by iteration (13,350, 2,267, 1,498, 56, 10, 8, 8, 0): at 14 threads the router
+gave the same count in every iteration as at eight (the databases were not compared byte for byte).
 
 ECO stage
 ---------
@@ -43,8 +43,8 @@ Run time on this machine: synthesis 49 s, global placement 268 s, tree stage 240
 Sign-off
 --------
 
-Whole run on the final GDS (``signoff run signoff/coal_tile.toml --record``, 895 s on six
-cores)::
+Whole run on the final GDS (``signoff run signoff/coal_tile.toml --record``, 895 s, six checks at a
+time on seven cores)::
 
    SIGNOFF PASS coal_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    figures: ... cell_area_um2=6351.2 wire_length_um=2.9472e+05 power_mw=32.925 period_ns=0.889

@@ -60,7 +60,7 @@ Worst setup paths after repair
 - -24.53 ps: ``u_reset_pipeline.final_stage[2].tile_rst_q_reg`` through ``u_tile2``'s arc from
   ``rst_n`` to ``out_word_valid[2]`` (335 ps in the view) into a slot gate's enable, as in
   top-cts-9. On the tree stage's database the reset registers of tiles 0, 2 and 7 launch with 1.0
-  to 3.2 ps of setup slack and 15.6 to 19.8 ps of hold slack at FF; their group of ten registers
+  to 3.2 ps of setup slack and 15.6 to 19.8 ps of hold slack (SS and FF loaded); their group of ten registers
   stands behind seven pads (675 ps at SS), while the slot gate is clocked at 485 ps.
 
 Cause and next step
@@ -70,6 +70,9 @@ Both launch-side misses are groups that the balance padded against their launch 
 whose paths cannot take the pads is still padded to within ``clock_launch_lead`` (20 ps) of the
 target, which was set so that the grant registers did not stand far early. The lower bound belongs
 to each group's hold slack, not to a fixed lead, and the hold repair of the global route stage
-should keep a setup margin as the tree stage's does. Neither is tried in this run.
+should keep a setup margin as the tree stage's does. Neither is tried in this run; top-cts-11
+tries a longer lead instead.
 
-Detailed routing starts from this database (top-route-5).
+Detailed routing starts from this database (top-route-5). Its placement is
+``doc/images/coal_top_place.png`` (``make top-place-picture``): the switch strip's cells above
+the tile row, densest at the centre under the north-edge ports.

@@ -18,7 +18,7 @@ Router by iteration
      - violations
      - memory
    * - pin access and the fresh global route
-     - about 15 min (no overflow after 16 extra iterations)
+     - about 19 min (16 extra iterations, then no overflow)
      - 
      - 6 GB
    * - 0
@@ -54,13 +54,14 @@ The 282 violations after iteration 3 were all on M1 to M4 (140 shorts and 37 spa
 end-of-line keep-outs on M2), and the 25 left from iteration 6 on are M3 spacing (15), M3 shorts (9)
 and one M4 spacing. None is on M5 to M7, where top-route-3's 206 violations lay against the supply
 shapes at the die's edges and beside the tiles, so the edge mends of top-floorplan-1 and the V6 cut
-pitch hold in the router's own count. Where the 25 lie is not known, since the router writes its
+pitch hold as far as the router's count goes. Where the 25 lie is not known, since the router writes its
 report only at the end.
 
 Time and memory
 ---------------
 
-The route took 66 minutes to reach 30 violations, against 4 h 27 min for top-route-3 at eight
+The router's iterations took 66 minutes to reach 30 violations (about 85 with pin access and the
+fresh global route), against 4 h 27 min for top-route-3 at eight
 threads on the earlier machine: the first two iterations are still the longest (41 minutes
 together), evenly spread over the sweep (one to three minutes each tenth). The stubborn-tiles
 iteration works on larger regions, and at twelve threads its memory rose by 16 GB in under four
