@@ -6,7 +6,9 @@ a register group whose launch paths cannot take its pads may now stay 60 ps ahea
 target (``clock_launch_lead``, 20 ps before). In top-cts-10 the bound, not the launch slack,
 decided the pads of the reset and grant registers' groups: seven pads each, and setup misses of
 about 25 ps on their paths once the global route's wires were in. Eight threads, alone on the
-machine but for a CI run. Every figure is on placement or global-route estimates.
+machine but for a CI run. Every figure is on placement or global-route estimates. The run was made
+on 153c2e4 with the lead changed in the working tree; fa90c53 commits that setting, and its other
+change, the detailed route's thread count, is not read by the tree stage or the global route.
 
 .. list-table::
    :header-rows: 1
