@@ -504,4 +504,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - not recorded
      - :doc:`top_cts_11`
 
+   * - tile-cts-3
+     - ``coal_tile``
+     - tree stage trials on tile-route-7's placement with a balance of the gated groups; trial 5 to the global route (not in the flow)
+     - -14.43 after the global route's repair (tile-route-7: -29.77)
+     - -64.57
+     - +2.81 after repair
+     - 0
+     - not routed
+     - 46,185
+     - not recorded
+     - :doc:`tile_cts_3`
+
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.
