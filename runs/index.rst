@@ -503,7 +503,6 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - not recorded
      - not recorded
      - :doc:`top_cts_11`
-
    * - tile-cts-3
      - ``coal_tile``
      - tree stage trials on tile-route-7's placement with a balance of the gated groups; trial 5 to the global route (not in the flow)
