@@ -170,12 +170,17 @@ set hold_setup_margin 40
 # took M2's demand from 397,806 to 228,949 and its guides of 10 um or more from 78,514 to 30,613 um,
 # with no overflow and 7% more wire (top-floorplan-1).
 set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.25 M7 0.15}
-# The tile's routing fell from 13,648 violations to 25 in five iterations and then stood at 23 for
-# the rest, so the top stops after twenty.
-set route_iterations 20
-# The detailed route runs alone on the machine (47 GB) at its own pinned thread count. At twelve
-# threads its first stubborn-tiles iteration grew from 28 to 47 GB and was killed for memory
-# (top-route-5); top-route-3 ran all twenty iterations in 32 GB at eight.
+
+# Detailed route
+# The router's first stubborn-tiles iteration (its eighth) ran out of memory at this size: at
+# twelve threads it grew from 28 to 47 GB (top-route-5), and at eight from 30 to 49 GB in four minutes
+# (top-route-6), both killed for memory with 25 and 34 violations left and no database written.
+# Its guides-tiles iterations (the sixth and seventh) already stand still (34 and 34 in top-route-6),
+# so the router stops after seven iterations and writes the database and its violation report;
+# what is left is mended at its cause from that report.
+set route_iterations 7
+# The detailed route runs alone on the machine (47 GB) at its own pinned thread count: eight, at
+# a peak of 32.5 GB through the seven iterations (top-route-6).
 set route_threads 8
 
 # ECO
