@@ -514,5 +514,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 46,185
      - not recorded
      - :doc:`tile_cts_3`
+   * - top-route-6
+     - ``coal_top``
+     - detailed route of top-cts-11 at eight threads, killed for memory in its first stubborn-tiles iteration
+     - not reached
+     - not reached
+     - not reached
+     - 0 in the fresh global route
+     - 34 at iterations 5 and 6 (router's count, M3 and M4), no report written
+     - not recorded
+     - not recorded
+     - :doc:`top_route_6`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.
