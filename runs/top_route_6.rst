@@ -1,5 +1,5 @@
 Top route 6: top-cts-11's global route detail-routed at eight threads, stopped for memory
-========================================================================================
+=========================================================================================
 
 The detailed-routing stage on top-cts-11's global-route database (the tree with launch groups up to
 60 ps ahead of the balance target, over tile-route-7's views), alone on the machine but for tree
