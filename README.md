@@ -42,6 +42,10 @@ checks on it, the SLVT share (2.33%) and the scan shift simulation pass, and the
 fails on skew alone: 68.5 ps at SS against the specification's 60 ps, with every pin's slew under
 60 ps. The tree holds the gated banks of the boundary stage about 70 ps ahead of the single control
 flops of staging, drain and admission; sign-off's own skew check, on the port registers, passes.
+A balance of the clock gates' early groups up to the tree's latest register (48 pad buffers)
+reads 39.9 ps at SS on the global route's database where the present flow reads 59.1 ps, with
+setup after repair at -14.43 ps against -29.77 (tile-cts-3, runs/tile_cts_3.rst); it is not yet in
+the flow, since taking it means building the signed-off tile and the top again.
 
 The top (`coal_top`) has a finished route only of its older floorplan and tree (top-route-3, and
 top-eco-1 with the swaps: setup -16.9 ps, hold -21.9 ps at FF, 206 router violations against
@@ -69,7 +73,7 @@ databases, which are not signed off (handoff-1).
 | tile routed setup and hold (SS and FF, both modes) | not negative | tile-route-7: setup +6.3 ps at SS, hold +5.0 ps at FF, every item passes (earlier: tile-eco-4 run 2 +7.6 / +5.0 ps, tile-route-6 -1.5 ps of hold at FF, tile-eco-2 +4.3 / +3.0 ps) | tile-route-7 whole sign-off run, 32fca79; tile-eco-4, 7c11fcd; tile-route-6, b9ef5c3; tile-eco-2, 6bf8715 |
 | tile slew (Liberty limit) | at most 0.32 ns | tile-route-7: every slew, capacitance and port-buffer item passes at every corner in both modes (worst 0.271 ns at SS); the fault of tile-eco-2 (`net1995`, 108 loads, 0.340 ns) ended when nets were held to 32 loads from tile-route-6 on | tile-route-7 whole sign-off run, 32fca79; tile-eco-2, 6bf8715 |
 | tile clock tree (sign-off) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period (44.45 ps) of their mean | tile-route-7: slew 36.7 ps at TT; port registers within 35.0 ps at SS, 25.4 at TT, 19.8 at FF. Tile-eco-4 run 2 had 73.8 ps at TT at one clock pin on a detoured leaf net, mended by moving its far register (tile-eco-5) | tile-route-7 whole sign-off run, 32fca79; tile-eco-4, 7c11fcd |
-| tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | tile-route-7: slew 55.0 / 44.4 / 42.4 ps at SS / TT / FF passes; skew 68.5 ps at SS, 50.7 at TT, 40.8 at FF: **open** at SS (tile-route-6 67.6 ps; tile-route-5 passed at 50.3 ps, tile-route-4 at 43.6 ps) | tile-route-7, 32fca79; tile-route-6, b9ef5c3; tile-route-5, bf89235; tile-route-4, 406cfda |
+| tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | tile-route-7: slew 55.0 / 44.4 / 42.4 ps at SS / TT / FF passes; skew 68.5 ps at SS, 50.7 at TT, 40.8 at FF: **open** at SS (tile-route-6 67.6 ps; tile-route-5 passed at 50.3 ps, tile-route-4 at 43.6 ps). Tile-cts-3's balance of the gated groups, not yet in the flow: 39.9 / 31.9 / 27.4 ps on the global route's estimates, where the flow reads 59.1 / 44.9 / 37.1 ps | tile-route-7, 32fca79; tile-cts-3, 41b005b; tile-route-6, b9ef5c3; tile-route-5, bf89235; tile-route-4, 406cfda |
 | tile static IR drop | at most 0.8% | 0.37% on VDD, 0.41% on VSS | tile-route-7 whole sign-off run, 32fca79 |
 | tile power (TT, workload activity) | | 32.9 mW | tile-route-7 whole sign-off run, 32fca79 |
 | tile routing, DRC, LVS | no class beyond a stock block's | pass: router 0 violations after 8 iterations and the ECO's route after 7 passes; routing 6 of 6, DRC 3 of 3 with the deck's 258 rules, LVS 7 of 7 | tile-route-7 whole sign-off run, 32fca79 |
