@@ -172,15 +172,18 @@ set hold_setup_margin 40
 set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.25 M7 0.15}
 
 # Detailed route
-# The router's first stubborn-tiles iteration (its eighth) ran out of memory at this size: at
-# twelve threads it grew from 28 to 47 GB (top-route-5), and at eight from 30 to 49 GB in four minutes
-# (top-route-6), both killed for memory with 25 and 34 violations left and no database written.
-# Its guides-tiles iterations (the sixth and seventh) already stand still (34 and 34 in top-route-6),
-# so the router stops after seven iterations and writes the database and its violation report;
-# what is left is mended at its cause from that report.
-set route_iterations 7
+# The router's first stubborn-tiles iteration (its eighth, numbered 7) ran out of memory at this
+# size: at twelve threads it grew from 28 to 47 GB (top-route-5), and at eight from 30 to 49 GB in
+# four minutes (top-route-6), both killed for memory with 25 and 34 violations left and no database
+# written. The router runs the iteration numbered by -droute_end_iter too: at 7 it ran the
+# stubborn-tiles iteration again and was killed the same way (top-route-7). Its guides-tiles
+# iterations (numbered 5 and 6) already stand still (34 and 34 in top-route-6 and -7), so the
+# router is given 5, which keeps it short of the stubborn tiles whether or not the iteration named
+# runs (not yet run at 5); it then writes the database and its violation report, and what is left
+# is mended at its cause from that report.
+set route_iterations 5
 # The detailed route runs alone on the machine (47 GB) at its own pinned thread count: eight, at
-# a peak of 32.5 GB through the seven iterations (top-route-6).
+# a peak of 32.5 GB through the iterations before the stubborn tiles (top-route-6).
 set route_threads 8
 
 # ECO
