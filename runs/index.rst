@@ -525,5 +525,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - not recorded
      - not recorded
      - :doc:`top_route_6`
+   * - top-route-7
+     - ``coal_top``
+     - top-route-6 again with the router given seven iterations; it ran the iteration numbered 7 too and was killed for memory there
+     - not reached
+     - not reached
+     - not reached
+     - 0 in the fresh global route
+     - 34 at iterations 5 and 6 (router's count, M3 and M4), no report written
+     - not recorded
+     - not recorded
+     - :doc:`top_route_7`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.
