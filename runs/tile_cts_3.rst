@@ -182,5 +182,5 @@ Tile (``git diff``)::
 
 Not run: the detailed route, the ECO, sign-off and the clock script on an extracted tile with the
 balance. A detailed route of trial 5 was started late in the session at 14 threads and stopped in
-its fresh global route (57 of 100 extra iterations after 30 minutes; tile-route-7's took fewer), since
+its fresh global route (57 of 100 extra iterations after 30 minutes), since
 it could not finish before the session's end.
