@@ -56,9 +56,9 @@ M5 to M7. Where they lie is not known, since the router writes its report only a
 
 At eight threads as at twelve, the stubborn-tiles iteration is the one that runs out of memory,
 while the iterations before it hold 28 to 32 GB; the thread count was not the cause. The router now
-stops after its seven iterations (``route_iterations`` 7, in a block of the top's setup of its own,
-9a71099), so that the database and the violation report are written and what is left can be mended
-at its cause. Top-route-7 runs that.
+was then given seven iterations (``route_iterations`` 7, in a block of the top's setup of its own,
+9a71099), so that the database and the violation report would be written; top-route-7 showed that
+the router runs the iteration so numbered too, and the flow now gives 5 (19a33e5).
 
 The global-routing estimate that the stage reports before the detailed route (the fresh global
 route, no repair): setup -88.99 ps (TNS -36,763 ps), hold -30.66 ps.
