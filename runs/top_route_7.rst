@@ -2,7 +2,8 @@ Top route 7: the router given seven iterations, stopped for memory again
 ========================================================================
 
 The detailed-routing stage of top-route-6 again, from the same global-route database (top-cts-11's),
-alone on the machine at a pinned eight threads, on 9a71099, which gives the router
+alone on the machine at a pinned eight threads but for one CI run in its first 20 minutes (pin
+access and the fresh global route), on 9a71099, which gives the router
 ``-droute_end_iter 7`` (``route_iterations``) so that it would stop before its first stubborn-tiles
 iteration and write its database. The global-route stage's hash stamp was written for 9a71099's
 text by hand: the change moved the detailed route's two settings out of the block that the global
@@ -18,5 +19,5 @@ and no violation report were written.
 So ``-droute_end_iter`` names the last iteration that runs, not the count. The flow now gives 5
 (19a33e5): the last guides-tiles iteration, after which top-route-6 and this run both had 34
 violations. Not run: that setting, the ECO, the GDS and sign-off on the current floorplan. The run
-took about 1 h 58 min from the start of the stage to the kill, which left no time in this session
+took about 2 h 8 min from the start of the stage to the kill, which left no time in this session
 for another.

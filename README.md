@@ -57,8 +57,9 @@ database: each of three runs reached its last violations on M3 and M4, none agai
 shapes (25 in top-route-5 at twelve threads; 34 in top-route-6 and -7 at eight, after about
 85 minutes of router iterations), and each was killed for memory in the router's first
 stubborn-tiles iteration, which grew from 30 to 49 GB in minutes at eight threads as at twelve.
-The router now ends with its iteration numbered 5, the last that moves the count (19a33e5, not
-yet run), so that the database and the violation report are written. Sign-off's constraint audits cannot finish on a routed top,
+The router is now given 5 (19a33e5, not yet run), the last iteration that moved the count, so that
+it stops short of the stubborn tiles and writes the database and the violation report. Sign-off's
+constraint audits cannot finish on a routed top,
 since each of its 4,743 inputs takes about a second a call (top-audit-1 and -2, a 'tool:' row
 with `make top-constraints` standing in). `make handoff` has run from end to end on earlier
 databases, which are not signed off (handoff-1).
