@@ -14,7 +14,7 @@ Trials of the tree stage, each from tile-route-7's detailed placement (``3_place
 file) in a build folder of their own, with a balance step after the tree builder: the top's
 ``clock_balance.tcl`` made usable without tiles, which measures each group of registers (a clock
 gate's registers, or a leaf buffer's) at SS on placement estimates and puts pad buffers ahead of
-the groups that are early, in two rounds. Four threads each, beside the top's detailed route.
+the groups that are early, in two rounds. Eight threads pinned to four cores each, beside the top's detailed route.
 Figures are arrivals at the register clock pins at SS on placement estimates, and the project's
 clock script (``scripts/clock_skew.tcl``) on the stage's database.
 
@@ -88,7 +88,7 @@ placement, without the balance):
    * - clock script on the routed, extracted tile
      - 68.5 / 50.7 / 40.8 ps
      - not routed
-   * - stage time at four threads: tree, global route
+   * - stage time on four cores: tree, global route
      - (240 s and 648 s at eight)
      - 467 s, 778 s
 
