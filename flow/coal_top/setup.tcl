@@ -187,18 +187,19 @@ set route_iterations 5
 set route_threads 8
 
 # ECO
-# The ECO reroutes only what it touched; a few violations that the main pass left stood through
-# its last iterations at about two minutes each, so the ECO stops after eight.
-set eco_route_iterations 8
-# Repair and rerouting on the routed database are off: on the tile of tile-route-3 the incremental
-# global route and detailed route after 70 hold buffers ran to 555,731 violations at 30% of the
-# first pass, against 0 before the ECO; the extraction at the start of the stage had dropped the
-# router's patches. With the parasitics from a session of their own (eco_parasitics.tcl), 322 hold
-# buffers and one threshold swap, and the wires of the 2,382 new, moved and neighbouring cells'
-# nets removed, the detailed route stopped 20% into its first pass with DRT-1231 (no access point
-# for u_sort.g_bank[5].s3_word[61]_reg/SE). Until that is mended, the stage passes the routed
-# database on, and the misses that repair would take stand open.
-set eco_route_repair {}
+# The ECO reroutes only what it touched and the nets that the routing stage's violation report
+# names (flow/coal_top/eco.tcl). It ends with iteration 5, as the routing stage does (see
+# route_iterations): the router's next iteration is its first over stubborn tiles, which ran out of
+# memory on the whole top.
+set eco_route_iterations 5
+# Repair with cells on the routed database, as on the tile: slew and capacitance (design) where a
+# pin is over its limit on the extracted wires, at eco_repair_margin (%), and hold after a first
+# round of threshold swaps on what they leave under eco_hold_margin (ps) at FF. It was off at the
+# top while the ECO's route stopped with DRT-1231 on tile-route-3's tile; the stray wire ends that
+# caused that are now rerouted (flow/lib/eco.tcl), and the tile's ECO has routed its repair clean
+# since tile-eco-4. Also, the routing stage's violations are rerouted only inside this step.
+set eco_route_repair {design hold}
+set eco_repair_margin 5
 set eco_hold_margin 3
 # Clock nets over this slew (ps) on the extracted wires are routed again (0: off). Off at the top
 # until its routed tree is read with it: the top's current tree is not yet detail-routed.
