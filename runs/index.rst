@@ -536,5 +536,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - not recorded
      - not recorded
      - :doc:`top_route_7`
+   * - top-route-8
+     - ``coal_top``
+     - detailed routing to the end of iteration 5, database written; the ECO's extraction and first swaps
+     - -90.43 (extracted), -85.36 after the first swaps
+     - -7,091, -106 after the first swaps
+     - -26.28 (FF, extracted), -21.79 after the first swaps
+     - 0 in the fresh global route
+     - 34 (router's report): 33 on M3 against the grid's M3 via landings, 1 on M4 at ``u_tile0``'s west edge
+     - not recorded
+     - not recorded
+     - :doc:`top_route_8`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

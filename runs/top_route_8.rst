@@ -1,0 +1,82 @@
+Top route 8: the current floorplan's first routed database, 34 violations against the grid's M3 landings
+=======================================================================================================
+
+The detailed-routing stage of top-route-6 and -7 again, from the same global-route database
+(top-cts-11's, over tile-route-7's views), at a pinned eight threads, on f78ff2f, which ends the
+router with iteration 5 (``route_iterations``, 19a33e5). For its first 25 minutes the tile's tree
+and global-route stages of tile-cts-3 ran beside it at eight threads on seven cores, which shows in
+the first two iterations' times; the rest ran alone.
+
+The router stopped after iteration 5, as set, and wrote the database (``5_2_route.odb``) and its
+violation report: the stage took 8,286 s (2 h 18 min), at most 32.3 GB. The first run of the
+current floorplan that writes a routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - time
+     - violations
+   * - pin access and the fresh global route (22 extra iterations, 0 overflow, 1,382,234 um)
+     - about 30 min
+     - 
+   * - 0
+     - 31 min 41 s (beside the tile's stages)
+     - 31,063
+   * - 1
+     - 39 min 45 s (the tile's stages ended in it)
+     - 5,818
+   * - 2
+     - 21 min 54 s
+     - 5,139
+   * - 3
+     - 11 min 45 s
+     - 314
+   * - 4
+     - 2 min 31 s
+     - 46
+   * - 5 (guides tiles)
+     - 17 s
+     - 34
+
+Every count repeats top-route-6's and -7's. 1,208,794 um of wire and 918,932 vias.
+
+The violations
+--------------
+
+The report (``reports/5_2_route_drc.rpt``), read by type and place:
+
+- 33 on M3, each between a signal wire and a supply net: 17 shorts (0.018 x 0.034 um) and 16
+  spacing faults (0.018 x 0.014 um), 24 against VSS and 9 against VDD. All lie in the switch
+  strip, between x = 142 and 577 um and y = 139 and 219 um.
+- 1 M4 spacing fault at (1.73, 117.3) um between ``net25073`` and the abstract of ``u_tile0``, at
+  the west edge of the first tile.
+
+The grid joins the M2 rails to the M7 straps by via stacks (``add_pdn_connect -layers {M2 M7}``
+with ``-cut_pitch 0.078``), whose VIA23 and VIA34 arrays of seven cuts leave a landing on M3 about
+0.50 um long and 0.034 um high across the vertical M3 tracks at every crossing of a rail and a
+strap. A probe of the routed database (each fault's box against the supply nets' M3 shapes, grown by
+40 nm) finds every one of the 33 M3 faults on such a landing, at its top or bottom edge, and no other
+supply shape near them: M3 signal wires that end against, or pass, a landing a few nanometres off.
+The guides-tiles iterations do not move them, and the stubborn-tiles iterations, which would have
+worked on them, ran out of memory (top-route-5 to -7). None lies against the edges' supply shapes of
+top-route-3 (design review T7): the mends of the west and north edges and of the V6 cut pitch hold
+on the router's count.
+
+The mend in the flow: the ECO stage now removes the wires of every signal net that the report names
+(31 nets; the supply nets keep their shapes) and routes them again with its incremental route,
+which ends with iteration 5 as the routing stage does (``flow/coal_top/eco.tcl``,
+``eco_route_iterations``). The landings themselves, the cause, stay as they are: stacks whose
+landings on M3 leave the tracks' ends room, or a keep-out round them for the router, are not yet
+tried, and either needs the route again.
+
+Timing on the routed wires
+--------------------------
+
+The ECO stage's extraction of this database (its own session, as sign-off's rules) reads, before
+any change: setup -90.43 ps at SS (TNS -7,091 ps), hold -26.28 ps at FF (TNS -2,189 ps), 204 pins
+over the slew or capacitance limits. The global route's estimate before the router, on its fresh
+route without repair, had read -88.99 ps and -30.66 ps. After the first round of threshold swaps
+(1,189 to SLVT, 681 to RVT): setup -85.36 ps (TNS -106 ps), hold -21.79 ps (TNS -561 ps), 152 slew
+faults. The setup swaps most often touched the port FIFOs' ``head_compares`` and stored words, the
+arbiter's ``granted_position`` and the tile grant registers.

@@ -52,13 +52,17 @@ top-eco-1 with the swaps: setup -16.9 ps, hold -21.9 ps at FF, 206 router violat
 supply shapes). Its current flow, over the signed-off tile's views, reaches global route with no
 overflow and setup -25.41 ps, hold -4.94 ps after repair (top-cts-10, runs/top_cts_10.rst), and
 at -13.01 ps and +0.21 ps once launch groups short of slack may stay 60 ps ahead of the clock
-balance's target (top-cts-11, fa90c53). No detailed route of the current floorplan has written a
-database: each of three runs reached its last violations on M3 and M4, none against the supply
-shapes (25 in top-route-5 at twelve threads; 34 in top-route-6 and -7 at eight, after about
-85 minutes of router iterations), and each was killed for memory in the router's first
-stubborn-tiles iteration, which grew from 30 to 49 GB in minutes at eight threads as at twelve.
-The router is now given 5 (19a33e5, not yet run), the last iteration that moved the count, so that
-it stops short of the stubborn tiles and writes the database and the violation report. Sign-off's
+balance's target (top-cts-11, fa90c53). Three detailed routes of the current floorplan were killed for memory in the router's first
+stubborn-tiles iteration, which grew from 30 to 49 GB in minutes (top-route-5 to -7). Ended with
+iteration 5, the fourth (top-route-8, f78ff2f, runs/top_route_8.rst) wrote the first routed
+database of the current floorplan after 2 h 18 min at eight threads (32.3 GB), with 34 router
+violations: 33 are M3 signal wires against the M3 landings of the grid's M2-to-M7 via stacks in the
+switch strip, one is an M4 spacing at the first tile's west edge, and none lies against the edges'
+supply shapes. On the ECO stage's extraction it reads setup -90.43 ps at SS and hold -26.28 ps at
+FF before any change, and -85.36 ps (TNS -106 ps) and -21.79 ps after the first threshold swaps.
+The ECO stage now repairs with cells as the tile's does and reroutes the 31 nets that the router's
+report names; its first run (top-eco-2, in the same record) had not finished at the end of the session, so the top has no GDS and no
+sign-off figure of its current floorplan. Sign-off's
 constraint audits cannot finish on a routed top,
 since each of its 4,743 inputs takes about a second a call (top-audit-1 and -2, a 'tool:' row
 with `make top-constraints` standing in). `make handoff` has run from end to end on earlier
@@ -92,7 +96,7 @@ databases, which are not signed off (handoff-1).
 | top slack after global routing (SS and FF, estimated) | not negative | top-cts-11 (launch groups up to 60 ps ahead of the balance target): -113.83 / -33.91 ps before repair, -13.01 / +0.21 ps after (96 setup endpoints, an input buffer's read row and the grant registers), 0 overflow: **open**. Top-cts-10 (over tile-route-7's signed-off views): -120.25 / -33.19 ps before repair, -25.41 / -4.94 ps after (257 setup endpoints: launch groups that the balance padded against their launch slack, a grant register into an input buffer's storage and the tiles' reset registers into slot gate enables; the port FIFOs to `mem_data`), 0 overflow: **open**. Top-cts-9 (over tile-route-6's views): -24.75 / -7.10 ps after repair. Top-route-4 (older tree): +0.01 / +4.0 ps after repair | top-cts-11, fa90c53; top-cts-10, b22945f; top-cts-9, 14a95dc; top-route-4, eed07a0 |
 | top routed setup and hold (sign-off, SS and FF, both modes) | not negative | top-eco-1: setup -16.9 ps at SS (33 of 33,628 endpoints, TNS -0.18 ns); hold -12.1 ps at SS (24), -8.3 at TT (9), -21.9 at FF (109); slew over 0.32 ns on 68 pins at SS, 73 at FF (worst 0.380 ns). Top-route-3 before the swaps: setup -70.4 ps (1,067 endpoints), hold -36.0 ps at FF (326): **open** | top-eco-1 sign-off (slack, electrical), 8af4219; top-route-3 sign-off, 3f9bd75 |
 | top switch strip | fits the port buses' tracks | 90.1 um against 67 um needed (five bump rows, design review T6) | top-route-2, 4905c85 |
-| top routing | no overflow, no router violations | the current floorplan (top-route-5, b22945f): global routing 0 overflow; the detailed router reached 25 violations, all on M3 and M4 and none against the supply shapes of M5 to M7, in about 85 minutes at 12 threads with its fresh global route, and was then killed for memory in its ninth iteration; top-cts-11's global route (top-route-6 and -7, f57cb19 and 9a71099, eight threads) stood at 34 (M3 spacing 16, M3 shorts 17, M4 spacing 1) from iteration 5 on, and both runs were killed for memory in the same stubborn-tiles iteration: **open**. Top-route-3 (older floorplan): 206 violations after 20 iterations, all signal wires against supply shapes, and sign-off's routing check failed 11 of 15 items | top-route-6 and -7, f57cb19 and 9a71099; top-route-5, b22945f; top-route-3, 3f9bd75 |
+| top routing | no overflow, no router violations | the current floorplan's first routed database (top-route-8, f78ff2f): 0 overflow in the fresh global route; the router, ended with iteration 5, left 34 violations: 33 M3 signal wires against the M3 landings of the grid's M2-to-M7 via stacks (17 shorts, 16 spacing, all in the switch strip) and one M4 spacing at `u_tile0`'s west edge, none against the edges' supply shapes of design review T7; the ECO stage reroutes the named nets, not yet finished: **open**. Top-route-5 to -7 (b22945f, f57cb19, 9a71099) were killed for memory in the router's first stubborn-tiles iteration. Top-route-3 (older floorplan): 206 violations after 20 iterations, all signal wires against supply shapes, and sign-off's routing check failed 11 of 15 items | top-route-8, f78ff2f; top-route-5 to -7; top-route-3, 3f9bd75 |
 | top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | the floorplan over tile-route-7's pins (0.12 um clearance): every item passes, links between tiles and tile pins on them least 0.122 um, south pins 0.171 um and their paths 0.163 um, north pins 0.109 um and paths 0.147 um, no supply shape within 0.5 um of a west or east pin; the bad case fails as it must (top-floorplan-1 had 28 link pins at 0.058 um) | top-cts-10 floorplan, b22945f; top-floorplan-1, 43f7ecc |
 | top constraints (own stand-in for sign-off's audits, `make top-constraints`) | no unconstrained endpoint but those a set_max_delay bounds, no constraint that matches nothing | func and scan pass on top-route-3's final database (two reset synchronizer stages bounded by set_max_delay alone); func passes on top-eco-1 with the RVT cells' Liberty read, and fails on any cell without a timing model; both bad cases fail as they must | checks-2, e5988ad; checks-3, 27fd940 |
 | scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops shift zeros, ones and random bits (90 s, tile-route-7's final netlist, 32fca79); top: 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
@@ -107,15 +111,15 @@ passes 200 units, two a cell, since the ingress pin band's density is not mended
 tile-route-6 and -7, cleared by the router). At the top, the tree stage's hold repair on the tiles'
 input pins comes from the clock: the clocks are balanced on late arrivals at SS and FF, but the
 hold check takes the budgets' reference register 5% early against the tile 5% late, on about 420 ps
-of latency at FF that they share only at the clock root (top-cts-8). The top's current flow is not
-detail-routed, its layer adjustments are not yet judged on the detailed route's time, IR drop is
+of latency at FF that they share only at the clock root (top-cts-8). The top's current flow is
+detail-routed only to 34 violations (top-route-8), without its ECO, GDS or sign-off, its layer adjustments are not yet judged on the detailed route's time, IR drop is
 not yet measured on its new grid, and a clean `make signoff` has not run from end to end.
 
 Run time
 --------
 
 Measured stage by stage at eight threads, the detailed routes at their own thread counts. The
-tile's figures are tile-route-7's and the top's top-cts-10's and top-route-5 to -7's, on the present
+tile's figures are tile-route-7's and the top's top-cts-10's and top-route-5 to -8's, on the present
 machine; the rest of the top's are top-route-3's and top-eco-1's, on an earlier and slower machine
 of the same size, where the tile's detailed route took 2 h 47 min at eight threads. A whole `make signoff` from a clean checkout has not yet been
 timed.
@@ -128,7 +132,7 @@ timed.
 | repair and detailed placement | 53 s | 112 s |
 | clock tree and repair | 240 s | 1,013 s |
 | global route and repair | 648 s | 1,649 s |
-| detailed route | 56 min at 14 threads with the fresh global route, 18.4 GB | about 29 min of pin access and fresh global route, then about 85 min of iterations to 34 violations at eight threads, 32.5 GB at most, before the stubborn-tiles iteration that was killed at 49 GB (top-route-6 and -7); about 85 min to 25 violations at 12 threads, killed at 47 GB (top-route-5); 4 h 27 min at eight threads on the earlier machine, 32 GB (top-route-3) |
+| detailed route | 56 min at 14 threads with the fresh global route, 18.4 GB | 2 h 18 min at eight threads to the end of iteration 5, 32.3 GB at most (about 30 min of pin access and fresh global route, then iterations of 32, 40, 22, 12, 2.5 and 0.3 min, the first two beside the tile's tree and global-route stages; top-route-8); the next, stubborn-tiles iteration was killed at 49 GB in top-route-5 to -7; 4 h 27 min at eight threads on the earlier machine, 32 GB (top-route-3) |
 | ECO stage | 2,477 s with hold repair and seven route passes at 14 threads, 20.5 GB | 1,130 s (top-eco-1) |
 | timing views, one a corner | 88 to 93 s | 710 to 797 s at three threads (handoff-1) |
 | hand-off read-backs and bad cases | | about 15 minutes (handoff-1) |
