@@ -196,8 +196,8 @@ set eco_route_iterations 5
 # pin is over its limit on the extracted wires, at eco_repair_margin (%), and hold after a first
 # round of threshold swaps on what they leave under eco_hold_margin (ps) at FF. It was off at the
 # top while the ECO's route stopped with DRT-1231 on tile-route-3's tile; the stray wire ends that
-# caused that are now rerouted (flow/lib/eco.tcl), and the tile's ECO has routed its repair clean
-# since tile-eco-4. Also, the routing stage's violations are rerouted only inside this step.
+# caused that are now rerouted (flow/lib/eco.tcl), and the tile's ECO routed its repair (34 cells)
+# to no violation in tile-route-7. The routing stage's violations are rerouted only inside this step.
 set eco_route_repair {design hold}
 set eco_repair_margin 5
 set eco_hold_margin 3
