@@ -538,7 +538,7 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - :doc:`top_route_7`
    * - top-route-8
      - ``coal_top``
-     - detailed routing to the end of iteration 5, database written; the ECO's extraction and first swaps
+     - detailed routing to the end of iteration 5, database written; the ECO (top-eco-2) routed its repair to 28 violations, 27 the same M3 faults
      - -90.43 (extracted), -85.36 after the first swaps
      - -7,091, -106 after the first swaps
      - -26.28 (FF, extracted), -21.79 after the first swaps

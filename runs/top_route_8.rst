@@ -80,3 +80,17 @@ route without repair, had read -88.99 ps and -30.66 ps. After the first round of
 (1,189 to SLVT, 681 to RVT): setup -85.36 ps (TNS -106 ps), hold -21.79 ps (TNS -561 ps), 152 slew
 faults. The setup swaps most often touched the port FIFOs' ``head_compares`` and stored words, the
 arbiter's ``granted_position`` and the tile grant registers.
+
+The ECO stage on it (top-eco-2)
+-------------------------------
+
+On 0c3eae9's ECO settings (c23b00f's but for a comment): repair_design put 34 buffers on 84 nets,
+hold repair 232 hold buffers; with the 31 named nets, 266 cells new, moved or changed, 1,748 with
+their neighbours and 1,103 stray wire ends, 4,130 nets lost their wires. The ECO's detailed route at
+eight threads took 60 min at most 34.7 GB: 14,001, 1,459, 1,000, 107, 34 and 28 violations after
+iterations 0 to 5. The 28 (``reports/5_3_eco_drc.rpt``): 27 on M3 against VDD or VSS in the switch
+strip, 19 of them on the same nets as before and within 0.2 um of the same places (``net27516``, ``net27555``,
+``net27706``, ``net28086``, ``_27129_``, ``_32268_``, ...), and the same M4 fault at ``u_tile0``.
+So rerouting the nets does not clear them: the router makes the same ends against the same landings
+again, and the mend has to be at the landings. The stage's extraction, final swaps and reports after
+the route had not ended when the session stopped; no figure of its timing after repair is recorded.

@@ -61,8 +61,10 @@ switch strip, one is an M4 spacing at the first tile's west edge, and none lies 
 supply shapes. On the ECO stage's extraction it reads setup -90.43 ps at SS and hold -26.28 ps at
 FF before any change, and -85.36 ps (TNS -106 ps) and -21.79 ps after the first threshold swaps.
 The ECO stage now repairs with cells as the tile's does and reroutes the 31 nets that the router's
-report names; its first run (top-eco-2, in the same record) had not finished at the end of the session, so the top has no GDS and no
-sign-off figure of its current floorplan. Sign-off's
+report names. Its first run (top-eco-2, in the same record) routed 232 hold and 34 slew buffers to
+28 violations, 27 of them the same M3 ends against the same landings, so the landings themselves
+need the mend; its timing after repair is not recorded, and the top has no GDS and no sign-off figure
+of its current floorplan. Sign-off's
 constraint audits cannot finish on a routed top,
 since each of its 4,743 inputs takes about a second a call (top-audit-1 and -2, a 'tool:' row
 with `make top-constraints` standing in). `make handoff` has run from end to end on earlier
@@ -96,7 +98,7 @@ databases, which are not signed off (handoff-1).
 | top slack after global routing (SS and FF, estimated) | not negative | top-cts-11 (launch groups up to 60 ps ahead of the balance target): -113.83 / -33.91 ps before repair, -13.01 / +0.21 ps after (96 setup endpoints, an input buffer's read row and the grant registers), 0 overflow: **open**. Top-cts-10 (over tile-route-7's signed-off views): -120.25 / -33.19 ps before repair, -25.41 / -4.94 ps after (257 setup endpoints: launch groups that the balance padded against their launch slack, a grant register into an input buffer's storage and the tiles' reset registers into slot gate enables; the port FIFOs to `mem_data`), 0 overflow: **open**. Top-cts-9 (over tile-route-6's views): -24.75 / -7.10 ps after repair. Top-route-4 (older tree): +0.01 / +4.0 ps after repair | top-cts-11, fa90c53; top-cts-10, b22945f; top-cts-9, 14a95dc; top-route-4, eed07a0 |
 | top routed setup and hold (sign-off, SS and FF, both modes) | not negative | top-eco-1: setup -16.9 ps at SS (33 of 33,628 endpoints, TNS -0.18 ns); hold -12.1 ps at SS (24), -8.3 at TT (9), -21.9 at FF (109); slew over 0.32 ns on 68 pins at SS, 73 at FF (worst 0.380 ns). Top-route-3 before the swaps: setup -70.4 ps (1,067 endpoints), hold -36.0 ps at FF (326): **open** | top-eco-1 sign-off (slack, electrical), 8af4219; top-route-3 sign-off, 3f9bd75 |
 | top switch strip | fits the port buses' tracks | 90.1 um against 67 um needed (five bump rows, design review T6) | top-route-2, 4905c85 |
-| top routing | no overflow, no router violations | the current floorplan's first routed database (top-route-8, f78ff2f): 0 overflow in the fresh global route; the router, ended with iteration 5, left 34 violations: 33 M3 signal wires against the M3 landings of the grid's M2-to-M7 via stacks (17 shorts, 16 spacing, all in the switch strip) and one M4 spacing at `u_tile0`'s west edge, none against the edges' supply shapes of design review T7; the ECO stage reroutes the named nets, not yet finished: **open**. Top-route-5 to -7 (b22945f, f57cb19, 9a71099) were killed for memory in the router's first stubborn-tiles iteration. Top-route-3 (older floorplan): 206 violations after 20 iterations, all signal wires against supply shapes, and sign-off's routing check failed 11 of 15 items | top-route-8, f78ff2f; top-route-5 to -7; top-route-3, 3f9bd75 |
+| top routing | no overflow, no router violations | the current floorplan's first routed database (top-route-8, f78ff2f): 0 overflow in the fresh global route; the router, ended with iteration 5, left 34 violations: 33 M3 signal wires against the M3 landings of the grid's M2-to-M7 via stacks (17 shorts, 16 spacing, all in the switch strip) and one M4 spacing at `u_tile0`'s west edge, none against the edges' supply shapes of design review T7; the ECO stage's reroute of the named nets left 28, 27 of them the same M3 faults (top-eco-2): **open**. Top-route-5 to -7 (b22945f, f57cb19, 9a71099) were killed for memory in the router's first stubborn-tiles iteration. Top-route-3 (older floorplan): 206 violations after 20 iterations, all signal wires against supply shapes, and sign-off's routing check failed 11 of 15 items | top-route-8, f78ff2f; top-route-5 to -7; top-route-3, 3f9bd75 |
 | top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | the floorplan over tile-route-7's pins (0.12 um clearance): every item passes, links between tiles and tile pins on them least 0.122 um, south pins 0.171 um and their paths 0.163 um, north pins 0.109 um and paths 0.147 um, no supply shape within 0.5 um of a west or east pin; the bad case fails as it must (top-floorplan-1 had 28 link pins at 0.058 um) | top-cts-10 floorplan, b22945f; top-floorplan-1, 43f7ecc |
 | top constraints (own stand-in for sign-off's audits, `make top-constraints`) | no unconstrained endpoint but those a set_max_delay bounds, no constraint that matches nothing | func and scan pass on top-route-3's final database (two reset synchronizer stages bounded by set_max_delay alone); func passes on top-eco-1 with the RVT cells' Liberty read, and fails on any cell without a timing model; both bad cases fail as they must | checks-2, e5988ad; checks-3, 27fd940 |
 | scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops shift zeros, ones and random bits (90 s, tile-route-7's final netlist, 32fca79); top: 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
