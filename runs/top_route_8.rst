@@ -92,5 +92,11 @@ iterations 0 to 5. The 28 (``reports/5_3_eco_drc.rpt``): 27 on M3 against VDD or
 strip, 19 of them on the same nets as before and within 0.2 um of the same places (``net27516``, ``net27555``,
 ``net27706``, ``net28086``, ``_27129_``, ``_32268_``, ...), and the same M4 fault at ``u_tile0``.
 So rerouting the nets does not clear them: the router makes the same ends against the same landings
-again, and the mend has to be at the landings. The stage's extraction, final swaps and reports after
-the route had not ended when the session stopped; no figure of its timing after repair is recorded.
+again, and the mend has to be at the landings. The stage then took its
+extraction and final threshold swaps and wrote ``5_3_eco.odb`` (4,583 s in all). Its own report
+(``reports/5_3_eco_timing.txt``): after the repair and the route, setup -86.38 ps at SS (TNS -119.7
+ps) and hold +1.43 ps at FF (TNS 0); after the final swaps setup -86.38 ps (TNS -101.7 ps), hold
++2.40 ps, and 114 pins over the slew limit, the worst at 542.5 ps on the A2 pins of ``_50678_``,
+``_52053_``, ``_43499_`` and ``_53426_`` (limit 320 ps). Hold is met on the stage's extraction; the
+setup misses and the slew faults are not yet read path by path, and no finish, GDS or sign-off
+check has run on it.

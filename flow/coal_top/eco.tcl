@@ -6,7 +6,7 @@
 # violations on M3 and M4 left from iteration 5 on. Every signal net that the router's report names
 # loses its wire here, so that the ECO's incremental route connects it afresh. The supply nets that
 # the report names keep their shapes. A report that is missing, or a violation whose nets cannot be
-# read or found, stops the stage. In top-eco-2 the reroute left 27 of the 33 M3 faults, 19 on the same
+# read or found, stops the stage. In top-eco-2 the reroute left 27 M3 faults (33 before), 19 on the same
 # nets and places, against the M3 landings of the grid's M2-to-M7 via stacks: it does not mend their
 # cause (runs/top_route_8.rst).
 set drc_report $reports/5_2_route_drc.rpt

@@ -63,8 +63,8 @@ FF before any change, and -85.36 ps (TNS -106 ps) and -21.79 ps after the first 
 The ECO stage now repairs with cells as the tile's does and reroutes the 31 nets that the router's
 report names. Its first run (top-eco-2, in the same record) routed 232 hold and 34 slew buffers to
 28 violations, 27 of them the same M3 ends against the same landings, so the landings themselves
-need the mend; its timing after repair is not recorded, and the top has no GDS and no sign-off figure
-of its current floorplan. Sign-off's
+need the mend; on its own extraction it reads setup -86.38 ps (TNS -102 ps), hold +2.40 ps and 114 pins over
+the slew limit (worst 542 ps); the top has no GDS and no sign-off figure of its current floorplan. Sign-off's
 constraint audits cannot finish on a routed top,
 since each of its 4,743 inputs takes about a second a call (top-audit-1 and -2, a 'tool:' row
 with `make top-constraints` standing in). `make handoff` has run from end to end on earlier
