@@ -539,9 +539,9 @@ Cell counts include taps; area is standard-cell area without taps or fill.
    * - top-route-8
      - ``coal_top``
      - detailed routing to the end of iteration 5, database written; the ECO (top-eco-2) routed its repair to 28 violations, 27 the same M3 faults
-     - -90.43 (extracted), -85.36 after the first swaps
-     - -7,091, -106 after the first swaps
-     - -26.28 (FF, extracted), -21.79 after the first swaps
+     - -90.43 (extracted), -86.38 after top-eco-2
+     - -7,091, -102 after top-eco-2
+     - -26.28 (FF, extracted), +2.40 after top-eco-2
      - 0 in the fresh global route
      - 34 (router's report): 33 on M3 against the grid's M3 via landings, 1 on M4 at ``u_tile0``'s west edge
      - not recorded
