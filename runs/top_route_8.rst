@@ -84,7 +84,7 @@ arbiter's ``granted_position`` and the tile grant registers.
 The ECO stage on it (top-eco-2)
 -------------------------------
 
-On 0c3eae9's ECO settings (c23b00f's but for a comment): repair_design put 34 buffers on 84 nets,
+On c23b00f (0c3eae9 and d7ac312 changed only comments of the ECO block and script after it started): repair_design put 34 buffers on 84 nets,
 hold repair 232 hold buffers; with the 31 named nets, 266 cells new, moved or changed, 1,748 with
 their neighbours and 1,103 stray wire ends, 4,130 nets lost their wires. The ECO's detailed route at
 eight threads took 60 min at most 34.7 GB: 14,001, 1,459, 1,000, 107, 34 and 28 violations after
