@@ -62,7 +62,7 @@ supply shapes. On the ECO stage's extraction it reads setup -90.43 ps at SS and 
 FF before any change, and -85.36 ps (TNS -106 ps) and -21.79 ps after the first threshold swaps.
 The ECO stage now repairs with cells as the tile's does and reroutes the 31 nets that the router's
 report names. Its first run (top-eco-2, in the same record) routed 232 hold and 34 slew buffers to
-28 violations, 27 of them the same M3 ends against the same landings, so the landings themselves
+28 violations, 27 of them M3 ends against the landings (19 on the same nets and places), so the landings themselves
 need the mend; on its own extraction it reads setup -86.38 ps (TNS -102 ps), hold +2.40 ps and 114 pins over
 the slew limit (worst 542 ps); the top has no GDS and no sign-off figure of its current floorplan. Sign-off's
 constraint audits cannot finish on a routed top,
@@ -114,7 +114,7 @@ tile-route-6 and -7, cleared by the router). At the top, the tree stage's hold r
 input pins comes from the clock: the clocks are balanced on late arrivals at SS and FF, but the
 hold check takes the budgets' reference register 5% early against the tile 5% late, on about 420 ps
 of latency at FF that they share only at the clock root (top-cts-8). The top's current flow is
-detail-routed only to 34 violations (top-route-8), without its ECO, GDS or sign-off, its layer adjustments are not yet judged on the detailed route's time, IR drop is
+detail-routed only to 34 violations (top-route-8) and through its ECO to 28 (top-eco-2), without GDS or sign-off, its layer adjustments are not yet judged on the detailed route's time, IR drop is
 not yet measured on its new grid, and a clean `make signoff` has not run from end to end.
 
 Run time
@@ -135,7 +135,7 @@ timed.
 | clock tree and repair | 240 s | 1,013 s |
 | global route and repair | 648 s | 1,649 s |
 | detailed route | 56 min at 14 threads with the fresh global route, 18.4 GB | 2 h 18 min at eight threads to the end of iteration 5, 32.3 GB at most (about 30 min of pin access and fresh global route, then iterations of 32, 40, 22, 12, 2.5 and 0.3 min, the first two beside the tile's tree and global-route stages; top-route-8); the next, stubborn-tiles iteration was killed at 49 GB in top-route-5 to -7; 4 h 27 min at eight threads on the earlier machine, 32 GB (top-route-3) |
-| ECO stage | 2,477 s with hold repair and seven route passes at 14 threads, 20.5 GB | 1,130 s (top-eco-1) |
+| ECO stage | 2,477 s with hold repair and seven route passes at 14 threads, 20.5 GB | 4,583 s with 266 repair cells and a 60-minute route at eight threads, 34.7 GB (top-eco-2); 1,130 s with swaps alone (top-eco-1) |
 | timing views, one a corner | 88 to 93 s | 710 to 797 s at three threads (handoff-1) |
 | hand-off read-backs and bad cases | | about 15 minutes (handoff-1) |
 | whole `signoff run` | 15 minutes on six cores | more than nine hours (the constraint audits), so run with `--only` |
