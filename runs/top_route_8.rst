@@ -100,3 +100,35 @@ ps) and hold +1.43 ps at FF (TNS 0); after the final swaps setup -86.38 ps (TNS 
 ``_52053_``, ``_43499_`` and ``_53426_`` (limit 320 ps). Hold is met on the stage's extraction; the
 setup misses and the slew faults are not yet read path by path, and no finish, GDS or sign-off
 check has run on it.
+
+Excerpts of top-eco-2's reports: the router's violations after the ECO route
+(``reports/5_3_eco_drc.rpt``, grouped by type and layer, the first six by position) and the worst
+slew pins on the final wires (``reports/5_3_eco_timing.txt``, ps)::
+
+    28 violations
+    14 ('Metal Spacing', 'M3')
+    13 ('Short', 'M3')
+    1 ('Metal Spacing', 'M4')
+    Metal Spacing          M4  (   1.729, 117.312)-(   1.800, 117.336) inst:u_tile0 net:net25073
+    Metal Spacing          M3  ( 166.932, 154.139)-( 166.950, 154.153) net:VSS net:net27516
+    Short                  M3  ( 171.828, 140.923)-( 171.846, 140.957) net:_10442_ net:VDD
+    Metal Spacing          M3  ( 176.868, 160.127)-( 176.886, 160.141) net:VSS net:net27555
+    Metal Spacing          M3  ( 197.496, 163.319)-( 197.514, 163.333) net:VSS net:net27578
+    Metal Spacing          M3  ( 227.088, 170.387)-( 227.106, 170.401) net:VSS net:net27688
+
+    Pin                                    Limit    Slew   Slack
+    ------------------------------------------------------------
+    _50678_/A2                            320.00  542.47 -222.47 (VIOLATED)
+    _52053_/A2                            320.00  542.24 -222.24 (VIOLATED)
+    _43499_/A2                            320.00  541.69 -221.69 (VIOLATED)
+    _53426_/A2                            320.00  541.05 -221.05 (VIOLATED)
+    _54702_/B2                            320.00  528.49 -208.49 (VIOLATED)
+
+Pictures of the ECO's database, drawn from a DEF written from ``5_3_eco.odb`` (not committed):
+``doc/images/coal_top_eco2_congestion.png`` (``scripts/congestion_picture.py``, the same layers and
+track pitches as ``make top-congestion-picture``: 721 x 226 bins of 1 um, busiest bin 94%, 6 bins
+at 90% or more; the picture is busiest in the switch strip's centre under the north ports) and
+``doc/images/coal_top_eco2_final.png`` (``scripts/layout_picture.py`` with the DEF, as the placement
+pictures are drawn; its LEF list has no RVT cells and no tile abstract, for which klayout creates
+dummy macros). ``make top-picture`` and ``make top-congestion-picture`` need the finish stage and
+the GDS, which were not run.

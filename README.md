@@ -24,7 +24,9 @@ both routed levels (`make tile-picture`, `make top-picture`) are `doc/images/coa
 (tile-route-7, 32fca79) and `doc/images/coal_top_final.png` (top-route-3), and their congestion
 pictures `doc/images/coal_tile_congestion.png` (tile-route-7: busiest bin 98%, 10 bins of 1 um
 at 90% or more, along the south and north pin edges) and `doc/images/coal_top_congestion.png` (top-route-3,
-busiest in the strip's centre under the north-edge ports).
+busiest in the strip's centre under the north-edge ports). Top-eco-2's routed database (current floorplan, not finished to GDS) is drawn in
+`doc/images/coal_top_eco2_final.png` and `doc/images/coal_top_eco2_congestion.png` (busiest bin
+94%, 6 bins of 1 um at 90% or more), both from a DEF of its database (runs/top_route_8.rst).
 
 Status
 ------
