@@ -3,9 +3,11 @@ Top route 8: the current floorplan's first routed database, 34 violations agains
 
 The detailed-routing stage of top-route-6 and -7 again, from the same global-route database
 (top-cts-11's, over tile-route-7's views), at a pinned eight threads, on f78ff2f, which ends the
-router with iteration 5 (``route_iterations``, 19a33e5). For its first 25 minutes the tile's tree
-and global-route stages of tile-cts-3 ran beside it at eight threads on seven cores, which shows in
-the first two iterations' times; the rest ran alone.
+router with iteration 5 (``route_iterations``, 19a33e5). For its first 20 minutes, during pin
+access and the fresh global route, the tile's tree and global-route stages of tile-cts-3 ran beside
+it at eight threads on seven cores (they ended at 10:48, before iteration 0 began at 10:50); the
+iterations ran alone. Iterations 0 and 1 still took 31.7 and 39.8 min against top-route-6's 25.2
+and 28.5 min, for reasons not found.
 
 The router stopped after iteration 5, as set, and wrote the database (``5_2_route.odb``) and its
 violation report: the stage took 8,286 s (2 h 18 min), at most 32.3 GB. The first run of the
@@ -21,10 +23,10 @@ current floorplan that writes a routed database.
      - about 30 min
      - 
    * - 0
-     - 31 min 41 s (beside the tile's stages)
+     - 31 min 41 s
      - 31,063
    * - 1
-     - 39 min 45 s (the tile's stages ended in it)
+     - 39 min 45 s
      - 5,818
    * - 2
      - 21 min 54 s

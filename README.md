@@ -136,7 +136,7 @@ timed.
 | repair and detailed placement | 53 s | 112 s |
 | clock tree and repair | 240 s | 1,013 s |
 | global route and repair | 648 s | 1,649 s |
-| detailed route | 56 min at 14 threads with the fresh global route, 18.4 GB | 2 h 18 min at eight threads to the end of iteration 5, 32.3 GB at most (about 30 min of pin access and fresh global route, then iterations of 32, 40, 22, 12, 2.5 and 0.3 min, the first two beside the tile's tree and global-route stages; top-route-8); the next, stubborn-tiles iteration was killed at 49 GB in top-route-5 to -7; 4 h 27 min at eight threads on the earlier machine, 32 GB (top-route-3) |
+| detailed route | 56 min at 14 threads with the fresh global route, 18.4 GB | 2 h 18 min at eight threads to the end of iteration 5, 32.3 GB at most (about 30 min of pin access and fresh global route, then iterations of 32, 40, 22, 12, 2.5 and 0.3 min, the tile's tree and global-route stages beside the pin access only; top-route-8); the next, stubborn-tiles iteration was killed at 49 GB in top-route-5 to -7; 4 h 27 min at eight threads on the earlier machine, 32 GB (top-route-3) |
 | ECO stage | 2,477 s with hold repair and seven route passes at 14 threads, 20.5 GB | 4,583 s with 266 repair cells and a 60-minute route at eight threads, 34.7 GB (top-eco-2); 1,130 s with swaps alone (top-eco-1) |
 | timing views, one a corner | 88 to 93 s | 710 to 797 s at three threads (handoff-1) |
 | hand-off read-backs and bad cases | | about 15 minutes (handoff-1) |
