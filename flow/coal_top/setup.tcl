@@ -171,6 +171,15 @@ set hold_setup_margin 40
 # with no overflow and 7% more wire (top-floorplan-1).
 set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.25 M7 0.15}
 
+# Route repair
+# Repair on the routes that the detailed router follows (flow/coal_top/route_repair.tcl): setup to
+# this margin (ps) at SS, and hold keeping this much setup slack. The stage stops where the
+# incremental route leaves more overflow than the routing stage allows (units), or more than two
+# units in a cell.
+set route_repair_setup_margin 5
+set route_repair_hold_setup_margin 0
+set route_overflow_limit 200
+
 # Detailed route
 # The router's first stubborn-tiles iteration (its eighth, numbered 7) ran out of memory at this
 # size: at twelve threads it grew from 28 to 47 GB (top-route-5), and at eight from 30 to 49 GB in
@@ -182,9 +191,10 @@ set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.25 M7 0.15}
 # runs (not yet run at 5); it then writes the database and its violation report, and what is left
 # is mended at its cause from that report.
 set route_iterations 5
-# The detailed route runs alone on the machine (47 GB) at its own pinned thread count: eight, at
-# a peak of 32.5 GB through the iterations before the stubborn tiles (top-route-6).
-set route_threads 8
+# The detailed route runs alone on the machine (47 GB, 15 cores) at its own pinned thread count:
+# twelve, on cores 3 to 14 (TOP_CPUS=3-14). Through the iterations before the stubborn tiles eight
+# threads peaked at 32.5 GB (top-route-6) and twelve stood at 28 GB (top-route-5).
+set route_threads 12
 
 # ECO
 # The ECO reroutes only what it touched and the nets that the routing stage's violation report
