@@ -409,8 +409,8 @@ is then granted at most 6 cycles (``AGE_LIMIT`` + 2) after it becomes the next o
 last words joined it, whichever is later, and it is offered two cycles after its grant. A partial
 beat keeps taking the tile's next words while it waits, at most three times, so the first word of a
 tile's next beat is offered at most 20 cycles after it left the tile. A one-word batch accepted at an
-otherwise idle tile is offered at the memory side 13 to 18 cycles after its acceptance, whatever the
-other tiles send. The first word of a batch is never offered sooner than 11 cycles after acceptance,
+idle tile that takes no further batch until the word is offered is offered at the memory side 13 to
+18 cycles after its acceptance, whatever the other tiles send. The first word of a batch is never offered sooner than 11 cycles after acceptance,
 which it reaches when it joins a beat in the cycle of that beat's grant.
 
 Read-return bus

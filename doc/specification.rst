@@ -521,9 +521,9 @@ each within four cycles of the one before, so its first word can wait 12 cycles 
      - 8
      - 20
 
-A one-word batch at an otherwise idle tile has its word held for one cycle, so it reaches the tile's
-egress 10 cycles after acceptance, and 8 cycles come on top. The interface specification gives the
-resulting bounds at the memory ports.
+A one-word batch accepted at an idle tile that takes no further batch until the word is offered
+has its word held for one cycle, so it reaches the tile's egress 10 cycles after acceptance, and 8
+cycles come on top. The interface specification gives the resulting bounds at the memory ports.
 
 Port buses, FIFOs and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
