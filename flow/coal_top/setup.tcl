@@ -173,9 +173,9 @@ set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.25 M7 0.15}
 
 # Route repair
 # Repair on the routes that the detailed router follows (flow/coal_top/route_repair.tcl): setup to
-# this margin (ps) at SS, and hold keeping this much setup slack. The stage stops where the
-# incremental route leaves more overflow than the routing stage allows (units), or more than two
-# units in a cell.
+# this margin (ps) at SS, and hold keeping this much setup slack. The route of the legalized
+# placement (flow/coal_top/route_legal.tcl) stops where it leaves more overflow than the routing
+# stage allows (units), or more than two units in a cell.
 set route_repair_setup_margin 5
 set route_repair_hold_setup_margin 0
 set route_overflow_limit 200
@@ -208,7 +208,10 @@ set eco_route_iterations 5
 # top while the ECO's route stopped with DRT-1231 on tile-route-3's tile; the stray wire ends that
 # caused that are now rerouted (flow/lib/eco.tcl), and the tile's ECO routed its repair (34 cells)
 # to no violation in tile-route-7. The routing stage's violations are rerouted only inside this step.
-set eco_route_repair {design hold}
+# Setup repair runs between them at the top: the legalized placement's fresh route read setup
+# -52.12 ps at SS where the repair on the route before legalization had left -15.02 ps (top-route-9),
+# on long strip nets such as input buffer 6's have_second to the arbiter's granted positions.
+set eco_route_repair {design setup hold}
 set eco_repair_margin 5
 set eco_hold_margin 3
 # Clock nets over this slew (ps) on the extracted wires are routed again (0: off). Off at the top
