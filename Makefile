@@ -393,9 +393,9 @@ clean-tile:
 # never lets eight-word batches fill the pipeline behind a blocked egress. The C++ is compiled without
 # optimization, which shortens the build far more than it slows these short runs.
 STAGES := $(BUILD)/tile_stages
-STAGE_RUNS_1 := latency:11 region_rate:10 workload:1 sort_merge:2 boundary:3 reset_stall:6 registers:7 \
+STAGE_RUNS_1 := latency:11 region_rate:10 region_stall:12 workload:1 sort_merge:2 boundary:3 reset_stall:6 registers:7 \
 	reset_traffic:8 admission:9
-STAGE_RUNS_3 := latency:11 region_rate:10 workload:1 sort_merge:2 boundary:3 throughput:4 stall:5 \
+STAGE_RUNS_3 := latency:11 region_rate:10 region_stall:12 workload:1 sort_merge:2 boundary:3 throughput:4 stall:5 \
 	reset_stall:6 registers:7 reset_traffic:8 admission:9
 STAGE_BENCH_FILES := tests/kit_icg_model.v $(sort $(wildcard rtl/common/*.v)) \
 	$(filter-out rtl/tile/coal_tile.v,$(sort $(wildcard rtl/tile/*.v))) \

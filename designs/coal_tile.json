@@ -38,7 +38,8 @@
       "+test=reset_traffic +seed=8",
       "+test=admission +seed=9",
       "+test=region_rate +seed=10",
-      "+test=latency +seed=11"
+      "+test=latency +seed=11",
+      "+test=region_stall +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,7 @@ Harebell-COAL design review
 The plan was reviewed twice against the requirements before the RTL was written. Each finding below
 was shown with a concrete case, and the plan in the specification carries its fix. R1 to R12 come from
 the first review and S1 to S5 from the second, which worked through the first review's fixes. T1 to
-T11 were found later by the testbenches, the protocol models, synthesis, the layout runs, the
+T12 were found later by the testbenches, the protocol models, synthesis, the layout runs, the
 project's own checks and probes of the RTL at its ports.
 
 .. list-table::
@@ -269,3 +269,15 @@ project's own checks and probes of the RTL at its ports.
        and then partial beats. No tile waits more than the interface's bound.
      - top bench ``shared_port`` (the two cases of 14 and 15 words a cycle, and six sets of random
        counts at 64 words in every four cycles), ``starve``, ``workload``
+   * - T12
+     - At ``STAGE_BATCHES`` = 1, with a region of 0x1000 to 0x1FFF, a batch of four addresses in
+       the region and four in 0x2000 to 0x2FFF waited in S0 through an egress stall, and a write of
+       ``REGION_LIMIT`` = 0x2FFF in the stall's last cycle raised its count from four to eight after
+       admission had read four and let an eight-word batch in behind it: that batch's first word
+       left 15 cycles after its acceptance.
+     - high
+     - At ``STAGE_BATCHES`` = 1, S0 keeps each lane's region check from the batch's first cycle
+       there, so no count that admission has read can grow afterwards. The other depths count S0
+       as eight words and are unchanged.
+     - tile bench ``region_stall`` at ``STAGE_BATCHES`` 1, 2 and 3 (the scoreboard accepts either
+       region for a batch in flight at a region write)

@@ -571,7 +571,8 @@ Where requests meet
    * - register read and counter event in one cycle
      - the read returns the value before that cycle's events.
    * - region change under traffic
-     - applies to batches that leave S0 after the write. A batch accepted after the ``csr_req`` cycle
+     - applies to batches that leave S0 after the write, and at ``STAGE_BATCHES`` 1 to batches whose
+       first cycle in S0 follows the ``csr_req`` cycle. A batch accepted after the ``csr_req`` cycle
        uses the new region, and a batch in flight at the write may use either. At the top, a batch
        accepted after ``reg_ack`` rises uses the new region.
    * - ``CTRL`` bit 0 change under traffic

@@ -348,7 +348,9 @@ latency is 9 cycles plus the stalls, or 10 plus the stalls for a held word. The 
 10 + 1 + 2L + 1 <= 14, so L <= 1. ``in_ready`` is therefore high at ``STAGE_BATCHES`` = 1 only when
 at most one large batch is in S0 to S5, the skid register and the batch being accepted, where the
 last two always count as large, and the S6 batch counts while the pipeline is stalled. S0 counts by its
-own bound, so four-word batches still run at one batch a cycle. A stream of eight-word batches is
+own bound, so four-word batches still run at one batch a cycle. At this depth S0 keeps each lane's
+region check from the batch's first cycle there, so a region write while the batch waits in S0 cannot
+raise the bound that admission has read. A stream of eight-word batches is
 admitted at about 0.19 batches a cycle, and the tile testbench sees at most 13 cycles of latency.
 
 Staging and ``STAGE_BATCHES``

@@ -222,6 +222,13 @@ module coal_tile_tb;
   int         accept_cycle [MAX_BATCHES];
   int         word_total [MAX_BATCHES];
   coal_word_t batch_words [MAX_BATCHES][8];
+  // A batch in flight at a region write may use either region (interface, region change under
+  // traffic): its words under the region after the write, where they differ (alt_total -1: none)
+  int         alt_total [MAX_BATCHES];
+  coal_word_t alt_words [MAX_BATCHES][8];
+  logic [255:0] raw_addr [MAX_BATCHES];
+  logic [255:0] raw_data [MAX_BATCHES];
+  logic [31:0]  raw_be [MAX_BATCHES];
   int         first_seen [MAX_BATCHES];
   int         exact_latency [MAX_BATCHES];
   bit         late_reported [MAX_BATCHES];
@@ -297,14 +304,20 @@ module coal_tile_tb;
     return RULE_NEVER;
   endfunction
 
-  // The boundary stage, applied to one batch
-  function automatic void take_batch(Hypothesis hypothesis, input bit fold);
+  // The boundary stage, applied to one batch, under the region at its acceptance or (alt) the one
+  // after a write while it was in flight
+  function automatic void take_batch(Hypothesis hypothesis, input bit fold, input bit alt);
     int         id;
     int         first;
+    int         total;
+    coal_word_t words [8];
     coal_word_t folded;
     id = hypothesis.next_batch;
     hypothesis.next_batch++;
-    if (word_total[id] == 0) begin
+    total = alt ? alt_total[id] : word_total[id];
+    for (int slot = 0; slot < 8; slot++)
+      words[slot] = alt ? alt_words[id][slot] : batch_words[id][slot];
+    if (total == 0) begin
       if (hypothesis.held_valid)
         push_word(hypothesis, hypothesis.held, hypothesis.held_owner, hypothesis.held_owner);
       hypothesis.held_valid = 0;
@@ -313,7 +326,7 @@ module coal_tile_tb;
     first = 0;
     if (hypothesis.held_valid) begin
       if (fold) begin
-        folded = fold_words(hypothesis.held, batch_words[id][0]);
+        folded = fold_words(hypothesis.held, words[0]);
         push_word(hypothesis, folded, hypothesis.held_owner, id);
         hypothesis.folds.push_back(id);
         first = 1;
@@ -322,11 +335,11 @@ module coal_tile_tb;
       end
       hypothesis.held_valid = 0;
     end
-    if (first == 1 && word_total[id] == 1)
+    if (first == 1 && total == 1)
       return;
-    for (int slot = first; slot < word_total[id] - 1; slot++)
-      push_word(hypothesis, batch_words[id][slot], id, id);
-    hypothesis.held = batch_words[id][word_total[id] - 1];
+    for (int slot = first; slot < total - 1; slot++)
+      push_word(hypothesis, words[slot], id, id);
+    hypothesis.held = words[total - 1];
     hypothesis.held_owner = id;
     hypothesis.held_valid = 1;
   endfunction
@@ -368,6 +381,9 @@ module coal_tile_tb;
     Hypothesis kept [$];
     Hypothesis hypothesis;
     Hypothesis twin;
+    Hypothesis branch;
+    int        total;
+    coal_word_t first_word;
     bit        duplicate;
     bit        missed;
     coal_word_t expected;
@@ -404,19 +420,23 @@ module coal_tile_tb;
         end
       end else if (hypothesis.next_batch < batch_count) begin
         id = hypothesis.next_batch;
-        if (hypothesis.held_valid && word_total[id] > 0 &&
-            hypothesis.held.addr == batch_words[id][0].addr) begin
-          rule = fold_rule(id);
-          if (rule == RULE_EITHER) begin
-            twin = hypothesis.copy();
-            take_batch(twin, 1);
-            work.push_back(twin);
+        for (int choice = int'(alt_total[id] >= 0); choice >= 0; choice--) begin
+          branch = (choice == 0) ? hypothesis : hypothesis.copy();
+          total = (choice == 1) ? alt_total[id] : word_total[id];
+          first_word = (choice == 1) ? alt_words[id][0] : batch_words[id][0];
+          if (branch.held_valid && total > 0 && branch.held.addr == first_word.addr) begin
+            rule = fold_rule(id);
+            if (rule == RULE_EITHER) begin
+              twin = branch.copy();
+              take_batch(twin, 1, choice == 1);
+              work.push_back(twin);
+            end
+            take_batch(branch, rule == RULE_MUST, choice == 1);
+          end else begin
+            take_batch(branch, 0, choice == 1);
           end
-          take_batch(hypothesis, rule == RULE_MUST);
-        end else begin
-          take_batch(hypothesis, 0);
+          work.push_back(branch);
         end
-        work.push_back(hypothesis);
       end else if (hypothesis.held_valid) begin
         // Released into a bubble before the next batch arrived
         push_word(hypothesis, hypothesis.held, hypothesis.held_owner, hypothesis.held_owner);
@@ -443,7 +463,7 @@ module coal_tile_tb;
     foreach (hypotheses[i]) begin
       if (outstanding(hypotheses[i]) == 0) begin
         while (hypotheses[i].next_batch < batch_count)
-          take_batch(hypotheses[i], 0);
+          take_batch(hypotheses[i], 0, 0);
         kept.push_back(hypotheses[i]);
       end
     end
@@ -469,6 +489,31 @@ module coal_tile_tb;
   int            counter_checked;
   int            counter_skipped;
   bit            fold_offset_ok [6:7];
+
+  // After a region write: each batch that no hypothesis has taken yet, so in flight short of the
+  // boundary stage, gets its words under the new region as an alternative where they differ
+  function automatic void note_region_alternatives();
+    int         oldest;
+    int         count;
+    coal_word_t words [8];
+    bit         differs;
+    oldest = batch_count;
+    foreach (hypotheses[i]) begin
+      if (hypotheses[i].next_batch < oldest)
+        oldest = hypotheses[i].next_batch;
+    end
+    for (int id = oldest; id < batch_count; id++) begin
+      merge_batch(raw_addr[id], raw_data[id], raw_be[id], region_base, region_limit, words, count);
+      differs = (count != word_total[id]);
+      for (int slot = 0; slot < count && !differs; slot++)
+        differs = !word_equal(words[slot], batch_words[id][slot]) || words[slot].be != batch_words[id][slot].be;
+      if (differs) begin
+        alt_total[id] = count;
+        for (int slot = 0; slot < 8; slot++)
+          alt_words[id][slot] = words[slot];
+      end
+    end
+  endfunction
 
   function automatic void reset_registers();
     ctrl_enable = 1;
@@ -946,8 +991,14 @@ module coal_tile_tb;
               ctrl_change = cycle;
             ctrl_enable = csr_wdata[0];
           end
-          4'd1: region_base = csr_wdata;
-          4'd2: region_limit = csr_wdata;
+          4'd1: begin
+            region_base = csr_wdata;
+            note_region_alternatives();
+          end
+          4'd2: begin
+            region_limit = csr_wdata;
+            note_region_alternatives();
+          end
           4'd3, 4'd4, 4'd5, 4'd6: clear_cycle[int'(csr_addr)] = cycle;
           default: ;
         endcase
@@ -985,6 +1036,10 @@ module coal_tile_tb;
       end
       // A region write of this cycle already counts, as the batch reaches S4 after it
       merge_batch(in_addr, in_data, in_be, region_base, region_limit, words, count);
+      raw_addr[batch_count] = in_addr;
+      raw_data[batch_count] = in_data;
+      raw_be[batch_count] = in_be;
+      alt_total[batch_count] = -1;
       accept_cycle[batch_count] = cycle;
       word_total[batch_count] = count;
       for (int slot = 0; slot < 8; slot++)
@@ -1606,6 +1661,55 @@ module coal_tile_tb;
     check_counters();
   endtask
 
+  // Tick until the batch that makes the count of taken batches reach count is being taken in
+  // this cycle (in_valid and in_ready seen on the falling edge)
+  task automatic wait_taking(input int count);
+    int waited;
+    waited = 0;
+    while (accepted_total + int'(in_valid && in_ready && rst_n) < count && waited < 1000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 1000)
+      fail("batches were not taken");
+  endtask
+
+  // Region write at the end of an egress stall (interface, region change under traffic). With a region
+  // of 0x1000 to 0x1FFF, L is eight words in the region and S four in it and four just past its limit.
+  // Egress ready while L, S and S are taken; egress blocked from the next cycle while S, S, L and S are
+  // taken; in the cycle after the last, no offer and a write of the limit that takes S's other four
+  // lanes in; from the next cycle egress ready and L offered in every cycle. The S batch waiting at
+  // ingress through the write may not grow once admission has read it, so every batch keeps 14 cycles
+  // (LATENCY_LIMIT), at every STAGE_BATCHES.
+  task automatic run_region_stall();
+    int taken;
+    int tag;
+    ready_mode = READY_ALWAYS;
+    set_region(32'h0000_1000, 32'h0000_1FFF);
+    tick(20);
+    for (int episode = 0; episode < 12; episode++) begin
+      taken = accepted_total;
+      push_kind(K_SPLIT, 1, 8);
+      push_kind(K_SPLIT, 2, 4);
+      wait_taking(taken + 3);
+      ready_mode = READY_NEVER;
+      push_kind(K_SPLIT, 2, 4);
+      push_kind(K_SPLIT, 1, 8);
+      push_kind(K_SPLIT, 1, 4);
+      tick();
+      wait_taking(taken + 7);
+      tag = csr_push(1, 4'd2, 32'h0000_2FFF);
+      tick();
+      ready_mode = READY_ALWAYS;
+      push_kind(K_SPLIT, 16, 8);
+      drain_directed();
+      csr_wait(tag);
+      wait_quiet();
+      set_region(32'h0000_1000, 32'h0000_1FFF);
+    end
+    check_counters();
+  endtask
+
   task automatic run_stall();
     int accepted_before;
     rr_toggle = 0;
@@ -2097,6 +2201,7 @@ module coal_tile_tb;
       "reset_traffic": run_reset_traffic();
       "region_rate": run_region_rate();
       "latency": run_latency();
+      "region_stall": run_region_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (counter_checked == 0 && test_name != "workload")

@@ -5,7 +5,12 @@
 // A lane outside [REGION_BASE, REGION_LIMIT] leaves S0 with its byte enable cleared, so it is null
 // like a lane with a zero enable. The count is the number of distinct addresses among the lanes that
 // leave with a nonzero enable, which is exactly the batch's merged word count before the boundary merge.
-module coal_ingress (
+// With FREEZE_REGION, each lane's region check is kept from the batch's first cycle in S0, so a
+// region write while the batch waits in S0 cannot change the count that admission has read. Admission
+// reads the count of a waiting batch only at STAGE_BATCHES 1 (coal_admission).
+module coal_ingress #(
+  parameter FREEZE_REGION = 0
+) (
   input  wire            clk,
   input  wire            rst_n,
   input  wire            scan_en,
@@ -66,7 +71,28 @@ module coal_ingress (
       // region check and null masking
       wire in_region = (s0_word[67:36] >= region_base) && (s0_word[67:36] <= region_limit);
 
-      assign s0_words[68*lane +: 68] = {s0_word[67:36], s0_word[35:32] & {4{in_region}}, s0_word[31:0]};
+      if (FREEZE_REGION) begin : g_freeze
+        reg first;
+        reg kept;
+
+        // first cycle of the batch in S0, and the check kept from it
+        always @(posedge clk) begin
+          if (!rst_n) begin
+            first <= 1'b0;
+            kept <= 1'b0;
+          end else begin
+            first <= s0_load;
+            if (first) begin
+              kept <= in_region;
+            end
+          end
+        end
+
+        assign s0_words[68*lane +: 68] = {s0_word[67:36], s0_word[35:32] & {4{first ? in_region : kept}},
+                                          s0_word[31:0]};
+      end else begin : g_live
+        assign s0_words[68*lane +: 68] = {s0_word[67:36], s0_word[35:32] & {4{in_region}}, s0_word[31:0]};
+      end
     end
   endgenerate
 

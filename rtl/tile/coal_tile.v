@@ -88,7 +88,9 @@ module coal_tile #(
     .accept(accept)
   );
 
-  coal_ingress u_ingress (
+  coal_ingress #(
+    .FREEZE_REGION(STAGE_BATCHES == 1)
+  ) u_ingress (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
