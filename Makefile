@@ -425,6 +425,27 @@ tile-bench-stages: $(STAGES)/1/Vcoal_tile_tb $(STAGES)/3/Vcoal_tile_tb
 	done; \
 	[ $$failed -eq 0 ] || { echo "tile-bench-stages: $$failed runs failed"; exit 1; }
 
+# The top bench's switch_loads run, built on its own with Verilator. Its cases A and B need more beat
+# slots than the four ports have, because each lone word of a light tile takes a whole beat, so the run
+# fails and is kept out of the sign-off list and of ci and test.
+TOP_LOADS := $(BUILD)/top_loads
+TOP_BENCH_FILES := tests/kit_icg_model.v $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/tile/*.v)) \
+	$(sort $(wildcard rtl/top/*.v)) tb/coal_model_pkg.sv tb/coal_top_tb.sv
+.PHONY: top-bench-loads
+
+$(TOP_LOADS)/Vcoal_top_tb: $(TOP_BENCH_FILES)
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+	  --top-module coal_top_tb -Mdir $(@D)/obj $^ > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	cp $(@D)/obj/Vcoal_top_tb $@
+
+top-bench-loads: $(TOP_LOADS)/Vcoal_top_tb
+	@log=$(TOP_LOADS)/switch_loads.log; \
+	$< +test=switch_loads +seed=13 +period_ns=0.889 +verilator+quiet > $$log 2>&1 || true; \
+	grep -E '^(case [A-Z0-9]+:|FIGURE|.*BENCH)' $$log; \
+	last=$$(grep -v '^- .*: Verilog \$$finish$$' $$log | tail -n 1); \
+	[ "$$last" = "BENCH PASS" ] || { echo "top-bench-loads: failed, see $$log"; exit 1; }
+
 # The test command of the README and of CI: signoff's lock, design, bench and mutant checks at
 # both levels, then the flow part above. Each part counts as one test in the closing line.
 # The three parts share no build folder (each sign-off run has its own --out), so they run side by

@@ -29,6 +29,7 @@ module coal_top_tb;
   localparam int GEN_RANDOM = 6;
   localparam int GEN_COUNT = 7;
   localparam int GEN_LISTED = 8;
+  localparam int GEN_TIMED = 9;
 
   localparam int RR_IDLE = 0;
   localparam int RR_TOGGLE = 1;
@@ -51,6 +52,8 @@ module coal_top_tb;
   localparam int TILE_LATENCY_LIMIT = 14;
   localparam int SWITCH_CYCLES = 3;
   localparam int WRITE_SURE_REG_CYCLES = 3;
+  localparam int LOAD_CYCLES = 2000;
+  localparam int RANDOM_LOADS = 6;
 
   typedef struct packed {
     coal_word_t [7:0] word;
@@ -899,16 +902,16 @@ module coal_top_tb;
     end
   endfunction
 
-  // A batch of the tile's next listed word count, with that many distinct random addresses and every
-  // lane live, the spare lanes repeating them. A count of zero gives a batch with every enable clear.
-  function automatic void make_listed_batch(input int t);
+  // A batch of the word count at the given place in the tile's list, with that many distinct random
+  // addresses and every lane live, the spare lanes repeating them. A count of zero gives a batch with
+  // every enable clear.
+  function automatic void make_listed_batch(input int t, input int index);
     logic [7:0][31:0] lane_addr;
     logic [31:0]      chosen [$];
     logic [31:0]      pick;
     int               words;
     bit               repeated;
-    words = count_list[t][count_next[t] % count_list[t].size()];
-    count_next[t]++;
+    words = count_list[t][index % count_list[t].size()];
     while (chosen.size() < (words == 0 ? 1 : words)) begin
       pick = tile_address(t, 29'($urandom));
       repeated = 1'b0;
@@ -939,7 +942,12 @@ module coal_top_tb;
       return;
     end
     if (kind == GEN_LISTED) begin
-      make_listed_batch(t);
+      make_listed_batch(t, count_next[t]);
+      count_next[t]++;
+      return;
+    end
+    if (kind == GEN_TIMED) begin
+      make_listed_batch(t, cycle);
       return;
     end
     zero_chance = 0;
@@ -1056,8 +1064,10 @@ module coal_top_tb;
     for (int t = 0; t < TILES; t++) begin
       if (accepted_now[t]) presented[t] = 1'b0;
       accepted_now[t] = 1'b0;
-      if (!presented[t] && live && gen_kind[t] != GEN_IDLE && gen_left[t] != 0 && cycle >= gen_from[t] &&
-          percent(gen_rate[t])) begin
+
+      // A timed source replaces its offer every cycle, taken or not, so its load follows the cycle number.
+      if ((!presented[t] || gen_kind[t] == GEN_TIMED) && live && gen_kind[t] != GEN_IDLE && gen_left[t] != 0 &&
+          cycle >= gen_from[t] && percent(gen_rate[t])) begin
         make_batch(t);
         presented[t] = 1'b1;
         if (gen_left[t] > 0) gen_left[t]--;
@@ -1344,17 +1354,17 @@ module coal_top_tb;
              latency_count, latency_worst, TILE_LATENCY_LIMIT + SWITCH_CYCLES);
   endtask
 
-  // Every tile repeats its list of word counts from the same cycle on, all eight with in_valid high and
-  // every mem_ready high, and each tile must take one batch a cycle.
-  task automatic list_phase(input string label, input int cycles);
+  // All eight tiles offer their lists of word counts with in_valid high and every mem_ready high. A listed
+  // source moves to its next count when a batch is taken, a timed one takes the count at the cycle number.
+  task automatic load_phase(input string label, input int kind, input int cycles, output real lowest,
+                            output real words_per_beat);
     int  beats;
     int  words;
-    real lowest;
     real rate;
     set_ready(100);
     for (int t = 0; t < TILES; t++) begin
       count_next[t] = 0;
-      start_traffic(t, GEN_LISTED, 100, -1);
+      start_traffic(t, kind, 100, -1);
     end
     open_window(cycle + 80, cycles);
     wait (cycle >= window_to);
@@ -1370,8 +1380,16 @@ module coal_top_tb;
       rate = real'(window_accepts[t]) / real'(cycles);
       if (rate < lowest) lowest = rate;
     end
+    words_per_beat = real'(words) / real'(beats);
     $display("%s: lowest tile %0.4f batches a cycle, %0.3f words a beat, %0.3f words a cycle", label, lowest,
-             real'(words) / real'(beats), real'(words) / real'(cycles));
+             words_per_beat, real'(words) / real'(cycles));
+  endtask
+
+  // Each tile repeats its list from the same cycle on and must take one batch a cycle.
+  task automatic list_phase(input string label, input int cycles);
+    real lowest;
+    real words_per_beat;
+    load_phase(label, GEN_LISTED, cycles, lowest, words_per_beat);
     for (int t = 0; t < TILES; t++) require_full_rate(t);
   endtask
 
@@ -1425,6 +1443,25 @@ module coal_top_tb;
       $display("random lists%s", lists);
       list_phase($sformatf("random %0d", round), 300);
     end
+  endtask
+
+  // One load set by the cycle number, reported per tile. A shortfall is collected rather than failed at
+  // once, so that one run gives the figures of every case.
+  task automatic timed_case(input string name, inout string short);
+    real lowest;
+    real words_per_beat;
+    bit  full;
+    load_phase({"case ", name}, GEN_TIMED, LOAD_CYCLES, lowest, words_per_beat);
+    full = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      $display("case %s tile %0d accepted %0d batches in %0d cycles (%0.4f a cycle), in_ready low %0d cycles",
+               name, t, window_accepts[t], LOAD_CYCLES, real'(window_accepts[t]) / real'(LOAD_CYCLES),
+               window_stalls[t]);
+      if (window_accepts[t] != LOAD_CYCLES) full = 1'b0;
+    end
+    if (!full) short = {short, short == "" ? " " : ", ", $sformatf("%s at %0.4f", name, lowest)};
+    $display("FIGURE loads_%s_batches_per_cycle %0.4f", name.tolower(), lowest);
+    $display("FIGURE loads_%s_words_per_beat %0.3f", name.tolower(), words_per_beat);
   endtask
 
   // Runs
@@ -1564,6 +1601,40 @@ module coal_top_tb;
       require_full_rate(t);
     end
     listed_loads();
+  endtask
+
+  // Loads within four words a batch on each tile and 16 words a cycle on the eight, at which every tile
+  // must take one batch a cycle. In cases A and B a light tile's one-word batches come six or eight cycles
+  // apart, longer than a partial beat waits, so each word takes a whole beat. The loads then ask 16.7 and
+  // 16.4 slots a cycle of the ports' 16.
+  task automatic run_switch_loads();
+    string lists;
+    string short;
+    power_up(10, 10);
+    rr_mode = RR_RANDOM;
+    short = "";
+
+    // Case A, 14 or 15 words a cycle
+    set_lists('{"434343", "343434", "434343", "343434", "100000", "010000", "000100", "000010"});
+    timed_case("A", short);
+
+    // Case B, 16 words every cycle
+    for (int t = 0; t < TILES; t++) count_list[t] = {};
+    for (int c = 0; c < 32; c++) begin
+      for (int t = 0; t < 4; t++) count_list[t].push_back(c == 8 * t ? 3 : 4);
+      count_list[4].push_back(c % 8 == 0 ? 1 : 0);
+      for (int t = 5; t < TILES; t++) count_list[t].push_back(0);
+    end
+    timed_case("B", short);
+
+    // Case C, random sets of up to 64 words in four cycles
+    for (int round = 0; round < RANDOM_LOADS; round++) begin
+      random_lists(lists);
+      $display("case C%0d lists%s", round, lists);
+      timed_case($sformatf("C%0d", round), short);
+    end
+
+    if (short != "") fail($sformatf("lowest tile below one batch a cycle in case%s", short));
   endtask
 
   task automatic run_registers();
@@ -1979,7 +2050,7 @@ module coal_top_tb;
     case (test_name)
       "workload": watchdog_cycles = 4000;
       "registers", "core_reset_reg": watchdog_cycles = 20000;
-      "resets": watchdog_cycles = 30000;
+      "resets", "switch_loads": watchdog_cycles = 30000;
       default: watchdog_cycles = 8000;
     endcase
     started = 1'b1;
@@ -2011,6 +2082,7 @@ module coal_top_tb;
       "heavy_light": run_heavy_light();
       "starve": run_starve();
       "shared_port": run_shared_port();
+      "switch_loads": run_switch_loads();
       "registers": run_registers();
       "core_reset_reg": run_core_reset_reg();
       "reg_reset": run_reg_reset();
