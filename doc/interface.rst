@@ -404,7 +404,11 @@ tile's beats. A tile never has two beats accepted in one cycle, and its words ar
 egress order.
 
 With ``mem_ready`` high on all four ports, each port can take a beat each cycle, so the eight tiles
-together can send 16 words a cycle, averaged over every four consecutive cycles. A tile's next beat
+together can send 16 words a cycle, averaged over every four consecutive cycles, when their beats are
+full. A beat holds one tile's words, and a partial beat that no word joins for ``AGE_LIMIT`` cycles
+leaves as it is, so a tile that sends lone words further apart than that takes a whole beat for
+each, and loads near 16 words a cycle can then run below one batch a cycle (see the specification's
+arbiter section). A tile's next beat
 is then granted at most 6 cycles (``AGE_LIMIT`` + 2) after it becomes the next or after the tile's
 last words joined it, whichever is later, and it is offered two cycles after its grant. A partial
 beat keeps taking the tile's next words while it waits, at most three times, so the first word of a

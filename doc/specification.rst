@@ -494,7 +494,13 @@ full beat needs.
 With every ``mem_ready`` high, the top testbench sees this order keep every tile at one batch a
 cycle in two uneven patterns of 14 and 15 words a cycle and in random sets of 64 words in every four
 cycles. This is shown by simulation of those loads, not proven for every load up to 16 words a
-cycle. For example, with tiles 0 and 7 at four words a
+cycle. Loads in which light tiles send lone words further apart than ``AGE_LIMIT`` cycles are not
+carried, because each such word takes a whole beat. With tiles 0 to 3 at 14 words a cycle (3.5 words
+a batch) and tiles 4 to 7 each sending a one-word batch every six cycles (14.67 words a cycle), the
+lone words need two thirds of a port each cycle and tiles 0 to 3 take 0.944 to 0.959 batches a cycle.
+With tiles 0 to 3 at four words a batch and tile 4 sending one word every eight cycles in place of one
+of their words (16 words a cycle), they take 0.976 (top testbench ``switch_loads``, ``make
+top-bench-loads``). For example, with tiles 0 and 7 at four words a
 batch and tiles 1, 4 and 6 at 1.5, 2 and 2.5 (14 words a cycle), the ports carry beats of 3.73 words
 on average and every tile runs at one batch a cycle.
 

@@ -60,10 +60,11 @@ which are not signed off (handoff-1).
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | tile throughput, peak workload | at least 1.0 batch a cycle | 1.000 | signoff bench, tile `workload`, tile-route-8 whole sign-off run, fddae97 |
-| tile latency, acceptance to first word | at most 14 cycles | 10 in the workload, and every batch asserted against 14 in every run (worst 14 in `admission`); at `STAGE_BATCHES` 1 and 3 every batch within 14 (`make tile-bench-stages`, worst 13 at 1) | signoff bench, tile-route-8 whole sign-off run, fddae97; tile-bench-stages, aaf77e6 |
+| tile latency, acceptance to first word | at most 14 cycles | 10 in the workload, and every batch asserted against 14 in every run (worst 14 in `admission`); at `STAGE_BATCHES` 1 and 3 every batch within 14 (`make tile-bench-stages`, worst 13 at 1), including `region_stall` (a region write at the end of an egress stall, worst 13 at 1, where the RTL before the S0 region hold at `STAGE_BATCHES` 1 gave 15) | signoff bench, tile-route-8 whole sign-off run, fddae97; tile-bench-stages, 791b8c0 |
 | tile words per batch, peak workload | 1.5 to 2.5 | 1.835 | signoff bench, tile `workload`, tile-route-8 whole sign-off run, fddae97 |
 | tile throughput with lanes outside the region | one batch a cycle at four words a batch or fewer | 1.0 with four, two and no lanes of eight inside the region, at `STAGE_BATCHES` 1, 2 and 3 | tile bench `region_rate` (signoff bench and tile-bench-stages), aaf77e6 |
 | top throughput, lowest tile | at least 1.0 batch a cycle | 1.0 in the workload; 1.0 on every tile at 14 and 15 words a cycle (two fixed patterns) and in six random sets at 64 words in every four cycles | signoff bench, top `workload` and `shared_port`, d4fc4a5 |
+| top throughput with lone words from light tiles | at least 1.0 batch a cycle | **miss**: tiles 0 to 3 at 3.5 words a batch with tiles 4 to 7 each sending one word every six cycles (14.67 words a cycle): 0.9445 to 0.9585; tiles 0 to 3 at four words with tile 4 sending one word every eight cycles in place of one of theirs (16 words a cycle): 0.976. A beat holds one tile's words and a partial beat leaves after `AGE_LIMIT` cycles without a new word, so each lone word takes a whole beat (about 16.7 and 16.4 beat slots a cycle needed against 16). Random loads at 64 words in every four cycles run at 1.0 | top bench `switch_loads` (`make top-bench-loads`, outside CI), 37a511a |
 | top words per batch | 1.5 to 2.5 | 1.8335 | signoff bench, top `workload`, d4fc4a5 |
 | coverage, both levels | 90% of lines and branches | tile 291 of 291 lines and 175 of 175 branches; top 510 of 510 and 270 of 270 | signoff coverage, tile-route-8 whole sign-off run, fddae97 and the top's run on d4fc4a5 |
 | mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 29 and 17 | signoff mutants, tile-route-8 whole sign-off run, fddae97 and the top's run on d4fc4a5 |
@@ -104,9 +105,7 @@ hold check takes the budgets' reference register 5% early against the tile 5% la
 of latency at FF that they share only at the clock root (top-cts-8). The top's current flow is
 detail-routed only to 34 violations (top-route-8) and through its ECO to 28 (top-eco-2), without
 GDS or sign-off, its layer adjustments are not yet judged on the detailed route's time, IR drop is
-not yet measured on its new grid, and a clean `make signoff` has not run from end to end. At
-`STAGE_BATCHES` 1, a region write while the pipeline is stalled can change the S0 batch's word count
-after admission has read it, which the latency derivation does not cover (not tested).
+not yet measured on its new grid, and a clean `make signoff` has not run from end to end.
 
 The leaf-net edit of tile-eco-5 ran on tile-route-7 (32fca79) and is kept in
 `eco/tile_route_7_leaf_move.tcl`, outside the build.
