@@ -569,5 +569,27 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 37,733 synthesized
      - not recorded
      - :doc:`top_cts_12`
+   * - top-route-9
+     - ``coal_top``
+     - top-cts-12's global route repaired on the router's own route (west margin kept), legalized, routed afresh, detail-routed to the end of iteration 5
+     - -52.12 on the legalized route's estimates (-15.02 after repair before legalization)
+     - -689.8
+     - -21.51 (FF, estimated)
+     - 0 (131 units, up to 8 in a cell, with the margin repaired too)
+     - 6 (router): 3 on M1, 2 M3 and 1 M5 against the supply, none at the edges (29 in the trial with the margin repaired, 28 of them there)
+     - not recorded
+     - not recorded
+     - :doc:`top_route_9`
+   * - top-eco-3
+     - ``coal_top``
+     - ECO on top-route-9 (slew, setup and hold repair, threshold swaps), finish and GDS
+     - -24.84 (the stage's extraction; a reset register through ``u_tile3``'s ``rst_n`` arc into a slot gate)
+     - -50.5
+     - -16.46 at FF (``u_tile7/rst_n``)
+     - not reported by the incremental route
+     - 1 (the ECO's route: M3 spacing to VSS)
+     - not recorded
+     - not recorded
+     - :doc:`top_route_9`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

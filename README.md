@@ -12,21 +12,22 @@ ASAP7 and the core clock is 1.125 GHz (889 ps).
 
 ![Top, cells coloured by unit](doc/images/coal_top_units.png)
 
-The top as placed and routed in top-eco-1 (720 x 225 um), its cells coloured by the unit that their
-names give: the eight tiles along the south edge take their ingress ports straight from the south
-edge, each tile's egress climbs into its input buffer in the switch strip, the arbiter and port
-buses sit at the strip's centre, and the memory ports, the register port and the clocks leave at
-the centre of the north edge (`make unit-pictures`, `scripts/unit_picture.py`). Cells without a
-unit in their name take the unit of the nearest named cell they feed, so the legend's counts are
-estimates. The tile's own picture, with its units from the south-edge ingress through the sort
-network to the north-edge egress, is `doc/images/coal_tile_units.png` (tile-route-4). Wire maps of
-both routed levels (`make tile-picture`, `make top-picture`) are `doc/images/coal_tile_final.png`
-(tile-route-8, fddae97) and `doc/images/coal_top_final.png` (top-route-3), and their congestion
-pictures `doc/images/coal_tile_congestion.png` (tile-route-8: busiest bin 83%, no bin of 1 um at
-90% or more) and `doc/images/coal_top_congestion.png` (top-route-3,
-busiest in the strip's centre under the north-edge ports). Top-eco-2's routed database (current floorplan, not finished to GDS) is drawn in
-`doc/images/coal_top_eco2_final.png` and `doc/images/coal_top_eco2_congestion.png` (busiest bin
-94%, 6 bins of 1 um at 90% or more), both from a DEF of its database (runs/top_route_8.rst).
+The top as placed and routed in top-eco-3 (720 x 225 um, 66,150 cells beside the tiles), its cells
+coloured by the unit that their names give: the eight tiles along the south edge take their ingress
+ports straight from the south edge, each tile's egress climbs into its input buffer in the switch
+strip, the arbiter and port buses sit at the strip's centre, and the memory ports, the register port
+and the clocks leave at the centre of the north edge (`make unit-pictures`,
+`scripts/unit_picture.py`). Cells without a unit in their name take the unit of the nearest named
+cell they feed, so the legend's counts are estimates. The tile's own picture, with its units from
+the south-edge ingress through the sort network to the north-edge egress, is
+`doc/images/coal_tile_units.png` (tile-route-4). Wire maps of both routed levels (`make
+tile-picture`, `make top-picture`) are `doc/images/coal_tile_final.png` (tile-route-8, fddae97) and
+`doc/images/coal_top_final.png` (top-eco-3, 6c20248), and their congestion pictures
+`doc/images/coal_tile_congestion.png` (tile-route-8: busiest bin 83%, no bin of 1 um at 90% or more)
+and `doc/images/coal_top_congestion.png` (top-eco-3: busiest bin 96%, 8 bins of 1 um at 90% or
+more, all in the strip's centre under the north-edge ports). Top-eco-2's routed database, of the RTL
+before the current register port and switch, is drawn in `doc/images/coal_top_eco2_final.png` and
+`doc/images/coal_top_eco2_congestion.png` (runs/top_route_8.rst).
 
 Status
 ------
@@ -42,20 +43,20 @@ the tree's latest register, and a partial placement blockage keeps global placem
 ingress pin band. Of the project's own checks on it, the clock script (27.8 ps of skew at SS
 against 60 ps), the scan shift simulation, the SLVT share (0.75%) and the floorplan check pass.
 
-The top (`coal_top`) with the current RTL over tile-route-8's views has reached the global route
-(top-cts-12, 3cf54bc, runs/top_cts_12.rst): no overflow, setup +0.08 ps and hold -22.70 ps at FF
-after repair, on estimates. It is not yet detail-routed. Every other top figure below comes from
-the RTL before the current register port and switch. Its last
-finished route is of its older floorplan and tree (top-route-3, and top-eco-1 with the swaps:
-setup -16.9 ps, hold -21.9 ps at FF). The current floorplan was detail-routed once (top-route-8,
-f78ff2f) to 34 router violations, 33 of them M3 signal wires against the M3 landings of the grid's
-M2-to-M7 via stacks, and its ECO stage (top-eco-2, c23b00f) left 28 of them, setup -86.38 ps and
-hold +2.40 ps on its own extraction, with 114 pins over the slew limit. The grid now builds those
-stacks three cuts wide, so the landings are 0.196 um instead of 0.508 um (6dc9cba), which no
-detailed route has yet tried. Sign-off's constraint audits cannot finish on a routed top, since
-each of its 4,743 inputs takes about a second a call (top-audit-1 and -2, a 'tool:' row with
-`make top-constraints` standing in). `make handoff` has run from end to end on earlier databases,
-which are not signed off (handoff-1).
+The top (`coal_top`) with the current RTL over tile-route-8's views is routed and through its ECO,
+finish and GDS (top-route-9 and top-eco-3, 6c20248, runs/top_route_9.rst). The router left 6
+violations and the ECO's route 1, an M3 spacing to VSS in the switch strip. On the ECO stage's own
+extraction setup is -24.84 ps at SS and hold -16.46 ps at FF, with 16 pins over the slew limit.
+Sign-off's own timing of it (`--only`, top-signoff-9) reads setup -24.8 ps at SS on the same paths. Both misses sit in one window at the tiles' `rst_n` pins: the reset pipeline's
+last stage reaches input buffer 3's slot gate enables through the tile's 324 ps arc from `rst_n` to
+`out_valid` (setup), and `u_tile7/rst_n` needs 74 ps of hold, which a buffer cannot give without
+the setup side. The top is therefore not signed off. Its route repair works on the router's own global route,
+since the global-route stage's repair read +0.08 ps where a fresh route of its database read -89.16
+ps, and it leaves the 1.6 um west margin's read-return chains alone, because a second hold cell a
+bit filled the margin and left 28 router violations there. Sign-off's constraint audits cannot
+finish on a routed top, since each of its 4,743 inputs takes about a second a call (top-audit-1 and
+-2, a 'tool:' row with `make top-constraints` standing in). `make handoff` has run from end to end
+on earlier databases, which are not signed off (handoff-1).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -87,7 +88,7 @@ which are not signed off (handoff-1).
 | top slack after global routing (SS and FF, estimated) | not negative | top-cts-12 (the current RTL over tile-route-8's views): -164.36 / -61.28 ps before repair, +0.08 / -22.70 ps after (hold: tile 3's egress into input buffer 3's storage row), 0 overflow: **open**. Top-cts-11 (launch groups up to 60 ps ahead of the balance target): -113.83 / -33.91 ps before repair, -13.01 / +0.21 ps after (96 setup endpoints, an input buffer's read row and the grant registers), 0 overflow: **open**. Top-cts-10 (over tile-route-7's signed-off views): -120.25 / -33.19 ps before repair, -25.41 / -4.94 ps after (257 setup endpoints: launch groups that the balance padded against their launch slack, a grant register into an input buffer's storage and the tiles' reset registers into slot gate enables; the port FIFOs to `mem_data`), 0 overflow: **open**. Top-cts-9 (over tile-route-6's views): -24.75 / -7.10 ps after repair. Top-route-4 (older tree): +0.01 / +4.0 ps after repair | top-cts-12, 3cf54bc; top-cts-11, fa90c53; top-cts-10, b22945f; top-cts-9, 14a95dc; top-route-4, eed07a0 |
 | top routed setup and hold (sign-off, SS and FF, both modes) | not negative | top-eco-1: setup -16.9 ps at SS (33 of 33,628 endpoints, TNS -0.18 ns); hold -12.1 ps at SS (24), -8.3 at TT (9), -21.9 at FF (109); slew over 0.32 ns on 68 pins at SS, 73 at FF (worst 0.380 ns). Top-route-3 before the swaps: setup -70.4 ps (1,067 endpoints), hold -36.0 ps at FF (326): **open** | top-eco-1 sign-off (slack, electrical), 8af4219; top-route-3 sign-off, 3f9bd75 |
 | top switch strip | fits the port buses' tracks | 90.1 um against 67 um needed (five bump rows, design review T6) | top-route-2, 4905c85 |
-| top routing | no overflow, no router violations | the current floorplan's first routed database (top-route-8, f78ff2f): 0 overflow in the fresh global route; the router, ended with iteration 5, left 34 violations: 33 M3 signal wires against the M3 landings of the grid's M2-to-M7 via stacks (17 shorts, 16 spacing, all in the switch strip) and one M4 spacing at `u_tile0`'s west edge, none against the edges' supply shapes of design review T7; the ECO stage's reroute of the named nets left 28, 27 of them the same M3 faults (top-eco-2): **open**. Top-route-5 to -7 (b22945f, f57cb19, 9a71099) were killed for memory in the router's first stubborn-tiles iteration. Top-route-3 (older floorplan): 206 violations after 20 iterations, all signal wires against supply shapes, and sign-off's routing check failed 11 of 15 items | top-route-8, f78ff2f; top-route-5 to -7; top-route-3, 3f9bd75 |
+| top routing | no overflow, no router violations | top-route-9 (the current RTL, 6c20248): 0 overflow in the legalized route, 6 router violations (3 M1 spacing, 2 M3 and 1 M5 against the supply, none at the die's edges or on the grid's M3 landings), 1 after the ECO's route (M3 spacing of `_31501_` to VSS at (577.1, 159.6) um): **open**. Before the current RTL, the current floorplan's first routed database (top-route-8, f78ff2f): 0 overflow in the fresh global route; the router, ended with iteration 5, left 34 violations: 33 M3 signal wires against the M3 landings of the grid's M2-to-M7 via stacks (17 shorts, 16 spacing, all in the switch strip) and one M4 spacing at `u_tile0`'s west edge, none against the edges' supply shapes of design review T7; the ECO stage's reroute of the named nets left 28, 27 of them the same M3 faults (top-eco-2): **open**. Top-route-5 to -7 (b22945f, f57cb19, 9a71099) were killed for memory in the router's first stubborn-tiles iteration. Top-route-3 (older floorplan): 206 violations after 20 iterations, all signal wires against supply shapes, and sign-off's routing check failed 11 of 15 items | top-route-9 and top-eco-3, 6c20248; top-route-8, f78ff2f; top-route-5 to -7; top-route-3, 3f9bd75 |
 | top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | the floorplan over tile-route-7's pins (0.12 um clearance): every item passes, links between tiles and tile pins on them least 0.122 um, south pins 0.171 um and their paths 0.163 um, north pins 0.109 um and paths 0.147 um, no supply shape within 0.5 um of a west or east pin; the bad case fails as it must (top-floorplan-1 had 28 link pins at 0.058 um) | top-cts-10 floorplan, b22945f; top-floorplan-1, 43f7ecc |
 | top constraints (own stand-in for sign-off's audits, `make top-constraints`) | no unconstrained endpoint but those a set_max_delay bounds, no constraint that matches nothing | func and scan pass on top-route-3's final database (two reset synchronizer stages bounded by set_max_delay alone); func passes on top-eco-1 with the RVT cells' Liberty read, and fails on any cell without a timing model; both bad cases fail as they must | checks-2, e5988ad; checks-3, 27fd940 |
 | scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops shift zeros, ones and random bits (88 s, tile-route-8's final netlist, fddae97); top (RTL before the current switch and register port): 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
@@ -97,15 +98,16 @@ which are not signed off (handoff-1).
 | static IR drop, each tile instance (own map: the top's drop at the instance's pins plus the tile's own, at 1.25 times the workload's power) | 3% of 0.7 V (21.0 mV) on each rail | worst 11.89 mV (1.70%) on VSS at `u_tile0`, 10.88 mV on VDD at `u_tile7`; the top's own drop in sign-off 1.38% on VDD (9.69 mV) and 1.21% on VSS, 298 mW | top-route-3 sign-off (`--only routing,ir`) with tile-route-3's, 8af4219 |
 | DRC, LVS, top | no class beyond a stock block's | DRC (deck on 332 of 1,656 windows): 64,348 V6 spacing markers in the grid's M6 to M7 via arrays, 94 M5 bends at the north edge, 36 spacing and bend markers at the west and south edges (T7): **open**; LVS: two supply shorts, VSS to `mem_addr` pins and VDD to `rr_in_data` pins (design review T7): **open**; both the same in a second whole run. The grid's cut pitch and the west and north edges are mended from top-route-4 on, which is not yet routed | top-route-3 sign-off, 3f9bd75, and again with 677248b's configuration |
 
-Open beyond the table: the top is not laid out with the current RTL, so neither the switch's
-timing at 889 ps nor the register master's new synchronizer is placed or routed, and the figures of
-its rows come from the RTL before them. At the top, the tree stage's hold repair on the tiles'
-input pins comes from the clock: the clocks are balanced on late arrivals at SS and FF, but the
-hold check takes the budgets' reference register 5% early against the tile 5% late, on about 420 ps
-of latency at FF that they share only at the clock root (top-cts-8). The top's current flow is
-detail-routed only to 34 violations (top-route-8) and through its ECO to 28 (top-eco-2), without
-GDS or sign-off, its layer adjustments are not yet judged on the detailed route's time, IR drop is
-not yet measured on its new grid, and a clean `make signoff` has not run from end to end.
+Open beyond the table: the top's rows that name runs before top-route-9 come from the RTL before the
+current register port and switch. At the top, the tree stage's hold repair on the tiles' input pins
+comes from the clock: the clocks are balanced on late arrivals at SS and FF, but the hold check
+takes the budgets' reference register 5% early against the tile 5% late, on about 420 ps of latency
+at FF that they share only at the clock root (top-cts-8). The same holds at the tiles' `rst_n`
+pins, where it now sets the top's worst setup and hold (top-eco-3). The top's flow keeps
+`flow/lib/global_route.tcl`, `detail_route.tcl` and `eco.tcl` shared with the signed-off tile, so its
+own route-repair opening (`flow/coal_top/route_open.tcl`) repeats some of their lines. The GDS step
+is not stamped, so a fresh checkout streams the tile's GDS again, with new header dates. IR drop is
+not yet measured on the top's new grid, and a clean `make signoff` has not run from end to end.
 
 The leaf-net edit of tile-eco-5 ran on tile-route-7 (32fca79) and is kept in
 `eco/tile_route_7_leaf_move.tcl`, outside the build.
@@ -114,7 +116,7 @@ Run time
 --------
 
 Measured stage by stage at eight threads, the detailed routes at their own thread counts. The
-tile's figures are tile-route-8's and the top's top-cts-10's and top-route-5 to -8's, on the present
+tile's figures are tile-route-8's and the top's top-cts-10's, top-route-5 to -9's and top-eco-2 and -3's, on the present
 machine; the rest of the top's are top-route-3's and top-eco-1's, on an earlier and slower machine
 of the same size, where the tile's detailed route took 2 h 47 min at eight threads. A whole `make signoff` from a clean checkout has not yet been
 timed.
@@ -126,9 +128,9 @@ timed.
 | global placement, scan stitching | 152 s | 191 s |
 | repair and detailed placement | 73 s | 112 s |
 | clock tree, balance and repair | 295 s | 1,013 s |
-| global route and repair | 446 s | 1,649 s |
-| detailed route | 31 min at 14 threads with the fresh global route, 17.9 GB | 2 h 18 min at eight threads to the end of iteration 5, 32.3 GB at most (about 30 min of pin access and fresh global route, then iterations of 32, 40, 22, 12, 2.5 and 0.3 min, the tile's tree and global-route stages beside the pin access only; top-route-8); the next, stubborn-tiles iteration was killed at 49 GB in top-route-5 to -7; 4 h 27 min at eight threads on the earlier machine, 32 GB (top-route-3) |
-| ECO stage | 1,758 s with hold repair and seven route passes at 14 threads | 4,583 s with 266 repair cells and a 60-minute route at eight threads, 34.7 GB (top-eco-2); 1,130 s with swaps alone (top-eco-1) |
+| global route and repair | 446 s | 1,649 s; then the top's repair on its own route, 45 min, and legalization with a fresh route, 13 min (top-route-9) |
+| detailed route | 31 min at 14 threads with the fresh global route, 17.9 GB | 50 min at twelve threads to the end of iteration 5 on the route-repair stage's guides, 30.4 GB at most (top-route-9); 2 h 18 min at eight threads with its own pin access and global route (top-route-8); the next, stubborn-tiles iteration was killed at 49 GB in top-route-5 to -7 |
+| ECO stage | 1,758 s with hold repair and seven route passes at 14 threads | 54 min with 109 repair cells and a 37-minute route at twelve threads, 35.7 GB (top-eco-3); 4,583 s at eight threads (top-eco-2) |
 | timing views, one a corner | 88 to 93 s | 710 to 797 s at three threads (handoff-1) |
 | hand-off read-backs and bad cases | | about 15 minutes (handoff-1) |
 | whole `signoff run` | 14 minutes on seven cores | more than nine hours (the constraint audits), so run with `--only` |
