@@ -205,3 +205,41 @@ registers stand against the setup side. This window, not routing, now limits the
 
 The ECO's route left one violation, the M3 spacing of ``_31501_`` to VSS at (577.098, 159.553) um
 that the detailed route had made, rerouted to the same place.
+
+Finish, GDS and sign-off groups (top-signoff-9)
+-----------------------------------------------
+
+``make top-gds TOP_CPUS=3-14`` finished the database and streamed the GDS in about 5 minutes. The
+GDS step is not stamped: the fresh checkout's file dates made it stream the tile's GDS again, with
+new header dates, so the tile's whole sign-off run was made a second time on that GDS (SIGNOFF
+PASS, 28 checks, on 791b8c0's RTL).
+
+``signoff run signoff/coal_top.toml --only placement,grid,routing,parasitics,corners,slack,electrical,lvs``
+at eight cores on 7 to 14, and ``--only power,ir`` beside it on cores 0 to 6, each with its own
+``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, grid, parasitics, corners
+     - pass
+   * - lvs
+     - pass (7 of 8 items; the eighth is the pending row of top-route-3's supply shorts, which no
+       longer fail, and the row is removed)
+   * - slack
+     - setup -24.84 ps at SS in func, 5 of 33,682 endpoints (TNS -53.8 ps): the three slot gate
+       enables above, and ``in_addr[94]`` and ``in_data[60]`` into ``u_tile0`` (-2.4 and -0.8 ps);
+       hold at ``u_tile7/rst_n`` alone, -2.3, -7.1 and -16.5 ps at SS, TT and FF, both modes
+   * - electrical
+     - 16 pins over the 0.32 ns slew limit at SS (worst ``_43411_/A2``, 0.364 ns), 12 at TT and FF,
+       both modes; capacitance and port buffers pass
+   * - power, ir
+     - pass: 300.8 mW at TT (the tiles 251.7 mW of it), static drop 1.36% (9.52 mV)
+
+Sign-off's timing agrees with the ECO stage's own to within 0.1 ps at the worst setup and hold
+endpoints. Not run on this database: drc, antenna, the constraint audits (``sdc``, ``constrained``,
+``exceptions``, ``clocks``, which did not finish on earlier routed tops), the function checks at
+its netlist (``gatesim``, ``equiv``, ``rtl``), the own clock script, flat timing, the IR map and
+the scan shift simulation.

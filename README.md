@@ -38,7 +38,9 @@ not made. The figures below come from the runs and commits that each row names.
 The tile (`coal_tile`) gives SIGNOFF PASS in a whole `signoff run` on tile-route-8 (fddae97,
 runs/tile_route_8.rst), rebuilt from synthesis with the current RTL: 27 checks pass, with setup
 +7.3 ps at SS, hold +5.0 ps at FF, clock-pin slew 31.5 ps at TT, IR drop 0.49% and 31.5 mW at TT,
-on a die of 86.4 x 122.58 um. Its tree stage balances the clock gates' early register groups up to
+on a die of 86.4 x 122.58 um. With 791b8c0's RTL (the region hold at `STAGE_BATCHES` 1, whose
+netlist at 2 is byte-identical) and the bench's `region_stall` run, the whole run passes again on
+the same layout (28 checks, mutants 90% and 85%), the second time on a GDS streamed afresh. Its tree stage balances the clock gates' early register groups up to
 the tree's latest register, and a partial placement blockage keeps global placement off the
 ingress pin band. Of the project's own checks on it, the clock script (27.8 ps of skew at SS
 against 60 ps), the scan shift simulation, the SLVT share (0.75%) and the floorplan check pass.
@@ -86,7 +88,7 @@ on earlier databases, which are not signed off (handoff-1).
 | top placed setup slack (SS, ideal clocks) | not negative | +20.0 ps | top-route-2, 4905c85 |
 | top clock tree (own script, the tiles' flops counted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree | top-route-3: 247.6 ps at SS, 196.0 at TT, 163.0 at FF, slew 253.2 ps at TT at `clk_gate_leaf_114/A` (extracted). Top-route-4's tree on placement estimates: 260.3 ps at SS, slew 171.6 ps. The rebuilt tree (top-cts-5, trial t5, before repair): 68.6 ps at SS, 58.0 at TT, 51.5 at FF, slew 121.9 ps at SS (wide slot gates of input buffers 3 and 4), port registers within 34 ps of their mean at every corner. After the balance's mend and branch pairing, through repair (top-cts-6, trial 3): skew 59.5 ps at SS, 44.9 at TT, 40.4 at FF with the tiles' flops; slew 86.7 ps at SS at a slot gate's branch (55 pins over 60 ps). Top-cts-7 trial 2 (halfway buffers, tap repeaters, pairing from 50 um; tree stage over tile-route-5's views): skew 80.7 / 61.4 / 52.8 ps, slew 68.8 ps at SS on one builder net (6 pins over 60 ps): **open** | top-cts-7, 02456c2; top-route-3, 3f9bd75; top-cts-5, fa82621; top-cts-6, 924544d |
 | top slack after global routing (SS and FF, estimated) | not negative | top-cts-12 (the current RTL over tile-route-8's views): -164.36 / -61.28 ps before repair, +0.08 / -22.70 ps after (hold: tile 3's egress into input buffer 3's storage row), 0 overflow: **open**. Top-cts-11 (launch groups up to 60 ps ahead of the balance target): -113.83 / -33.91 ps before repair, -13.01 / +0.21 ps after (96 setup endpoints, an input buffer's read row and the grant registers), 0 overflow: **open**. Top-cts-10 (over tile-route-7's signed-off views): -120.25 / -33.19 ps before repair, -25.41 / -4.94 ps after (257 setup endpoints: launch groups that the balance padded against their launch slack, a grant register into an input buffer's storage and the tiles' reset registers into slot gate enables; the port FIFOs to `mem_data`), 0 overflow: **open**. Top-cts-9 (over tile-route-6's views): -24.75 / -7.10 ps after repair. Top-route-4 (older tree): +0.01 / +4.0 ps after repair | top-cts-12, 3cf54bc; top-cts-11, fa90c53; top-cts-10, b22945f; top-cts-9, 14a95dc; top-route-4, eed07a0 |
-| top routed setup and hold (sign-off, SS and FF, both modes) | not negative | top-eco-1: setup -16.9 ps at SS (33 of 33,628 endpoints, TNS -0.18 ns); hold -12.1 ps at SS (24), -8.3 at TT (9), -21.9 at FF (109); slew over 0.32 ns on 68 pins at SS, 73 at FF (worst 0.380 ns). Top-route-3 before the swaps: setup -70.4 ps (1,067 endpoints), hold -36.0 ps at FF (326): **open** | top-eco-1 sign-off (slack, electrical), 8af4219; top-route-3 sign-off, 3f9bd75 |
+| top routed setup and hold (sign-off, SS and FF, both modes) | not negative | top-eco-3 (the current RTL): setup -24.84 ps at SS in func (5 of 33,682 endpoints, TNS -53.8 ps: the reset pipeline into input buffer 3's slot gates through `u_tile3`'s `rst_n` arc, and two ingress bits into `u_tile0` at -2.4 and -0.8 ps); hold at `u_tile7/rst_n` alone, -2.3 / -7.1 / -16.5 ps at SS / TT / FF; slew over 0.32 ns on 16 pins at SS (worst 0.364 ns), 12 at TT and FF: **open**. Before the current RTL, top-eco-1: setup -16.9 ps at SS (33 of 33,628 endpoints, TNS -0.18 ns); hold -12.1 ps at SS (24), -8.3 at TT (9), -21.9 at FF (109); slew over 0.32 ns on 68 pins at SS, 73 at FF (worst 0.380 ns). Top-route-3 before the swaps: setup -70.4 ps (1,067 endpoints), hold -36.0 ps at FF (326): **open** | top-signoff-9 (`--only` on top-eco-3), 6c20248; top-eco-1 sign-off (slack, electrical), 8af4219; top-route-3 sign-off, 3f9bd75 |
 | top switch strip | fits the port buses' tracks | 90.1 um against 67 um needed (five bump rows, design review T6) | top-route-2, 4905c85 |
 | top routing | no overflow, no router violations | top-route-9 (the current RTL, 6c20248): 0 overflow in the legalized route, 6 router violations (3 M1 spacing, 2 M3 and 1 M5 against the supply, none at the die's edges or on the grid's M3 landings), 1 after the ECO's route (M3 spacing of `_31501_` to VSS at (577.1, 159.6) um): **open**. Before the current RTL, the current floorplan's first routed database (top-route-8, f78ff2f): 0 overflow in the fresh global route; the router, ended with iteration 5, left 34 violations: 33 M3 signal wires against the M3 landings of the grid's M2-to-M7 via stacks (17 shorts, 16 spacing, all in the switch strip) and one M4 spacing at `u_tile0`'s west edge, none against the edges' supply shapes of design review T7; the ECO stage's reroute of the named nets left 28, 27 of them the same M3 faults (top-eco-2): **open**. Top-route-5 to -7 (b22945f, f57cb19, 9a71099) were killed for memory in the router's first stubborn-tiles iteration. Top-route-3 (older floorplan): 206 violations after 20 iterations, all signal wires against supply shapes, and sign-off's routing check failed 11 of 15 items | top-route-9 and top-eco-3, 6c20248; top-route-8, f78ff2f; top-route-5 to -7; top-route-3, 3f9bd75 |
 | top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | the floorplan over tile-route-7's pins (0.12 um clearance): every item passes, links between tiles and tile pins on them least 0.122 um, south pins 0.171 um and their paths 0.163 um, north pins 0.109 um and paths 0.147 um, no supply shape within 0.5 um of a west or east pin; the bad case fails as it must (top-floorplan-1 had 28 link pins at 0.058 um) | top-cts-10 floorplan, b22945f; top-floorplan-1, 43f7ecc |
@@ -95,8 +97,8 @@ on earlier databases, which are not signed off (handoff-1).
 | four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
 | SLVT share (own script) | at most 25% | tile 333 of 44,426 routed (0.75%); top 1,402 of 60,391 (2.32%; 165 before the swaps) | tile-route-8, fddae97; top-eco-1, 8af4219 (`scripts/slvt_share.tcl` on their final databases) |
 | flat timing across the hierarchy (own script, SS and FF, both modes) | slack not negative | top-eco-1 with tile-eco-2: func SS setup -11.5 ps inside the top, +4.9 ps inside each tile; hold -24.9 ps from the tiles to the top. func FF hold -30.7 ps tiles to top, -21.9 ps inside the top, -1.9 ps top to tiles, +3.0 ps inside each tile. Mode scan now times every register (64,318 clock pins, `scan_en` free): SS hold -24.9 ps and FF hold -30.7 ps tiles to top, the same paths as func. The tile's view had read hold from the tiles 9.1 ps better than flat at FF (one late clock-to-output arc); the mended view reads within 0.56 ps, and 1 ps under. Every driver but the clock tree's 4,802 open dummy-load outputs is annotated, and the script fails on any other (checks-3, the same table at FF). Both bad cases fail as they must: **open** | script of b768da3 (func) and e5988ad (scan); tile-views-1, 33b234c |
-| static IR drop, each tile instance (own map: the top's drop at the instance's pins plus the tile's own, at 1.25 times the workload's power) | 3% of 0.7 V (21.0 mV) on each rail | worst 11.89 mV (1.70%) on VSS at `u_tile0`, 10.88 mV on VDD at `u_tile7`; the top's own drop in sign-off 1.38% on VDD (9.69 mV) and 1.21% on VSS, 298 mW | top-route-3 sign-off (`--only routing,ir`) with tile-route-3's, 8af4219 |
-| DRC, LVS, top | no class beyond a stock block's | DRC (deck on 332 of 1,656 windows): 64,348 V6 spacing markers in the grid's M6 to M7 via arrays, 94 M5 bends at the north edge, 36 spacing and bend markers at the west and south edges (T7): **open**; LVS: two supply shorts, VSS to `mem_addr` pins and VDD to `rr_in_data` pins (design review T7): **open**; both the same in a second whole run. The grid's cut pitch and the west and north edges are mended from top-route-4 on, which is not yet routed | top-route-3 sign-off, 3f9bd75, and again with 677248b's configuration |
+| static IR drop, each tile instance (own map: the top's drop at the instance's pins plus the tile's own, at 1.25 times the workload's power) | 3% of 0.7 V (21.0 mV) on each rail | worst 11.89 mV (1.70%) on VSS at `u_tile0`, 10.88 mV on VDD at `u_tile7` (own map, top-route-3 with tile-route-3, not yet redrawn on the current grid); the top's own drop in sign-off 1.36% (9.52 mV) at 300.8 mW on top-eco-3 | top-signoff-9 (`--only power,ir`), 6c20248; top-route-3 sign-off with tile-route-3's, 8af4219 |
+| DRC, LVS, top | no class beyond a stock block's | LVS passes on top-eco-3 (8 of 8 items; the metal and vias traced to the cells' pins, the tiles not traced inside). DRC not run on it. Top-route-3 (older floorplan and grid): 64,348 V6 spacing markers in the grid's M6 to M7 via arrays, 94 M5 bends at the north edge, 36 spacing and bend markers at the west and south edges (T7), since mended in the floorplan and grid | top-signoff-9, 6c20248; top-route-3 sign-off, 3f9bd75 |
 
 Open beyond the table: the top's rows that name runs before top-route-9 come from the RTL before the
 current register port and switch. At the top, the tree stage's hold repair on the tiles' input pins
@@ -106,8 +108,9 @@ at FF that they share only at the clock root (top-cts-8). The same holds at the 
 pins, where it now sets the top's worst setup and hold (top-eco-3). The top's flow keeps
 `flow/lib/global_route.tcl`, `detail_route.tcl` and `eco.tcl` shared with the signed-off tile, so its
 own route-repair opening (`flow/coal_top/route_open.tcl`) repeats some of their lines. The GDS step
-is not stamped, so a fresh checkout streams the tile's GDS again, with new header dates. IR drop is
-not yet measured on the top's new grid, and a clean `make signoff` has not run from end to end.
+is not stamped, so a fresh checkout streams the tile's GDS again, with new header dates. The own
+per-instance IR map and flat timing are not yet run on the current grid and RTL, and a clean `make
+signoff` has not run from end to end.
 
 The leaf-net edit of tile-eco-5 ran on tile-route-7 (32fca79) and is kept in
 `eco/tile_route_7_leaf_move.tcl`, outside the build.
