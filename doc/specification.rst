@@ -889,7 +889,10 @@ raw resets are bounded by ``set_max_delay`` of at most 889 ps, with their hold c
 Minimum delays are 0 at both levels. A tile budget is the top's budget for the same interface plus the
 top's wire between its port and the tile pin. For the interfaces that end inside the top (egress,
 registers and reset), the top's partner flops sit in the switch strip just north of the tile, and the
-budget gives the top 300 ps for its wire and the tile the rest of the period.
+budget gives the top 300 ps for its wire and the tile the rest of the period. The egress valid bits
+are the exception, because the top decodes them into its slot gates' enables in the same cycle. The
+tile's reset gates them, so the path from ``rst_n`` to ``out_valid`` inside the tile has
+889 - 27 - 200 - 450 = 212 ps.
 
 .. list-table::
    :header-rows: 1
@@ -903,7 +906,10 @@ budget gives the top 300 ps for its wire and the tile the rest of the period.
    * - ``in_ready``
      - 450 ps
      - top 400 ps plus 50 ps from the tile pin to the south pin
-   * - ``out_*``, ``out_ready``
+   * - ``out_valid``, ``out_word_valid``
+     - 450 ps
+     - wire to the input buffer in the strip, then its push and slot decode up to the slot gates' enables
+   * - other ``out_*``, ``out_ready``
      - 300 ps
      - wire to or from the input buffer in the strip
    * - ``csr_*`` both ways

@@ -24,6 +24,12 @@ modes = ["func", "scan"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 
+# The valid bits feed the input buffer's slot-gate enables through its push and slot decode
+[[timing.port]]
+name = ["out_valid", "out_word_valid*"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "scan"]

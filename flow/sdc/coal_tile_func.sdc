@@ -32,7 +32,13 @@ set_output_delay {*}$outside -max 450 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
 # Egress, north edge
-set egress_outputs [get_ports {out_valid out_word_valid[*] out_addr[*] out_data[*] out_be[*]}]
+# The valid bits drive the push and slot decode of the input buffer above, up to its slot gates'
+# enables, so they leave the top 450 ps. The reset gates them too, which leaves its pin-to-pin path
+# 889 - 27 - 200 - 450 = 212 ps inside the tile.
+set egress_valid [get_ports {out_valid out_word_valid[*]}]
+set egress_outputs [get_ports {out_addr[*] out_data[*] out_be[*]}]
+set_output_delay {*}$outside -max 450 $egress_valid
+set_output_delay {*}$outside -min 0 $egress_valid
 set_output_delay {*}$outside -max 300 $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
 set_input_delay {*}$outside -max 300 [get_ports out_ready]
