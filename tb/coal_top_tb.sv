@@ -48,7 +48,7 @@ module coal_top_tb;
   localparam int DRAIN_TIMEOUT = 600;
   localparam int FIRST_WORD_MIN = 11;
   localparam int STARVE_MIN = 13;
-  localparam int STARVE_LIMIT = 18;
+  localparam int STARVE_LIMIT = 22;
   localparam int TILE_LATENCY_LIMIT = 14;
   localparam int SWITCH_CYCLES = 3;
   localparam int WRITE_SURE_REG_CYCLES = 3;
@@ -1605,8 +1605,7 @@ module coal_top_tb;
 
   // Loads within four words a batch on each tile and 16 words a cycle on the eight, at which every tile
   // must take one batch a cycle. In cases A and B a light tile's one-word batches come six or eight cycles
-  // apart, longer than a partial beat waits, so each word takes a whole beat. The loads then ask 16.7 and
-  // 16.4 slots a cycle of the ports' 16.
+  // apart. Sent one to a beat, the loads would ask 16.7 and 16.4 slots a cycle of the ports' 16.
   task automatic run_switch_loads();
     string lists;
     string short;

@@ -25,7 +25,9 @@ module coal_arbiter (
   output reg  [31:0] accepted_count
 );
 
-  localparam AGE_LIMIT = 3'd4;
+  // A partial beat waits for a word that comes up to eight cycles after the last one, so a light
+  // tile's lone words share a beat instead of taking one each. Loads near 16 words a cycle need that.
+  localparam AGE_LIMIT = 4'd8;
 
   function [3:0] count_sum;
     input [3:0] left;
@@ -53,7 +55,7 @@ module coal_arbiter (
   endfunction
 
   reg [7:0]  overdue_base;
-  reg [23:0] age_base;
+  reg [31:0] age_base;
   reg [7:0]  at_limit;
   reg [7:0]  was_overdue;
   reg [7:0]  was_waiting;
@@ -72,7 +74,7 @@ module coal_arbiter (
   // grants just registered, which keeps their update off the path from the request flags to the
   // grants. A mask bit is set for tiles at or above the pointer.
   wire [7:0]  overdue_mask;
-  wire [23:0] age;
+  wire [31:0] age;
   wire [7:0]  aged;
 
   wire [7:0] overdue_upper = granted_position[7:0];
@@ -82,7 +84,7 @@ module coal_arbiter (
     for (tile = 0; tile < 8; tile = tile + 1) begin : tile_state
       wire past_upper = ~|overdue_upper[7:tile];
       wire past_lower = ~|overdue_lower[7:tile];
-      wire [2:0] age_before = age_base[3*tile +: 3];
+      wire [3:0] age_before = age_base[4*tile +: 4];
 
       // the pointer moves past the last overdue tile granted, in priority order
       assign overdue_mask[tile] = (|overdue_lower) ? past_lower :
@@ -94,7 +96,7 @@ module coal_arbiter (
       wire restart = in_flight[tile] | (took_beat[tile] & was_partial[tile]) |
                      ~(was_overdue[tile] | was_waiting[tile]);
 
-      assign age[3*tile +: 3] = restart ? 3'd0 : was_waiting[tile] ? age_before + 3'd1 : age_before;
+      assign age[4*tile +: 4] = restart ? 4'd0 : was_waiting[tile] ? age_before + 4'd1 : age_before;
       assign aged[tile] = at_limit[tile] & ~restart;
     end
   endgenerate
@@ -114,8 +116,8 @@ module coal_arbiter (
 
   generate
     for (tile = 0; tile < 8; tile = tile + 1) begin : limit_ahead
-      wire [2:0] age_now = age[3*tile +: 3];
-      assign limit_next[tile] = (waiting[tile] ? age_now + 3'd1 : age_now) == AGE_LIMIT;
+      wire [3:0] age_now = age[4*tile +: 4];
+      assign limit_next[tile] = (waiting[tile] ? age_now + 4'd1 : age_now) == AGE_LIMIT;
     end
   endgenerate
 
@@ -220,7 +222,7 @@ module coal_arbiter (
   always @(posedge clk)
     if (!rst_n) begin
       overdue_base <= 8'hff;
-      age_base <= 24'd0;
+      age_base <= 32'd0;
       at_limit <= 8'd0;
       was_overdue <= 8'd0;
       was_waiting <= 8'd0;
