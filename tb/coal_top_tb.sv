@@ -1393,6 +1393,29 @@ module coal_top_tb;
     for (int t = 0; t < TILES; t++) require_full_rate(t);
   endtask
 
+  // The same with counts set by the cycle number
+  task automatic timed_phase(input string label, input int cycles);
+    real lowest;
+    real words_per_beat;
+    load_phase(label, GEN_TIMED, cycles, lowest, words_per_beat);
+    for (int t = 0; t < TILES; t++) require_full_rate(t);
+  endtask
+
+  // Light tiles whose one-word batches come six cycles apart beside tiles 0 to 3 at 14 words a cycle
+  function automatic void lone_lists_six();
+    set_lists('{"434343", "343434", "434343", "343434", "100000", "010000", "000100", "000010"});
+  endfunction
+
+  // Tile 4's one-word batch every eight cycles in place of a word of tiles 0 to 3, 16 words a cycle
+  function automatic void lone_lists_eight();
+    for (int t = 0; t < TILES; t++) count_list[t] = {};
+    for (int c = 0; c < 32; c++) begin
+      for (int t = 0; t < 4; t++) count_list[t].push_back(c == 8 * t ? 3 : 4);
+      count_list[4].push_back(c % 8 == 0 ? 1 : 0);
+      for (int t = 5; t < TILES; t++) count_list[t].push_back(0);
+    end
+  endfunction
+
   function automatic void set_lists(input string lists [TILES]);
     for (int t = 0; t < TILES; t++) begin
       count_list[t] = {};
@@ -1443,6 +1466,10 @@ module coal_top_tb;
       $display("random lists%s", lists);
       list_phase($sformatf("random %0d", round), 300);
     end
+    lone_lists_six();
+    timed_phase("lone words six apart", 400);
+    lone_lists_eight();
+    timed_phase("lone words eight apart", 400);
   endtask
 
   // One load set by the cycle number, reported per tile. A shortfall is collected rather than failed at
@@ -1614,16 +1641,11 @@ module coal_top_tb;
     short = "";
 
     // Case A, 14 or 15 words a cycle
-    set_lists('{"434343", "343434", "434343", "343434", "100000", "010000", "000100", "000010"});
+    lone_lists_six();
     timed_case("A", short);
 
     // Case B, 16 words every cycle
-    for (int t = 0; t < TILES; t++) count_list[t] = {};
-    for (int c = 0; c < 32; c++) begin
-      for (int t = 0; t < 4; t++) count_list[t].push_back(c == 8 * t ? 3 : 4);
-      count_list[4].push_back(c % 8 == 0 ? 1 : 0);
-      for (int t = 5; t < TILES; t++) count_list[t].push_back(0);
-    end
+    lone_lists_eight();
     timed_case("B", short);
 
     // Case C, random sets of up to 64 words in four cycles
