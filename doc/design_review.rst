@@ -4,7 +4,7 @@ Harebell-COAL design review
 The plan was reviewed twice against the requirements before the RTL was written. Each finding below
 was shown with a concrete case, and the plan in the specification carries its fix. R1 to R12 come from
 the first review and S1 to S5 from the second, which worked through the first review's fixes. T1 to
-T12 were found later by the testbenches, the protocol models, synthesis, the layout runs, the
+T13 were found later by the testbenches, the protocol models, synthesis, the layout runs, the
 project's own checks and probes of the RTL at its ports.
 
 .. list-table::
@@ -281,3 +281,16 @@ project's own checks and probes of the RTL at its ports.
        as eight words and are unchanged.
      - tile bench ``region_stall`` at ``STAGE_BATCHES`` 1, 2 and 3 (the scoreboard accepts either
        region for a batch in flight at a region write)
+   * - T13
+     - All four ``mem_ready`` high and every tile offered a batch each cycle. With tiles 0 to 3 at 3.5
+       words a batch and tiles 4 to 7 each sending a one-word batch every six cycles (14.67 words a
+       cycle), tiles 0 to 3 took 0.9445 to 0.9585 batches a cycle. With tiles 0 to 3 at four words
+       and tile 4 sending one word every eight cycles in place of one of theirs (16 words a cycle),
+       they took 0.976. A partial beat turned overdue after four passes, before the light tile's
+       next word came, so each lone word took a whole beat.
+     - high
+     - A partial beat turns overdue after ``AGE_LIMIT`` = 8 passes, with a four-bit age, so the
+       words of a light tile that come up to eight cycles apart share a beat. The bounds of the
+       interface grow with it, a one-word batch of an idle tile to 13 to 22 cycles.
+     - top bench ``switch_loads`` (``make top-bench-loads``) and the two loads in ``shared_port``,
+       ``starve``

@@ -350,7 +350,7 @@ its output, and the chip connects each pair to its test access.
      - ``reg_clk``
      - top-route-3 (kept in top-eco-1)
 
-Each tile holds 6,373 scan flops and the top 13,361 of its own (13,282 on ``clk``), against a limit of
+Each tile holds 6,373 scan flops and the top 13,369 of its own (13,290 on ``clk``), against a limit of
 1,000 flops a chain. The project's scan shift simulation shifts zeros, ones and random bits through all
 80 chains of the final netlists (top-route-3) and through the tile's 8 chains (tile-eco-2).
 

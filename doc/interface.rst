@@ -405,17 +405,20 @@ egress order.
 
 With ``mem_ready`` high on all four ports, each port can take a beat each cycle, so the eight tiles
 together can send 16 words a cycle, averaged over every four consecutive cycles, when their beats are
-full. A beat holds one tile's words, and a partial beat that no word joins for ``AGE_LIMIT`` cycles
-leaves as it is, so a tile that sends lone words further apart than that takes a whole beat for
-each, and loads near 16 words a cycle can then run below one batch a cycle (see the specification's
-arbiter section). A tile's next beat
-is then granted at most 6 cycles (``AGE_LIMIT`` + 2) after it becomes the next or after the tile's
-last words joined it, whichever is later, and it is offered two cycles after its grant. A partial
-beat keeps taking the tile's next words while it waits, at most three times, so the first word of a
-tile's next beat is offered at most 20 cycles after it left the tile. A one-word batch accepted at an
-idle tile that takes no further batch until the word is offered is offered at the memory side 13 to
-18 cycles after its acceptance, whatever the other tiles send. The first word of a batch is never offered sooner than 11 cycles after acceptance,
-which it reaches when it joins a beat in the cycle of that beat's grant.
+full. A beat holds one tile's words. A partial beat waits for the tile's next words, and one that no
+word joins for ``AGE_LIMIT`` (8) cycles leaves as it is. Words of a tile that come at most 8 cycles
+apart therefore share beats, up to four to a beat. A tile that sends lone words further apart takes a
+whole beat for each, and loads near 16 words a cycle can then run below one batch a cycle (see the
+specification's arbiter section).
+
+A tile's next beat is granted at most 10 cycles (``AGE_LIMIT`` + 2) after it becomes the next or after
+the tile's last words joined it, whichever is later, and it is offered two cycles after its grant. A
+partial beat keeps taking the tile's next words while it waits, at most three times, so the first word
+of a tile's next beat is offered at most 36 cycles after it left the tile. A one-word batch accepted at
+an idle tile that takes no further batch until the word is offered is offered at the memory side 13 to
+22 cycles after its acceptance, whatever the other tiles send. The first word of a batch is never
+offered sooner than 11 cycles after acceptance, which it reaches when it joins a beat in the cycle of
+that beat's grant.
 
 Read-return bus
 ~~~~~~~~~~~~~~~

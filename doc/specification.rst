@@ -466,7 +466,7 @@ next beat falls in one of four classes, served in the order of the table.
      - tile's state
      - order within the class
    * - overdue
-     - three rows held, the one on the bus counted, or the beat passed over ``AGE_LIMIT`` = 4 times
+     - three rows held, the one on the bus counted, or the beat passed over ``AGE_LIMIT`` = 8 times
      - round robin, the pointer moving past the last overdue tile granted
    * - missed
      - two rows held and none on the bus, after a grant two cycles before
@@ -488,30 +488,39 @@ grant, or that holds three rows, therefore goes ahead of tiles whose beats merel
 A beat passed over in the missed, full or partial class ages by one each cycle and becomes overdue at
 ``AGE_LIMIT``, so a busy tile cannot starve a light one. With tiles 0 to 3 sending full beats every
 cycle, a one-word beat of tile 4 still leaves. The age of a partial beat starts again at zero whenever a
-word joins it. A slow tile's row then fills up rather than turning overdue and taking a port that a
-full beat needs.
+word joins it, so the words of a light tile that come at most ``AGE_LIMIT`` cycles apart collect in one
+row until it is full. Words further apart leave one to a beat, and each of them then takes four slots.
+
+``AGE_LIMIT`` is set by the loads with lone words that the ports must carry. Take tiles 0 to 3 at 3.5
+words a batch (14 words a cycle) and tiles 4 to 7 each sending a one-word batch every six cycles. Sent
+alone, the lone words take two thirds of a port each cycle, and the 3.33 ports left carry 13.3 words,
+less than the 14 that tiles 0 to 3 send. At 16 words a cycle no slot may be lost, so a one-word batch
+of tile 4 every eight cycles in place of one word of tiles 0 to 3 is carried only when tile 4's words
+share a beat. A word that enters the buffer in cycle t is first seen by the arbiter in cycle t+1 and is
+overdue in cycle t+1+``AGE_LIMIT``. The next word restarts the age if it enters by cycle
+t+``AGE_LIMIT``, so both loads need ``AGE_LIMIT`` of 8 or more. We take 8, the smallest, and the age
+counter has four bits. Each further step of ``AGE_LIMIT`` would add four cycles to the first-word bound
+below. Loads near 16 words a cycle whose light tiles send lone words more than 8 cycles apart are still
+not carried. Any switch that puts one tile's words in a beat and sends a partial beat after a bounded
+wait misses such loads once the words come further apart than its wait, because each lone word sent
+alone leaves three slots unused.
 
 With every ``mem_ready`` high, the top testbench sees this order keep every tile at one batch a
-cycle in two uneven patterns of 14 and 15 words a cycle and in random sets of 64 words in every four
-cycles. This is shown by simulation of those loads, not proven for every load up to 16 words a
-cycle. Loads in which light tiles send lone words further apart than ``AGE_LIMIT`` cycles are not
-carried, because each such word takes a whole beat. With tiles 0 to 3 at 14 words a cycle (3.5 words
-a batch) and tiles 4 to 7 each sending a one-word batch every six cycles (14.67 words a cycle), the
-lone words need two thirds of a port each cycle and tiles 0 to 3 take 0.944 to 0.959 batches a cycle.
-With tiles 0 to 3 at four words a batch and tile 4 sending one word every eight cycles in place of one
-of their words (16 words a cycle), they take 0.976 (top testbench ``switch_loads``, ``make
-top-bench-loads``). For example, with tiles 0 and 7 at four words a
-batch and tiles 1, 4 and 6 at 1.5, 2 and 2.5 (14 words a cycle), the ports carry beats of 3.73 words
-on average and every tile runs at one batch a cycle.
+cycle in two uneven patterns of 14 and 15 words a cycle, in random sets of 64 words in every four
+cycles, and in the two loads with lone words above (top testbench ``switch_loads``, seed 13, and for
+400 cycles each in ``shared_port``). This is shown by simulation of those loads, not proven for every
+load up to 16 words a cycle. For example, with tiles 0 and 7 at four words a batch and tiles 1, 4 and 6
+at 1.5, 2 and 2.5 (14 words a cycle), the ports carry beats of 3.73 words on average and every tile
+runs at one batch a cycle.
 
 The maximum wait follows with ``mem_ready`` high on all four ports, so that each port has room each
 cycle. A beat that enters a tile's buffer is seen by the arbiter in the next cycle. It can be passed
-over four times in the lower classes, and in the fifth cycle it is overdue and competes with at most
+over eight times in the lower classes, and in the ninth cycle it is overdue and competes with at most
 seven others for four ports. Because the pointer moves past the tiles just granted, it is granted in
-the fifth or sixth cycle. The grant moves it over the bus in the next cycle, and in the cycle after
+the ninth or tenth cycle. The grant moves it over the bus in the next cycle, and in the cycle after
 that it is at the head of its port's FIFO with ``mem_valid`` high. A partial beat counts these cycles
 from the last word that joined it. At most three more of its tile's beats join it after the first,
-each within four cycles of the one before, so its first word can wait 12 cycles longer.
+each within eight cycles of the one before, so its first word can wait 24 cycles longer.
 
 .. list-table::
    :header-rows: 1
@@ -520,18 +529,19 @@ each within four cycles of the one before, so its first word can wait 12 cycles 
      - worst case, cycles after the beat's last word enters the buffer
      - worst case, cycles after its first word enters
    * - grant
-     - 6 (``AGE_LIMIT`` + 2)
-     - 18 (4 x ``AGE_LIMIT`` + 2)
+     - 10 (``AGE_LIMIT`` + 2)
+     - 34 (4 x ``AGE_LIMIT`` + 2)
    * - beat on the port bus
-     - 7
-     - 19
+     - 11
+     - 35
    * - beat offered at the memory port
-     - 8
-     - 20
+     - 12
+     - 36
 
 A one-word batch accepted at an idle tile that takes no further batch until the word is offered
-has its word held for one cycle, so it reaches the tile's egress 10 cycles after acceptance, and 8
-cycles come on top. The interface specification gives the resulting bounds at the memory ports.
+has its word held for one cycle, so it reaches the tile's egress 10 cycles after acceptance. It
+enters the buffer in that cycle and is offered 3 to 12 cycles later, at the lower end when it is
+granted at once. The interface specification gives the resulting bounds at the memory ports.
 
 Port buses, FIFOs and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -814,7 +824,7 @@ flops before placement, and a project script stitches the chains in placement or
 placement, because the flow's scan insertion fails on ASAP7. Chains stay within one clock domain
 and hold at most 1,000 flops each. A tile has eight chains from ``scan_in[c]`` to ``scan_out[c]``. The
 top's bits 8t+c connect straight to chain c of tile t, and bits 64 to 79 are the top's sixteen
-chains: fifteen for its 13,282 ``clk`` flops and one for its 79 ``reg_clk`` flops. In the RTL, ``scan_in`` is unread and ``scan_out`` is tied to 0.
+chains: fifteen for its 13,290 ``clk`` flops and one for its 79 ``reg_clk`` flops. In the RTL, ``scan_in`` is unread and ``scan_out`` is tied to 0.
 
 .. list-table::
    :header-rows: 1
@@ -832,18 +842,18 @@ chains: fifteen for its 13,282 ``clk`` flops and one for its 79 ``reg_clk`` flop
      - 8
      - 865
    * - top, ``clk``
-     - 13,282
+     - 13,290
      - 15
-     - 878 to 886
+     - 886
    * - top, ``reg_clk``
      - 79
      - 1
      - 79
 
-The chain lengths are those of the stitch in top-route-3 and top-route-4, and the tile's those of
-tile-route-1. The top's ``reg_clk`` flops need a chain of their own, so its ``clk`` flops share the
-other fifteen, at 884 flops or fewer each. The fifteen chains have room for 1,745 more ``clk`` flops,
-and the port list has no further chain.
+The stitch cuts each domain's flops into chains of equal length, the last taking the rest, and the
+tile's lengths are those of tile-route-1. The top's ``reg_clk`` flops need a chain of their own, so its
+``clk`` flops share the other fifteen, at 886 flops each. The fifteen chains have room for 1,710 more
+``clk`` flops, and the port list has no further chain.
 
 The clock gates' test enable is ``scan_en``, so shift reaches all banks. Synthesis maps to LVT cells,
 and SLVT is used only by timing repair, for at most 25% of the cells at each level. On the routed
