@@ -1585,26 +1585,29 @@ module coal_top_tb;
     wait (cycle >= window_from);
     worst = 0;
     best = NEVER;
-    watch_tile = 4;
+
+    // The light tile moves over tiles 4 to 7, so each one's partial beat must turn overdue
     for (int round = 0; round < 6; round++) begin
       wait_cycles($urandom_range(100, 60));
+      watch_tile = 4 + round % 4;
       watch_accept = NEVER;
       watch_latency = -1;
-      start_traffic(4, GEN_ONE, 100, 1);
+      start_traffic(watch_tile, GEN_ONE, 100, 1);
       wait (watch_latency >= 0 || cycle > window_to + 200);
-      if (watch_latency < 0) fail("the tile 4 word never reached memory");
-      $display("starve round %0d: tile 4 word at memory %0d cycles after acceptance", round, watch_latency);
+      if (watch_latency < 0) fail($sformatf("the tile %0d word never reached memory", watch_tile));
+      $display("starve round %0d: tile %0d word at memory %0d cycles after acceptance", round, watch_tile,
+               watch_latency);
       if (watch_latency > worst) worst = watch_latency;
       if (watch_latency < best) best = watch_latency;
     end
     wait (cycle >= window_to);
     drain();
     report_window("starve");
-    $display("starve: tile 4 words at memory %0d to %0d cycles after acceptance, limits %0d to %0d", best, worst,
-             STARVE_MIN, STARVE_LIMIT);
+    $display("starve: light tile words at memory %0d to %0d cycles after acceptance, limits %0d to %0d", best,
+             worst, STARVE_MIN, STARVE_LIMIT);
     if (worst > STARVE_LIMIT || best < STARVE_MIN) fail("a one-word batch of an idle tile left its bounds");
 
-    // Eight-word batches on one port each run at one batch in two cycles, less the grants taken by tile 4.
+    // Eight-word batches on one port each run at one batch in two cycles, less the grants taken by the light tiles.
     for (int t = 0; t < 4; t++) begin
       if (window_accepts[t] * 100 < (window_to - window_from) * 48) begin
         fail($sformatf("tile %0d fell to %0d batches in %0d cycles", t, window_accepts[t], window_to - window_from));
