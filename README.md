@@ -45,8 +45,10 @@ the tree's latest register, and a partial placement blockage keeps global placem
 ingress pin band. Of the project's own checks on it, the clock script (27.8 ps of skew at SS
 against 60 ps), the scan shift simulation, the SLVT share (0.75%) and the floorplan check pass.
 
-The top (`coal_top`) with the current RTL over tile-route-8's views is routed and through its ECO,
-finish and GDS (top-route-9 and top-eco-3, 6c20248, runs/top_route_9.rst). The router left 6
+The top (`coal_top`) with 6c20248's RTL over tile-route-8's views is routed and through its ECO,
+finish and GDS (top-route-9 and top-eco-3, runs/top_route_9.rst). Since then the top's RTL has changed
+in the switch arbiter (a partial beat waits up to eight cycles for the tile's next word, 24b40ac),
+which adds 8 flops and 42 cells to the synthesized top and has not yet been placed. The router left 6
 violations and the ECO's route 1, an M3 spacing to VSS in the switch strip. On the ECO stage's own
 extraction setup is -24.84 ps at SS and hold -16.46 ps at FF, with 16 pins over the slew limit.
 Sign-off's own timing of it (`--only`, top-signoff-9) reads setup -24.8 ps at SS on the same paths. Both misses sit in one window at the tiles' `rst_n` pins: the reset pipeline's
@@ -66,11 +68,11 @@ on earlier databases, which are not signed off (handoff-1).
 | tile latency, acceptance to first word | at most 14 cycles | 10 in the workload, and every batch asserted against 14 in every run (worst 14 in `admission`); at `STAGE_BATCHES` 1 and 3 every batch within 14 (`make tile-bench-stages`, worst 13 at 1), including `region_stall` (a region write at the end of an egress stall, worst 13 at 1, where the RTL before the S0 region hold at `STAGE_BATCHES` 1 gave 15) | signoff bench, tile-route-8 whole sign-off run, fddae97; tile-bench-stages, 791b8c0 |
 | tile words per batch, peak workload | 1.5 to 2.5 | 1.835 | signoff bench, tile `workload`, tile-route-8 whole sign-off run, fddae97 |
 | tile throughput with lanes outside the region | one batch a cycle at four words a batch or fewer | 1.0 with four, two and no lanes of eight inside the region, at `STAGE_BATCHES` 1, 2 and 3 | tile bench `region_rate` (signoff bench and tile-bench-stages), aaf77e6 |
-| top throughput, lowest tile | at least 1.0 batch a cycle | 1.0 in the workload; 1.0 on every tile at 14 and 15 words a cycle (two fixed patterns) and in six random sets at 64 words in every four cycles | signoff bench, top `workload` and `shared_port`, d4fc4a5 |
-| top throughput with lone words from light tiles | at least 1.0 batch a cycle | **miss**: tiles 0 to 3 at 3.5 words a batch with tiles 4 to 7 each sending one word every six cycles (14.67 words a cycle): 0.9445 to 0.9585; tiles 0 to 3 at four words with tile 4 sending one word every eight cycles in place of one of theirs (16 words a cycle): 0.976. A beat holds one tile's words and a partial beat leaves after `AGE_LIMIT` cycles without a new word, so each lone word takes a whole beat (about 16.7 and 16.4 beat slots a cycle needed against 16). Random loads at 64 words in every four cycles run at 1.0 | top bench `switch_loads` (`make top-bench-loads`, outside CI), 37a511a |
-| top words per batch | 1.5 to 2.5 | 1.8335 | signoff bench, top `workload`, d4fc4a5 |
-| coverage, both levels | 90% of lines and branches | tile 291 of 291 lines and 175 of 175 branches; top 510 of 510 and 270 of 270 | signoff coverage, tile-route-8 whole sign-off run, fddae97 and the top's run on d4fc4a5 |
-| mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 29 and 17 | signoff mutants, tile-route-8 whole sign-off run, fddae97 and the top's run on d4fc4a5 |
+| top throughput, lowest tile | at least 1.0 batch a cycle | 1.0 in the workload; 1.0 on every tile at 14 and 15 words a cycle (two fixed patterns) and in six random sets at 64 words in every four cycles | signoff bench, top `workload` and `shared_port`, 9d9a1d9 |
+| top throughput with lone words from light tiles | at least 1.0 batch a cycle | 1.0000 on every tile with tiles 0 to 3 at 3.5 words a batch and tiles 4 to 7 each sending one word every six cycles (14.67 words a cycle, 3.667 words a beat), and with tiles 0 to 3 at four words and tile 4 sending one word every eight cycles in place of one of theirs (16 words a cycle, 4.000 words a beat); 1.0000 in six random sets at 64 words in every four cycles (0.9445 and 0.976 on ea3369d). A partial beat waits up to `AGE_LIMIT` = 8 cycles for the tile's next word. Loads near 16 words a cycle whose light tiles send lone words further apart are still a **miss**: with tile 4's word every 16 cycles in the second load's form, 0.9885 (a variant of `switch_loads` made for this check, not kept in the bench) | top bench `switch_loads` (`make top-bench-loads`, seed 13), 24b40ac; signoff bench `shared_port` (both loads, 400 cycles each), 9d9a1d9 |
+| top words per batch | 1.5 to 2.5 | 1.8335 | signoff bench, top `workload`, 9d9a1d9 |
+| coverage, both levels | 90% of lines and branches | tile 291 of 291 lines and 175 of 175 branches; top 510 of 510 and 270 of 270 | signoff coverage, tile-route-8 whole sign-off run, fddae97 and the top's `--only` run on 9d9a1d9 |
+| mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 29 and 17 (the top's survivor in input buffer 5's `took_beat` is caught by `starve` from cae1208 on, not yet rerun in sign-off) | signoff mutants, tile-route-8 whole sign-off run, fddae97 and the top's `--only` run on 9d9a1d9 |
 | tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +0.16 ps | tile-route-8, 518416d |
 | tile routed setup and hold (SS and FF, both modes) | not negative | setup +7.3 ps at SS, hold +5.0 ps at FF, every item passes (tile-route-7: +6.3 / +5.0 ps) | tile-route-8 whole sign-off run, fddae97; tile-route-7, 32fca79 |
 | tile slew (Liberty limit) | at most 0.32 ns | every slew, capacitance and port-buffer item passes at every corner in both modes (worst 0.234 ns, 8.95 fF) | tile-route-8 whole sign-off run, fddae97 |
@@ -83,14 +85,14 @@ on earlier databases, which are not signed off (handoff-1).
 | tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-8, fddae97 |
 | tile SLVT share | at most 25% of cells | 333 of 44,426 (0.75%) routed | tile-route-8 (`scripts/slvt_share.tcl`), fddae97 |
 | tile cells | 50,000 (bar 75,000 synthesized) | 38,423 synthesized, 44,426 routed | tile-route-8 whole sign-off run, fddae97 |
-| top cells | 78,000 planned (locked at RTL freeze, twice the corrected estimate of 39,000) | 37,733 synthesized with the current RTL (38,886 in top-cts-1) | top synthesis, d4fc4a5; top-cts-1, 6ecc177 |
+| top cells | 78,000 planned (locked at RTL freeze, twice the corrected estimate of 39,000) | 37,775 synthesized with the current RTL (37,733 with d4fc4a5's, 38,886 in top-cts-1) | top synthesis, 24b40ac; top synthesis, d4fc4a5; top-cts-1, 6ecc177 |
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
 | top placed setup slack (SS, ideal clocks) | not negative | +20.0 ps | top-route-2, 4905c85 |
 | top clock tree (own script, the tiles' flops counted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree | top-route-3: 247.6 ps at SS, 196.0 at TT, 163.0 at FF, slew 253.2 ps at TT at `clk_gate_leaf_114/A` (extracted). Top-route-4's tree on placement estimates: 260.3 ps at SS, slew 171.6 ps. The rebuilt tree (top-cts-5, trial t5, before repair): 68.6 ps at SS, 58.0 at TT, 51.5 at FF, slew 121.9 ps at SS (wide slot gates of input buffers 3 and 4), port registers within 34 ps of their mean at every corner. After the balance's mend and branch pairing, through repair (top-cts-6, trial 3): skew 59.5 ps at SS, 44.9 at TT, 40.4 at FF with the tiles' flops; slew 86.7 ps at SS at a slot gate's branch (55 pins over 60 ps). Top-cts-7 trial 2 (halfway buffers, tap repeaters, pairing from 50 um; tree stage over tile-route-5's views): skew 80.7 / 61.4 / 52.8 ps, slew 68.8 ps at SS on one builder net (6 pins over 60 ps): **open** | top-cts-7, 02456c2; top-route-3, 3f9bd75; top-cts-5, fa82621; top-cts-6, 924544d |
-| top slack after global routing (SS and FF, estimated) | not negative | top-cts-12 (the current RTL over tile-route-8's views): -164.36 / -61.28 ps before repair, +0.08 / -22.70 ps after (hold: tile 3's egress into input buffer 3's storage row), 0 overflow: **open**. Top-cts-11 (launch groups up to 60 ps ahead of the balance target): -113.83 / -33.91 ps before repair, -13.01 / +0.21 ps after (96 setup endpoints, an input buffer's read row and the grant registers), 0 overflow: **open**. Top-cts-10 (over tile-route-7's signed-off views): -120.25 / -33.19 ps before repair, -25.41 / -4.94 ps after (257 setup endpoints: launch groups that the balance padded against their launch slack, a grant register into an input buffer's storage and the tiles' reset registers into slot gate enables; the port FIFOs to `mem_data`), 0 overflow: **open**. Top-cts-9 (over tile-route-6's views): -24.75 / -7.10 ps after repair. Top-route-4 (older tree): +0.01 / +4.0 ps after repair | top-cts-12, 3cf54bc; top-cts-11, fa90c53; top-cts-10, b22945f; top-cts-9, 14a95dc; top-route-4, eed07a0 |
-| top routed setup and hold (sign-off, SS and FF, both modes) | not negative | top-eco-3 (the current RTL): setup -24.84 ps at SS in func (5 of 33,682 endpoints, TNS -53.8 ps: the reset pipeline into input buffer 3's slot gates through `u_tile3`'s `rst_n` arc, and two ingress bits into `u_tile0` at -2.4 and -0.8 ps); hold at `u_tile7/rst_n` alone, -2.3 / -7.1 / -16.5 ps at SS / TT / FF; slew over 0.32 ns on 16 pins at SS (worst 0.364 ns), 12 at TT and FF: **open**. Before the current RTL, top-eco-1: setup -16.9 ps at SS (33 of 33,628 endpoints, TNS -0.18 ns); hold -12.1 ps at SS (24), -8.3 at TT (9), -21.9 at FF (109); slew over 0.32 ns on 68 pins at SS, 73 at FF (worst 0.380 ns). Top-route-3 before the swaps: setup -70.4 ps (1,067 endpoints), hold -36.0 ps at FF (326): **open** | top-signoff-9 (`--only` on top-eco-3), 6c20248; top-eco-1 sign-off (slack, electrical), 8af4219; top-route-3 sign-off, 3f9bd75 |
+| top slack after global routing (SS and FF, estimated) | not negative | top-cts-12 (d4fc4a5's RTL over tile-route-8's views): -164.36 / -61.28 ps before repair, +0.08 / -22.70 ps after (hold: tile 3's egress into input buffer 3's storage row), 0 overflow: **open**. Top-cts-11 (launch groups up to 60 ps ahead of the balance target): -113.83 / -33.91 ps before repair, -13.01 / +0.21 ps after (96 setup endpoints, an input buffer's read row and the grant registers), 0 overflow: **open**. Top-cts-10 (over tile-route-7's signed-off views): -120.25 / -33.19 ps before repair, -25.41 / -4.94 ps after (257 setup endpoints: launch groups that the balance padded against their launch slack, a grant register into an input buffer's storage and the tiles' reset registers into slot gate enables; the port FIFOs to `mem_data`), 0 overflow: **open**. Top-cts-9 (over tile-route-6's views): -24.75 / -7.10 ps after repair. Top-route-4 (older tree): +0.01 / +4.0 ps after repair | top-cts-12, 3cf54bc; top-cts-11, fa90c53; top-cts-10, b22945f; top-cts-9, 14a95dc; top-route-4, eed07a0 |
+| top routed setup and hold (sign-off, SS and FF, both modes) | not negative | top-eco-3 (6c20248's RTL): setup -24.84 ps at SS in func (5 of 33,682 endpoints, TNS -53.8 ps: the reset pipeline into input buffer 3's slot gates through `u_tile3`'s `rst_n` arc, and two ingress bits into `u_tile0` at -2.4 and -0.8 ps); hold at `u_tile7/rst_n` alone, -2.3 / -7.1 / -16.5 ps at SS / TT / FF; slew over 0.32 ns on 16 pins at SS (worst 0.364 ns), 12 at TT and FF: **open**. Before the current RTL, top-eco-1: setup -16.9 ps at SS (33 of 33,628 endpoints, TNS -0.18 ns); hold -12.1 ps at SS (24), -8.3 at TT (9), -21.9 at FF (109); slew over 0.32 ns on 68 pins at SS, 73 at FF (worst 0.380 ns). Top-route-3 before the swaps: setup -70.4 ps (1,067 endpoints), hold -36.0 ps at FF (326): **open** | top-signoff-9 (`--only` on top-eco-3), 6c20248; top-eco-1 sign-off (slack, electrical), 8af4219; top-route-3 sign-off, 3f9bd75 |
 | top switch strip | fits the port buses' tracks | 90.1 um against 67 um needed (five bump rows, design review T6) | top-route-2, 4905c85 |
-| top routing | no overflow, no router violations | top-route-9 (the current RTL, 6c20248): 0 overflow in the legalized route, 6 router violations (3 M1 spacing, 2 M3 and 1 M5 against the supply, none at the die's edges or on the grid's M3 landings), 1 after the ECO's route (M3 spacing of `_31501_` to VSS at (577.1, 159.6) um): **open**. Before the current RTL, the current floorplan's first routed database (top-route-8, f78ff2f): 0 overflow in the fresh global route; the router, ended with iteration 5, left 34 violations: 33 M3 signal wires against the M3 landings of the grid's M2-to-M7 via stacks (17 shorts, 16 spacing, all in the switch strip) and one M4 spacing at `u_tile0`'s west edge, none against the edges' supply shapes of design review T7; the ECO stage's reroute of the named nets left 28, 27 of them the same M3 faults (top-eco-2): **open**. Top-route-5 to -7 (b22945f, f57cb19, 9a71099) were killed for memory in the router's first stubborn-tiles iteration. Top-route-3 (older floorplan): 206 violations after 20 iterations, all signal wires against supply shapes, and sign-off's routing check failed 11 of 15 items | top-route-9 and top-eco-3, 6c20248; top-route-8, f78ff2f; top-route-5 to -7; top-route-3, 3f9bd75 |
+| top routing | no overflow, no router violations | top-route-9 (6c20248's RTL): 0 overflow in the legalized route, 6 router violations (3 M1 spacing, 2 M3 and 1 M5 against the supply, none at the die's edges or on the grid's M3 landings), 1 after the ECO's route (M3 spacing of `_31501_` to VSS at (577.1, 159.6) um): **open**. Before the current RTL, the current floorplan's first routed database (top-route-8, f78ff2f): 0 overflow in the fresh global route; the router, ended with iteration 5, left 34 violations: 33 M3 signal wires against the M3 landings of the grid's M2-to-M7 via stacks (17 shorts, 16 spacing, all in the switch strip) and one M4 spacing at `u_tile0`'s west edge, none against the edges' supply shapes of design review T7; the ECO stage's reroute of the named nets left 28, 27 of them the same M3 faults (top-eco-2): **open**. Top-route-5 to -7 (b22945f, f57cb19, 9a71099) were killed for memory in the router's first stubborn-tiles iteration. Top-route-3 (older floorplan): 206 violations after 20 iterations, all signal wires against supply shapes, and sign-off's routing check failed 11 of 15 items | top-route-9 and top-eco-3, 6c20248; top-route-8, f78ff2f; top-route-5 to -7; top-route-3, 3f9bd75 |
 | top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | the floorplan over tile-route-7's pins (0.12 um clearance): every item passes, links between tiles and tile pins on them least 0.122 um, south pins 0.171 um and their paths 0.163 um, north pins 0.109 um and paths 0.147 um, no supply shape within 0.5 um of a west or east pin; the bad case fails as it must (top-floorplan-1 had 28 link pins at 0.058 um) | top-cts-10 floorplan, b22945f; top-floorplan-1, 43f7ecc |
 | top constraints (own stand-in for sign-off's audits, `make top-constraints`) | no unconstrained endpoint but those a set_max_delay bounds, no constraint that matches nothing | func and scan pass on top-route-3's final database (two reset synchronizer stages bounded by set_max_delay alone); func passes on top-eco-1 with the RVT cells' Liberty read, and fails on any cell without a timing model; both bad cases fail as they must | checks-2, e5988ad; checks-3, 27fd940 |
 | scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops shift zeros, ones and random bits (88 s, tile-route-8's final netlist, fddae97); top (RTL before the current switch and register port): 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
