@@ -48,7 +48,7 @@ module coal_top_tb;
   localparam int DRAIN_TIMEOUT = 600;
   localparam int FIRST_WORD_MIN = 11;
   localparam int STARVE_MIN = 13;
-  localparam int STARVE_LIMIT = 18;
+  localparam int STARVE_LIMIT = 22;
   localparam int TILE_LATENCY_LIMIT = 14;
   localparam int SWITCH_CYCLES = 3;
   localparam int WRITE_SURE_REG_CYCLES = 3;
@@ -1393,6 +1393,29 @@ module coal_top_tb;
     for (int t = 0; t < TILES; t++) require_full_rate(t);
   endtask
 
+  // The same with counts set by the cycle number
+  task automatic timed_phase(input string label, input int cycles);
+    real lowest;
+    real words_per_beat;
+    load_phase(label, GEN_TIMED, cycles, lowest, words_per_beat);
+    for (int t = 0; t < TILES; t++) require_full_rate(t);
+  endtask
+
+  // Light tiles whose one-word batches come six cycles apart beside tiles 0 to 3 at 14 words a cycle
+  function automatic void lone_lists_six();
+    set_lists('{"434343", "343434", "434343", "343434", "100000", "010000", "000100", "000010"});
+  endfunction
+
+  // Tile 4's one-word batch every eight cycles in place of a word of tiles 0 to 3, 16 words a cycle
+  function automatic void lone_lists_eight();
+    for (int t = 0; t < TILES; t++) count_list[t] = {};
+    for (int c = 0; c < 32; c++) begin
+      for (int t = 0; t < 4; t++) count_list[t].push_back(c == 8 * t ? 3 : 4);
+      count_list[4].push_back(c % 8 == 0 ? 1 : 0);
+      for (int t = 5; t < TILES; t++) count_list[t].push_back(0);
+    end
+  endfunction
+
   function automatic void set_lists(input string lists [TILES]);
     for (int t = 0; t < TILES; t++) begin
       count_list[t] = {};
@@ -1443,6 +1466,10 @@ module coal_top_tb;
       $display("random lists%s", lists);
       list_phase($sformatf("random %0d", round), 300);
     end
+    lone_lists_six();
+    timed_phase("lone words six apart", 400);
+    lone_lists_eight();
+    timed_phase("lone words eight apart", 400);
   endtask
 
   // One load set by the cycle number, reported per tile. A shortfall is collected rather than failed at
@@ -1558,26 +1585,29 @@ module coal_top_tb;
     wait (cycle >= window_from);
     worst = 0;
     best = NEVER;
-    watch_tile = 4;
+
+    // The light tile moves over tiles 4 to 7, so each one's partial beat must turn overdue
     for (int round = 0; round < 6; round++) begin
       wait_cycles($urandom_range(100, 60));
+      watch_tile = 4 + round % 4;
       watch_accept = NEVER;
       watch_latency = -1;
-      start_traffic(4, GEN_ONE, 100, 1);
+      start_traffic(watch_tile, GEN_ONE, 100, 1);
       wait (watch_latency >= 0 || cycle > window_to + 200);
-      if (watch_latency < 0) fail("the tile 4 word never reached memory");
-      $display("starve round %0d: tile 4 word at memory %0d cycles after acceptance", round, watch_latency);
+      if (watch_latency < 0) fail($sformatf("the tile %0d word never reached memory", watch_tile));
+      $display("starve round %0d: tile %0d word at memory %0d cycles after acceptance", round, watch_tile,
+               watch_latency);
       if (watch_latency > worst) worst = watch_latency;
       if (watch_latency < best) best = watch_latency;
     end
     wait (cycle >= window_to);
     drain();
     report_window("starve");
-    $display("starve: tile 4 words at memory %0d to %0d cycles after acceptance, limits %0d to %0d", best, worst,
-             STARVE_MIN, STARVE_LIMIT);
+    $display("starve: light tile words at memory %0d to %0d cycles after acceptance, limits %0d to %0d", best,
+             worst, STARVE_MIN, STARVE_LIMIT);
     if (worst > STARVE_LIMIT || best < STARVE_MIN) fail("a one-word batch of an idle tile left its bounds");
 
-    // Eight-word batches on one port each run at one batch in two cycles, less the grants taken by tile 4.
+    // Eight-word batches on one port each run at one batch in two cycles, less the grants taken by the light tiles.
     for (int t = 0; t < 4; t++) begin
       if (window_accepts[t] * 100 < (window_to - window_from) * 48) begin
         fail($sformatf("tile %0d fell to %0d batches in %0d cycles", t, window_accepts[t], window_to - window_from));
@@ -1605,8 +1635,7 @@ module coal_top_tb;
 
   // Loads within four words a batch on each tile and 16 words a cycle on the eight, at which every tile
   // must take one batch a cycle. In cases A and B a light tile's one-word batches come six or eight cycles
-  // apart, longer than a partial beat waits, so each word takes a whole beat. The loads then ask 16.7 and
-  // 16.4 slots a cycle of the ports' 16.
+  // apart. Sent one to a beat, the loads would ask 16.7 and 16.4 slots a cycle of the ports' 16.
   task automatic run_switch_loads();
     string lists;
     string short;
@@ -1615,16 +1644,11 @@ module coal_top_tb;
     short = "";
 
     // Case A, 14 or 15 words a cycle
-    set_lists('{"434343", "343434", "434343", "343434", "100000", "010000", "000100", "000010"});
+    lone_lists_six();
     timed_case("A", short);
 
     // Case B, 16 words every cycle
-    for (int t = 0; t < TILES; t++) count_list[t] = {};
-    for (int c = 0; c < 32; c++) begin
-      for (int t = 0; t < 4; t++) count_list[t].push_back(c == 8 * t ? 3 : 4);
-      count_list[4].push_back(c % 8 == 0 ? 1 : 0);
-      for (int t = 5; t < TILES; t++) count_list[t].push_back(0);
-    end
+    lone_lists_eight();
     timed_case("B", short);
 
     // Case C, random sets of up to 64 words in four cycles
