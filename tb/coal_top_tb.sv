@@ -1416,6 +1416,16 @@ module coal_top_tb;
     end
   endfunction
 
+  // The same with tile 4's word every sixteen cycles, further apart than a partial beat waits
+  function automatic void lone_lists_sixteen();
+    for (int t = 0; t < TILES; t++) count_list[t] = {};
+    for (int c = 0; c < 64; c++) begin
+      for (int t = 0; t < 4; t++) count_list[t].push_back(c == 16 * t ? 3 : 4);
+      count_list[4].push_back(c % 16 == 0 ? 1 : 0);
+      for (int t = 5; t < TILES; t++) count_list[t].push_back(0);
+    end
+  endfunction
+
   function automatic void set_lists(input string lists [TILES]);
     for (int t = 0; t < TILES; t++) begin
       count_list[t] = {};
@@ -1635,7 +1645,8 @@ module coal_top_tb;
 
   // Loads within four words a batch on each tile and 16 words a cycle on the eight, at which every tile
   // must take one batch a cycle. In cases A and B a light tile's one-word batches come six or eight cycles
-  // apart. Sent one to a beat, the loads would ask 16.7 and 16.4 slots a cycle of the ports' 16.
+  // apart. Sent one to a beat, the loads would ask 16.7 and 16.4 slots a cycle of the ports' 16. In case
+  // D they come sixteen cycles apart, longer than a partial beat waits, and the ports fall short.
   task automatic run_switch_loads();
     string lists;
     string short;
@@ -1650,6 +1661,10 @@ module coal_top_tb;
     // Case B, 16 words every cycle
     lone_lists_eight();
     timed_case("B", short);
+
+    // Case D, 16 words every cycle with tile 4's words sixteen cycles apart
+    lone_lists_sixteen();
+    timed_case("D", short);
 
     // Case C, random sets of up to 64 words in four cycles
     for (int round = 0; round < RANDOM_LOADS; round++) begin
