@@ -501,7 +501,8 @@ overdue in cycle t+1+``AGE_LIMIT``. The next word restarts the age if it enters 
 t+``AGE_LIMIT``, so both loads need ``AGE_LIMIT`` of 8 or more. We take 8, the smallest, and the age
 counter has four bits. Each further step of ``AGE_LIMIT`` would add four cycles to the first-word bound
 below. Loads near 16 words a cycle whose light tiles send lone words more than 8 cycles apart are still
-not carried. Any switch that puts one tile's words in a beat and sends a partial beat after a bounded
+not carried. With tile 4's words sixteen cycles apart in the second load's form, tiles 0 to 3 take
+0.9885 batches a cycle (top testbench ``switch_loads``, case D). Any switch that puts one tile's words in a beat and sends a partial beat after a bounded
 wait misses such loads once the words come further apart than its wait, because each lone word sent
 alone leaves three slots unused.
 

@@ -69,7 +69,7 @@ on earlier databases, which are not signed off (handoff-1).
 | tile words per batch, peak workload | 1.5 to 2.5 | 1.835 | signoff bench, tile `workload`, tile-route-8 whole sign-off run, fddae97 |
 | tile throughput with lanes outside the region | one batch a cycle at four words a batch or fewer | 1.0 with four, two and no lanes of eight inside the region, at `STAGE_BATCHES` 1, 2 and 3 | tile bench `region_rate` (signoff bench and tile-bench-stages), aaf77e6 |
 | top throughput, lowest tile | at least 1.0 batch a cycle | 1.0 in the workload; 1.0 on every tile at 14 and 15 words a cycle (two fixed patterns) and in six random sets at 64 words in every four cycles | signoff bench, top `workload` and `shared_port`, 9d9a1d9 |
-| top throughput with lone words from light tiles | at least 1.0 batch a cycle | 1.0000 on every tile with tiles 0 to 3 at 3.5 words a batch and tiles 4 to 7 each sending one word every six cycles (case A, 14.67 words a cycle, 3.667 words a beat), and with tiles 0 to 3 at four words and tile 4 sending one word every eight cycles in place of one of theirs (case B, 16 words a cycle, 4.000 words a beat); 1.0000 in six random sets at 64 words in every four cycles (0.9445 and 0.976 on ea3369d). A partial beat waits up to `AGE_LIMIT` = 8 cycles for the tile's next word. **Miss**: loads near 16 words a cycle whose light tiles send lone words further apart than that. With tile 4's word every sixteen cycles in case B's form (case D), tiles 0 to 3 take 0.9885 batches a cycle, because each of tile 4's words leaves alone after its wait and takes a beat of the 16 slots that the load fills | top bench `switch_loads` (`make top-bench-loads`, seed 13, outside CI; fails on case D), this commit; signoff bench `shared_port` (cases A and B, 400 cycles each), 3dadba0 |
+| top throughput with lone words from light tiles | at least 1.0 batch a cycle | 1.0000 on every tile with tiles 0 to 3 at 3.5 words a batch and tiles 4 to 7 each sending one word every six cycles (case A, 14.67 words a cycle, 3.667 words a beat), and with tiles 0 to 3 at four words and tile 4 sending one word every eight cycles in place of one of theirs (case B, 16 words a cycle, 4.000 words a beat); 1.0000 in six random sets at 64 words in every four cycles (0.9445 and 0.976 on ea3369d). A partial beat waits up to `AGE_LIMIT` = 8 cycles for the tile's next word. **Miss**: loads near 16 words a cycle whose light tiles send lone words further apart than that. With tile 4's word every sixteen cycles in case B's form (case D), tiles 0 to 3 take 0.9885 batches a cycle, because each of tile 4's words leaves alone after its wait and takes a beat of the 16 slots that the load fills | top bench `switch_loads` (`make top-bench-loads`, seed 13, outside CI; fails on case D), e9cc908; signoff bench `shared_port` (cases A and B, 400 cycles each), 3dadba0 |
 | top words per batch | 1.5 to 2.5 | 1.8335 | signoff bench, top `workload`, 9d9a1d9 |
 | coverage, both levels | 90% of lines and branches | tile 291 of 291 lines and 175 of 175 branches; top 510 of 510 and 270 of 270 | signoff coverage, tile-route-8 whole sign-off run, fddae97 and the top's `--only` run on 9d9a1d9 |
 | mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 29 and 18 | signoff mutants, tile-route-8 whole sign-off run, fddae97 and the top's `--only` run on 3dadba0 |
