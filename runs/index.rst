@@ -591,5 +591,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - not recorded
      - not recorded
      - :doc:`top_route_9`
+   * - tile-route-9
+     - ``coal_tile``
+     - 791b8c0's RTL with the egress valid bits' 450 ps budget (808f4e8), from synthesis, tree balance, ECO, GDS, whole sign-off run: SIGNOFF PASS
+     - +9.2 (sign-off)
+     - 0
+     - +0.7 at FF (sign-off)
+     - 0 in the fresh global route
+     - 0 (router, the ECO's route and sign-off's deck)
+     - 44,366 placed (sign-off)
+     - 6,162 (sign-off)
+     - :doc:`tile_route_9`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

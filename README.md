@@ -21,9 +21,9 @@ and the clocks leave at the centre of the north edge (`make unit-pictures`,
 cell they feed, so the legend's counts are estimates. The tile's own picture, with its units from
 the south-edge ingress through the sort network to the north-edge egress, is
 `doc/images/coal_tile_units.png` (tile-route-4). Wire maps of both routed levels (`make
-tile-picture`, `make top-picture`) are `doc/images/coal_tile_final.png` (tile-route-8, fddae97) and
+tile-picture`, `make top-picture`) are `doc/images/coal_tile_final.png` (tile-route-9, 808f4e8) and
 `doc/images/coal_top_final.png` (top-eco-3, 6c20248), and their congestion pictures
-`doc/images/coal_tile_congestion.png` (tile-route-8: busiest bin 83%, no bin of 1 um at 90% or more)
+`doc/images/coal_tile_congestion.png` (tile-route-9: busiest bin 86%, no bin of 1 um at 90% or more)
 and `doc/images/coal_top_congestion.png` (top-eco-3: busiest bin 96%, 8 bins of 1 um at 90% or
 more, all in the strip's centre under the north-edge ports). Top-eco-2's routed database, of the RTL
 before the current register port and switch, is drawn in `doc/images/coal_top_eco2_final.png` and
@@ -35,20 +35,23 @@ Status
 The tile is signed off and the top is not, so the design is not signed off and release 1.0 is
 not made. The figures below come from the runs and commits that each row names.
 
-The tile (`coal_tile`) gives SIGNOFF PASS in a whole `signoff run` on tile-route-8 (fddae97,
-runs/tile_route_8.rst), rebuilt from synthesis with the current RTL: 27 checks pass, with setup
-+7.3 ps at SS, hold +5.0 ps at FF, clock-pin slew 31.5 ps at TT, IR drop 0.49% and 31.5 mW at TT,
-on a die of 86.4 x 122.58 um. With 791b8c0's RTL (the region hold at `STAGE_BATCHES` 1, whose
-netlist at 2 is byte-identical) and the bench's `region_stall` run, the whole run passes again on
-the same layout (28 checks, mutants 90% and 85%), the second time on a GDS streamed afresh. Its tree stage balances the clock gates' early register groups up to
-the tree's latest register, and a partial placement blockage keeps global placement off the
-ingress pin band. Of the project's own checks on it, the clock script (27.8 ps of skew at SS
-against 60 ps), the scan shift simulation, the SLVT share (0.75%) and the floorplan check pass.
+The tile (`coal_tile`) gives SIGNOFF PASS in a whole `signoff run` on tile-route-9 (808f4e8's flow
+with 791b8c0's RTL, runs/tile_route_9.rst), rebuilt from synthesis: 27 checks pass, with setup
++9.2 ps at SS, hold +0.7 ps at FF, clock-pin slew 33.6 ps at TT, IR drop 0.35% and 31.3 mW at TT, on
+a die of 86.4 x 122.58 um. Its egress valid bits have a 450 ps budget outside the tile, because the
+top decodes them into its slot gates' enables in the same cycle, so the tile's arc from `rst_n` to
+`out_valid` is now about 180 ps at SS (324 ps in tile-route-8). Its tree stage balances the clock
+gates' early register groups up to the tree's latest register, and a partial placement blockage
+keeps global placement off the ingress pin band. Of the project's own checks on it, the clock
+script (41.8 ps of skew at SS against 60 ps), the scan shift simulation, the SLVT share (0.92%) and
+the floorplan check (53.83%) pass.
 
 The top (`coal_top`) with 6c20248's RTL over tile-route-8's views is routed and through its ECO,
 finish and GDS (top-route-9 and top-eco-3, runs/top_route_9.rst). Since then the top's RTL has changed
 in the switch arbiter (a partial beat waits up to eight cycles for the tile's next word, 24b40ac),
-which adds 8 flops and 42 cells to the synthesized top and has not yet been placed. The router left 6
+which adds 8 flops and 42 cells to the synthesized top, and the tile has been laid out again
+(tile-route-9). The current top over tile-route-9's views has been placed (setup -6.48 ps at SS with
+ideal clocks, a grant register into input buffer 5's storage row) but not yet built further. The router left 6
 violations and the ECO's route 1, an M3 spacing to VSS in the switch strip. On the ECO stage's own
 extraction setup is -24.84 ps at SS and hold -16.46 ps at FF, with 16 pins over the slew limit.
 Sign-off's own timing of it (`--only`, top-signoff-9) reads setup -24.8 ps at SS on the same paths. Both misses sit in one window at the tiles' `rst_n` pins: the reset pipeline's
@@ -64,27 +67,27 @@ on earlier databases, which are not signed off (handoff-1).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| tile throughput, peak workload | at least 1.0 batch a cycle | 1.000 | signoff bench, tile `workload`, tile-route-8 whole sign-off run, fddae97 |
-| tile latency, acceptance to first word | at most 14 cycles | 10 in the workload, and every batch asserted against 14 in every run (worst 14 in `admission`); at `STAGE_BATCHES` 1 and 3 every batch within 14 (`make tile-bench-stages`, worst 13 at 1), including `region_stall` (a region write at the end of an egress stall, worst 13 at 1, where the RTL before the S0 region hold at `STAGE_BATCHES` 1 gave 15) | signoff bench, tile-route-8 whole sign-off run, fddae97; tile-bench-stages, 791b8c0 |
-| tile words per batch, peak workload | 1.5 to 2.5 | 1.835 | signoff bench, tile `workload`, tile-route-8 whole sign-off run, fddae97 |
+| tile throughput, peak workload | at least 1.0 batch a cycle | 1.000 | signoff bench, tile `workload`, tile-route-9 whole sign-off run, 808f4e8 |
+| tile latency, acceptance to first word | at most 14 cycles | 10 in the workload, and every batch asserted against 14 in every run (worst 14 in `admission`); at `STAGE_BATCHES` 1 and 3 every batch within 14 (`make tile-bench-stages`, worst 13 at 1), including `region_stall` (a region write at the end of an egress stall, worst 13 at 1, where the RTL before the S0 region hold at `STAGE_BATCHES` 1 gave 15) | signoff bench, tile-route-9 whole sign-off run, 808f4e8; tile-bench-stages, 791b8c0 |
+| tile words per batch, peak workload | 1.5 to 2.5 | 1.835 | signoff bench, tile `workload`, tile-route-9 whole sign-off run, 808f4e8 |
 | tile throughput with lanes outside the region | one batch a cycle at four words a batch or fewer | 1.0 with four, two and no lanes of eight inside the region, at `STAGE_BATCHES` 1, 2 and 3 | tile bench `region_rate` (signoff bench and tile-bench-stages), aaf77e6 |
 | top throughput, lowest tile | at least 1.0 batch a cycle | 1.0 in the workload; 1.0 on every tile at 14 and 15 words a cycle (two fixed patterns) and in six random sets at 64 words in every four cycles | signoff bench, top `workload` and `shared_port`, 9d9a1d9 |
 | top throughput with lone words from light tiles | at least 1.0 batch a cycle | 1.0000 on every tile with tiles 0 to 3 at 3.5 words a batch and tiles 4 to 7 each sending one word every six cycles (case A, 14.67 words a cycle, 3.667 words a beat), and with tiles 0 to 3 at four words and tile 4 sending one word every eight cycles in place of one of theirs (case B, 16 words a cycle, 4.000 words a beat); 1.0000 in six random sets at 64 words in every four cycles (0.9445 and 0.976 on ea3369d). A partial beat waits up to `AGE_LIMIT` = 8 cycles for the tile's next word. **Miss**: loads near 16 words a cycle whose light tiles send lone words further apart than that. With tile 4's word every sixteen cycles in case B's form (case D), tiles 0 to 3 take 0.9885 batches a cycle, because each of tile 4's words leaves alone after its wait and takes a beat of the 16 slots that the load fills | top bench `switch_loads` (`make top-bench-loads`, seed 13, outside CI; fails on case D), e9cc908; signoff bench `shared_port` (cases A and B, 400 cycles each), 3dadba0 |
 | top words per batch | 1.5 to 2.5 | 1.8335 | signoff bench, top `workload`, 9d9a1d9 |
-| coverage, both levels | 90% of lines and branches | tile 291 of 291 lines and 175 of 175 branches; top 510 of 510 and 270 of 270 | signoff coverage, tile-route-8 whole sign-off run, fddae97 and the top's `--only` run on 9d9a1d9 |
-| mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 29 and 18 | signoff mutants, tile-route-8 whole sign-off run, fddae97 and the top's `--only` run on 3dadba0 |
-| tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +0.16 ps | tile-route-8, 518416d |
-| tile routed setup and hold (SS and FF, both modes) | not negative | setup +7.3 ps at SS, hold +5.0 ps at FF, every item passes (tile-route-7: +6.3 / +5.0 ps) | tile-route-8 whole sign-off run, fddae97; tile-route-7, 32fca79 |
-| tile slew (Liberty limit) | at most 0.32 ns | every slew, capacitance and port-buffer item passes at every corner in both modes (worst 0.234 ns, 8.95 fF) | tile-route-8 whole sign-off run, fddae97 |
-| tile clock tree (sign-off) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period (44.45 ps) of their mean | slew 31.5 ps at TT; port registers within 16.4 ps at SS, 12.6 at TT, 10.3 at FF | tile-route-8 whole sign-off run, fddae97 |
-| tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | skew 27.8 / 21.1 / 17.5 ps at SS / TT / FF, slew 50.9 / 38.7 / 33.1 ps at `clkbuf_0_clk/A`: pass (tile-route-7 without the balance: 68.5 ps at SS) | tile-route-8, fddae97; tile-route-7, 32fca79 |
-| tile static IR drop | at most 0.8% | 0.37% on VDD, 0.49% on VSS | tile-route-8 whole sign-off run, fddae97 |
-| tile power (TT, workload activity) | | 31.5 mW | tile-route-8 whole sign-off run, fddae97 |
-| tile routing, DRC, LVS | no class beyond a stock block's | pass: router 0 violations after 5 iterations and the ECO's route after 7 passes; routing 6 of 6, DRC 3 of 3 with the deck's 258 rules, LVS 7 of 7 | tile-route-8 whole sign-off run, fddae97 |
-| tile utilization | 52% at placement | 51.94% at the floorplan, 53.77% placed (BUFx2 port buffers; floorplan check up to 54.0%) | tile-route-8, 518416d |
-| tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-8, fddae97 |
-| tile SLVT share | at most 25% of cells | 333 of 44,426 (0.75%) routed | tile-route-8 (`scripts/slvt_share.tcl`), fddae97 |
-| tile cells | 50,000 (bar 75,000 synthesized) | 38,423 synthesized, 44,426 routed | tile-route-8 whole sign-off run, fddae97 |
+| coverage, both levels | 90% of lines and branches | tile 291 of 291 lines and 175 of 175 branches; top 510 of 510 and 270 of 270 | signoff coverage, tile-route-9 whole sign-off run, 808f4e8, and the top's `--only` run on 3dadba0 |
+| mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 29 and 18 | signoff mutants, tile-route-9 whole sign-off run, 808f4e8, and the top's `--only` run on 3dadba0 |
+| tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +6.03 ps (tile-route-8: +0.16 ps) | tile-route-9, 808f4e8 |
+| tile routed setup and hold (SS and FF, both modes) | not negative | setup +9.2 ps at SS, hold +0.7 ps at FF (+16.0 ps at SS, +9.0 ps at TT), every item passes (tile-route-8: +7.3 / +5.0 ps) | tile-route-9 whole sign-off run, 808f4e8; tile-route-8, fddae97 |
+| tile slew (Liberty limit) | at most 0.32 ns | every slew, capacitance and port-buffer item passes at every corner in both modes (worst 0.259 ns at SS, 8.57 fF) | tile-route-9 whole sign-off run, 808f4e8 |
+| tile clock tree (sign-off) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period (44.45 ps) of their mean | slew 33.6 ps at TT; port registers within 15.8 ps of their mean | tile-route-9 whole sign-off run, 808f4e8 |
+| tile clock tree (own script, extracted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree (the script holds every corner) | skew 41.8 / 30.4 / 24.8 ps at SS / TT / FF, slew 50.9 / 38.8 / 33.2 ps at `clkbuf_0_clk/A`: pass (tile-route-8: 27.8 ps at SS) | tile-route-9, 808f4e8; tile-route-8, fddae97 |
+| tile static IR drop | at most 0.8% | 0.35% on VDD, 0.33% on VSS | tile-route-9 whole sign-off run, 808f4e8 |
+| tile power (TT, workload activity) | | 31.3 mW | tile-route-9 whole sign-off run, 808f4e8 |
+| tile routing, DRC, LVS | no class beyond a stock block's | pass: router 0 violations after 7 iterations and the ECO's route after 7 passes; routing 6 of 6, DRC 3 of 3, LVS 7 of 7 | tile-route-9 whole sign-off run, 808f4e8 |
+| tile utilization | 52% at placement | 51.94% at the floorplan, 53.83% placed (floorplan check up to 54.0%) | tile-route-9 (`make tile-check`), 808f4e8 |
+| tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-9, 808f4e8 |
+| tile SLVT share | at most 25% of cells | 408 of 44,366 (0.92%) routed | tile-route-9 (`scripts/slvt_share.tcl`), 808f4e8 |
+| tile cells | 50,000 (bar 75,000 synthesized) | 38,423 synthesized, 44,366 routed | tile-route-9 whole sign-off run, 808f4e8 |
 | top cells | 78,000 planned (locked at RTL freeze, twice the corrected estimate of 39,000) | 37,775 synthesized with the current RTL (37,733 with d4fc4a5's, 38,886 in top-cts-1) | top synthesis, 24b40ac; top synthesis, d4fc4a5; top-cts-1, 6ecc177 |
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
 | top placed setup slack (SS, ideal clocks) | not negative | +20.0 ps | top-route-2, 4905c85 |
@@ -95,9 +98,9 @@ on earlier databases, which are not signed off (handoff-1).
 | top routing | no overflow, no router violations | top-route-9 (6c20248's RTL): 0 overflow in the legalized route, 6 router violations (3 M1 spacing, 2 M3 and 1 M5 against the supply, none at the die's edges or on the grid's M3 landings), 1 after the ECO's route (M3 spacing of `_31501_` to VSS at (577.1, 159.6) um): **open**. Before the current RTL, the current floorplan's first routed database (top-route-8, f78ff2f): 0 overflow in the fresh global route; the router, ended with iteration 5, left 34 violations: 33 M3 signal wires against the M3 landings of the grid's M2-to-M7 via stacks (17 shorts, 16 spacing, all in the switch strip) and one M4 spacing at `u_tile0`'s west edge, none against the edges' supply shapes of design review T7; the ECO stage's reroute of the named nets left 28, 27 of them the same M3 faults (top-eco-2): **open**. Top-route-5 to -7 (b22945f, f57cb19, 9a71099) were killed for memory in the router's first stubborn-tiles iteration. Top-route-3 (older floorplan): 206 violations after 20 iterations, all signal wires against supply shapes, and sign-off's routing check failed 11 of 15 items | top-route-9 and top-eco-3, 6c20248; top-route-8, f78ff2f; top-route-5 to -7; top-route-3, 3f9bd75 |
 | top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | the floorplan over tile-route-7's pins (0.12 um clearance): every item passes, links between tiles and tile pins on them least 0.122 um, south pins 0.171 um and their paths 0.163 um, north pins 0.109 um and paths 0.147 um, no supply shape within 0.5 um of a west or east pin; the bad case fails as it must (top-floorplan-1 had 28 link pins at 0.058 um) | top-cts-10 floorplan, b22945f; top-floorplan-1, 43f7ecc |
 | top constraints (own stand-in for sign-off's audits, `make top-constraints`) | no unconstrained endpoint but those a set_max_delay bounds, no constraint that matches nothing | func and scan pass on top-route-3's final database (two reset synchronizer stages bounded by set_max_delay alone); func passes on top-eco-1 with the RVT cells' Liberty read, and fails on any cell without a timing model; both bad cases fail as they must | checks-2, e5988ad; checks-3, 27fd940 |
-| scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops shift zeros, ones and random bits (88 s, tile-route-8's final netlist, fddae97); top (RTL before the current switch and register port): 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
+| scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops shift zeros, ones and random bits (159 s, tile-route-9's final netlist, 808f4e8); top (RTL before the current switch and register port): 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
 | four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
-| SLVT share (own script) | at most 25% | tile 333 of 44,426 routed (0.75%); top 1,402 of 60,391 (2.32%; 165 before the swaps) | tile-route-8, fddae97; top-eco-1, 8af4219 (`scripts/slvt_share.tcl` on their final databases) |
+| SLVT share (own script) | at most 25% | tile 408 of 44,366 routed (0.92%); top 1,402 of 60,391 (2.32%; 165 before the swaps) | tile-route-9, 808f4e8; top-eco-1, 8af4219 (`scripts/slvt_share.tcl` on their final databases) |
 | flat timing across the hierarchy (own script, SS and FF, both modes) | slack not negative | top-eco-1 with tile-eco-2: func SS setup -11.5 ps inside the top, +4.9 ps inside each tile; hold -24.9 ps from the tiles to the top. func FF hold -30.7 ps tiles to top, -21.9 ps inside the top, -1.9 ps top to tiles, +3.0 ps inside each tile. Mode scan now times every register (64,318 clock pins, `scan_en` free): SS hold -24.9 ps and FF hold -30.7 ps tiles to top, the same paths as func. The tile's view had read hold from the tiles 9.1 ps better than flat at FF (one late clock-to-output arc); the mended view reads within 0.56 ps, and 1 ps under. Every driver but the clock tree's 4,802 open dummy-load outputs is annotated, and the script fails on any other (checks-3, the same table at FF). Both bad cases fail as they must: **open** | script of b768da3 (func) and e5988ad (scan); tile-views-1, 33b234c |
 | static IR drop, each tile instance (own map: the top's drop at the instance's pins plus the tile's own, at 1.25 times the workload's power) | 3% of 0.7 V (21.0 mV) on each rail | worst 11.89 mV (1.70%) on VSS at `u_tile0`, 10.88 mV on VDD at `u_tile7` (own map, top-route-3 with tile-route-3, not yet redrawn on the current grid); the top's own drop in sign-off 1.36% (9.52 mV) at 300.8 mW on top-eco-3 | top-signoff-9 (`--only power,ir`), 6c20248; top-route-3 sign-off with tile-route-3's, 8af4219 |
 | DRC, LVS, top | no class beyond a stock block's | LVS passes on top-eco-3 (8 of 8 items; the metal and vias traced to the cells' pins, the tiles not traced inside). DRC not run on it. Top-route-3 (older floorplan and grid): 64,348 V6 spacing markers in the grid's M6 to M7 via arrays, 94 M5 bends at the north edge, 36 spacing and bend markers at the west and south edges (T7), since mended in the floorplan and grid | top-signoff-9, 6c20248; top-route-3 sign-off, 3f9bd75 |
@@ -122,9 +125,12 @@ Run time
 
 Measured stage by stage at eight threads, the detailed routes at their own thread counts. The
 tile's figures are tile-route-8's and the top's top-cts-10's, top-route-5 to -9's and top-eco-2 and -3's, on the present
-machine; the rest of the top's are top-route-3's and top-eco-1's, on an earlier and slower machine
-of the same size, where the tile's detailed route took 2 h 47 min at eight threads. A whole `make signoff` from a clean checkout has not yet been
-timed.
+machine of those runs; the rest of the top's are top-route-3's and top-eco-1's, on an earlier and
+slower machine of the same size, where the tile's detailed route took 2 h 47 min at eight threads.
+Tile-route-9 ran on a machine about three times slower again: its detailed route took 6,058 s at
+14 threads, its ECO stage 5,288 s, its whole sign-off run 1,862 s on six cores, and the top over
+its views took 1,387 s from synthesis to detailed placement. A whole `make signoff` from a clean
+checkout has not yet been timed.
 
 | stage | tile | top |
 |---|---|---|
