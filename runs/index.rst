@@ -602,5 +602,16 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 44,366 placed (sign-off)
      - 6,162 (sign-off)
      - :doc:`tile_route_9`
+   * - top-cts-13
+     - ``coal_top``
+     - the current RTL (``AGE_LIMIT`` = 8) over tile-route-9's views, synthesis to the tree stage (global route not finished)
+     - +3.37 (estimated, after the tree stage's repair; -120.46 before)
+     - 0 after repair
+     - -1.28 (FF, estimated)
+     - not routed
+     - not routed
+     - 37,775 synthesized
+     - not recorded
+     - :doc:`top_cts_13`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`.

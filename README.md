@@ -50,8 +50,9 @@ The top (`coal_top`) with 6c20248's RTL over tile-route-8's views is routed and 
 finish and GDS (top-route-9 and top-eco-3, runs/top_route_9.rst). Since then the top's RTL has changed
 in the switch arbiter (a partial beat waits up to eight cycles for the tile's next word, 24b40ac),
 which adds 8 flops and 42 cells to the synthesized top, and the tile has been laid out again
-(tile-route-9). The current top over tile-route-9's views has been placed (setup -6.48 ps at SS with
-ideal clocks, a grant register into input buffer 5's storage row) but not yet built further. The router left 6
+(tile-route-9). The current top over tile-route-9's views has been built through its clock-tree stage
+(top-cts-13, runs/top_cts_13.rst): setup +3.37 ps and hold -1.28 ps on placement estimates after the
+stage's repair; its global route and everything after are not yet run. The router left 6
 violations and the ECO's route 1, an M3 spacing to VSS in the switch strip. On the ECO stage's own
 extraction setup is -24.84 ps at SS and hold -16.46 ps at FF, with 16 pins over the slew limit.
 Sign-off's own timing of it (`--only`, top-signoff-9) reads setup -24.8 ps at SS on the same paths. Both misses sit in one window at the tiles' `rst_n` pins: the reset pipeline's
