@@ -502,9 +502,9 @@ t+``AGE_LIMIT``, so both loads need ``AGE_LIMIT`` of 8 or more. We take 8, the s
 counter has four bits. Each further step of ``AGE_LIMIT`` would add four cycles to the first-word bound
 below. Loads near 16 words a cycle whose light tiles send lone words more than 8 cycles apart are still
 not carried. With tile 4's words sixteen cycles apart in the second load's form, tiles 0 to 3 take
-0.9885 batches a cycle (top testbench ``switch_loads``, case D). Any switch that puts one tile's words in a beat and sends a partial beat after a bounded
-wait misses such loads once the words come further apart than its wait, because each lone word sent
-alone leaves three slots unused.
+0.9885 batches a cycle (top testbench ``switch_loads``, case D). Any switch that puts one tile's
+words in a beat and sends a partial beat after a bounded wait misses such loads once the words come
+further apart than its wait, because each lone word sent alone leaves three slots unused.
 
 With every ``mem_ready`` high, the top testbench sees this order keep every tile at one batch a
 cycle in two uneven patterns of 14 and 15 words a cycle, in random sets of 64 words in every four

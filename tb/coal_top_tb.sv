@@ -1406,22 +1406,12 @@ module coal_top_tb;
     set_lists('{"434343", "343434", "434343", "343434", "100000", "010000", "000100", "000010"});
   endfunction
 
-  // Tile 4's one-word batch every eight cycles in place of a word of tiles 0 to 3, 16 words a cycle
-  function automatic void lone_lists_eight();
+  // Tile 4's one-word batch every gap cycles in place of a word of tiles 0 to 3, 16 words a cycle
+  function automatic void lone_lists_apart(input int gap);
     for (int t = 0; t < TILES; t++) count_list[t] = {};
-    for (int c = 0; c < 32; c++) begin
-      for (int t = 0; t < 4; t++) count_list[t].push_back(c == 8 * t ? 3 : 4);
-      count_list[4].push_back(c % 8 == 0 ? 1 : 0);
-      for (int t = 5; t < TILES; t++) count_list[t].push_back(0);
-    end
-  endfunction
-
-  // The same with tile 4's word every sixteen cycles, further apart than a partial beat waits
-  function automatic void lone_lists_sixteen();
-    for (int t = 0; t < TILES; t++) count_list[t] = {};
-    for (int c = 0; c < 64; c++) begin
-      for (int t = 0; t < 4; t++) count_list[t].push_back(c == 16 * t ? 3 : 4);
-      count_list[4].push_back(c % 16 == 0 ? 1 : 0);
+    for (int c = 0; c < 4 * gap; c++) begin
+      for (int t = 0; t < 4; t++) count_list[t].push_back(c == gap * t ? 3 : 4);
+      count_list[4].push_back(c % gap == 0 ? 1 : 0);
       for (int t = 5; t < TILES; t++) count_list[t].push_back(0);
     end
   endfunction
@@ -1478,7 +1468,7 @@ module coal_top_tb;
     end
     lone_lists_six();
     timed_phase("lone words six apart", 400);
-    lone_lists_eight();
+    lone_lists_apart(8);
     timed_phase("lone words eight apart", 400);
   endtask
 
@@ -1659,11 +1649,11 @@ module coal_top_tb;
     timed_case("A", short);
 
     // Case B, 16 words every cycle
-    lone_lists_eight();
+    lone_lists_apart(8);
     timed_case("B", short);
 
     // Case D, 16 words every cycle with tile 4's words sixteen cycles apart
-    lone_lists_sixteen();
+    lone_lists_apart(16);
     timed_case("D", short);
 
     // Case C, random sets of up to 64 words in four cycles
