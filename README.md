@@ -100,7 +100,7 @@ on earlier databases, which are not signed off (handoff-1).
 | top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | the floorplan over tile-route-7's pins (0.12 um clearance): every item passes, links between tiles and tile pins on them least 0.122 um, south pins 0.171 um and their paths 0.163 um, north pins 0.109 um and paths 0.147 um, no supply shape within 0.5 um of a west or east pin; the bad case fails as it must (top-floorplan-1 had 28 link pins at 0.058 um) | top-cts-10 floorplan, b22945f; top-floorplan-1, 43f7ecc |
 | top constraints (own stand-in for sign-off's audits, `make top-constraints`) | no unconstrained endpoint but those a set_max_delay bounds, no constraint that matches nothing | func and scan pass on top-route-3's final database (two reset synchronizer stages bounded by set_max_delay alone); func passes on top-eco-1 with the RVT cells' Liberty read, and fails on any cell without a timing model; both bad cases fail as they must | checks-2, e5988ad; checks-3, 27fd940 |
 | scan shift simulation (own script) | every chain shifts | tile: 8 chains of 794 to 797 flops shift zeros, ones and random bits (159 s, tile-route-9's final netlist, 808f4e8); top (RTL before the current switch and register port): 80 chains of 79 to 884 flops (the tiles' 64 among them) shift zeros, ones and random bits on the final netlists (2,062 s) | tile-eco-2, c528ac2; top-route-3, 3f9bd75 |
-| four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels | tile-route-1 and top-cts-1 netlists, 6ecc177 |
+| four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL and the synthesized netlists of both levels (the top's netlist run 135 s); the bad case, an `in_ready` flop without reset, fails as it must | `make reset-x` on tile-route-9's and top-cts-13's synthesized netlists, 8738621 |
 | SLVT share (own script) | at most 25% | tile 408 of 44,366 routed (0.92%); top 1,402 of 60,391 (2.32%; 165 before the swaps) | tile-route-9, 808f4e8; top-eco-1, 8af4219 (`scripts/slvt_share.tcl` on their final databases) |
 | flat timing across the hierarchy (own script, SS and FF, both modes) | slack not negative | top-eco-1 with tile-eco-2: func SS setup -11.5 ps inside the top, +4.9 ps inside each tile; hold -24.9 ps from the tiles to the top. func FF hold -30.7 ps tiles to top, -21.9 ps inside the top, -1.9 ps top to tiles, +3.0 ps inside each tile. Mode scan now times every register (64,318 clock pins, `scan_en` free): SS hold -24.9 ps and FF hold -30.7 ps tiles to top, the same paths as func. The tile's view had read hold from the tiles 9.1 ps better than flat at FF (one late clock-to-output arc); the mended view reads within 0.56 ps, and 1 ps under. Every driver but the clock tree's 4,802 open dummy-load outputs is annotated, and the script fails on any other (checks-3, the same table at FF). Both bad cases fail as they must: **open** | script of b768da3 (func) and e5988ad (scan); tile-views-1, 33b234c |
 | static IR drop, each tile instance (own map: the top's drop at the instance's pins plus the tile's own, at 1.25 times the workload's power) | 3% of 0.7 V (21.0 mV) on each rail | worst 11.89 mV (1.70%) on VSS at `u_tile0`, 10.88 mV on VDD at `u_tile7` (own map, top-route-3 with tile-route-3, not yet redrawn on the current grid); the top's own drop in sign-off 1.36% (9.52 mV) at 300.8 mW on top-eco-3 | top-signoff-9 (`--only power,ir`), 6c20248; top-route-3 sign-off with tile-route-3's, 8af4219 |
