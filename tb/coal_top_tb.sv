@@ -30,6 +30,7 @@ module coal_top_tb;
   localparam int GEN_COUNT = 7;
   localparam int GEN_LISTED = 8;
   localparam int GEN_TIMED = 9;
+  localparam int GEN_PAIRED = 10;
 
   localparam int RR_IDLE = 0;
   localparam int RR_TOGGLE = 1;
@@ -929,6 +930,26 @@ module coal_top_tb;
     end
   endfunction
 
+  // A batch of the next listed word count whose last address is repeated in lanes 6 and 7, with lane 6
+  // enabling byte 3 alone. The other words sit in the lowest lanes and the lanes between are null. A
+  // count of eight uses every lane once, and a count of zero nulls every lane.
+  function automatic void make_paired_batch(input int t);
+    logic [28:0] base;
+    int          words;
+    int          slot;
+    words = count_list[t][count_next[t] % count_list[t].size()];
+    count_next[t]++;
+    base = 29'($urandom_range(29'h1fff_ff00));
+    for (int l = 0; l < 8; l++) begin
+      slot = (words < 8 && l >= 6) ? words - 1 : l;
+      in_addr[256*t + 32*l +: 32] = tile_address(t, base + 29'(slot < 0 ? l : slot));
+      in_data[256*t + 32*l +: 32] = $urandom;
+      if (words == 0 || (l >= words - 1 && l < 6)) in_be[32*t + 4*l +: 4] = 4'd0;
+      else if (words < 8 && l == 6) in_be[32*t + 4*l +: 4] = 4'b1000;
+      else in_be[32*t + 4*l +: 4] = 4'($urandom_range(15, 1));
+    end
+  endfunction
+
   function automatic void make_batch(input int t);
     logic [7:0][31:0] lane_addr;
     logic [28:0]      base;
@@ -948,6 +969,10 @@ module coal_top_tb;
     end
     if (kind == GEN_TIMED) begin
       make_listed_batch(t, cycle);
+      return;
+    end
+    if (kind == GEN_PAIRED) begin
+      make_paired_batch(t);
       return;
     end
     zero_chance = 0;
@@ -1321,34 +1346,41 @@ module coal_top_tb;
   // Batches of set word counts from four tiles at a time, so that each beat finds a free port at once.
   // Every batch is held to the latency limit at the memory side, and each pattern that averages four
   // words or fewer must keep one batch a cycle.
+  task automatic count_pattern(input int group, input string pattern, input int kind, input int cycles);
+    int counts [$];
+    int total;
+    counts = {};
+    total = 0;
+    for (int k = 0; k < pattern.len(); k++) begin
+      counts.push_back(pattern[k] - "0");
+      total += counts[k];
+    end
+    set_ready(100);
+    for (int t = 4 * group; t < 4 * group + 4; t++) begin
+      latency_judged[t] = 1'b1;
+      count_list[t] = counts;
+      count_next[t] = t;
+      start_traffic(t, kind, 100, -1);
+    end
+    open_window(cycle + 20, cycles);
+    wait (cycle >= window_to);
+    drain();
+    for (int t = 4 * group; t < 4 * group + 4; t++) begin
+      latency_judged[t] = 1'b0;
+      if (total <= 4 * counts.size()) require_full_rate(t);
+    end
+  endtask
+
   task automatic count_phase(input int cycles);
     // word counts of successive batches, a digit each
     string patterns [8] = '{"4", "80", "8800", "525", "813", "8", "8834888", "8838"};
-    int    counts [$];
-    int    total;
     for (int group = 0; group < 2; group++) begin
-      foreach (patterns[i]) begin
-        counts = {};
-        total = 0;
-        for (int k = 0; k < patterns[i].len(); k++) begin
-          counts.push_back(patterns[i][k] - "0");
-          total += counts[k];
-        end
-        set_ready(100);
-        for (int t = 4 * group; t < 4 * group + 4; t++) begin
-          latency_judged[t] = 1'b1;
-          count_list[t] = counts;
-          count_next[t] = t;
-          start_traffic(t, GEN_COUNT, 100, -1);
-        end
-        open_window(cycle + 20, cycles);
-        wait (cycle >= window_to);
-        drain();
-        for (int t = 4 * group; t < 4 * group + 4; t++) begin
-          latency_judged[t] = 1'b0;
-          if (total <= 4 * counts.size()) require_full_rate(t);
-        end
-      end
+      foreach (patterns[i]) count_pattern(group, patterns[i], GEN_COUNT, cycles);
+
+      // Lane 6 enabling byte 3 alone is still a live lane, so lane 7 repeats its word. The list averages
+      // under four words a batch, and when its second seven-word batch is in S2 the whole pipeline holds
+      // 43 words against the limit of 44, so counting lane 7 as a word of its own drops in_ready.
+      count_pattern(group, "871078100", GEN_PAIRED, cycles);
     end
     $display("counted batches: %0d judged, first word at memory at most %0d cycles after acceptance, limit %0d",
              latency_count, latency_worst, TILE_LATENCY_LIMIT + SWITCH_CYCLES);
