@@ -212,6 +212,9 @@ module coal_top_tb;
   logic [63:0]  last_be = '0;
   int           mem_valid_low_last [PORTS];
   int           port_beats [TILES][PORTS];
+  int           last_beat [TILES];
+  int           handover_tile = -1;
+  int           handover_beats = 0;
 
   // Scoreboard
   batch_t     batches [TILES][$];
@@ -1017,6 +1020,7 @@ module coal_top_tb;
     if (tile_seen[t]) fail($sformatf("tile %0d has two beats accepted in one cycle", t));
     tile_seen[t] = 1'b1;
     port_beats[t][p]++;
+    last_beat[t] = cycle;
     if (cycle >= window_from && cycle < window_to) window_beats[p]++;
     for (int s = 0; s < 4; s++) begin
       if (mem_word_valid[4*p + s]) begin
@@ -1083,6 +1087,13 @@ module coal_top_tb;
     tile_seen = '0;
     if (live && !core_in_reset(cycle)) begin
       for (int p = 0; p < PORTS; p++) if (mem_valid[p] && mem_ready[p]) take_beat(p, tile_seen);
+    end
+
+    // Once the watched tile's first beat after the hold is taken, the next one is waiting at some port.
+    if (handover_tile >= 0 && !tile_done[handover_tile]) begin
+      if (last_beat[handover_tile] == cycle) handover_beats++;
+      else if (handover_beats > 0) fail($sformatf("tile %0d had no beat taken after %0d in a row, with its next beat at a port",
+                                                  handover_tile, handover_beats));
     end
 
     // Ingress
@@ -1554,6 +1565,25 @@ module coal_top_tb;
     for (int t = 0; t < TILES; t++) require_full_rate(t);
   endtask
 
+  // Port 0 is held off while one tile sends 64 words, so its beats fill the FIFOs of ports 0 to 3 in
+  // turn and the rest wait in its input buffer. When port 0 takes beats again, each beat after the first
+  // is at the head of its FIFO by the time the one before it is taken, so the tile must have a beat taken
+  // in every cycle until its words are all out.
+  task automatic handover_phase(input int t);
+    drain();
+    ready_block_until[0] = NEVER;
+    start_traffic(t, GEN_DISTINCT, 100, 8);
+    while (presented[t] || gen_left[t] != 0) @(posedge clk);
+    wait_cycles(60);
+    handover_tile = t;
+    handover_beats = 0;
+    ready_block_until[0] = cycle + 1;
+    wait (tile_done[t]);
+    $display("handover: tile %0d had %0d beats taken in a row after port 0's hold", t, handover_beats);
+    handover_tile = -1;
+    drain();
+  endtask
+
   task automatic run_order();
     int block_port;
     power_up(10, 10);
@@ -1581,6 +1611,9 @@ module coal_top_tb;
     end
     stop_background();
     drain();
+    set_ready(100);
+    handover_phase($urandom_range(3));
+    handover_phase($urandom_range(7, 4));
     for (int t = 0; t < TILES; t++) begin
       post(1'b0, tile_reg(t, REG_FOLDS), 32'd0);
       post(1'b0, tile_reg(t, REG_WORDS), 32'd0);
@@ -2097,6 +2130,7 @@ module coal_top_tb;
       latency_judged[t] = 1'b0;
       last_busy[t] = 0;
       for (int p = 0; p < PORTS; p++) port_beats[t][p] = 0;
+      last_beat[t] = -1;
       for (int i = 0; i < 4; i++) pool[t][i] = tile_address(t, 29'(i));
       sb_reset(t);
     end
