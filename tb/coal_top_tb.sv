@@ -1678,6 +1678,41 @@ module coal_top_tb;
         fail($sformatf("tile %0d fell to %0d batches in %0d cycles", t, window_accepts[t], window_to - window_from));
       end
     end
+
+    overdue_rounds();
+  endtask
+
+  // Tiles 0, 1, 2 and 7 at exactly four words a cycle can never make up a grant that a light word
+  // takes, so they soon hold three rows and are overdue in every cycle, which leaves the round-robin
+  // pointer past tile 7. Words of tiles 3 to 6 that turn overdue together then meet tiles 0 to 2 first,
+  // and all but tile 3's wait the one further cycle that the bound allows.
+  task automatic overdue_rounds();
+    int  worst;
+    int  best;
+    int  latency;
+    bit  light [TILES];
+    light = '{0, 0, 0, 1, 1, 1, 1, 0};
+    worst = 0;
+    best = NEVER;
+    set_ready(100);
+    for (int t = 0; t < TILES; t++) if (!light[t]) start_traffic(t, GEN_FOUR, 100, -1);
+    wait_cycles(60);
+    for (int round = 0; round < 8; round++) begin
+      wait_cycles($urandom_range(40, 20));
+      for (int t = 0; t < TILES; t++) if (light[t]) start_traffic(t, GEN_ONE, 100, 1);
+      for (int t = 0; t < TILES; t++) if (light[t]) while (presented[t] || gen_left[t] != 0) @(posedge clk);
+      for (int t = 0; t < TILES; t++) if (light[t]) wait (tile_done[t]);
+      for (int t = 0; t < TILES; t++) begin
+        if (!light[t]) continue;
+        latency = batches[t][batches[t].size() - 1].first_sent - batches[t][batches[t].size() - 1].accept;
+        if (latency > worst) worst = latency;
+        if (latency < best) best = latency;
+      end
+    end
+    drain();
+    $display("starve overdue: light tile words at memory %0d to %0d cycles after acceptance, limits %0d to %0d", best,
+             worst, STARVE_MIN, STARVE_LIMIT);
+    if (worst > STARVE_LIMIT || best < STARVE_MIN) fail("a one-word batch of an idle tile left its bounds among overdue tiles");
   endtask
 
   task automatic run_shared_port();
