@@ -614,5 +614,5 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - not recorded
      - :doc:`top_cts_13`
 
-Bench runs that decided something are recorded as well: :doc:`top_bench_workload` and
-:doc:`top_bench_switch`.
+Bench runs that decided something are recorded as well: :doc:`top_bench_workload`,
+:doc:`top_bench_switch` and :doc:`top_bench_mutants`.
