@@ -30,6 +30,7 @@ module coal_top_tb;
   localparam int GEN_COUNT = 7;
   localparam int GEN_LISTED = 8;
   localparam int GEN_TIMED = 9;
+  localparam int GEN_PAIRED = 10;
 
   localparam int RR_IDLE = 0;
   localparam int RR_TOGGLE = 1;
@@ -211,6 +212,9 @@ module coal_top_tb;
   logic [63:0]  last_be = '0;
   int           mem_valid_low_last [PORTS];
   int           port_beats [TILES][PORTS];
+  int           last_beat [TILES];
+  int           handover_tile = -1;
+  int           handover_beats = 0;
 
   // Scoreboard
   batch_t     batches [TILES][$];
@@ -929,6 +933,26 @@ module coal_top_tb;
     end
   endfunction
 
+  // A batch of the next listed word count whose last address is repeated in lanes 6 and 7, with lane 6
+  // enabling byte 3 alone. The other words sit in the lowest lanes and the lanes between are null. A
+  // count of eight uses every lane once, and a count of zero nulls every lane.
+  function automatic void make_paired_batch(input int t);
+    logic [28:0] base;
+    int          words;
+    int          slot;
+    words = count_list[t][count_next[t] % count_list[t].size()];
+    count_next[t]++;
+    base = 29'($urandom_range(29'h1fff_ff00));
+    for (int l = 0; l < 8; l++) begin
+      slot = (words < 8 && l >= 6) ? words - 1 : l;
+      in_addr[256*t + 32*l +: 32] = tile_address(t, base + 29'(slot < 0 ? l : slot));
+      in_data[256*t + 32*l +: 32] = $urandom;
+      if (words == 0 || (l >= words - 1 && l < 6)) in_be[32*t + 4*l +: 4] = 4'd0;
+      else if (words < 8 && l == 6) in_be[32*t + 4*l +: 4] = 4'b1000;
+      else in_be[32*t + 4*l +: 4] = 4'($urandom_range(15, 1));
+    end
+  endfunction
+
   function automatic void make_batch(input int t);
     logic [7:0][31:0] lane_addr;
     logic [28:0]      base;
@@ -948,6 +972,10 @@ module coal_top_tb;
     end
     if (kind == GEN_TIMED) begin
       make_listed_batch(t, cycle);
+      return;
+    end
+    if (kind == GEN_PAIRED) begin
+      make_paired_batch(t);
       return;
     end
     zero_chance = 0;
@@ -992,6 +1020,7 @@ module coal_top_tb;
     if (tile_seen[t]) fail($sformatf("tile %0d has two beats accepted in one cycle", t));
     tile_seen[t] = 1'b1;
     port_beats[t][p]++;
+    last_beat[t] = cycle;
     if (cycle >= window_from && cycle < window_to) window_beats[p]++;
     for (int s = 0; s < 4; s++) begin
       if (mem_word_valid[4*p + s]) begin
@@ -1058,6 +1087,13 @@ module coal_top_tb;
     tile_seen = '0;
     if (live && !core_in_reset(cycle)) begin
       for (int p = 0; p < PORTS; p++) if (mem_valid[p] && mem_ready[p]) take_beat(p, tile_seen);
+    end
+
+    // Once the watched tile's first beat after the hold is taken, the next one is waiting at some port.
+    if (handover_tile >= 0 && !tile_done[handover_tile]) begin
+      if (last_beat[handover_tile] == cycle) handover_beats++;
+      else if (handover_beats > 0) fail($sformatf("tile %0d had no beat taken after %0d in a row, with its next beat at a port",
+                                                  handover_tile, handover_beats));
     end
 
     // Ingress
@@ -1321,34 +1357,41 @@ module coal_top_tb;
   // Batches of set word counts from four tiles at a time, so that each beat finds a free port at once.
   // Every batch is held to the latency limit at the memory side, and each pattern that averages four
   // words or fewer must keep one batch a cycle.
+  task automatic count_pattern(input int group, input string pattern, input int kind, input int cycles);
+    int counts [$];
+    int total;
+    counts = {};
+    total = 0;
+    for (int k = 0; k < pattern.len(); k++) begin
+      counts.push_back(pattern[k] - "0");
+      total += counts[k];
+    end
+    set_ready(100);
+    for (int t = 4 * group; t < 4 * group + 4; t++) begin
+      latency_judged[t] = 1'b1;
+      count_list[t] = counts;
+      count_next[t] = t;
+      start_traffic(t, kind, 100, -1);
+    end
+    open_window(cycle + 20, cycles);
+    wait (cycle >= window_to);
+    drain();
+    for (int t = 4 * group; t < 4 * group + 4; t++) begin
+      latency_judged[t] = 1'b0;
+      if (total <= 4 * counts.size()) require_full_rate(t);
+    end
+  endtask
+
   task automatic count_phase(input int cycles);
     // word counts of successive batches, a digit each
     string patterns [8] = '{"4", "80", "8800", "525", "813", "8", "8834888", "8838"};
-    int    counts [$];
-    int    total;
     for (int group = 0; group < 2; group++) begin
-      foreach (patterns[i]) begin
-        counts = {};
-        total = 0;
-        for (int k = 0; k < patterns[i].len(); k++) begin
-          counts.push_back(patterns[i][k] - "0");
-          total += counts[k];
-        end
-        set_ready(100);
-        for (int t = 4 * group; t < 4 * group + 4; t++) begin
-          latency_judged[t] = 1'b1;
-          count_list[t] = counts;
-          count_next[t] = t;
-          start_traffic(t, GEN_COUNT, 100, -1);
-        end
-        open_window(cycle + 20, cycles);
-        wait (cycle >= window_to);
-        drain();
-        for (int t = 4 * group; t < 4 * group + 4; t++) begin
-          latency_judged[t] = 1'b0;
-          if (total <= 4 * counts.size()) require_full_rate(t);
-        end
-      end
+      foreach (patterns[i]) count_pattern(group, patterns[i], GEN_COUNT, cycles);
+
+      // Lane 6 enabling byte 3 alone is still a live lane, so lane 7 repeats its word. The list averages
+      // under four words a batch, and when its second seven-word batch is in S2 the whole pipeline holds
+      // 43 words against the limit of 44, so counting lane 7 as a word of its own drops in_ready.
+      count_pattern(group, "871078100", GEN_PAIRED, cycles);
     end
     $display("counted batches: %0d judged, first word at memory at most %0d cycles after acceptance, limit %0d",
              latency_count, latency_worst, TILE_LATENCY_LIMIT + SWITCH_CYCLES);
@@ -1522,6 +1565,25 @@ module coal_top_tb;
     for (int t = 0; t < TILES; t++) require_full_rate(t);
   endtask
 
+  // Port 0 is held off while one tile sends 64 words, so its beats fill the FIFOs of ports 0 to 3 in
+  // turn and the rest wait in its input buffer. When port 0 takes beats again, each beat after the first
+  // is at the head of its FIFO by the time the one before it is taken, so the tile must have a beat taken
+  // in every cycle until its words are all out.
+  task automatic handover_phase(input int t);
+    drain();
+    ready_block_until[0] = NEVER;
+    start_traffic(t, GEN_DISTINCT, 100, 8);
+    while (presented[t] || gen_left[t] != 0) @(posedge clk);
+    wait_cycles(60);
+    handover_tile = t;
+    handover_beats = 0;
+    ready_block_until[0] = cycle + 1;
+    wait (tile_done[t]);
+    $display("handover: tile %0d had %0d beats taken in a row after port 0's hold", t, handover_beats);
+    handover_tile = -1;
+    drain();
+  endtask
+
   task automatic run_order();
     int block_port;
     power_up(10, 10);
@@ -1549,6 +1611,9 @@ module coal_top_tb;
     end
     stop_background();
     drain();
+    set_ready(100);
+    handover_phase($urandom_range(3));
+    handover_phase($urandom_range(7, 4));
     for (int t = 0; t < TILES; t++) begin
       post(1'b0, tile_reg(t, REG_FOLDS), 32'd0);
       post(1'b0, tile_reg(t, REG_WORDS), 32'd0);
@@ -1613,6 +1678,41 @@ module coal_top_tb;
         fail($sformatf("tile %0d fell to %0d batches in %0d cycles", t, window_accepts[t], window_to - window_from));
       end
     end
+
+    overdue_rounds();
+  endtask
+
+  // Tiles 0, 1, 2 and 7 at exactly four words a cycle can never make up a grant that a light word
+  // takes, so they soon hold three rows and are overdue in every cycle, which leaves the round-robin
+  // pointer past tile 7. Words of tiles 3 to 6 that turn overdue together then meet tiles 0 to 2 first,
+  // and all but tile 3's wait the one further cycle that the bound allows.
+  task automatic overdue_rounds();
+    int  worst;
+    int  best;
+    int  latency;
+    bit  light [TILES];
+    light = '{0, 0, 0, 1, 1, 1, 1, 0};
+    worst = 0;
+    best = NEVER;
+    set_ready(100);
+    for (int t = 0; t < TILES; t++) if (!light[t]) start_traffic(t, GEN_FOUR, 100, -1);
+    wait_cycles(60);
+    for (int round = 0; round < 8; round++) begin
+      wait_cycles($urandom_range(40, 20));
+      for (int t = 0; t < TILES; t++) if (light[t]) start_traffic(t, GEN_ONE, 100, 1);
+      for (int t = 0; t < TILES; t++) if (light[t]) while (presented[t] || gen_left[t] != 0) @(posedge clk);
+      for (int t = 0; t < TILES; t++) if (light[t]) wait (tile_done[t]);
+      for (int t = 0; t < TILES; t++) begin
+        if (!light[t]) continue;
+        latency = batches[t][batches[t].size() - 1].first_sent - batches[t][batches[t].size() - 1].accept;
+        if (latency > worst) worst = latency;
+        if (latency < best) best = latency;
+      end
+    end
+    drain();
+    $display("starve overdue: light tile words at memory %0d to %0d cycles after acceptance, limits %0d to %0d", best,
+             worst, STARVE_MIN, STARVE_LIMIT);
+    if (worst > STARVE_LIMIT || best < STARVE_MIN) fail("a one-word batch of an idle tile left its bounds among overdue tiles");
   endtask
 
   task automatic run_shared_port();
@@ -2065,6 +2165,7 @@ module coal_top_tb;
       latency_judged[t] = 1'b0;
       last_busy[t] = 0;
       for (int p = 0; p < PORTS; p++) port_beats[t][p] = 0;
+      last_beat[t] = -1;
       for (int i = 0; i < 4; i++) pool[t][i] = tile_address(t, 29'(i));
       sb_reset(t);
     end
