@@ -613,6 +613,17 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 37,775 synthesized
      - not recorded
      - :doc:`top_cts_13`
+   * - top-route-10
+     - ``coal_top``
+     - top-cts-13's tree stage through the global route and its repair, the route repair and the legalization; the detailed route was stopped in its second iteration
+     - -118.31 (estimated, on the legal placement's fresh route; -8.43 with a resistance-aware route of the same database)
+     - -4,002.8 (estimated)
+     - -39.95 (FF, estimated; +3.86 resistance-aware)
+     - 0
+     - not routed
+     - 62,819 placed beside the tiles
+     - 95,974 (59%)
+     - :doc:`top_route_10`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`,
 :doc:`top_bench_switch` and :doc:`top_bench_mutants`.

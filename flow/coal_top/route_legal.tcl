@@ -13,7 +13,10 @@ pin_access
 # The router writes its report only where it leaves congestion, so an old one must not stand.
 set congestion $reports/5_2_1_congestion_legal.rpt
 file delete $congestion
-global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion
+# The most critical tenth of the nets are routed first and on the upper layers. Without that the
+# fresh route of the legal placement read -118.31 ps setup and -39.95 ps hold where the repair had
+# ended at +0.73 / +4.01 ps; the same database routed this way read -8.43 / +3.86 ps (top-route-10).
+global_route -critical_nets_percentage 10 -resistance_aware -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion
 estimate_parasitics -global_routing
 
 # Overflow stops the stage at the limits of the routing stage

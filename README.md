@@ -52,7 +52,11 @@ in the switch arbiter (a partial beat waits up to eight cycles for the tile's ne
 which adds 8 flops and 42 cells to the synthesized top, and the tile has been laid out again
 (tile-route-9). The current top over tile-route-9's views has been built through its clock-tree stage
 (top-cts-13, runs/top_cts_13.rst): setup +3.37 ps and hold -1.28 ps on placement estimates after the
-stage's repair; its global route and everything after are not yet run. The router left 6
+stage's repair. Top-route-10 (runs/top_route_10.rst) took it through the global route, the route repair
+(+0.73 / +4.01 ps on its own route) and the legalization, whose fresh route read -118.31 ps setup and
+-39.95 ps hold. A resistance-aware route of the same database read -8.43 / +3.86 ps, so the two route
+stages now route that way (not yet run); the detailed route was stopped, and nothing after
+the legal route is measured on the current RTL. The router left 6
 violations and the ECO's route 1, an M3 spacing to VSS in the switch strip. On the ECO stage's own
 extraction setup is -24.84 ps at SS and hold -16.46 ps at FF, with 16 pins over the slew limit.
 Sign-off's own timing of it (`--only`, top-signoff-9) reads setup -24.8 ps at SS on the same paths. Both misses sit in one window at the tiles' `rst_n` pins: the reset pipeline's
