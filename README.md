@@ -56,7 +56,7 @@ stage's repair. Top-route-10 (runs/top_route_10.rst) took it through the global 
 (+0.73 / +4.01 ps on its own route) and the legalization, whose fresh route read -118.31 ps setup and
 -39.95 ps hold. A resistance-aware route of the same database read -8.43 / +3.86 ps, so the two route
 stages now route that way (not yet run); the detailed route was stopped, and nothing after
-the legal route is measured on the current RTL. The router left 6
+the legal route is measured on the current RTL. In top-route-9 the router left 6
 violations and the ECO's route 1, an M3 spacing to VSS in the switch strip. On the ECO stage's own
 extraction setup is -24.84 ps at SS and hold -16.46 ps at FF, with 16 pins over the slew limit.
 Sign-off's own timing of it (`--only`, top-signoff-9) reads setup -24.8 ps at SS on the same paths. Both misses sit in one window at the tiles' `rst_n` pins: the reset pipeline's
