@@ -16,9 +16,9 @@ source [file join [file dirname [info script]] route_open.tcl]
 
 pin_access
 file delete $reports/5_2_1_congestion.rpt
-# The most critical tenth of the nets are routed first and on the upper layers. Without that the
-# fresh route of the legal placement read -118.31 ps setup and -39.95 ps hold where the repair had
-# ended at +0.73 / +4.01 ps; the same database routed this way read -8.43 / +3.86 ps (top-route-10).
+# The most critical tenth of the nets are routed first and on the upper layers, as the legal stage
+# routes them (flow/coal_top/route_legal.tcl gives the figures), so that the repair works on the
+# kind of route that the detailed router follows.
 global_route -critical_nets_percentage 10 -resistance_aware -congestion_iterations 100 -congestion_report_file $reports/5_2_1_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 set timing $reports/5_2_1_repair_timing.txt

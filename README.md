@@ -80,7 +80,7 @@ on earlier databases, which are not signed off (handoff-1).
 | top throughput with lone words from light tiles | at least 1.0 batch a cycle | 1.0000 on every tile with tiles 0 to 3 at 3.5 words a batch and tiles 4 to 7 each sending one word every six cycles (case A, 14.67 words a cycle, 3.667 words a beat), and with tiles 0 to 3 at four words and tile 4 sending one word every eight cycles in place of one of theirs (case B, 16 words a cycle, 4.000 words a beat); 1.0000 in six random sets at 64 words in every four cycles (0.9445 and 0.976 on ea3369d). A partial beat waits up to `AGE_LIMIT` = 8 cycles for the tile's next word. **Miss**: loads near 16 words a cycle whose light tiles send lone words further apart than that. With tile 4's word every sixteen cycles in case B's form (case D), tiles 0 to 3 take 0.9885 batches a cycle, because each of tile 4's words leaves alone after its wait and takes a beat of the 16 slots that the load fills | top bench `switch_loads` (`make top-bench-loads`, seed 13, outside CI; fails on case D), e9cc908; signoff bench `shared_port` (cases A and B, 400 cycles each), 3dadba0 |
 | top words per batch | 1.5 to 2.5 | 1.8335 | signoff bench, top `workload`, 9d9a1d9 |
 | coverage, both levels | 90% of lines and branches | tile 291 of 291 lines and 175 of 175 branches; top 510 of 510 and 270 of 270 | signoff coverage, tile-route-9 whole sign-off run, 808f4e8, and the top's `--only` run on 499dfb6 |
-| mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 30 and 19 (the one survivor, tile 6's stalled-pipeline limit on `pending`, is equivalent, see the run record Top bench mutants) | signoff mutants, tile-route-9 whole sign-off run, 808f4e8, and the top's `--only` run on 499dfb6 |
+| mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 30 and 19 (sign-off still lists one survivor, tile 6's stalled-pipeline limit on `pending` stuck at 1, since its own proof times out; a word-count model of the tile from S5 to egress, `scripts/stall_backlog.py`, finds at least 8 words known in every stalled cycle, which argues it equivalent, but that model is written beside the RTL and not proved against it, see the run record Top bench mutants) | signoff mutants, tile-route-9 whole sign-off run, 808f4e8, and the top's `--only` run on 499dfb6 |
 | tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +6.03 ps (tile-route-8: +0.16 ps) | tile-route-9, 808f4e8 |
 | tile routed setup and hold (SS and FF, both modes) | not negative | setup +9.2 ps at SS, hold +0.7 ps at FF (+16.0 ps at SS, +9.0 ps at TT), every item passes (tile-route-8: +7.3 / +5.0 ps) | tile-route-9 whole sign-off run, 808f4e8; tile-route-8, fddae97 |
 | tile slew (Liberty limit) | at most 0.32 ns | every slew, capacitance and port-buffer item passes at every corner in both modes (worst 0.259 ns at SS, 8.57 fF) | tile-route-9 whole sign-off run, 808f4e8 |
