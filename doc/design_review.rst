@@ -4,7 +4,7 @@ Harebell-COAL design review
 The plan was reviewed twice against the requirements before the RTL was written. Each finding below
 was shown with a concrete case, and the plan in the specification carries its fix. R1 to R12 come from
 the first review and S1 to S5 from the second, which worked through the first review's fixes. T1 to
-T13 were found later by the testbenches, the protocol models, synthesis, the layout runs, the
+T14 were found later by the testbenches, the protocol models, synthesis, the layout runs, the
 project's own checks and probes of the RTL at its ports.
 
 .. list-table::
@@ -289,8 +289,20 @@ project's own checks and probes of the RTL at its ports.
        they took 0.976. A partial beat turned overdue after four passes, before the light tile's
        next word came, so each lone word took a whole beat.
      - high
-     - A partial beat turns overdue after ``AGE_LIMIT`` = 8 passes, with a four-bit age, so the
-       words of a light tile that come up to eight cycles apart share a beat. The bounds of the
-       interface grow with it, a one-word batch of an idle tile to 13 to 22 cycles.
+     - A partial beat turns overdue only after ``AGE_LIMIT`` passes, so the words of a light tile
+       that come up to ``AGE_LIMIT`` cycles apart share a beat (its value in T14).
      - top bench ``switch_loads`` (``make top-bench-loads``) and the two loads in ``shared_port``,
        ``starve``
+   * - T14
+     - All four ``mem_ready`` high and every tile offered a batch each cycle, 15 words a cycle. Tiles 4
+       to 7 each send a one-word batch every ten cycles (every eleven in the second case), and tiles
+       0 to 3 make up the rest at four or three words. With ``AGE_LIMIT`` = 8 each lone word left
+       alone and took a beat, leaving 12/g slots a cycle unused against one to spare, and tiles 0 to
+       3 took 0.9875 and 0.9945 batches a cycle.
+     - high
+     - ``AGE_LIMIT`` = 31 with a five-bit age, derived in the specification from the loads that the
+       requirement allows. Every load of at most 15.63 words a cycle is carried, and every load of
+       16 words a cycle whose light tiles' words come at most 31 cycles apart. Loads above that band
+       with lone words further apart stay a listed miss. The interface's memory-side bounds grow
+       with it, a one-word batch of an idle tile to 13 to 45 cycles.
+     - top bench ``switch_loads`` cases E and F (G and H fall short, as derived), ``starve``

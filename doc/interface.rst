@@ -406,17 +406,20 @@ egress order.
 With ``mem_ready`` high on all four ports, each port can take a beat each cycle, so the eight tiles
 together can send 16 words a cycle, averaged over every four consecutive cycles, when their beats are
 full. A beat holds one tile's words. A partial beat waits for the tile's next words, and one that no
-word joins for ``AGE_LIMIT`` (8) cycles leaves as it is. Words of a tile that come at most 8 cycles
-apart therefore share beats, up to four to a beat. A tile that sends lone words further apart takes a
-whole beat for each, and loads near 16 words a cycle can then run below one batch a cycle (see the
-specification's arbiter section).
+word joins for ``AGE_LIMIT`` (31) cycles leaves as it is. Words of a tile that come at most 31 cycles
+apart therefore share beats, up to four to a beat. By the count of slots in the specification's arbiter
+section, the ports carry every load of at most 15.63 words a cycle, and every load of up to 16 words a
+cycle whose light tiles' words come at most 31 cycles apart. A load in which m tiles send lone words
+g > 32 cycles apart can run below one batch a cycle when it is above 16 - 3m/g words a cycle, and so can
+a load of 16 words a cycle with lone words 32 cycles apart, because each lone word then takes a beat of
+its own or shares it with one other.
 
-A tile's next beat is granted at most 10 cycles (``AGE_LIMIT`` + 2) after it becomes the next or after
+A tile's next beat is granted at most 33 cycles (``AGE_LIMIT`` + 2) after it becomes the next or after
 the tile's last words joined it, whichever is later, and it is offered two cycles after its grant. A
 partial beat keeps taking the tile's next words while it waits, at most three times, so the first word
-of a tile's next beat is offered at most 36 cycles after it left the tile. A one-word batch accepted at
+of a tile's next beat is offered at most 128 cycles after it left the tile. A one-word batch accepted at
 an idle tile that takes no further batch until the word is offered is offered at the memory side 13 to
-22 cycles after its acceptance, whatever the other tiles send. The first word of a batch is never
+45 cycles after its acceptance, whatever the other tiles send. The first word of a batch is never
 offered sooner than 11 cycles after acceptance, which it reaches when it joins a beat in the cycle of
 that beat's grant.
 

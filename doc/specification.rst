@@ -466,7 +466,7 @@ next beat falls in one of four classes, served in the order of the table.
      - tile's state
      - order within the class
    * - overdue
-     - three rows held, the one on the bus counted, or the beat passed over ``AGE_LIMIT`` = 8 times
+     - three rows held, the one on the bus counted, or the beat passed over ``AGE_LIMIT`` = 31 times
      - round robin, the pointer moving past the last overdue tile granted
    * - missed
      - two rows held and none on the bus, after a grant two cycles before
@@ -489,39 +489,54 @@ A beat passed over in the missed, full or partial class ages by one each cycle a
 ``AGE_LIMIT``, so a busy tile cannot starve a light one. With tiles 0 to 3 sending full beats every
 cycle, a one-word beat of tile 4 still leaves. The age of a partial beat starts again at zero whenever a
 word joins it, so the words of a light tile that come at most ``AGE_LIMIT`` cycles apart collect in one
-row until it is full. Words further apart leave one to a beat, and each of them then takes four slots.
+row until it is full.
 
-``AGE_LIMIT`` is set by the loads with lone words that the ports must carry. Take tiles 0 to 3 at 3.5
-words a batch (14 words a cycle) and tiles 4 to 7 each sending a one-word batch every six cycles. Sent
-alone, the lone words take two thirds of a port each cycle, and the 3.33 ports left carry 13.3 words,
-less than the 14 that tiles 0 to 3 send. At 16 words a cycle no slot may be lost, so a one-word batch
-of tile 4 every eight cycles in place of one word of tiles 0 to 3 is carried only when tile 4's words
-share a beat. A word that enters the buffer in cycle t is first seen by the arbiter in cycle t+1 and is
-overdue in cycle t+1+``AGE_LIMIT``. The next word restarts the age if it enters by cycle
-t+``AGE_LIMIT``, so both loads need ``AGE_LIMIT`` of 8 or more. We take 8, the smallest, and the age
-counter has four bits. Each further step of ``AGE_LIMIT`` would add four cycles to the first-word bound
-below. Loads near 16 words a cycle whose light tiles send lone words more than 8 cycles apart are still
-not carried. With tile 4's words sixteen cycles apart in the second load's form, tiles 0 to 3 take
-0.9885 batches a cycle (top testbench ``switch_loads``, case D). Any switch that puts one tile's
-words in a beat and sends a partial beat after a bounded wait misses such loads once the words come
-further apart than its wait, because each lone word sent alone leaves three slots unused.
+``AGE_LIMIT`` is set from the loads that the requirement allows, up to 16 words a cycle over the
+eight tiles. A beat holds one tile's words, so a word that leaves alone takes four slots for one,
+and at w words a cycle the ports have 16 - w slots a cycle to spare. At most four tiles can send such
+lone words while the others fill the ports (four light tiles beside four tiles at four words a
+batch). Then m light tiles whose words come g cycles apart and leave one to a beat leave 3m/g slots a
+cycle unused, at most 12/g. A word that enters the buffer in cycle t is first seen by the arbiter in cycle t+1 and
+is overdue in cycle t+1+``AGE_LIMIT``. The next word restarts the age if it enters by cycle
+t+``AGE_LIMIT``, and one that enters in cycle t+1+``AGE_LIMIT`` still joins the beat in the cycle of its
+grant. By this count of slots, the switch carries two sets of loads:
 
-With every ``mem_ready`` high, the top testbench sees this order keep every tile at one batch a
-cycle in two uneven patterns of 14 and 15 words a cycle, in random sets of 64 words in every four
-cycles, and in the two loads with lone words above (top testbench ``switch_loads``, seed 13, and for
-400 cycles each in ``shared_port``). This is shown by simulation of those loads, not proven for every
-load up to 16 words a cycle. For example, with tiles 0 and 7 at four words a batch and tiles 1, 4 and 6
-at 1.5, 2 and 2.5 (14 words a cycle), the ports carry beats of 3.73 words on average and every tile
-runs at one batch a cycle.
+* every load whose light tiles' words come at most ``AGE_LIMIT`` cycles apart, up to 16 words a cycle,
+  because their rows fill before they leave
+* every load of at most 16 - 12/(``AGE_LIMIT`` + 2) words a cycle, whatever the spacing, because the
+  slots that lone words leave unused are then no more than the ports have to spare
+
+No bounded wait carries every load of 16 words a cycle, because a word that no later word joins must
+leave alone. We take ``AGE_LIMIT`` = 31, the largest that a five-bit age holds. Every load of at most
+15.63 words a cycle is then carried, and so is every load of 16 words a cycle whose light tiles' words
+come at most 31 cycles apart. Loads above 16 - 3m/g words a cycle whose m light tiles' words come
+g > 32 cycles apart are not carried, and at 16 words a cycle neither are words 32 cycles apart, which
+leave two to a beat. A partial beat can wait ``AGE_LIMIT`` cycles after each of its four words, so the value
+sets the memory-side bounds below. A sixth bit would halve the band of loads that are not carried and
+double those bounds. Four bits (``AGE_LIMIT`` = 15) would leave loads above 15.29 words a cycle.
+
+With every ``mem_ready`` high, the top testbench ``switch_loads`` (seed 13) runs these loads for
+2,000 cycles each. Every tile takes one batch a cycle in two uneven patterns of 14 and 15 words a
+cycle, in random sets of 64 words in every four cycles, and in five loads with lone words: tiles 0 to 3
+at 3.5 words a batch beside tiles 4 to 7 each sending a one-word batch every six cycles (14.67 words a
+cycle, case A), tile 4's one-word batches eight and sixteen cycles apart in place of one word of tiles
+0 to 3 (16 words a cycle, cases B and D), and tiles 4 to 7 each sending a one-word batch every ten or
+eleven cycles with tiles 0 to 3 making up 15 words a cycle (cases E and F). Two loads beyond the wait
+are run as well and fall short, as derived above. With tiles 4 to 7 each sending a word every 40
+cycles at 15.75 words a cycle (case G), tiles 0 to 3 take 0.9905 batches a cycle, and with tile 4's
+words 33 cycles apart at 16 words a cycle (case H), 0.9945. The order is shown by simulation of these
+loads, not proven for every load. For example, with tiles 0 and 7 at four words a batch and tiles 1, 4
+and 6 at 1.5, 2 and 2.5 (14 words a cycle), the ports carry beats of 3.73 words on average and every
+tile runs at one batch a cycle.
 
 The maximum wait follows with ``mem_ready`` high on all four ports, so that each port has room each
 cycle. A beat that enters a tile's buffer is seen by the arbiter in the next cycle. It can be passed
-over eight times in the lower classes, and in the ninth cycle it is overdue and competes with at most
+over 31 times in the lower classes, and in the 32nd cycle it is overdue and competes with at most
 seven others for four ports. Because the pointer moves past the tiles just granted, it is granted in
-the ninth or tenth cycle. The grant moves it over the bus in the next cycle, and in the cycle after
+the 32nd or 33rd cycle. The grant moves it over the bus in the next cycle, and in the cycle after
 that it is at the head of its port's FIFO with ``mem_valid`` high. A partial beat counts these cycles
 from the last word that joined it. At most three more of its tile's beats join it after the first,
-each within eight cycles of the one before, so its first word can wait 24 cycles longer.
+each within 31 cycles of the one before, so its first word can wait 93 cycles longer.
 
 .. list-table::
    :header-rows: 1
@@ -530,18 +545,18 @@ each within eight cycles of the one before, so its first word can wait 24 cycles
      - worst case, cycles after the beat's last word enters the buffer
      - worst case, cycles after its first word enters
    * - grant
-     - 10 (``AGE_LIMIT`` + 2)
-     - 34 (4 x ``AGE_LIMIT`` + 2)
+     - 33 (``AGE_LIMIT`` + 2)
+     - 126 (4 x ``AGE_LIMIT`` + 2)
    * - beat on the port bus
-     - 11
-     - 35
+     - 34
+     - 127
    * - beat offered at the memory port
-     - 12
-     - 36
+     - 35
+     - 128
 
 A one-word batch accepted at an idle tile that takes no further batch until the word is offered
 has its word held for one cycle, so it reaches the tile's egress 10 cycles after acceptance. It
-enters the buffer in that cycle and is offered 3 to 12 cycles later, at the lower end when it is
+enters the buffer in that cycle and is offered 3 to 35 cycles later, at the lower end when it is
 granted at once. The interface specification gives the resulting bounds at the memory ports.
 
 Port buses, FIFOs and credits

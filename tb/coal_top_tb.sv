@@ -49,7 +49,7 @@ module coal_top_tb;
   localparam int DRAIN_TIMEOUT = 600;
   localparam int FIRST_WORD_MIN = 11;
   localparam int STARVE_MIN = 13;
-  localparam int STARVE_LIMIT = 22;
+  localparam int STARVE_LIMIT = 45;
   localparam int TILE_LATENCY_LIMIT = 14;
   localparam int SWITCH_CYCLES = 3;
   localparam int WRITE_SURE_REG_CYCLES = 3;
@@ -1459,6 +1459,24 @@ module coal_top_tb;
     end
   endfunction
 
+  // Tiles 4 to 7 each send a one-word batch every gap cycles, at the given offsets. Tiles 0 to 3 give
+  // up one word for each of those, in turn, and one more every spare cycles, so that the eight tiles
+  // send 16 words a cycle less one word every spare cycles.
+  function automatic void lone_lists_spread(input int gap, input int offsets [4], input int spare);
+    int length;
+    int give;
+    length = 4 * gap * spare;
+    for (int t = 0; t < TILES; t++) count_list[t] = {};
+    for (int c = 0; c < length; c++) begin
+      give = c % spare == 0 ? 1 : 0;
+      for (int t = 4; t < TILES; t++) begin
+        count_list[t].push_back(c % gap == offsets[t - 4] ? 1 : 0);
+        give += count_list[t][c];
+      end
+      for (int t = 0; t < 4; t++) count_list[t].push_back((t - c % 4 + 4) % 4 < give ? 3 : 4);
+    end
+  endfunction
+
   function automatic void set_lists(input string lists [TILES]);
     for (int t = 0; t < TILES; t++) begin
       count_list[t] = {};
@@ -1513,6 +1531,12 @@ module coal_top_tb;
     timed_phase("lone words six apart", 400);
     lone_lists_apart(8);
     timed_phase("lone words eight apart", 400);
+    lone_lists_spread(10, '{0, 2, 5, 7}, 1);
+    timed_phase("lone words ten apart", 400);
+    lone_lists_spread(11, '{0, 3, 5, 8}, 1);
+    timed_phase("lone words eleven apart", 400);
+    lone_lists_apart(16);
+    timed_phase("lone words sixteen apart", 400);
   endtask
 
   // One load set by the cycle number, reported per tile. A shortfall is collected rather than failed at
@@ -1735,8 +1759,9 @@ module coal_top_tb;
 
   // Loads within four words a batch on each tile and 16 words a cycle on the eight, at which every tile
   // must take one batch a cycle. In cases A and B a light tile's one-word batches come six or eight cycles
-  // apart. Sent one to a beat, the loads would ask 16.7 and 16.4 slots a cycle of the ports' 16. In case
-  // D they come sixteen cycles apart, longer than a partial beat waits, and the ports fall short.
+  // apart, in case D sixteen, and in cases E and F ten and eleven. Sent one to a beat, the loads would ask
+  // up to 16.7 slots a cycle of the ports' 16. In cases G and H they come further apart than a partial
+  // beat waits, and the ports fall short.
   task automatic run_switch_loads();
     string lists;
     string short;
@@ -1755,6 +1780,19 @@ module coal_top_tb;
     // Case D, 16 words every cycle with tile 4's words sixteen cycles apart
     lone_lists_apart(16);
     timed_case("D", short);
+
+    // Cases E and F, 15 words every cycle with the light tiles' words ten and eleven cycles apart
+    lone_lists_spread(10, '{0, 2, 5, 7}, 1);
+    timed_case("E", short);
+    lone_lists_spread(11, '{0, 3, 5, 8}, 1);
+    timed_case("F", short);
+
+    // Cases G and H, beyond the partial beat's wait: 15.75 words a cycle with the light tiles' words 40
+    // cycles apart, and 16 with tile 4's words 33 cycles apart
+    lone_lists_spread(40, '{0, 10, 20, 30}, 4);
+    timed_case("G", short);
+    lone_lists_apart(33);
+    timed_case("H", short);
 
     // Case C, random sets of up to 64 words in four cycles
     for (int round = 0; round < RANDOM_LOADS; round++) begin

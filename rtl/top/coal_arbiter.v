@@ -25,9 +25,10 @@ module coal_arbiter (
   output reg  [31:0] accepted_count
 );
 
-  // A partial beat waits for a word that comes up to eight cycles after the last one, so a light
-  // tile's lone words share a beat instead of taking one each. Loads near 16 words a cycle need that.
-  localparam AGE_LIMIT = 4'd8;
+  // A partial beat waits up to 31 cycles for the tile's next word, so a light tile's lone words share
+  // a beat instead of taking one each. A sixth bit of age would double the worst wait at the memory
+  // side and carry only loads above 15.6 words a cycle more.
+  localparam AGE_LIMIT = 5'd31;
 
   function [3:0] count_sum;
     input [3:0] left;
@@ -55,7 +56,7 @@ module coal_arbiter (
   endfunction
 
   reg [7:0]  overdue_base;
-  reg [31:0] age_base;
+  reg [39:0] age_base;
   reg [7:0]  at_limit;
   reg [7:0]  was_overdue;
   reg [7:0]  was_waiting;
@@ -74,7 +75,7 @@ module coal_arbiter (
   // grants just registered, which keeps their update off the path from the request flags to the
   // grants. A mask bit is set for tiles at or above the pointer.
   wire [7:0]  overdue_mask;
-  wire [31:0] age;
+  wire [39:0] age;
   wire [7:0]  aged;
 
   wire [7:0] overdue_upper = granted_position[7:0];
@@ -84,7 +85,7 @@ module coal_arbiter (
     for (tile = 0; tile < 8; tile = tile + 1) begin : tile_state
       wire past_upper = ~|overdue_upper[7:tile];
       wire past_lower = ~|overdue_lower[7:tile];
-      wire [3:0] age_before = age_base[4*tile +: 4];
+      wire [4:0] age_before = age_base[5*tile +: 5];
 
       // the pointer moves past the last overdue tile granted, in priority order
       assign overdue_mask[tile] = (|overdue_lower) ? past_lower :
@@ -96,7 +97,7 @@ module coal_arbiter (
       wire restart = in_flight[tile] | (took_beat[tile] & was_partial[tile]) |
                      ~(was_overdue[tile] | was_waiting[tile]);
 
-      assign age[4*tile +: 4] = restart ? 4'd0 : was_waiting[tile] ? age_before + 4'd1 : age_before;
+      assign age[5*tile +: 5] = restart ? 5'd0 : was_waiting[tile] ? age_before + 5'd1 : age_before;
       assign aged[tile] = at_limit[tile] & ~restart;
     end
   endgenerate
@@ -116,8 +117,8 @@ module coal_arbiter (
 
   generate
     for (tile = 0; tile < 8; tile = tile + 1) begin : limit_ahead
-      wire [3:0] age_now = age[4*tile +: 4];
-      assign limit_next[tile] = (waiting[tile] ? age_now + 4'd1 : age_now) == AGE_LIMIT;
+      wire [4:0] age_now = age[5*tile +: 5];
+      assign limit_next[tile] = (waiting[tile] ? age_now + 5'd1 : age_now) == AGE_LIMIT;
     end
   endgenerate
 
@@ -222,7 +223,7 @@ module coal_arbiter (
   always @(posedge clk)
     if (!rst_n) begin
       overdue_base <= 8'hff;
-      age_base <= 32'd0;
+      age_base <= 40'd0;
       at_limit <= 8'd0;
       was_overdue <= 8'd0;
       was_waiting <= 8'd0;
