@@ -48,8 +48,8 @@ the floorplan check (53.83%) pass.
 
 The top (`coal_top`) with 6c20248's RTL over tile-route-8's views is routed and through its ECO,
 finish and GDS (top-route-9 and top-eco-3, runs/top_route_9.rst). Since then the top's RTL has changed
-in the switch arbiter (a partial beat waits up to eight cycles for the tile's next word, 24b40ac),
-which adds 8 flops and 42 cells to the synthesized top, and the tile has been laid out again
+in the switch arbiter (a partial beat waits up to 31 cycles for the tile's next word, cb10138),
+and the tile has been laid out again
 (tile-route-9). The current top over tile-route-9's views has been built through its clock-tree stage
 (top-cts-13, runs/top_cts_13.rst): setup +3.37 ps and hold -1.28 ps on placement estimates after the
 stage's repair. Top-route-10 (runs/top_route_10.rst) took it through the global route, the route repair
@@ -77,7 +77,7 @@ on earlier databases, which are not signed off (handoff-1).
 | tile words per batch, peak workload | 1.5 to 2.5 | 1.835 | signoff bench, tile `workload`, tile-route-9 whole sign-off run, 808f4e8 |
 | tile throughput with lanes outside the region | one batch a cycle at four words a batch or fewer | 1.0 with four, two and no lanes of eight inside the region, at `STAGE_BATCHES` 1, 2 and 3 | tile bench `region_rate` (signoff bench and tile-bench-stages), aaf77e6 |
 | top throughput, lowest tile | at least 1.0 batch a cycle | 1.0 in the workload; 1.0 on every tile at 14 and 15 words a cycle (two fixed patterns) and in six random sets at 64 words in every four cycles | signoff bench, top `workload` and `shared_port`, 9d9a1d9 |
-| top throughput with lone words from light tiles | at least 1.0 batch a cycle | 1.0000 on every tile with tiles 0 to 3 at 3.5 words a batch and tiles 4 to 7 each sending one word every six cycles (case A, 14.67 words a cycle, 3.667 words a beat), and with tiles 0 to 3 at four words and tile 4 sending one word every eight cycles in place of one of theirs (case B, 16 words a cycle, 4.000 words a beat); 1.0000 in six random sets at 64 words in every four cycles (0.9445 and 0.976 on ea3369d). A partial beat waits up to `AGE_LIMIT` = 8 cycles for the tile's next word. **Miss**: loads near 16 words a cycle whose light tiles send lone words further apart than that. With tile 4's word every sixteen cycles in case B's form (case D), tiles 0 to 3 take 0.9885 batches a cycle, because each of tile 4's words leaves alone after its wait and takes a beat of the 16 slots that the load fills | top bench `switch_loads` (`make top-bench-loads`, seed 13, outside CI; fails on case D), e9cc908; signoff bench `shared_port` (cases A and B, 400 cycles each), 3dadba0 |
+| top throughput with lone words from light tiles | at least 1.0 batch a cycle | 1.0000 on every tile in cases A (tiles 4 to 7 each one word every six cycles beside tiles 0 to 3 at 3.5 words a batch, 14.67 words a cycle), B and D (tile 4's word every eight and sixteen cycles in place of one of tiles 0 to 3's, 16 words a cycle), E and F (tiles 4 to 7 each one word every ten and eleven cycles, 15 words a cycle; 0.9875 and 0.9945 on 029fc7c) and in six random sets at 64 words in every four cycles. A partial beat waits up to `AGE_LIMIT` = 31 cycles for the tile's next word. **Miss**: a load in which m light tiles send lone words g > 32 cycles apart and which is above 16 - 3m/g words a cycle, and a load of 16 words a cycle with lone words 32 cycles apart, since each such word leaves in a beat of its own or with one other. Every load of at most 15.63 words a cycle is carried by the specification's count of slots. With tiles 4 to 7 each sending a word every 40 cycles at 15.75 words a cycle (case G), tiles 0 to 3 take 0.9905 batches a cycle, and with tile 4's words 33 cycles apart at 16 words a cycle (case H), 0.9945 | top bench `switch_loads` (`make top-bench-loads`, seed 13, 2,000 cycles a case, outside CI; fails on cases G and H), cb10138; signoff bench `shared_port` (cases A, B, D, E and F, 400 cycles each), cb10138 |
 | top words per batch | 1.5 to 2.5 | 1.8335 | signoff bench, top `workload`, 9d9a1d9 |
 | coverage, both levels | 90% of lines and branches | tile 291 of 291 lines and 175 of 175 branches; top 510 of 510 and 270 of 270 | signoff coverage, tile-route-9 whole sign-off run, 808f4e8, and the top's `--only` run on 499dfb6 |
 | mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 30 and 19 (sign-off still lists one survivor, tile 6's stalled-pipeline limit on `pending` stuck at 1, since its own proof times out; a word-count model of the tile from S5 to egress, `scripts/stall_backlog.py`, finds at least 8 words known in every stalled cycle, which argues it equivalent, but that model is written beside the RTL and not proved against it, see the run record Top bench mutants) | signoff mutants, tile-route-9 whole sign-off run, 808f4e8, and the top's `--only` run on 499dfb6 |
