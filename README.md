@@ -47,16 +47,15 @@ script (41.8 ps of skew at SS against 60 ps), the scan shift simulation, the SLV
 the floorplan check (53.83%) pass.
 
 The top (`coal_top`) with 6c20248's RTL over tile-route-8's views is routed and through its ECO,
-finish and GDS (top-route-9 and top-eco-3, runs/top_route_9.rst). Since then the top's RTL has changed
-in the switch arbiter (a partial beat waits up to 31 cycles for the tile's next word, cb10138),
-and the tile has been laid out again
-(tile-route-9). The current top over tile-route-9's views has been built through its clock-tree stage
-(top-cts-13, runs/top_cts_13.rst): setup +3.37 ps and hold -1.28 ps on placement estimates after the
-stage's repair. Top-route-10 (runs/top_route_10.rst) took it through the global route, the route repair
-(+0.73 / +4.01 ps on its own route) and the legalization, whose fresh route read -118.31 ps setup and
--39.95 ps hold. A resistance-aware route of the same database read -8.43 / +3.86 ps, so the two route
-stages now route that way (not yet run); the detailed route was stopped, and nothing after
-the legal route is measured on the current RTL. In top-route-9 the router left 6
+finish and GDS (top-route-9 and top-eco-3, runs/top_route_9.rst). Since then the tile has been laid
+out again (tile-route-9), and the top's RTL has changed twice in the switch arbiter. With a partial
+beat's wait at 8 cycles (24b40ac), the top over tile-route-9's views was built through its clock-tree
+stage (top-cts-13, runs/top_cts_13.rst: setup +3.37 ps and hold -1.28 ps on placement estimates) and
+its route stages (top-route-10, runs/top_route_10.rst): the route repair ended at +0.73 / +4.01 ps on
+its own route, and the legalization's fresh route read -118.31 ps setup and -39.95 ps hold. A
+resistance-aware route of the same database read -8.43 / +3.86 ps, so the two route stages now route
+that way (not yet run). The current RTL (cb10138, a partial beat waits up to 31 cycles) is synthesized
+(37,820 cells) and not yet laid out, so nothing after synthesis is measured on it. In top-route-9 the router left 6
 violations and the ECO's route 1, an M3 spacing to VSS in the switch strip. On the ECO stage's own
 extraction setup is -24.84 ps at SS and hold -16.46 ps at FF, with 16 pins over the slew limit.
 Sign-off's own timing of it (`--only`, top-signoff-9) reads setup -24.8 ps at SS on the same paths. Both misses sit in one window at the tiles' `rst_n` pins: the reset pipeline's
@@ -93,7 +92,7 @@ on earlier databases, which are not signed off (handoff-1).
 | tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-9, 808f4e8 |
 | tile SLVT share | at most 25% of cells | 408 of 44,366 (0.92%) routed | tile-route-9 (`scripts/slvt_share.tcl`), 808f4e8 |
 | tile cells | 50,000 (bar 75,000 synthesized) | 38,423 synthesized, 44,366 routed | tile-route-9 whole sign-off run, 808f4e8 |
-| top cells | 78,000 planned (locked at RTL freeze, twice the corrected estimate of 39,000) | 37,775 synthesized with the current RTL (37,733 with d4fc4a5's, 38,886 in top-cts-1) | top synthesis, 24b40ac; top synthesis, d4fc4a5; top-cts-1, 6ecc177 |
+| top cells | 78,000 planned (locked at RTL freeze, twice the corrected estimate of 39,000) | 37,820 synthesized with the current RTL (37,775 with 24b40ac's, 37,733 with d4fc4a5's, 38,886 in top-cts-1) | top synthesis, cb10138; top synthesis, 24b40ac; top synthesis, d4fc4a5; top-cts-1, 6ecc177 |
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains of at most 884 | top-cts-1, 6ecc177 |
 | top placed setup slack (SS, ideal clocks) | not negative | +20.0 ps | top-route-2, 4905c85 |
 | top clock tree (own script, the tiles' flops counted) | skew at most 60 ps; slew at most 60 ps at every pin of the tree | top-route-3: 247.6 ps at SS, 196.0 at TT, 163.0 at FF, slew 253.2 ps at TT at `clk_gate_leaf_114/A` (extracted). Top-route-4's tree on placement estimates: 260.3 ps at SS, slew 171.6 ps. The rebuilt tree (top-cts-5, trial t5, before repair): 68.6 ps at SS, 58.0 at TT, 51.5 at FF, slew 121.9 ps at SS (wide slot gates of input buffers 3 and 4), port registers within 34 ps of their mean at every corner. After the balance's mend and branch pairing, through repair (top-cts-6, trial 3): skew 59.5 ps at SS, 44.9 at TT, 40.4 at FF with the tiles' flops; slew 86.7 ps at SS at a slot gate's branch (55 pins over 60 ps). Top-cts-7 trial 2 (halfway buffers, tap repeaters, pairing from 50 um; tree stage over tile-route-5's views): skew 80.7 / 61.4 / 52.8 ps, slew 68.8 ps at SS on one builder net (6 pins over 60 ps): **open** | top-cts-7, 02456c2; top-route-3, 3f9bd75; top-cts-5, fa82621; top-cts-6, 924544d |
