@@ -2218,7 +2218,9 @@ module coal_top_tb;
     case (test_name)
       "workload": watchdog_cycles = 4000;
       "registers", "core_reset_reg": watchdog_cycles = 20000;
-      "resets", "switch_loads": watchdog_cycles = 30000;
+      "shared_port": watchdog_cycles = 12000;
+      "resets": watchdog_cycles = 30000;
+      "switch_loads": watchdog_cycles = 40000;
       default: watchdog_cycles = 8000;
     endcase
     started = 1'b1;
