@@ -78,8 +78,8 @@ on earlier databases, which are not signed off (handoff-1).
 | top throughput, lowest tile | at least 1.0 batch a cycle | 1.0 in the workload; 1.0 on every tile at 14 and 15 words a cycle (two fixed patterns) and in six random sets at 64 words in every four cycles | signoff bench, top `workload` and `shared_port`, 9d9a1d9 |
 | top throughput with lone words from light tiles | at least 1.0 batch a cycle | 1.0000 on every tile in cases A (tiles 4 to 7 each one word every six cycles beside tiles 0 to 3 at 3.5 words a batch, 14.67 words a cycle), B and D (tile 4's word every eight and sixteen cycles in place of one of tiles 0 to 3's, 16 words a cycle), E and F (tiles 4 to 7 each one word every ten and eleven cycles, 15 words a cycle; 0.9875 and 0.9945 on 029fc7c) and in six random sets at 64 words in every four cycles. A partial beat waits up to `AGE_LIMIT` = 31 cycles for the tile's next word. **Miss**: a load in which m light tiles send lone words g > 32 cycles apart and which is above 16 - 3m/g words a cycle, and a load of 16 words a cycle with lone words 32 cycles apart, since each such word leaves in a beat of its own or with one other. Every load of at most 15.63 words a cycle is carried by the specification's count of slots. With tiles 4 to 7 each sending a word every 40 cycles at 15.75 words a cycle (case G), tiles 0 to 3 take 0.9905 batches a cycle, and with tile 4's words 33 cycles apart at 16 words a cycle (case H), 0.9945 | top bench `switch_loads` (`make top-bench-loads`, seed 13, 2,000 cycles a case, outside CI; fails on cases G and H), cb10138; signoff bench `shared_port` (cases A, B, D, E and F, 400 cycles each), cb10138 |
 | top words per batch | 1.5 to 2.5 | 1.8335 | signoff bench, top `workload`, 9d9a1d9 |
-| coverage, both levels | 90% of lines and branches | tile 291 of 291 lines and 175 of 175 branches; top 510 of 510 and 270 of 270 | signoff coverage, tile-route-9 whole sign-off run, 808f4e8, and the top's `--only` run on 499dfb6 |
-| mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 30 and 19 (sign-off still lists one survivor, tile 6's stalled-pipeline limit on `pending` stuck at 1, since its own proof times out; a word-count model of the tile from S5 to egress, `scripts/stall_backlog.py`, finds at least 8 words known in every stalled cycle, which argues it equivalent, but that model is written beside the RTL and not proved against it, see the run record Top bench mutants) | signoff mutants, tile-route-9 whole sign-off run, 808f4e8, and the top's `--only` run on 499dfb6 |
+| coverage, both levels | 90% of lines and branches | tile 291 of 291 lines and 175 of 175 branches; top 510 of 510 and 270 of 270 | signoff coverage, tile-route-9 whole sign-off run, 808f4e8, and the top's `--only` run on 6239f10 (the same on 499dfb6) |
+| mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 30 and 19 (sign-off still lists one survivor, tile 6's stalled-pipeline limit on `pending` stuck at 1, since its own proof times out; a word-count model of the tile from S5 to egress, `scripts/stall_backlog.py`, finds at least 8 words known in every stalled cycle, which argues it equivalent, but that model is written beside the RTL and not proved against it, see the run record Top bench mutants) | signoff mutants, tile-route-9 whole sign-off run, 808f4e8, and the top's `--only` run on 6239f10 (the same on 499dfb6) |
 | tile placed setup slack (SS, 5% OCV, 27 ps) | no worse than -44 ps at placement | +6.03 ps (tile-route-8: +0.16 ps) | tile-route-9, 808f4e8 |
 | tile routed setup and hold (SS and FF, both modes) | not negative | setup +9.2 ps at SS, hold +0.7 ps at FF (+16.0 ps at SS, +9.0 ps at TT), every item passes (tile-route-8: +7.3 / +5.0 ps) | tile-route-9 whole sign-off run, 808f4e8; tile-route-8, fddae97 |
 | tile slew (Liberty limit) | at most 0.32 ns | every slew, capacitance and port-buffer item passes at every corner in both modes (worst 0.259 ns at SS, 8.57 fF) | tile-route-9 whole sign-off run, 808f4e8 |
