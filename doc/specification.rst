@@ -515,17 +515,18 @@ leave two to a beat. A partial beat can wait ``AGE_LIMIT`` cycles after each of 
 sets the memory-side bounds below. A sixth bit would halve the band of loads that are not carried and
 double those bounds. Four bits (``AGE_LIMIT`` = 15) would leave loads above 15.29 words a cycle.
 
-With every ``mem_ready`` high, the top testbench ``switch_loads`` (seed 13) runs these loads for
-2,000 cycles each. Every tile takes one batch a cycle in two uneven patterns of 14 and 15 words a
-cycle, in random sets of 64 words in every four cycles, and in five loads with lone words: tiles 0 to 3
-at 3.5 words a batch beside tiles 4 to 7 each sending a one-word batch every six cycles (14.67 words a
-cycle, case A), tile 4's one-word batches eight and sixteen cycles apart in place of one word of tiles
-0 to 3 (16 words a cycle, cases B and D), and tiles 4 to 7 each sending a one-word batch every ten or
-eleven cycles with tiles 0 to 3 making up 15 words a cycle (cases E and F). Two loads beyond the wait
-are run as well and fall short, as derived above. With tiles 4 to 7 each sending a word every 40
-cycles at 15.75 words a cycle (case G), tiles 0 to 3 take 0.9905 batches a cycle, and with tile 4's
-words 33 cycles apart at 16 words a cycle (case H), 0.9945. The order is shown by simulation of these
-loads, not proven for every load. For example, with tiles 0 and 7 at four words a batch and tiles 1, 4
+With every ``mem_ready`` high, the top testbench runs these loads. Its ``shared_port`` run (400 cycles
+a load) keeps every tile at one batch a cycle in two uneven patterns of 14 and 15 words a cycle, six
+random sets of 64 words in every four cycles, and cases A, B, D, E and F below. Its ``switch_loads``
+run (seed 13, 2,000 cycles a load) does the same in six more random sets and in five loads with lone
+words: tiles 0 to 3 at 3.5 words a batch beside tiles 4 to 7 each sending a one-word batch every six
+cycles (14.67 words a cycle, case A), tile 4's one-word batches eight and sixteen cycles apart in place
+of one word of tiles 0 to 3 (16 words a cycle, cases B and D), and tiles 4 to 7 each sending a
+one-word batch every ten or eleven cycles with tiles 0 to 3 making up 15 words a cycle (cases E and
+F). It also runs two loads beyond the wait, which fall short as derived above. With tiles 4 to 7
+each sending a word every 40 cycles at 15.75 words a cycle (case G), tiles 0 to 3 take 0.9905 batches
+a cycle, and with tile 4's words 33 cycles apart at 16 words a cycle (case H), 0.9945. The order is
+shown by simulation of these loads, not proven for every load. For example, with tiles 0 and 7 at four words a batch and tiles 1, 4
 and 6 at 1.5, 2 and 2.5 (14 words a cycle), the ports carry beats of 3.73 words on average and every
 tile runs at one batch a cycle.
 
