@@ -426,9 +426,9 @@ tile-bench-stages: $(STAGES)/1/Vcoal_tile_tb $(STAGES)/3/Vcoal_tile_tb
 	[ $$failed -eq 0 ] || { echo "tile-bench-stages: $$failed runs failed"; exit 1; }
 
 # The top bench's switch_loads run, built on its own with Verilator. It stays out of the sign-off list,
-# which already holds the twelve runs that sign-off allows, and shared_port runs its cases A and B for
-# a shorter window instead. Its case D, lone words further apart than a partial beat waits, is a known
-# miss, so the run fails.
+# which already holds the twelve runs that sign-off allows, and shared_port runs its loads for a
+# shorter window instead. Its cases G and H, lone words further apart than a partial beat waits, are a
+# known miss, so the run fails.
 TOP_LOADS := $(BUILD)/top_loads
 TOP_BENCH_FILES := tests/kit_icg_model.v $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/tile/*.v)) \
 	$(sort $(wildcard rtl/top/*.v)) tb/coal_model_pkg.sv tb/coal_top_tb.sv

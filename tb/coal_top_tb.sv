@@ -31,6 +31,7 @@ module coal_top_tb;
   localparam int GEN_LISTED = 8;
   localparam int GEN_TIMED = 9;
   localparam int GEN_PAIRED = 10;
+  localparam int GEN_WINDOW = 11;
 
   localparam int RR_IDLE = 0;
   localparam int RR_TOGGLE = 1;
@@ -55,6 +56,7 @@ module coal_top_tb;
   localparam int WRITE_SURE_REG_CYCLES = 3;
   localparam int LOAD_CYCLES = 2000;
   localparam int RANDOM_LOADS = 6;
+  localparam int WINDOW_CYCLES = 4000;
 
   typedef struct packed {
     coal_word_t [7:0] word;
@@ -192,6 +194,9 @@ module coal_top_tb;
   int          gen_from [TILES];
   int          count_list [TILES][$];
   int          count_next [TILES];
+  int          window_size [TILES];
+  int          tile_taken [TILES][3];
+  int          cycle_taken [3];
   bit          presented [TILES];
   bit          accepted_now [TILES];
   bit          scramble_idle = 1'b1;
@@ -978,6 +983,11 @@ module coal_top_tb;
       make_paired_batch(t);
       return;
     end
+    if (kind == GEN_WINDOW) begin
+      count_list[t] = '{window_size[t]};
+      make_listed_batch(t, 0);
+      return;
+    end
     zero_chance = 0;
     if (kind == GEN_RANDOM) begin
       zero_chance = 10;
@@ -1032,6 +1042,48 @@ module coal_top_tb;
         sb_observe(t, w, cycle);
       end
     end
+  endfunction
+
+  function automatic void window_clear();
+    for (int t = 0; t < TILES; t++) begin
+      window_size[t] = 0;
+      for (int i = 0; i < 3; i++) tile_taken[t][i] = 0;
+    end
+    for (int i = 0; i < 3; i++) cycle_taken[i] = 0;
+  endfunction
+
+  // Each tile's room is the least of 8, 16 less its last three accepted batches, and 64 less the words
+  // accepted in the last three cycles and the sizes already drawn in this one. Half the draws take the
+  // whole room, the rest a size from zero up to it.
+  function automatic void window_sizes();
+    int order [$];
+    int given;
+    int room;
+    given = 0;
+    for (int t = 0; t < TILES; t++) order.push_back(t);
+    order.shuffle();
+    foreach (order[i]) begin
+      room = 8;
+      if (16 - tile_taken[order[i]].sum() < room) room = 16 - tile_taken[order[i]].sum();
+      if (64 - cycle_taken.sum() - given < room) room = 64 - cycle_taken.sum() - given;
+      window_size[order[i]] = percent(50) ? room : $urandom_range(room);
+      given += window_size[order[i]];
+    end
+  endfunction
+
+  function automatic void window_history();
+    int words;
+    words = 0;
+    for (int t = 0; t < TILES; t++) begin
+      if (!accepted_now[t]) continue;
+      words += window_size[t];
+      tile_taken[t][2] = tile_taken[t][1];
+      tile_taken[t][1] = tile_taken[t][0];
+      tile_taken[t][0] = window_size[t];
+    end
+    cycle_taken[2] = cycle_taken[1];
+    cycle_taken[1] = cycle_taken[0];
+    cycle_taken[0] = words;
   endfunction
 
   // Core clock domain, run at the falling edge of clk
@@ -1096,13 +1148,17 @@ module coal_top_tb;
                                                   handover_tile, handover_beats));
     end
 
+    // Windowed sources draw their sizes together, the tiles in a random order, within eight words a
+    // batch, 16 over a tile's last four accepted batches and 64 over the last four cycles.
+    if (live && gen_kind[0] == GEN_WINDOW) window_sizes();
+
     // Ingress
     for (int t = 0; t < TILES; t++) begin
       if (accepted_now[t]) presented[t] = 1'b0;
       accepted_now[t] = 1'b0;
 
       // A timed source replaces its offer every cycle, taken or not, so its load follows the cycle number.
-      if ((!presented[t] || gen_kind[t] == GEN_TIMED) && live && gen_kind[t] != GEN_IDLE && gen_left[t] != 0 &&
+      if ((!presented[t] || gen_kind[t] == GEN_TIMED || gen_kind[t] == GEN_WINDOW) && live && gen_kind[t] != GEN_IDLE && gen_left[t] != 0 &&
           cycle >= gen_from[t] && percent(gen_rate[t])) begin
         make_batch(t);
         presented[t] = 1'b1;
@@ -1122,6 +1178,8 @@ module coal_top_tb;
         fail($sformatf("tile %0d in_ready is high with CTRL bit 0 clear", t));
       end
     end
+
+    if (gen_kind[0] == GEN_WINDOW) window_history();
 
     // Read-return bus
     if (live) begin
@@ -1537,21 +1595,37 @@ module coal_top_tb;
     timed_phase("lone words eleven apart", 400);
     lone_lists_apart(16);
     timed_phase("lone words sixteen apart", 400);
+    window_phase("random sizes in every window", WINDOW_CYCLES);
+  endtask
+
+  // Sizes drawn afresh every cycle up to 64 words in every four cycles, so that the eight tiles send
+  // nearly 16 words a cycle in no repeating pattern
+  task automatic window_phase(input string label, input int cycles);
+    real lowest;
+    real words_per_beat;
+    window_clear();
+    load_phase(label, GEN_WINDOW, cycles, lowest, words_per_beat);
+    for (int t = 0; t < TILES; t++) require_full_rate(t);
   endtask
 
   // One load set by the cycle number, reported per tile. A shortfall is collected rather than failed at
   // once, so that one run gives the figures of every case.
   task automatic timed_case(input string name, inout string short);
+    load_case(name, GEN_TIMED, LOAD_CYCLES, short);
+  endtask
+
+  task automatic load_case(input string name, input int kind, input int cycles, inout string short);
     real lowest;
     real words_per_beat;
     bit  full;
-    load_phase({"case ", name}, GEN_TIMED, LOAD_CYCLES, lowest, words_per_beat);
+    window_clear();
+    load_phase({"case ", name}, kind, cycles, lowest, words_per_beat);
     full = 1'b1;
     for (int t = 0; t < TILES; t++) begin
       $display("case %s tile %0d accepted %0d batches in %0d cycles (%0.4f a cycle), in_ready low %0d cycles",
-               name, t, window_accepts[t], LOAD_CYCLES, real'(window_accepts[t]) / real'(LOAD_CYCLES),
+               name, t, window_accepts[t], cycles, real'(window_accepts[t]) / real'(cycles),
                window_stalls[t]);
-      if (window_accepts[t] != LOAD_CYCLES) full = 1'b0;
+      if (window_accepts[t] != cycles) full = 1'b0;
     end
     if (!full) short = {short, short == "" ? " " : ", ", $sformatf("%s at %0.4f", name, lowest)};
     $display("FIGURE loads_%s_batches_per_cycle %0.4f", name.tolower(), lowest);
@@ -1761,7 +1835,7 @@ module coal_top_tb;
   // must take one batch a cycle. In cases A and B a light tile's one-word batches come six or eight cycles
   // apart, in case D sixteen, and in cases E and F ten and eleven. Sent one to a beat, the loads would ask
   // up to 16.7 slots a cycle of the ports' 16. In cases G and H they come further apart than a partial
-  // beat waits, and the ports fall short.
+  // beat waits, and the ports fall short. In case R every tile's size is drawn afresh each cycle.
   task automatic run_switch_loads();
     string lists;
     string short;
@@ -1800,6 +1874,9 @@ module coal_top_tb;
       $display("case C%0d lists%s", round, lists);
       timed_case($sformatf("C%0d", round), short);
     end
+
+    // Case R, sizes drawn afresh every cycle within the windows
+    for (int round = 0; round < RANDOM_LOADS; round++) load_case($sformatf("R%0d", round), GEN_WINDOW, WINDOW_CYCLES, short);
 
     if (short != "") fail($sformatf("lowest tile below one batch a cycle in case%s", short));
   endtask
@@ -2218,9 +2295,9 @@ module coal_top_tb;
     case (test_name)
       "workload": watchdog_cycles = 4000;
       "registers", "core_reset_reg": watchdog_cycles = 20000;
-      "shared_port": watchdog_cycles = 12000;
+      "shared_port": watchdog_cycles = 16500;
       "resets": watchdog_cycles = 30000;
-      "switch_loads": watchdog_cycles = 40000;
+      "switch_loads": watchdog_cycles = 60000;
       default: watchdog_cycles = 8000;
     endcase
     started = 1'b1;
