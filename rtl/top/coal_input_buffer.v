@@ -8,9 +8,10 @@
 module coal_input_buffer #(
   // A row spends two cycles here (one for the arbiter, one on the port bus) and out_ready is
   // registered, so three rows already let a tile send a beat every cycle. The fourth lets a tile at
-  // four words a batch miss one grant without stalling, and holds the words of a partial row that
-  // waits for a port.
-  parameter ROWS = 4
+  // four words a batch miss one grant without stalling. The fifth and sixth hold the backlog that
+  // partial beats leave when the eight tiles send close to 16 words a cycle, which the ports can
+  // only carry in full beats.
+  parameter ROWS = 6
 ) (
   input  wire         clk,
   input  wire         rst_n,
