@@ -286,7 +286,7 @@ the tile, and when egress was held off with staging full, the stall that follows
 accepted during it by a further cycle. A batch whose first word could have more than 16 words ahead
 of it, that is four beats, is therefore not admitted. The tile testbench's ``admission`` run holds
 the case that misses at 19 (egress blocked for one cycle with staging full, then a one-word batch
-accepted into the skid register, whose word reached the port in cycle 15).
+accepted into the skid register, whose word reaches the port in cycle 15).
 
 Counting all the words in the pipeline ahead of a new batch does not work. A stream of eight-word batches
 needs a limit of 48 such words to meet 14 cycles, while a stream of four-word batches at one batch a
@@ -397,7 +397,7 @@ ahead (see Admission). The latency limit then still holds, but throughput falls.
      - met
      - four words a cycle
 
-``STAGE_BATCHES`` is therefore 2 or 3, and the RTL still works at 1. The parameter is set to the value
+``STAGE_BATCHES`` is therefore 2 or 3, and the RTL also works at 1. The parameter is set to the value
 whose tile comes nearest the planned size among those at which the tile testbench shows one batch per
 cycle at four words a batch. Throughput decides before size, and no logic is added or removed to reach
 an estimate. Each step of depth adds 544 flops and about 1,000 cells. With 1 ruled out by throughput,
@@ -587,14 +587,13 @@ cycles.
      - the entry is free again for the arbiter
 
 The loop is three cycles, so each FIFO has three entries. Each further register stage on the grant,
-the bus or the credit return would add a cycle to the loop and an entry to each FIFO. Two entries, as
-first planned, give two beats in three cycles on each port, which is 16 x 2/3 = 10.7 words a cycle for
-the four ports.
+the bus or the credit return would add a cycle to the loop and an entry to each FIFO. Two entries
+would give two beats in three cycles on each port, which is 16 x 2/3 = 10.7 words a cycle for the four
+ports.
 
 The registered grant sits at the centre, so the bus cycle carries the grant out to the buffer and the
-beat back, up to about 2 x 315 µm of wire. This is the top's longest path. If the top placement run
-shows that it does not fit the period, a register stage in each half of the bus is the remedy, with a
-fourth FIFO entry.
+beat back, up to about 2 x 315 µm of wire. This is the top's longest path. If it does not fit the
+period, the remedy is a register stage in each half of the bus, with a fourth FIFO entry.
 
 Order
 ~~~~~
@@ -612,8 +611,8 @@ grant. All beats granted before it have been accepted, so no earlier beat of its
 the beats ahead of it in the same FIFO were granted earlier still, so it is at the head of its FIFO. It
 is therefore offered with ``mem_valid`` high, and it is accepted as soon as its port's ``mem_ready`` is
 high. Beats granted in one cycle belong to different tiles, so the grant order is strict within each
-tile. The first plan instead allowed a tile a port only while no other port held an earlier beat of it.
-With tiles 0 and 4 both busy, that rule locked them to one port, where they alternated at half rate.
+tile. A simpler rule that allows a tile a port only while no other port holds an earlier beat of it
+would lock two busy tiles (0 and 4, for example) to one port, where they would alternate at half rate.
 
 Register port and crossings
 ---------------------------
@@ -667,10 +666,11 @@ read-data banks.
 The tile's clock pin is at the centre of its north edge, and the tile's tree is built first. Each
 tree is built for at most 60 ps of skew between any two registers at every corner, taken midway
 between early and late arrival, and at most 60 ps of slew at any pin of the tree at the typical
-corner. The project's clock skew script measures both on the final layout. The top's
-tree then drives the eight tile clock pins (at x = 45 + 90t µm) and the top's registers, balancing
-them against each tile's insertion delay as the tile's timing model gives it. Port budgets count from
-the mean clock arrival at the registers, so the trees keep the port registers close to that arrival.
+corner. The project's clock skew script measures both on the final layout, and it holds the slew
+limit at SS and FF as well. The top's tree then drives the eight tile clock pins (at x = 45 + 90t µm)
+and the top's registers, balancing them against each tile's insertion delay as the tile's timing
+model gives it. Port budgets count from the mean clock arrival at the registers, so the trees keep the
+port registers close to that arrival.
 ``reg_clk`` has a small separate tree in the register front end.
 
 Reset
@@ -704,10 +704,10 @@ the channels between tiles are 3.6 µm and all instances see the same bumps. Its
 52% utilization, measured as standard-cell area without fill, decap or taps over the core area. The
 floorplan script computes it from the synthesized, scan-swapped cell area, rounds it up to whole rows
 of 0.27 µm, and adds one clear row above and below the core so that the outer rails' vias stay inside
-the die. The plan assumed about 4,000 µm² of cells, which gives 4,000 / 0.52 / 86.4 = 89.0 µm. The
-current RTL maps to 5,575 µm² after the scan swap, which gives 460 rows and a tile 124.74 µm high
-(see Sizes and margins). The outline was frozen with the RTL at 86.4 x 124.74 µm (10,778 µm²), and
-sign-off holds the tile's die area between 10,560 and 10,780 µm².
+the die. The flow's synthesis at ``STAGE_BATCHES`` = 2 gives 5,575 µm² after the scan swap, more than
+the unit mapping in Sizes and margins gives, so the tile has 460 rows and is 124.74 µm high. The
+outline is 86.4 x 124.74 µm (10,778 µm²), and sign-off holds the tile's die area between 10,560 and
+10,780 µm².
 
 Data flows from south to north. Ingress pins line the south edge in bit-major order (bit b of all
 eight lanes side by side), and egress and register pins line the north edge in the same way, so the
@@ -739,10 +739,10 @@ The tile uses M1 to M6, with signals on M2 to M6, and M6 is also its top supply 
 The top die is 720 µm wide (eight 90 µm slots) and 225 µm high (five bump rows). The tiles sit in one
 row at the south, tile t with its origin at x = 1.8 + 90t µm and y = 9.6 µm. The y offset is a
 multiple of 0.192 µm, so the tiles' M4 and M6 pins land on the top's tracks, and it leaves room under
-the tiles for the ingress port buffers and their hold buffers (in top-cts-3 about 4,400 ingress pins
-missed hold at FF before repair, by some 40 ps each and at worst 53 ps, and a margin of 3.84 µm could
-not hold the buffers). A top port whose net reaches a single tile pin is placed on the die edge facing
-that pin, on the same layer and at the same x (south and north) or y (west and east). The ingress
+the tiles for the ingress port buffers and their hold buffers. About 4,400 ingress pins miss hold at
+FF before repair, by some 40 ps each and at worst 53 ps (top-cts-3), and a margin of 3.84 µm is too
+narrow for their buffers. A top port whose net reaches a single tile pin is placed on the die edge
+facing that pin, on the same layer and at the same x (south and north) or y (west and east). The ingress
 ports therefore lie directly under their tile, the tile scan ports directly above it, and the
 read-return ports level with the tiles' pins. A north pin that would stand under one of the core
 grid's M7 straps moves aside by a few tenths of a micron. The memory-side, register, clock, reset,
@@ -753,16 +753,19 @@ to 437.1 µm.
 The switch strip lies north of the tiles, with the arbiter and the port FIFOs at its centre. The
 placer keeps each input buffer between its tile and the arbiter, because the arbiter's grant reaches
 the buffer's pop logic and the 276-bit head beat reaches the port-bus multiplexers in the same cycle,
-while a tile's egress into its buffer is a register-to-register wire. Held over their tiles by
-placement regions (run top-floorplan-1), the buffers made global placement read -94.2 ps where it
-read +24.1 ps, and global routing -295.9 ps where it read -58.1 ps before repair, with 41% more wire.
-The strip is 90.1 µm high, against the 67 µm that the port buses' horizontal tracks
-need (see Sizes and margins). The die was first planned at four bump rows (180 µm), which left the strip
-50.9 µm over the 124.74 µm tile, and the top's global routing could not clear its overflow there. The
-fifth row keeps the tile's 52% and the RTL as they are. It feeds the strip and lies beyond the tiles,
-which draw from the three rows over them as before. The channels between tiles have no rows, because
-only the read-return bus crosses them. The top routes signals on M2 to M7, and M8 and M9 carry power
-only.
+while a tile's egress into its buffer is a register-to-register wire. No placement region holds the
+buffers over their tiles, because with such regions global placement reads -94.2 ps and global
+routing -295.9 ps before repair, with 41% more wire (top-floorplan-1).
+
+The die is kept a whole number of 45 µm bump rows high, so that its rows sit 22.5 µm from both edges
+as its columns do, and the tile's height comes out of the switch strip. With the south margin of
+9.6 µm and the tile's halo of 0.54 µm, five rows leave a strip 90.1 µm high, against the 67 µm that
+the port buses' horizontal tracks need (see Sizes and margins). Four rows (180 µm) would leave 50.9 µm
+even with a south margin of 3.84 µm, where the buses would need 59.5% of the tracks, and the top's
+global routing does not clear its overflow at that height (top-route-1). The fifth row feeds the strip
+and lies beyond the tiles, which draw from the three rows over them. The channels between tiles have
+no rows, because only the read-return bus crosses them. The top routes signals on M2 to M7, and M8
+and M9 carry power only.
 
 Power
 -----
@@ -877,8 +880,8 @@ and SLVT is used only by timing repair, for at most 25% of the cells at each lev
 database the ECO stage may swap any cell off the clock network between LVT, SLVT and RVT by its slack.
 It takes SLVT on paths short of setup and on drivers of nets over the slew limit, and RVT from the
 launch side of paths short of hold, launching scan flops included. Clock buffers and clock gates stay
-LVT. In tile-eco-2 the swaps took 63 of the tile's scan flops to RVT. In top-eco-1, 112 of the top's
-scan flops were among the 1,948 RVT swaps tried, of which 12 were undone for setup.
+LVT. In tile-eco-2 the swaps take 63 of the tile's scan flops to RVT. In top-eco-1, 112 of the top's
+scan flops are among the 1,948 RVT swaps tried, of which 12 are undone for setup.
 
 Timing budgets
 --------------
@@ -963,84 +966,66 @@ script checks this path across the hierarchy.
 Sizes and margins
 -----------------
 
-The plan's unit sizes came before the RTL. A first mapping of the RTL to the kit's LVT cells at SS,
-with the flow's cell choices, gives the current figures below, counted with each unit kept apart.
+The tables give each unit mapped on its own to the kit's LVT cells at SS, with the flow's cell
+choices.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 60 40
 
    * - tile unit
-     - planned cells
      - mapped cells
    * - ingress, skid and word-count bound
-     - 3,300
      - 3,900
    * - bitonic network (24 compare-exchanges of 411 cells, three stage banks)
-     - 7,500
      - 13,200
    * - run merge, region check and compaction
-     - 4,000
      - 6,500
    * - boundary merge
-     - 1,500
      - 3,000
    * - staging and drain (``STAGE_BATCHES`` = 2)
-     - 4,300
      - 8,100
    * - registers, counters, admission and read-return stage
-     - 1,300
      - 2,000
    * - tile, units together
-     - 21,900
      - 36,800
    * - tile, flattened
-     -
      - 32,500 (4,414 µm², 6,373 flops); the flow's synthesis 39,755 (tile-route-3)
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 60 40
 
    * - top unit
-     - planned cells
      - mapped cells
    * - input buffers (8 of four packing rows)
-     -
      - 24,100
    * - port FIFOs (4 of three entries)
-     -
      - 6,400
    * - port buses
-     -
      - 5,500
    * - arbiter
-     -
      - 1,700
    * - register port and synchronizers
-     -
      - 1,500
    * - top logic, units together
-     - 13,000
      - 39,400
    * - top logic, flattened
-     -
-     - 37,272 (13,310 flops) in top-size-1; 38,886 (13,334 flops) at RTL freeze (top-cts-1)
+     - 38,886 (13,334 flops) in top-cts-1
 
-The bitonic network and staging are the large units. A compare-exchange is a 35-bit comparator and a
-71-bit two-way exchange, and staging needs a rotator on each side of its banks. The top has grown
-because its input buffers hold four packing rows and its FIFOs three entries, which the throughput
-needs. With three rows the top bench's lowest tile takes 0.98 batches a cycle, and with two also 0.98,
-with three runs failing. The flops alone are 13,334 cells at RTL freeze, against the 13,000 planned
-for the whole top logic, and 12,412 of them are in the input buffers and port FIFOs. The top maps with
-the kit's delay script less its closing buffering and sizing, because placement repairs fanout on the
-real wires, and the input buffers rotate incoming words with one four-way AND-OR a bit from a decoded
-select. The flow's synthesis gave 37,272 cells in top-size-1, against a bar of 39,000 that was then
-1.5 times the 26,000 planned, and 38,886 at RTL freeze (top-cts-1). At the freeze the top's estimate
-was corrected to 39,000 cells, and the planned size in the locked limits was set to twice that,
-78,000. Sign-off's size check allows 1.5 times the planned size. With a buffer at each of its 6,234
-signal ports and the placement's repair, a trial placement of top-size-1's netlist held 50,692 cells
-before the tree.
+The bitonic network and staging are the large units of the tile. A compare-exchange is a 35-bit
+comparator and a 71-bit two-way exchange, and staging needs a rotator on each side of its banks. Most
+of the top is in its input buffers of four packing rows and its port FIFOs of three entries, which the
+throughput needs. With three rows the lowest tile takes 0.98 batches a cycle in the top bench's
+``workload`` run, and with two also 0.98, with three runs failing. Of the top's 13,334 flops in
+top-cts-1, 12,412 are in the input buffers and port FIFOs. The top maps with the kit's delay script
+less its closing buffering and sizing, because placement repairs fanout on the real wires, and the
+input buffers rotate incoming words with one four-way AND-OR a bit from a decoded select.
+
+The top's estimate is 39,000 cells, and its planned size in the locked limits is twice that, 78,000.
+Sign-off's size check allows 1.5 times the planned size. Placement adds a buffer at each of the top's
+6,234 signal ports and repairs fanout, and a trial placement of top-size-1's netlist (37,272 cells)
+holds 50,692 cells before the tree.
 
 Swapping the tile's 6,373 flops for scan flops adds 0.073 µm² each (``SDFHx1_ASAP7_75t_L`` is
 0.3645 µm²), about 465 µm², so the tile's cells take about 4,880 µm².
@@ -1069,14 +1054,8 @@ Swapping the tile's 6,373 flops for scan flops adds 0.073 µm² each (``SDFHx1_A
      - 5,130 µm²
      - 114.2 µm (423 rows)
 
-The tile's die adds the two clear rows. The flow's synthesis at ``STAGE_BATCHES`` = 2 gave 5,575 µm²
-after the scan swap, more than the mapping above, so the tile has 460 rows and is 124.74 µm high. The
-die is kept a whole number of 45 µm bump rows high, so that its rows sit 22.5 µm from both edges as its
-columns do, and the tile's height comes out of the switch strip. At four rows (180 µm), with a south
-margin of 3.84 µm and the tile's halo of 0.54 µm, 50.9 µm remained for the strip against the 67 µm that
-the port buses need at 45% of the tracks (59.5% at 50.9 µm), and the top's global routing did not clear
-its overflow (run top-route-1). At five rows (225 µm), with the south margin widened to 9.6 µm for hold
-buffers, the strip is 90.1 µm high, and the port buses take about 34% of its M4 and M6 tracks.
+The tile's die adds the two clear rows to these heights, and its outline follows from the flow's
+synthesized area (see Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -1107,15 +1086,15 @@ buffers, the strip is 90.1 µm high, and the port buses take about 34% of its M4
      - 1,224 pins
      - 132 µm at 0.108 µm pitch, 153 µm with the places under the core straps skipped (top-route-4)
 
-In the switch strip, 45% of the M4 and M6 tracks is what we planned to count on after the power grid's
+In the switch strip we count on 45% of the M4 and M6 tracks, leaving the rest to the power grid's
 vias, the input buffers' local wiring and the crossing vertical traffic. The read-return band runs
-from half of the tile's height to 98% of it, about 60 µm at the current size.
+from half of the tile's height to 98% of it, about 60 µm of the 124.74 µm tile.
 
 Repair margins
 ~~~~~~~~~~~~~~
 
 The flow repairs each level to the margins below, inside the limits. The reasons for the tile's
-margins follow the table, and the top's are its flow settings as they stand.
+margins follow the table, and the top's are its flow settings.
 
 .. list-table::
    :header-rows: 1
@@ -1137,28 +1116,27 @@ margins follow the table, and the top's are its flow settings as they stand.
      - 5 ps
      - 3 ps
 
-At 10% for slew and capacitance, the tile's ``net1995`` (108 loads) left global routing just under
-the 0.32 ns limit and read 0.340 ns at FF once routed and extracted (tile-eco-2). With no setup margin,
-the routed tile of tile-route-3 read -1.2 ps before the threshold swaps.
+At 10% for slew and capacitance, the tile's ``net1995`` (108 loads) leaves global routing just under
+the 0.32 ns limit and reads 0.340 ns at FF once routed and extracted (tile-eco-2). With no setup
+margin, the routed tile reads -1.2 ps before the threshold swaps (tile-route-3).
 
-We keep the tile's hold margin at 4 ps. At 8 ps the tree stage took 4,629 hold buffers against 2,792
-at 4 ps (tile-route-3), and global routing then needed over 150 extra iterations against 10 (the
-first attempt at tile-route-4). A larger margin gains nothing in the flat design, because flat timing
-reads hold inside each tile as the tile alone does (+3.0 ps in tile-eco-2 with top-eco-1), and the
-threshold swaps add their own.
+We keep the tile's hold margin at 4 ps. At 8 ps the tree stage takes 4,629 hold buffers against 2,792
+at 4 ps (tile-route-3), and global routing then needs over 150 extra iterations against 10
+(tile-route-4). A larger margin gains nothing in the flat design, because flat timing reads hold
+inside each tile as the tile alone does (+3.0 ps in tile-eco-2 with top-eco-1), and the threshold
+swaps add their own.
 
 On the tile the ECO stage's figures equal sign-off's to 0.1 ps, so the 5 ps of its threshold swaps
-is not there for extraction. It keeps the tile's slack through the top's flat timing. On the top, in
-top-eco-1, the stage read 4.6 ps more setup slack than sign-off on the path from ``mem_ready[1]``, so
-its 3 ps let two hold buffers on that path go to RVT, and sign-off read -16.9 ps there.
+is not there for extraction. It keeps the tile's slack through the top's flat timing. On the top the
+stage reads 4.6 ps more setup slack than sign-off on the path from ``mem_ready[1]`` (top-eco-1), so
+its 3 ps let two hold buffers on that path go to RVT, and sign-off reads -16.9 ps there.
 
-The project's clock skew script holds every pin of each clock tree to the 60 ps slew limit at SS, TT
-and FF, not only at TT. To meet it the tile's tree clusters its 96 clock gates in eights within
-20 µm. With the tree builder's default, the ungated registers' tree ended in one BUFx12f net that
-drove twelve leaf buffers across about 54 x 53 µm, and its far loads read 92.6 ps at SS once routed
-(tile-eco-2). Clustered, every pin of the placed tree but the two on the clock port's own net reads
-under 45 ps at SS (tile-cts-2). That net read 63.6 ps on placement estimates, and on the
-routed tile of tile-route-4 it reads 54.7 ps at SS, the worst pin of the tree, which passes the
+The tile's tree clusters its 96 clock gates in eights within 20 µm, so that every pin of the tree
+meets the clock skew script's 60 ps slew limit at SS, TT and FF. With the tree builder's default, the
+ungated registers' tree ends in one BUFx12f net that drives twelve leaf buffers across about
+54 x 53 µm, and its far loads read 92.6 ps at SS once routed (tile-eco-2). Clustered, every pin of the
+placed tree but the two on the clock port's own net reads under 45 ps at SS (tile-cts-2). On the
+routed tile of tile-route-4 that net reads 54.7 ps at SS, the worst pin of the tree, which passes the
 script at every corner.
 
 Estimates
@@ -1197,15 +1175,7 @@ clocks with each reset alone, and the tile's admission, boundary merge, staging 
 stall. The Harebell-COAL protocol models document gives their scaled sizes, what they found and what
 they leave out.
 
-RTL freeze
-~~~~~~~~~~
+RTL changes
+~~~~~~~~~~~
 
-The RTL is frozen at commit 6ecc177, its last change (the top's ``in_order`` taken from registered
-compares, for ``mem_ready``'s input budget). Both levels were routed from it (tile-route-3 and
-top-route-3) and taken through sign-off: at both levels the benches, coverage and mutants passed,
-and equivalence and gate simulation of the final netlists found no fault; the misses that remain
-are in timing, clocks, layout and the sign-off configuration, which the flow, the floorplan and the
-configuration address. No report of these runs called for an RTL change: the worst
-setup path of the routed top starts at a register whose clock the balance padded 130 ps late, which
-the committed tree holds back (run top-cts-4, globally routed in top-route-4 and not yet
-detail-routed). A later RTL change needs such a reason, named in its commit.
+An RTL change needs a reason that a run's report gives, and its commit names that reason.
