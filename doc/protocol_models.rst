@@ -113,7 +113,7 @@ staging to beat, and the latency slack above the shortest path.
      - 14 cycles
      - 11 cycles
    * - words-ahead limit for admission
-     - 16 (19 in the plan)
+     - 16
      - 3 (4 fails)
 
 A batch before the boundary stage is only its counts. The bound (distinct addresses among enabled
@@ -152,7 +152,7 @@ The model checks these properties.
   when ``out_ready`` is high from its acceptance on. A batch with no words has no latency.
 - With ``out_ready`` high and ingress idle the tile empties within 13 cycles, and with
   ``out_ready`` high ``in_ready`` is never low for more than 2 cycles in a row. These bounded
-  checks replace liveness, which took several times longer than the search itself.
+  checks replace liveness, which takes several times longer than the search itself.
 - With egress always ready, ``in_ready`` stays high while the accepted bounds average one beat a
   batch, with bursts of one word over (the scaled throughput requirement).
 - With egress always ready, the held word of a batch accepted in the cycle after its predecessor
@@ -194,23 +194,29 @@ Results
      - 59 s
      - pass
 
-What was found
---------------
+Findings
+--------
 
-The words-ahead limit of five beats less one word is one beat too high. At the model's scale a
-limit of four words lets a batch reach the port in cycle 12 against a limit of 11. The backlog
-counts a word as sent when the drain could send it, but a word read into an empty egress register
-is still in the tile, and a held word reaches staging a cycle after the rest of its batch. In the
-counterexample egress is held off for one cycle while staging is full, a one-word batch is
-accepted into the skid register during the stall that follows, and eleven words are ahead of it.
-A limit of three words passes, and one batch a cycle at one beat a batch still holds. At full
-size we propose 15 words (four beats less one word). The tile bench's latency assertion is what
-confirms the figure at full size.
+At the model's scale a words-ahead limit of four words (five beats less one word) lets a batch reach
+the port in cycle 12 against a limit of 11. The backlog counts a word as sent when the drain could
+send it, but a word read into an empty egress register is still in the tile, and a held word reaches
+staging a cycle after the rest of its batch. In the counterexample egress is held off for one cycle
+while staging is full, a one-word batch is accepted into the skid register during the stall that
+follows, and eleven words are ahead of it. A limit of three words passes, and one batch a cycle at one
+beat a batch still holds.
 
-A correction that subtracts the whole unused part of a bound from the saturating backlog showed
-no failure in ten minutes of search. Only one stage lies behind the compaction stage at this
-scale, so the rule that limits the correction rests on the argument given with the backlog
-description rather than on a counterexample.
+The model's limit does not carry over to full size as it is. Scaled up it is 15 words (four beats
+less one word), which stops one batch a cycle in the pattern 8,8,0,0 and still lets the tile
+testbench's ``admission`` run find batches one cycle late. The RTL admits at 16 words and counts a
+drain blocked in the current cycle as two beats (see Admission in the Harebell-COAL specification).
+The model is not run with that rule, so at full size it is checked by the ``admission`` run (four
+replayed sequences and 400 random episodes), the bench's latency assertion on every batch and the
+throughput runs.
+
+A correction that subtracts the whole unused part of a bound from the saturating backlog shows no
+failure in ten minutes of search. Only one stage lies behind the compaction stage at this scale, so
+the rule that limits the correction rests on the argument given with the backlog description rather
+than on a counterexample.
 
 The backlog must fall only in cycles in which ``out_ready`` is high. When it drains in every
 cycle, a batch admitted just after back-pressure misses the latency limit.
@@ -233,8 +239,8 @@ guarantee of a fold between batches accepted in consecutive cycles also needs an
 three one-word batches to one address accepted back to back, the second folds into the first, the
 folded word is not held, and the third cannot fold.
 
-The register port model found no fault in the handshake as specified. It did show which parts of
-it are required, because each of the following alternatives fails.
+The register port model finds no fault in the handshake as specified. Each of the following
+alternatives fails, which shows the parts of the handshake that are required.
 
 .. list-table:: Register port alternatives that fail
    :header-rows: 1
@@ -258,38 +264,14 @@ it are required, because each of the following alternatives fails.
    * - the register-side reset lasts 4 ``clk`` cycles after the front end clears
      - a new read is acknowledged with the data of the abandoned one
 
-Decisions for the specification
--------------------------------
+Two rules on the register port's environment follow from these alternatives.
 
-These rules came out of the models and belong in the specification.
-
-1. The words-ahead limit for admission is lower than the plan's 19 words. The model passes at its
-   scale with one beat less (15 at full size), but at full size 15 stops one batch a cycle in the
-   pattern 8,8,0,0, and the tile testbench's ``admission`` run still found batches one cycle late.
-   The RTL admits at 16 words and counts a drain blocked in the current cycle as two beats, which
-   the ``admission`` run (four replayed sequences and 400 random episodes) and the throughput runs
-   pass. The model was not rerun with that rule.
-2. The backlog falls by one beat only in cycles in which ``out_ready`` is high, and the exact
-   count removes no more of a batch's bound than is still in the backlog.
-3. ``in_ready`` counts eight words for a batch in the skid register or one that may be accepted
-   in the current cycle, so that it depends on registers only and not on ``in_valid``. It
-   assumes that a batch was accepted in every stall cycle in which it was high.
-4. With egress always ready the tile can still stall. A fold is guaranteed when two batches are
-   accepted in consecutive cycles and the older batch's highest word was held, which excludes a
-   one-word batch whose word folded into its own predecessor. A fold is forbidden when an
-   advancing cycle left S0 empty between the two, or when a batch with no words came between.
-   Because stalls can occur with egress ready, an idle ingress cycle alone does not forbid a fold.
-5. The request synchronizer in ``clk``, the done flop and the read-data register are not cleared
-   by the core reset. Done and the read data are therefore kept across a core reset, and an access
-   that had not completed is issued again when the reset ends.
-6. The front end's command register is not cleared by the register-side reset, and the front end
-   raises a new request level only after the synchronized done level is low.
-7. The register-bus master shares the register-side reset and drops ``reg_req`` in it. A request
-   still high when that reset ends is taken as a new request.
-8. The register-side reset, counted from the first ``reg_clk`` edge that clears the front end,
-   must last the core's longest access (issue to done) plus two ``clk`` cycles. The minimum of
-   eight ``reg_clk`` cycles leaves at least seven full cycles (35 ns, 39 ``clk`` cycles) after
-   that edge, so the core-side access must take at most 37 ``clk`` cycles.
+- The register-bus master shares the register-side reset and drops ``reg_req`` in it. A request
+  still high when that reset ends is taken as a new request.
+- The register-side reset, counted from the first ``reg_clk`` edge that clears the front end,
+  must last the core's longest access (issue to done) plus two ``clk`` cycles. The minimum of
+  eight ``reg_clk`` cycles leaves at least seven full cycles (35 ns, 39 ``clk`` cycles) after
+  that edge, so the core-side access must take at most 37 ``clk`` cycles.
 
 Bench tests from the counterexamples
 ------------------------------------
