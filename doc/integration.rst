@@ -7,10 +7,10 @@ the chip team needs to place, power, clock, test and time one of them. The ports
 are given in the Harebell-COAL interface specification, and the reasons behind the numbers in the
 Harebell-COAL specification.
 
-Every figure below names the run it comes from. The current runs are tile-eco-2 (the tile), top-eco-1
-(the routed top of top-route-3 with the ECO's threshold swaps, over tile-eco-2), top-route-3 (its
-sign-off IR drop and routing checks) and top-route-4 (the next top, globally routed only). The
-records of these runs are in the runs table.
+Every figure below names the run it comes from. The runs are tile-eco-2 (the tile), top-eco-1 (the
+routed top of top-route-3 with the ECO's threshold swaps, over tile-eco-2), top-route-3 (its sign-off
+IR drop and routing checks) and top-route-4 (a top that is globally routed only). The records of
+these runs are in the runs table.
 
 Outline and placement
 ---------------------
@@ -226,7 +226,7 @@ balances against.
 
 The spread of the top's ``clk`` latency is the skew of its tree, which is open (see Open items). The
 top's values come from its SS timing model. Its TT and FF models are written by the same target and
-were not yet written for top-eco-1.
+have not been written for top-eco-1.
 
 ``reg_clk`` and ``clk`` are asynchronous. The coalescer bounds its internal crossings with
 ``set_max_delay`` of 889 ps and no hold check, and the chip's constraints must not time paths between
@@ -528,7 +528,7 @@ The coalescer is not signed off. These items stand open, each with its figure.
    * - top LVS
      - two supply shorts, VSS to ``mem_addr`` pins and VDD to ``rr_in_data`` pins
      - top-route-3
-   * - the next top (new tree, grid cut pitch, edge mends)
+   * - the top of top-route-4
      - globally routed with no overflow, setup +0.01 ps and hold +4.0 ps after repair, not yet
        detail-routed
      - top-route-4
