@@ -467,9 +467,6 @@ request for a tile register, and at the third or fourth for selects 8 to 15. A r
 register's value at the moment the tile executes it, which lies between the edge that took the request
 and the rise of ``reg_ack``.
 
-``reg_addr[7:4]`` selects tile 0 to 7, where ``reg_addr[3:0]`` is the tile's register address, or 8
-for the top's registers. Selects 9 to 15 read 0 and ignore writes, and are still acknowledged.
-
 Registers
 ---------
 
@@ -545,7 +542,7 @@ For example, ``CNT_FOLDS`` of tile 6 is at 0x65.
      - 0x81 to 0x8F, 0x90 to 0xFF
      - read 0
      - 
-     - writes ignored
+     - writes ignored, still acknowledged
 
 Counters are 32 bits and wrap. The null rule is given in the Harebell-COAL specification under
 Updates and null updates. ``CNT_WORDS`` counts the words of each beat that the top takes from the
