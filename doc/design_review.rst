@@ -4,7 +4,7 @@ Harebell-COAL design review
 The plan was reviewed twice against the requirements before the RTL was written. Each finding below
 was shown with a concrete case, and the plan in the specification carries its fix. R1 to R12 come from
 the first review and S1 to S5 from the second, which worked through the first review's fixes. T1 to
-T14 were found later by the testbenches, the protocol models, synthesis, the layout runs, the
+T15 were found later by the testbenches, the protocol models, synthesis, the layout runs, the
 project's own checks and probes of the RTL at its ports.
 
 .. list-table::
@@ -301,8 +301,20 @@ project's own checks and probes of the RTL at its ports.
        3 took 0.9875 and 0.9945 batches a cycle.
      - high
      - ``AGE_LIMIT`` = 31 with a five-bit age, derived in the specification from the loads that the
-       requirement allows. Every load of at most 15.63 words a cycle is carried, and every load of
-       16 words a cycle whose light tiles' words come at most 31 cycles apart. Loads above that band
-       with lone words further apart stay a listed miss. The interface's memory-side bounds grow
+       requirement allows. Lone words at most 31 cycles apart share beats, and loads above
+       16 - 3m/g words a cycle with lone words further apart stay a listed miss (see T15 for the
+       loads inside the band). The interface's memory-side bounds grow
        with it, a one-word batch of an idle tile to 13 to 45 cycles.
      - top bench ``switch_loads`` cases E and F (G and H fall short, as derived), ``starve``
+   * - T15
+     - All four ``mem_ready`` high and every tile offered a batch each cycle, each tile's size drawn
+       afresh every cycle up to eight words, 16 over its last four accepted batches and 64 over the
+       eight tiles' last four cycles (15.99 words a cycle). The arbiter grants partial beats when
+       fewer than four fuller beats wait, and at 16 words a cycle their unused slots are never made
+       up. The backlog filled the busy tiles' four-row buffers, and the lowest tile took 0.9970 to
+       0.9982 batches a cycle. The count of slots behind ``AGE_LIMIT`` covers only lone words that
+       leave after the wait, so it does not carry every load of 16 words a cycle.
+     - high
+     - Input buffers of six rows, which hold that backlog. The documents claim only what the
+       count of slots bounds (the loads that are lost) and what the benches show.
+     - top bench ``switch_loads`` case R and the randomly sized load in ``shared_port``

@@ -407,12 +407,13 @@ With ``mem_ready`` high on all four ports, each port can take a beat each cycle,
 together can send 16 words a cycle, averaged over every four consecutive cycles, when their beats are
 full. A beat holds one tile's words. A partial beat waits for the tile's next words, and one that no
 word joins for ``AGE_LIMIT`` (31) cycles leaves as it is. Words of a tile that come at most 31 cycles
-apart therefore share beats, up to four to a beat. By the count of slots in the specification's arbiter
-section, the ports carry every load of at most 15.63 words a cycle, and every load of up to 16 words a
-cycle whose light tiles' words come at most 31 cycles apart. A load in which m tiles send lone words
-g > 32 cycles apart can run below one batch a cycle when it is above 16 - 3m/g words a cycle, and so can
-a load of 16 words a cycle with lone words 32 cycles apart, because each lone word then takes a beat of
-its own or shares it with one other.
+apart therefore share beats, up to four to a beat. A load in which m tiles send lone words g > 32
+cycles apart runs below one batch a cycle when it is above 16 - 3m/g words a cycle, and so does a load
+of 16 words a cycle with lone words 32 cycles apart, because each lone word then takes a beat of its
+own or shares it with one other. These loads are a known miss of the throughput requirement. Other
+loads of up to 16 words a cycle ran at one batch a cycle on every tile in the top testbench's loads
+(listed in the specification's arbiter section), which shows but does not prove that the ports carry
+them.
 
 A tile's next beat is granted at most 33 cycles (``AGE_LIMIT`` + 2) after it becomes the next or after
 the tile's last words joined it, whichever is later, and it is offered two cycles after its grant. A

@@ -426,7 +426,7 @@ centre of the die.
 Input buffers
 ~~~~~~~~~~~~~
 
-For each tile, an input buffer of four rows of four word slots takes the tile's egress. ``out_ready``
+For each tile, an input buffer of six rows of four word slots takes the tile's egress. ``out_ready``
 to the tile is a flop output, high while a row will still be free in the next cycle. A tile's beat is
 appended to the buffer's last row while that row is partial, and the words that do not fit start a
 new row, so every row but the last is full. Only in the cycle in which the last row travels over the
@@ -441,10 +441,37 @@ Packing is needed for throughput. The tile's drain sends whatever it has staged 
 register is free, so a tile that is granted every other cycle still sends many partial beats. With
 plain beat buffers (three beats) the top bench's ``workload`` run filled only about 85% of each
 memory beat and reached 0.90 batches a cycle per tile, because four ports at 3.4 words a beat carry
-13.5 words a cycle against the 14.7 that eight tiles at 1.83 words a batch need. With four packing rows
+13.5 words a cycle against the 14.7 that eight tiles at 1.83 words a batch need. With packing rows
 the same run sustains one batch a cycle on every tile. Memory-side beats can therefore hold the
 words of a tile's consecutive egress beats. Slots still fill from 0, each beat holds one tile's
 words, and the tile's order is kept.
+
+Three rows let a tile send a beat every cycle, because a row spends two cycles at the head and
+``out_ready`` is registered. Each further row absorbs one grant that the tile misses at four words a
+batch. The fifth and sixth rows are there for loads close to 16 words a cycle. The arbiter gives a
+port to a partial beat when fewer than four fuller beats wait. At 16 words a cycle the slots that such
+a beat leaves unused are never made up, so the words behind them wait as full rows in the busy tiles'
+buffers until the load eases. The top bench's randomly sized loads (case R below) show how deep that
+backlog grows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - lowest tile, case R0 to R5 (seed 13, 4,000 cycles each)
+     - lowest tile, ``shared_port`` (seed 5)
+   * - 4
+     - 0.9970 to 0.9982
+     - 0.9978
+   * - 5
+     - 0.9998 to 1.0000
+     - 1.0000, and 0.9998 at seed 7
+   * - 6
+     - 1.0000
+     - 1.0000
+
+With six rows the same loads also run at 1.0000 on seeds 1 to 12 of ``switch_loads`` (72 loads of
+4,000 cycles). Each row adds 272 flops a tile.
 
 The buffer also registers the arbiter's flags from its next state, so the arbiter starts from flops:
 a first, a second and a third row present, whether each of the first two is full, and whether a beat
@@ -481,9 +508,9 @@ next beat falls in one of four classes, served in the order of the table.
 The order is set by what the four ports need to carry up to 16 words a cycle. They can waste almost
 no slot, so a partial beat gets a port only when no fuller beat is waiting, and it keeps taking words
 while it waits. A tile at four words a batch fills a row every cycle and needs a port every cycle, so
-it can never make up a missed grant. Its fourth row absorbs one miss, but a second would lower
-``out_ready``, and the tile's admission would then lower ``in_ready``. A tile that has just missed a
-grant, or that holds three rows, therefore goes ahead of tiles whose beats merely wait.
+it can never make up a missed grant. Each row beyond the third absorbs one miss, and once they are
+full ``out_ready`` falls, and the tile's admission then lowers ``in_ready``. A tile that has just
+missed a grant, or that holds three rows, therefore goes ahead of tiles whose beats merely wait.
 
 A beat passed over in the missed, full or partial class ages by one each cycle and becomes overdue at
 ``AGE_LIMIT``, so a busy tile cannot starve a light one. With tiles 0 to 3 sending full beats every
@@ -496,39 +523,44 @@ eight tiles. A beat holds one tile's words, so a word that leaves alone takes fo
 and at w words a cycle the ports have 16 - w slots a cycle to spare. At most four tiles can send such
 lone words while the others fill the ports (four light tiles beside four tiles at four words a
 batch). Then m light tiles whose words come g cycles apart and leave one to a beat leave 3m/g slots a
-cycle unused, at most 12/g. A word that enters the buffer in cycle t is first seen by the arbiter in cycle t+1 and
-is overdue in cycle t+1+``AGE_LIMIT``. The next word restarts the age if it enters by cycle
-t+``AGE_LIMIT``, and one that enters in cycle t+1+``AGE_LIMIT`` still joins the beat in the cycle of its
-grant. By this count of slots, the switch carries two sets of loads:
-
-* every load whose light tiles' words come at most ``AGE_LIMIT`` cycles apart, up to 16 words a cycle,
-  because their rows fill before they leave
-* every load of at most 16 - 12/(``AGE_LIMIT`` + 2) words a cycle, whatever the spacing, because the
-  slots that lone words leave unused are then no more than the ports have to spare
+cycle unused, at most 12/g. A word that enters the buffer in cycle t is first seen by the arbiter in
+cycle t+1 and is overdue in cycle t+1+``AGE_LIMIT``. The next word restarts the age if it enters by
+cycle t+``AGE_LIMIT``, and one that enters in cycle t+1+``AGE_LIMIT`` still joins the beat in the cycle
+of its grant. Words of a tile that come at most ``AGE_LIMIT`` cycles apart therefore share rows until
+they are full.
 
 No bounded wait carries every load of 16 words a cycle, because a word that no later word joins must
-leave alone. We take ``AGE_LIMIT`` = 31, the largest that a five-bit age holds. Every load of at most
-15.63 words a cycle is then carried, and so is every load of 16 words a cycle whose light tiles' words
-come at most 31 cycles apart. Loads above 16 - 3m/g words a cycle whose m light tiles' words come
-g > 32 cycles apart are not carried, and at 16 words a cycle neither are words 32 cycles apart, which
-leave two to a beat. A partial beat can wait ``AGE_LIMIT`` cycles after each of its four words, so the value
-sets the memory-side bounds below. A sixth bit would halve the band of loads that are not carried and
-double those bounds. Four bits (``AGE_LIMIT`` = 15) would leave loads above 15.29 words a cycle.
+leave alone. We take ``AGE_LIMIT`` = 31, the largest that a five-bit age holds. Loads above 16 - 3m/g
+words a cycle whose m light tiles' words come g > 32 cycles apart are not carried, and at 16 words a
+cycle neither are words 32 cycles apart, which leave two to a beat. A sixth bit would halve that band
+and double the memory-side bounds below. With four bits (``AGE_LIMIT`` = 15) the band starts at 15.29
+words a cycle instead of 15.63.
+
+This count of slots is a bound on the loads that are lost, not a proof for the others. It leaves out
+the partial beats that the arbiter grants before their wait ends, when fewer than four fuller beats
+are waiting, and those are covered by the buffer's depth (see Input buffers). Which loads inside the
+band run at one batch a cycle is shown by simulation only.
 
 With every ``mem_ready`` high, the top testbench runs these loads. Its ``shared_port`` run (400 cycles
 a load) keeps every tile at one batch a cycle in two uneven patterns of 14 and 15 words a cycle, six
-random sets of 64 words in every four cycles, and cases A, B, D, E and F below. Its ``switch_loads``
-run (seed 13, 2,000 cycles a load) does the same in six more random sets and in five loads with lone
-words: tiles 0 to 3 at 3.5 words a batch beside tiles 4 to 7 each sending a one-word batch every six
-cycles (14.67 words a cycle, case A), tile 4's one-word batches eight and sixteen cycles apart in place
-of one word of tiles 0 to 3 (16 words a cycle, cases B and D), and tiles 4 to 7 each sending a
-one-word batch every ten or eleven cycles with tiles 0 to 3 making up 15 words a cycle (cases E and
-F). It also runs two loads beyond the wait, which fall short as derived above. With tiles 4 to 7
-each sending a word every 40 cycles at 15.75 words a cycle (case G), tiles 0 to 3 take 0.9905 batches
-a cycle, and with tile 4's words 33 cycles apart at 16 words a cycle (case H), 0.9945. The order is
-shown by simulation of these loads, not proven for every load. For example, with tiles 0 and 7 at four words a batch and tiles 1, 4
-and 6 at 1.5, 2 and 2.5 (14 words a cycle), the ports carry beats of 3.73 words on average and every
-tile runs at one batch a cycle.
+random sets of 64 words in every four cycles, cases A, B, D, E and F below, and one randomly sized load
+of 4,000 cycles. Its ``switch_loads`` run (seed 13, 2,000 cycles a load, 4,000 for case R) does the
+same in six more random sets, in six randomly sized loads and in five loads with lone words: tiles 0
+to 3 at 3.5 words a batch beside tiles 4 to 7 each sending a one-word batch every six cycles (14.67
+words a cycle, case A), tile 4's one-word batches eight and sixteen cycles apart in place of one word
+of tiles 0 to 3 (16 words a cycle, cases B and D), and tiles 4 to 7 each sending a one-word batch
+every ten or eleven cycles with tiles 0 to 3 making up 15 words a cycle (cases E and F). In a randomly
+sized load (case R) every tile's size is drawn afresh each cycle, the tiles in a random order, up to
+the least of eight words, 16 less the tile's last three accepted batches, and 64 less the words
+accepted in the last three cycles and those already drawn in the cycle. Half the draws take that
+whole room, so the tiles send close to 16 words a cycle (15.99 in ``switch_loads``).
+
+The run also holds two loads beyond the wait, which fall short as derived above. With tiles 4 to 7
+each sending a word every 40 cycles at 15.75 words a cycle (case G), tiles 0 to 3 take 0.9915 batches
+a cycle (0.9910 to 0.9920 on seeds 1 to 12), and with tile 4's words 33 cycles apart at 16 words a
+cycle (case H), 0.9955.
+For example, with tiles 0 and 7 at four words a batch and tiles 1, 4 and 6 at 1.5, 2 and 2.5 (14 words
+a cycle), the ports carry beats of 3.73 words on average and every tile runs at one batch a cycle.
 
 The maximum wait follows with ``mem_ready`` high on all four ports, so that each port has room each
 cycle. A beat that enters a tile's buffer is seen by the arbiter in the next cycle. It can be passed
@@ -998,8 +1030,8 @@ choices.
 
    * - top unit
      - mapped cells
-   * - input buffers (8 of four packing rows)
-     - 24,100
+   * - input buffers (8 of six packing rows)
+     - 29,800
    * - port FIFOs (4 of three entries)
      - 6,400
    * - port buses
@@ -1009,16 +1041,16 @@ choices.
    * - register port and synchronizers
      - 1,500
    * - top logic, units together
-     - 39,400
+     - 45,100
    * - top logic, flattened
-     - 38,886 (13,334 flops) in top-cts-1
+     - 45,485 (17,825 flops) in top-cts-14
 
 The bitonic network and staging are the large units of the tile. A compare-exchange is a 35-bit
 comparator and a 71-bit two-way exchange, and staging needs a rotator on each side of its banks. Most
-of the top is in its input buffers of four packing rows and its port FIFOs of three entries, which the
-throughput needs. With three rows the lowest tile takes 0.98 batches a cycle in the top bench's
-``workload`` run, and with two also 0.98, with three runs failing. Of the top's 13,334 flops in
-top-cts-1, 12,412 are in the input buffers and port FIFOs. The top maps with the kit's delay script
+of the top is in its input buffers of six packing rows and its port FIFOs of three entries, which the
+throughput needs (see Input buffers). With three rows the lowest tile takes 0.98 batches a cycle in
+the top bench's ``workload`` run, and with two also 0.98, with three runs failing. Of the top's 17,825
+flops in top-cts-14, 13,056 are the input buffers' word slots. The top maps with the kit's delay script
 less its closing buffering and sizing, because placement repairs fanout on the real wires, and the
 input buffers rotate incoming words with one four-way AND-OR a bit from a decoded select.
 
