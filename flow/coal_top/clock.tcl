@@ -1,8 +1,7 @@
 # Top clock trees
 
 # Clock wires are estimated with the platform's clock RC, as the clock skew check estimates them.
-# The tree of top-route-4 was built on M5 estimates, at 38% of that resistance, and the check then
-# read 171.6 ps of slew at a slot gate's clock pin.
+# Estimates on M5 carry 38% of that resistance and understate the slew at the gates' clock pins.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,8 +33,8 @@ proc cluster_extent {sinks} {
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
 }
 
-# One buffer of ours at the centre of a cluster, or where given, on the net that drove it; returns
-# it as a sink
+# One buffer of ours at the centre of a cluster (or at location) on the net that drove it, returned
+# as a sink
 proc clock_driver {net cluster name {location {}}} {
   set block [ord::get_db_block]
   set x 0
@@ -66,16 +65,12 @@ proc clock_driver {net cluster name {location {}}} {
 
 # Clock gates
 # A gate drives leaf buffers of our own, each at the centre of at most clock_gate_leaf_size
-# registers within clock_gate_leaf_span. The tree builder's own trees under a gate of 68 registers
-# were four levels deep, and split by x alone a leaf of 34 registers spanned 114 um
-# (clk_gate_leaf_131 in top-route-3). Leaves wider apart than clock_gate_span, or more than
-# clock_gate_fanout of them, get levels of branch buffers until the gate drives one such cluster:
-# the slot gates of input buffers 3 and 4, whose registers lay over 110 um, drove 13 leaves at
-# 104 ps of slew. The gate then moves to the middle of what it drives, since the placer put it by
-# its enable, and takes clock_gate_cell (the ICGx2's clock input and setup time, with a stronger
-# output). The gates are placed before the trunks, so that each one hangs on the tap of the slot
-# where it now stands: on the placer's slot, a gate of input buffer 4 was fed from 106 um away at
-# 158.6 ps of slew.
+# registers within clock_gate_leaf_span, because the tree builder's own trees under a gate of 68
+# registers are four levels deep. Leaves wider apart than clock_gate_span, or more than
+# clock_gate_fanout of them, get levels of branch buffers until the gate drives one such cluster.
+# The gate then moves to the middle of what it drives, since the placer puts it by its enable, and
+# takes clock_gate_cell. The gates are placed before the trunks, so that each one hangs on the tap
+# of the slot where it ends up.
 proc gate_leaves {inst} {
   set net [[$inst findITerm GCLK] getNet]
   set sinks {}
@@ -103,8 +98,8 @@ proc gate_leaves {inst} {
     }
   }
   # Branches still wider apart than clock_gate_reach are paired under buffers of their own, level by
-  # level. A slot gate of input buffers 3 and 4 otherwise drove three or four branches across 105 to
-  # 125 um, at up to 110 ps of slew at SS (top-cts-6).
+  # level, because the slot gates of input buffers 3 and 4 spread their branches over 105 to 125 um
+  # (up to 110 ps of slew at SS, top-cts-6).
   while {[llength $drivers] > 1 && [cluster_extent $drivers] > $::clock_gate_reach * $::dbu} {
     set paired {}
     foreach cluster [clock_clusters $drivers 2 $::clock_gate_reach] {
@@ -120,8 +115,8 @@ proc gate_leaves {inst} {
     set drivers $paired
   }
   # Branches that no pairing brings within reach each get a buffer halfway to the middle of them
-  # all, so that every wire from the gate's middle is cut in two: paired alone, two branches of a
-  # slot gate still stood 92 to 103 um apart at up to 86.7 ps of slew at SS (top-cts-6, trial 3).
+  # all, so that every wire from the gate's middle is cut in two. Pairing alone leaves two branches
+  # of a slot gate 92 to 103 um apart (up to 86.7 ps of slew at SS, top-cts-6).
   while {[llength $drivers] > 1 && [cluster_extent $drivers] > $::clock_gate_reach * $::dbu} {
     set x [expr {[tcl::mathop::+ {*}[lmap driver $drivers {lindex $driver 0}]] / [llength $drivers]}]
     set y [expr {[tcl::mathop::+ {*}[lmap driver $drivers {lindex $driver 1}]] / [llength $drivers]}]
@@ -305,16 +300,15 @@ clock_tree_synthesis -clk_nets $leaf_nets -root_buf BUFx12f_ASAP7_75t_L \
   -repair_clock_nets
 
 # Trunk back in place
-# The strip's taps are found moved towards their sinks once the tree builder has run, up to 44 um
-# off the trunk, and the last trunk level then read 80 to 124 ps of slew at their inputs.
+# The tree builder moves the strip's taps towards their sinks, up to 44 um off the trunk, where the
+# last trunk level sees 80 to 124 ps of slew at their inputs.
 dict for {name place} $trunk_places {
   [$block findInst $name] setLocation {*}[lindex $place 0]
 }
 
 # Tap nets that reach further than clock_trunk_span (um) from their tap, once the builder has
 # placed its roots and the taps stand on the trunk again, get a repeater halfway between the tap
-# and the middle of their loads. In top-cts-7's first trial the end taps' nets spanned 29.9 x 43.5
-# um (strip 7, 82.8 ps of slew at SS at the builder's root) and 22.2 x 44.3 um (strip 0, 72.7 ps).
+# and the middle of their loads.
 set tap_repeaters 0
 foreach tap_net $strip_taps {
   set loads {}

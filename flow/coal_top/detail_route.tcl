@@ -1,5 +1,4 @@
-# Top: detailed routing on the guides that the route-repair stage left in its database
-# (flow/coal_top/route_repair.tcl), without a global route of its own
+# Top detailed route on the guides of the legalization stage's database (route_legal.tcl)
 
 source [file join [file dirname [info script]] .. lib open.tcl]
 read_db $build/5_2_1_repair.odb

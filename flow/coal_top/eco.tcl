@@ -1,14 +1,10 @@
 # Engineering change edits on the routed top database, sourced by the ECO stage before its timing repair
 
 # Router violations left by the routing stage
-# The routing stage ends the router with iteration 5 (route_iterations), since its first
-# stubborn-tiles iteration ran out of memory (49 GB at eight threads) in top-route-5 to -7, with 34
-# violations on M3 and M4 left from iteration 5 on. Every signal net that the router's report names
-# loses its wire here, so that the ECO's incremental route connects it afresh. The supply nets that
-# the report names keep their shapes. A report that is missing, or a violation whose nets cannot be
-# read or found, stops the stage. In top-eco-2 the reroute left 27 M3 faults (33 before), 19 on the same
-# nets and places, against the M3 landings of the grid's M2-to-M7 via stacks: it does not mend their
-# cause (runs/top_route_8.rst).
+# Every signal net that the router's report names loses its wire here, so that the ECO's
+# incremental route connects it afresh. The supply nets that the report names keep their shapes.
+# A report that is missing, or a violation whose nets cannot be read or found, stops the stage.
+# The reroute does not mend a fault against the grid's own shapes, such as a via stack's landing.
 set drc_report $reports/5_2_route_drc.rpt
 if {![file readable $drc_report]} {
   error "top ECO: no router violation report $drc_report"

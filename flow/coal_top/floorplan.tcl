@@ -112,9 +112,8 @@ if {$strap_step > $m7_strap_step_max} {
   error "core straps stand up to $strap_step um apart, over m7_strap_step_max"
 }
 
-# The landings on the top rail also stand in front of a north pin's wire. In top-route-3 that
-# shorted VSS to mem_addr[113], [125] and [136] and left 94 M5 markers, so places under a strap,
-# widened by pin_strap_clearance, are skipped.
+# The straps' landings on the top rail also stand in front of a north pin's wire, so north pins
+# skip the places under a strap, widened by pin_strap_clearance.
 set strap_half [expr {$m7_width / 2 + $pin_strap_clearance}]
 proc strap_band {x} {
   foreach strap $::core_straps {

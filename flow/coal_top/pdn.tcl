@@ -19,9 +19,8 @@ foreach strap $core_straps {
 
 # The margins west of the first tile and east of the last hold only 1.6 um of rows, too narrow
 # for the regular M7 pitch, so each gets a pair of its own, 0.5 um apart, on the side away from the
-# die's edge. Centred in the margin (top-route-3), the outer strap lay at x = 0.012 to 0.300 um, and
-# the M3, M5 and M6 landings of its vias on every rail stood against the ends of the edge pins
-# (0.2 um long): 143 of the router's 206 violations and an LVS short of VDD to rr_in_data.
+# die's edge. Nearer the edge, the landings of the straps' vias on every rail stand against the ends
+# of the edge pins (0.2 um long).
 set margin_rows [expr {$tile_first_x - $tile_halo_x}]
 set margin_pair 0.5
 set margin_spacing [expr {$margin_pair - $margin_strap_width}]
@@ -43,7 +42,7 @@ set m8_pitch [expr {2 * ($m8_width + $m8_spacing)}]
 set m8_first [expr {0.6 + 2.5 * $low_width + $m8_spacing + $m8_width / 2}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $m8_first
-# pdngen dropped every other strap of a group at pitches of 3 to 4 um, so the group uses 6.4 um.
+# pdngen drops every other strap of a group at pitches of 3 to 4 um, so the group uses 6.4 um.
 set m9_pitch [expr {$m9_width + $m9_spacing}]
 set m9_first [expr {$bump_first_x - ($m9_straps - 1) * $m9_pitch / 2.0}]
 for {set strap 0} {$strap < $m9_straps} {incr strap} {
@@ -53,11 +52,10 @@ for {set strap 0} {$strap < $m9_straps} {incr strap} {
 
 add_pdn_connect -grid core -layers {M1 M2}
 # Default V6 arrays between the M6 landings and the M7 straps stand 34 nm apart, where the deck
-# wants 45 (V6.S.1-2-3: 64,348 markers in top-route-3's sign-off), hence the cut pitch, as in the
-# tile grid below. Seven cuts across the 0.544 um strap left M3 landings 0.508 um wide at every
-# rail, and the router's 33 M3 faults of top-route-8 lay at their edges in the switch strip. Three
-# cuts leave landings of 0.196 um, about as wide as the tile's, whose route is clean. Each stack has a
-# single V5 cut in either case, so its resistance barely moves.
+# wants 45 (V6.S.1-2-3), hence the cut pitch, as in the tile grid below. Three cuts across the strap
+# keep its M3 landings 0.196 um wide, about as wide as the tile's. The full seven make them 0.508 um
+# wide, and the router leaves M3 faults at their edges in the switch strip (top-route-8). Every
+# stack has a single V5 cut either way, so its resistance barely changes.
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 3
 add_pdn_connect -grid core -layers {M7 M8}
 # Default V8 arrays break the via spacing rule, hence the cut pitch.
@@ -65,9 +63,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tile grid
 # Dense M7 over each tile drops onto the tile's M6 straps, which are its supply pins. The grid
-# keeps to the tile in x. With the rows' halo of 0.2 um, pdngen cut the inner margin strap beside
-# the first and the last tile and drew a stray strap at the die edge instead (x = 0 to 0.544 um
-# and 719.616 to 719.776 um in top-route-4), whose via stacks landed under the read-return pins.
+# keeps to the tile in x, because with the rows' halo of 0.2 um pdngen cuts the inner margin strap
+# beside the end tiles and draws a stray strap at the die edge, under the read-return pins.
 define_pdn_grid -macro -name tile -cells $tile_master -voltage_domains CORE \
   -halo [list 0 $tile_halo_y 0 $tile_halo_y] -grid_over_boundary
 add_pdn_stripe -grid tile -layer M7 -width $m7_width -pitch $m7_tile_pitch \

@@ -1,7 +1,6 @@
-# Top: legalization of the route-repair stage's cells, and the global route that the detailed router
-# follows (flow/coal_top/detail_route.tcl takes its guides from this stage's database)
-# Legalization moves few cells (at most 2.2 um, 7,341 um in all, in top-route-9), and a fresh route
-# of the legal placement starts from pin access of its own, as the repair's route did.
+# Top legalization after route repair, and the global route that the detailed router follows
+# Legalization moves cells by at most 2.2 um (top-route-9). The legal placement is routed afresh
+# from its own pin access, as in the repair stage.
 
 set route_db 5_2_0_repaired.odb
 source [file join [file dirname [info script]] route_open.tcl]
@@ -13,9 +12,9 @@ pin_access
 # The router writes its report only where it leaves congestion, so an old one must not stand.
 set congestion $reports/5_2_1_congestion_legal.rpt
 file delete $congestion
-# The most critical tenth of the nets are routed first and on the upper layers. Without that the
-# fresh route of the legal placement read -118.31 ps setup and -39.95 ps hold where the repair had
-# ended at +0.73 / +4.01 ps; the same database routed this way read -8.43 / +3.86 ps (top-route-10).
+# The most critical tenth of the nets are routed first and on the upper layers, because the legal
+# placement's route otherwise misses setup by about 118 ps where the repair's route meets it
+# (top-route-10).
 global_route -critical_nets_percentage 10 -resistance_aware -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion
 estimate_parasitics -global_routing
 

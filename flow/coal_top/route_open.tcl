@@ -1,6 +1,4 @@
-# Start of the top's route-repair and legalization stages: kit and Liberty at SS and FF, the
-# database route_db in the build folder, the flow constraints on the built tree, wire parasitics,
-# cell restrictions and the routing layers of the global-route stage
+# Common start of the top's route-repair and legalization stages
 
 set stage_corners {SS FF}
 source [file join [file dirname [info script]] .. lib open.tcl]

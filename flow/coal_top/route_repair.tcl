@@ -1,15 +1,10 @@
-# Top: repair on the global route that the detailed router follows
-# The global-route stage repairs on the routes that it makes itself and then legalizes. A fresh
-# route of its database (top-cts-12, 3cf54bc), which the routing stage made before detailed
-# routing, read setup -89.16 ps at SS where the stage had ended at +0.08 ps: with the new cells in
-# place the router took other ways (in a probe that routed it without pin access, a net of five
-# loads over 115 um, net18023 from input buffer 7's read row to memory port 0, went on M2 and M3
-# at -148.2 ps). Here the routes are made once and the repair works on them. The next stage
-# legalizes the repaired placement and routes it afresh (flow/coal_top/route_legal.tcl): an
-# incremental route of legalization's moves (global_route -end_incremental) was still in its maze
-# iterations after 80 minutes on one thread, where a whole route takes about ten, and a second
-# whole route in the same session, after legalization, ran 25 minutes with the resizer's
-# estimates missing routes to pins (EST-0026) on nets that it had not touched.
+# Top repair on the global route that the detailed router follows
+# A fresh route of the global-route stage's database takes other ways around its new cells and
+# misses setup by about 90 ps at SS (top-cts-12), so the routes are made once here and the repair
+# works on them. The next stage legalizes and routes afresh (flow/coal_top/route_legal.tcl),
+# because an incremental route of legalization's moves (global_route -end_incremental) runs many
+# times longer than a whole route, and a second whole route in one session leaves the resizer's
+# estimates without routes to some pins (EST-0026).
 
 set route_db 5_1_grt.odb
 source [file join [file dirname [info script]] route_open.tcl]
@@ -28,13 +23,10 @@ report_tns -max >> $timing
 report_tns -min >> $timing
 
 # The west margin, 1.6 um between the die edge and the first tile, holds the read-return bits' port
-# buffers and one hold cell each over their 55 um of pins, three cells to a row. On this route the
-# hold repair gave each bit a second hold cell (top-route-9), which filled the margin from y = 60 to
-# 135 um: legalization moved the chains off their pins' rows, and the route then left 131 units
-# of overflow in the margin and at the first tile's edge, up to 8 in a cell, and the detailed route
-# of that database left 28 of its 29 violations there. The margin's cells and their nets are kept
-# as they are here, and the ECO stage mends their hold on extracted wires, first by threshold swaps
-# in place.
+# buffers and one hold cell each over their 55 um of pins, three cells to a row. A second hold cell
+# a bit overfills it and leaves overflow and router violations at the first tile's edge
+# (top-route-9), so the margin's cells and their nets are kept as they are here, and the ECO stage
+# mends their hold on extracted wires, first by threshold swaps in place.
 set block [ord::get_db_block]
 set first_tile [[$block findInst u_tile0] getBBox]
 set margin_kept {}

@@ -30,10 +30,10 @@ set macro_liberty $tile_views/coal_tile_@CORNER@.lib
 
 # Floorplan
 # The tile row sits on a south margin of port and hold buffers, with tile t at x = 1.8 + 90t.
-# The margin is a multiple of 0.192 um, so the tile's M4 and M6 pins land on the top's tracks. At
-# 3.84 um it could not hold the ingress pins' hold buffers (about 4,400 pins, 40 ps each at FF).
-# Five bump rows: at four (180 um) the 124.7 um tile left 50.9 um for the strip, which its
-# global routing could not clear (design review T6).
+# The margin is a multiple of 0.192 um, so the tile's M4 and M6 pins land on the top's tracks. It
+# holds the ingress pins' hold buffers (about 4,400 pins, 40 ps each at FF).
+# The die is five bump rows high, because with four the strip above the 124.7 um tile is too low
+# for its global routing (design review T6).
 set die_width 720.0
 set die_height 225.0
 set row_height 0.27
@@ -92,9 +92,8 @@ set clock_layers M4-M7
 set port_buffer BUFx4_ASAP7_75t_L
 set tie_separation 0.5
 # Slew and capacitance are repaired 20% under the Liberty limits, and nets held to 32 loads, as in
-# the tile. At 10% and no limit, top-eco-1 read 68 pins over 0.32 ns at SS and 73 at FF once routed:
-# among the worst, net15551 (78 loads over 37.5 x 14.3 um, 0.380 ns at FF) and wires of 108 and
-# 133 um with three and five loads (0.367 and 0.377 ns), each of which left placement under 10%.
+# the tile, because long top nets within 10% of a limit after placement go over it once routed
+# (top-eco-1).
 set slew_margin 20
 set cap_margin 20
 set max_fanout 32
@@ -106,20 +105,17 @@ set setup_margin 0
 # Clock tree
 set clock_cluster_size 16
 set clock_cluster_diameter 20
-# A clock gate with at most clock_gate_own_max registers drives leaf buffers of our own, each for at
-# most clock_gate_leaf_size registers within clock_gate_leaf_span (um), through levels of branch
-# buffers where there are more than clock_gate_fanout leaves or they lie wider apart than
-# clock_gate_span (um), and branches still more than clock_gate_reach apart are paired under
-# buffers of their own. The gates take ICGx5, which has the ICGx2's clock pin load and setup time
-# and drives the leaves' wires at about half the slew. The ICGx8DC's setup time is 35 ps longer.
+# Clock gates of at most clock_gate_own_max registers get trees of our own (clock.tcl), with the
+# spans and reach below in um. The gates take ICGx5, which has the ICGx2's clock pin load and setup
+# time and drives the leaves' wires at about half the slew. The ICGx8DC's setup time is 35 ps longer.
 set clock_gate_cell ICGx5_ASAP7_75t_L
 set clock_gate_leaf_buffer BUFx12f_ASAP7_75t_L
 set clock_gate_leaf_size 34
 set clock_gate_leaf_span 30.0
 set clock_gate_fanout 4
 set clock_gate_span 30.0
-# A reach of 60 um left two slot gates' branches of 57.7 and 57.2 um at 61.3 and 60.1 ps (top-cts-7,
-# trial 1), so branches pair from 50 um on.
+# Branches pair from 50 um on, because a slot gate's branches of 57 to 58 um reach 60 ps of slew
+# (top-cts-7).
 set clock_gate_reach 50.0
 set clock_gate_own_max 300
 # Designed trunks (clock.tcl): BUFx16f at every level, a size that the tree builder's own list
@@ -140,9 +136,8 @@ set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_pad_delay 25.0
 set clock_tile_pad_buffer BUFx12f_ASAP7_75t_L
 set clock_balance_share 0.99
-# A group whose launch paths cannot take its pads may stay this far (ps) ahead of the target. At 20
-# the reset and grant registers' groups took seven pads and missed setup by 25 ps after the global
-# route (top-cts-10); at 60 the global route's repair ends at -13.0 / +0.2 ps (top-cts-11).
+# A group whose launch paths cannot take its pads, such as the reset and grant registers', may stay
+# this far (ps) ahead of the target.
 set clock_launch_lead 60.0
 # The tiles' flops are balanced this much (ps, late arrival at SS) after the median of the strip's
 # registers, which puts the middle of the tile's own insertion within 7 ps of the strip's mean at
@@ -150,25 +145,22 @@ set clock_launch_lead 60.0
 # -15.3 ps at FF).
 set clock_tile_offset 1.0
 set hold_margin 4
-# Hold repair took 9,292 buffers at 15% and stopped (RSZ-0060) with the 3.84 um margin.
+# Hold repair needs more than the usual 15% of new buffers here (RSZ-0060).
 set hold_buffer_percent 30
 # Hold repair may also take the kit's four-stage hold buffer, which the fractional-drive rule keeps
-# out of every other step. Repair picks the buffer with the most delay per area, which was BUFx2
-# (12 ps at FF): the tiles' ingress and read-return pins missed hold by 10 to 38 ps at FF, and
-# top-cts-8 took 14,868 of them, after which global routing did not clear its overflow. HB4xp67
-# gives 30 to 35 ps at FF in 1.4 times the area.
+# out of every other step. HB4xp67 gives 30 to 35 ps at FF in 1.4 times the area of a BUFx2 (12 ps),
+# so repair picks it for its delay per area. BUFx2 at every hold endpoint of the tiles' ingress and
+# read-return pins fills the strip, and global routing then does not clear its overflow.
 set hold_cells {HB4xp67_ASAP7_75t_L}
-# The tree stage's hold repair leaves this much setup slack (ps) on placement estimates. At 0 an
-# HB4xp67 went onto an input buffer's storage path that then read -9.9 ps at global route, where the
-# cell took 113 ps at SS (top-cts-9); hold that the tree stage leaves is repaired on the global
-# route's wires, where setup is nearer the routed figure.
+# The tree stage's hold repair leaves this much setup slack (ps) on placement estimates, because an
+# HB4xp67 can take 113 ps at SS on a path that the estimates flatter (top-cts-9). Hold that the
+# tree stage leaves is repaired on the global route's wires, where setup is nearer the routed figure.
 set hold_setup_margin 40
 
 # Routing
 # Global routing keeps more of M2 and M3 free and less of M5 and M7, so that long runs leave M2,
-# where top-route-3's detailed route spent its first hours. On top-route-4's repaired placement this
-# took M2's demand from 397,806 to 228,949 and its guides of 10 um or more from 78,514 to 30,613 um,
-# with no overflow and 7% more wire (top-floorplan-1).
+# where the detailed router otherwise spends hours. This cuts M2's demand by 42% for 7% more wire
+# (top-floorplan-1).
 set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.25 M7 0.15}
 
 # Route repair
@@ -181,41 +173,31 @@ set route_repair_hold_setup_margin 0
 set route_overflow_limit 200
 
 # Detailed route
-# The router's first stubborn-tiles iteration (its eighth, numbered 7) ran out of memory at this
-# size: at twelve threads it grew from 28 to 47 GB (top-route-5), and at eight from 30 to 49 GB in
-# four minutes (top-route-6), both killed for memory with 25 and 34 violations left and no database
-# written. The router runs the iteration numbered by -droute_end_iter too: at 7 it ran the
-# stubborn-tiles iteration again and was killed the same way (top-route-7). Its guides-tiles
-# iterations (numbered 5 and 6) already stand still (34 and 34 in top-route-6 and -7), so the
-# router is given 5, which keeps it short of the stubborn tiles whether or not the iteration named
-# runs (not yet run at 5); it then writes the database and its violation report, and what is left
-# is mended at its cause from that report.
+# The router ends at iteration 5. Its first stubborn-tiles iteration (numbered 7) runs out of memory
+# at this size (49 GB at eight threads, top-route-6), and the router also runs the iteration that
+# -droute_end_iter names, so 5 keeps it short of 7. The guides-tiles iterations 5 and 6 leave the
+# count of violations as it is, and the ECO reroutes what is left from the router's report.
 set route_iterations 5
-# The detailed route runs alone on the machine (47 GB, 15 cores) at its own pinned thread count:
-# twelve, on cores 3 to 14 (TOP_CPUS=3-14). Through the iterations before the stubborn tiles eight
-# threads peaked at 32.5 GB (top-route-6) and twelve stood at 28 GB (top-route-5).
+# The detailed route runs alone on the machine (47 GB, 15 cores) with twelve threads on cores 3 to
+# 14 (TOP_CPUS=3-14). Up to the stubborn tiles it takes about 28 GB (top-route-5).
 set route_threads 12
 
 # ECO
 # The ECO reroutes only what it touched and the nets that the routing stage's violation report
 # names (flow/coal_top/eco.tcl). It ends with iteration 5, as the routing stage does (see
-# route_iterations): the router's next iteration is its first over stubborn tiles, which ran out of
-# memory on the whole top.
+# route_iterations).
 set eco_route_iterations 5
 # Repair with cells on the routed database, as on the tile: slew and capacitance (design) where a
 # pin is over its limit on the extracted wires, at eco_repair_margin (%), and hold after a first
-# round of threshold swaps on what they leave under eco_hold_margin (ps) at FF. It was off at the
-# top while the ECO's route stopped with DRT-1231 on tile-route-3's tile; the stray wire ends that
-# caused that are now rerouted (flow/lib/eco.tcl), and the tile's ECO routed its repair (34 cells)
-# to no violation in tile-route-7. The routing stage's violations are rerouted only inside this step.
-# Setup repair runs between them at the top: the legalized placement's fresh route read setup
-# -52.12 ps at SS where the repair on the route before legalization had left -15.02 ps (top-route-9),
-# on long strip nets such as input buffer 6's have_second to the arbiter's granted positions.
+# round of threshold swaps on what they leave under eco_hold_margin (ps) at FF. The routing stage's
+# violations are rerouted only inside this step. Setup repair runs between them at the top, because
+# the legalized placement's fresh route loses setup on long strip nets, such as input buffer 6's
+# have_second to the arbiter's granted positions (top-route-9).
 set eco_route_repair {design setup hold}
 set eco_repair_margin 5
 set eco_hold_margin 3
-# Clock nets over this slew (ps) on the extracted wires are routed again (0: off). Off at the top
-# until its routed tree is read with it: the top's current tree is not yet detail-routed.
+# Clock nets over this slew (ps) on the extracted wires are routed again (0: off). It is off at the
+# top, where no limit has been tried on a routed tree.
 set eco_clock_slew_limit 0
 # Threshold swaps on the routed database (flow/lib/vt_swap.tcl), which move no cell and change no
 # wire: SLVT on the paths under the setup margin at SS and on the drivers of nets over the slew

@@ -44,9 +44,7 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-# The timing engine sees extracted parasitics only once they are read back from SPEF: without that,
-# the views of tile-route-3 had no wire delay, 118 to 184 ps of clock insertion at SS against 180
-# to 231 ps on the routed tile.
+# The timing engine sees extracted parasitics only once they are read back from SPEF.
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
