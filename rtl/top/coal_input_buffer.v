@@ -73,8 +73,8 @@ module coal_input_buffer #(
   wire [3:0] target_new = filled[3:0] & ~write_used;
 
   // Incoming words rotated to the slots they land in. We decode the rotation once into a one-hot
-  // select, so that each slot bit is a single four-way AND-OR. Two cascaded 2:1 stages were mapped
-  // bit by bit into twice the cells.
+  // select, so that each slot bit is a single four-way AND-OR. Two cascaded 2:1 stages map bit by
+  // bit into twice the cells.
   wire [4*WORD_BITS-1:0] incoming = {out_be[15:12], out_data[127:96], out_addr[127:96],
                                      out_be[11:8], out_data[95:64], out_addr[95:64],
                                      out_be[7:4], out_data[63:32], out_addr[63:32],

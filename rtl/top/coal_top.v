@@ -36,7 +36,8 @@ module coal_top (
   output wire [255:0]  rr_out_data,
 
   input  wire          scan_en,
-  // Bits 79 to 64 of scan_in are read only once the top's own chains are stitched after placement.
+  // Bits 79 to 64 of scan_in and scan_out belong to the top's own sixteen chains, stitched after
+  // placement.
   // verilator lint_off UNUSEDSIGNAL
   input  wire [79:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -400,7 +401,7 @@ module coal_top (
   assign rr_out_valid = rr_valid_chain[8];
   assign rr_out_data = rr_data_chain[2303:2048];
 
-  // The top's own twelve chains are stitched after placement.
+  // top's own chain outputs, tied off until scan stitching
   assign scan_out[79:64] = 16'd0;
 
   // arbiter and port buses
