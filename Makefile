@@ -235,7 +235,7 @@ tile-scan-shift: $(TILE_NETLIST)
 
 top-scan-shift: $(TOP_NETLIST) $(TILE_NETLIST)
 	@mkdir -p $(CHECKS)
-	scripts/scan_shift.sh coal_top 80 $(CHECKS)/scan_shift_top $(TOP_NETLIST) $(TILE_NETLIST)
+	scripts/scan_shift.sh coal_top 84 $(CHECKS)/scan_shift_top $(TOP_NETLIST) $(TILE_NETLIST)
 
 reset-x: $(TILE)/1_synth.v $(TOP)/1_synth.v
 	@mkdir -p $(CHECKS)

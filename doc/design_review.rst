@@ -175,8 +175,9 @@ project's own checks and probes of the RTL at its ports.
      - The top's own registers need more chains than the twelve planned. Its 13,255 ``clk`` flops in
        eleven chains would be 1,205 long, over the limit of 1,000.
      - medium
-     - The top has sixteen chains of its own (``scan_in[79:64]``), fifteen for ``clk`` and one for
-       ``reg_clk``.
+     - The top has chains of its own, one for ``reg_clk`` and as many for ``clk`` as keep each within
+       1,000 flops: nineteen for the 17,746 ``clk`` flops of the six-row input buffers
+       (``scan_in[83:64]``).
      - scan stitching report of the top; scan shift simulation of the top
    * - T6
      - The switch strip is too narrow. The tile came out at 39,755 synthesized cells and 5,575 um2

@@ -90,7 +90,7 @@ of top-eco-1, whose floorplan is top-route-3's, and top-route-4 keeps the same p
      - x = 362.3 to 362.5
      - 3
    * - north, centre
-     - ``scan_in`` and ``scan_out`` bits 64 to 79 (the top's chains)
+     - ``scan_in`` and ``scan_out`` bits 64 to 83 (the top's chains)
      - M3, M5
      - x = 362.6 to 365.9
      - 32
@@ -263,10 +263,10 @@ than 10 fF, because the coalescer is timed with these.
    * - ``reg_*``
      - 2.5 ns
      - ``reg_clk``
-   * - ``scan_in``, ``scan_out`` bits 0 to 78
+   * - ``scan_in``, ``scan_out`` bits 0 to 82
      - 250 ps in ``func``, 4.0 ns in ``scan``
      - ``clk``
-   * - ``scan_in[79]``, ``scan_out[79]``
+   * - ``scan_in[83]``, ``scan_out[83]``
      - 250 ps in ``func``, 4.0 ns in ``scan``
      - ``reg_clk``
 
@@ -311,7 +311,7 @@ fifth. On the register side, ``reg_ack`` is low from the second ``reg_clk`` edge
 Scan
 ----
 
-The design has full scan with 80 chains, each within one clock domain. In mode ``scan``, ``scan_en``
+The design has full scan with 84 chains, each within one clock domain. In mode ``scan``, ``scan_en``
 is held at 1 and both clocks run at 10 ns. ``scan_en`` is also the test enable of every clock gate,
 so shift reaches every bank. Bit n of ``scan_in`` is the input of chain n and bit n of ``scan_out``
 its output, and the chip connects each pair to its test access.
@@ -334,25 +334,21 @@ its output, and the chip connects each pair to its test access.
      - 794
      - ``clk``
      - tile-eco-2
-   * - 64 to 77
+   * - 64 to 82
      - the top's chains
-     - 884
+     - 934
      - ``clk``
-     - top-route-3 (kept in top-eco-1)
-   * - 78
-     - the top's chain
-     - 879
-     - ``clk``
-     - top-route-3 (kept in top-eco-1)
-   * - 79
+     - top-cts-14
+   * - 83
      - the top's register-side chain
      - 79
      - ``reg_clk``
-     - top-route-3 (kept in top-eco-1)
+     - top-cts-14
 
-Each tile holds 6,373 scan flops and the top 13,369 of its own (13,290 on ``clk``), against a limit of
-1,000 flops a chain. The project's scan shift simulation shifts zeros, ones and random bits through all
-80 chains of the final netlists (top-route-3) and through the tile's 8 chains (tile-eco-2).
+Each tile holds 6,373 scan flops and the top 17,825 of its own (17,746 on ``clk``), against a limit of
+1,000 flops a chain. The project's scan shift simulation shifts zeros, ones and random bits through
+the tile's 8 chains (tile-route-9). On the top it has run on top-route-3's 80 chains, before the
+top's six-row input buffers, and not yet on the 84 chains.
 
 Register map
 ------------

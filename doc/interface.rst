@@ -351,13 +351,13 @@ bits ``(4p+s) x 32`` of ``mem_addr`` and ``mem_data``, at ``(4p+s) x 4`` of ``me
      - 
      - scan shift enable
    * - ``scan_in``
-     - 80
+     - 84
      - in
      - north
      - ``clk``
-     - bit 8t+c is chain c of tile t, bits 64 to 79 the top's chains (79 holds the ``reg_clk`` flops)
+     - bit 8t+c is chain c of tile t, bits 64 to 83 the top's chains (83 holds the ``reg_clk`` flops)
    * - ``scan_out``
-     - 80
+     - 84
      - out
      - north
      - ``clk``

@@ -875,8 +875,8 @@ The design has full scan. Synthesis maps to flops with a scan twin, the flow swa
 flops before placement, and a project script stitches the chains in placement order after global
 placement, because the flow's scan insertion fails on ASAP7. Chains stay within one clock domain
 and hold at most 1,000 flops each. A tile has eight chains from ``scan_in[c]`` to ``scan_out[c]``. The
-top's bits 8t+c connect straight to chain c of tile t, and bits 64 to 79 are the top's sixteen
-chains: fifteen for its 13,290 ``clk`` flops and one for its 79 ``reg_clk`` flops. In the RTL, ``scan_in`` is unread and ``scan_out`` is tied to 0.
+top's bits 8t+c connect straight to chain c of tile t, and bits 64 to 83 are the top's twenty
+chains: nineteen for its 17,746 ``clk`` flops and one for its 79 ``reg_clk`` flops. In the RTL, ``scan_in`` is unread and ``scan_out`` is tied to 0.
 
 .. list-table::
    :header-rows: 1
@@ -894,18 +894,18 @@ chains: fifteen for its 13,290 ``clk`` flops and one for its 79 ``reg_clk`` flop
      - 8
      - 865
    * - top, ``clk``
-     - 13,290
-     - 15
-     - 886
+     - 17,746
+     - 19
+     - 934
    * - top, ``reg_clk``
      - 79
      - 1
      - 79
 
 The stitch cuts each domain's flops into chains of equal length, the last taking the rest, and the
-tile's lengths are those of tile-route-1. The top's ``reg_clk`` flops need a chain of their own, so its
-``clk`` flops share the other fifteen, at 886 flops each. The fifteen chains have room for 1,710 more
-``clk`` flops, and the port list has no further chain.
+tile's lengths are those of tile-route-1 and the top's those of top-cts-14. The top's ``reg_clk`` flops
+need a chain of their own, so its ``clk`` flops share the other nineteen, at 934 flops each, with room
+for 1,254 more.
 
 The clock gates' test enable is ``scan_en``, so shift reaches all banks. Synthesis maps to LVT cells,
 and SLVT is used only by timing repair, for at most 25% of the cells at each level. On the routed

@@ -136,8 +136,8 @@ module coal_top_tb;
   logic          rr_out_valid;
   logic [255:0]  rr_out_data;
   logic          scan_en = 1'b0;
-  logic [79:0]   scan_in = '0;
-  logic [79:0]   scan_out;
+  logic [83:0]   scan_in = '0;
+  logic [83:0]   scan_out;
 
   coal_top dut (
     .clk            (clk),

@@ -29,7 +29,7 @@ module reset_x_top_tb;
   wire [31:0]   reg_rdata;
   wire          rr_out_valid;
   wire [255:0]  rr_out_data;
-  wire [79:0]   scan_out;
+  wire [83:0]   scan_out;
 
   // Idle inputs, with the memory side ready
   coal_top dut (
@@ -59,7 +59,7 @@ module reset_x_top_tb;
     .rr_out_valid   (rr_out_valid),
     .rr_out_data    (rr_out_data),
     .scan_en        (1'b0),
-    .scan_in        (80'd0),
+    .scan_in        (84'd0),
     .scan_out       (scan_out)
   );
 

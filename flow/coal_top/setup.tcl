@@ -74,11 +74,11 @@ set m7_strap_step_max 6.5
 set margin_strap_width 0.288
 
 # Scan
-# Fifteen chains take the 13,255 clk flops and the last takes the 79 reg_clk flops, so that no chain
-# mixes domains. They are bits 64 to 79, after the tiles' 64 chains.
-set scan_chains 16
+# Nineteen chains take the 17,746 clk flops (934 each) and the last takes the 79 reg_clk flops, so
+# that no chain mixes domains. They are bits 64 to 83, after the tiles' 64 chains.
+set scan_chains 20
 set scan_chain_first 64
-set scan_domains {clk 15 reg_clk 1}
+set scan_domains {clk 19 reg_clk 1}
 set scan_no_chain_end *first_stage*
 set scan_chain_limit 1000
 

@@ -53,10 +53,10 @@ set_output_delay {*}$core -max 490 [get_ports {rr_out_valid rr_out_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {rr_out_valid rr_out_data[*]}]
 
 # Scan chain ends, north edge
-# Chain 79 holds the reg_clk flops, so its ends are timed against reg_clk and the rest against clk.
+# Chain 83 holds the reg_clk flops, so its ends are timed against reg_clk and the rest against clk.
 set core_chain_inputs {}
 set core_chain_outputs {}
-for {set bit 0} {$bit < 79} {incr bit} {
+for {set bit 0} {$bit < 83} {incr bit} {
   lappend core_chain_inputs "scan_in\[$bit\]"
   lappend core_chain_outputs "scan_out\[$bit\]"
 }
@@ -64,10 +64,10 @@ set_input_delay {*}$core -max 4000 [get_ports $core_chain_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_chain_inputs]
 set_output_delay {*}$core -max 4000 [get_ports $core_chain_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_chain_outputs]
-set_input_delay {*}$register -max 4000 [get_ports {scan_in[79]}]
-set_input_delay {*}$register -min 0 [get_ports {scan_in[79]}]
-set_output_delay {*}$register -max 4000 [get_ports {scan_out[79]}]
-set_output_delay {*}$register -min 0 [get_ports {scan_out[79]}]
+set_input_delay {*}$register -max 4000 [get_ports {scan_in[83]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[83]}]
+set_output_delay {*}$register -max 4000 [get_ports {scan_out[83]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[83]}]
 
 # Register port, north edge
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]

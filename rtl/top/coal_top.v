@@ -36,12 +36,12 @@ module coal_top (
   output wire [255:0]  rr_out_data,
 
   input  wire          scan_en,
-  // Bits 79 to 64 of scan_in and scan_out belong to the top's own sixteen chains, stitched after
+  // Bits 83 to 64 of scan_in and scan_out belong to the top's own twenty chains, stitched after
   // placement.
   // verilator lint_off UNUSEDSIGNAL
-  input  wire [79:0]   scan_in,
+  input  wire [83:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output wire [79:0]   scan_out
+  output wire [83:0]   scan_out
 );
 
   // resets
@@ -402,7 +402,7 @@ module coal_top (
   assign rr_out_data = rr_data_chain[2303:2048];
 
   // top's own chain outputs, tied off until scan stitching
-  assign scan_out[79:64] = 16'd0;
+  assign scan_out[83:64] = 20'd0;
 
   // arbiter and port buses
   wire [3:0]    space_one;
