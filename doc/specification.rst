@@ -1043,7 +1043,7 @@ choices.
    * - top logic, units together
      - 45,100
    * - top logic, flattened
-     - 45,485 (17,825 flops) in top-cts-14
+     - 45,489 (17,825 flops) in top-cts-14
 
 The bitonic network and staging are the large units of the tile. A compare-exchange is a 35-bit
 comparator and a 71-bit two-way exchange, and staging needs a rotator on each side of its banks. Most
