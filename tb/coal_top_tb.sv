@@ -57,6 +57,8 @@ module coal_top_tb;
   localparam int LOAD_CYCLES = 2000;
   localparam int RANDOM_LOADS = 6;
   localparam int WINDOW_CYCLES = 4000;
+  localparam int FILLED_CYCLES = 40000;
+  localparam int FILLED_LOADS = 4;
 
   typedef struct packed {
     coal_word_t [7:0] word;
@@ -195,6 +197,9 @@ module coal_top_tb;
   int          count_list [TILES][$];
   int          count_next [TILES];
   int          window_size [TILES];
+  int          window_full_chance = 50;
+  int          window_gap = 0;
+  int          words_taken_cycle [TILES];
   int          tile_taken [TILES][3];
   int          cycle_taken [3];
   bit          presented [TILES];
@@ -1047,26 +1052,38 @@ module coal_top_tb;
   function automatic void window_clear();
     for (int t = 0; t < TILES; t++) begin
       window_size[t] = 0;
+      words_taken_cycle[t] = cycle;
       for (int i = 0; i < 3; i++) tile_taken[t][i] = 0;
     end
     for (int i = 0; i < 3; i++) cycle_taken[i] = 0;
   endfunction
 
   // Each tile's room is the least of 8, 16 less its last three accepted batches, and 64 less the words
-  // accepted in the last three cycles and the sizes already drawn in this one. Half the draws take the
-  // whole room, the rest a size from zero up to it.
+  // accepted in the last three cycles and the sizes already drawn in this one. A draw takes the whole
+  // room with window_full_chance percent, or else a size from zero up to it. With window_gap set, a
+  // tile whose last words were accepted that many cycles ago draws first and takes at least one word.
   function automatic void window_sizes();
     int order [$];
+    int late [$];
     int given;
     int room;
     given = 0;
     for (int t = 0; t < TILES; t++) order.push_back(t);
     order.shuffle();
+    if (window_gap > 0) begin
+      foreach (order[i]) if (cycle - words_taken_cycle[order[i]] >= window_gap) late.push_back(order[i]);
+      foreach (order[i]) if (cycle - words_taken_cycle[order[i]] < window_gap) late.push_back(order[i]);
+      order = late;
+    end
     foreach (order[i]) begin
       room = 8;
       if (16 - tile_taken[order[i]].sum() < room) room = 16 - tile_taken[order[i]].sum();
       if (64 - cycle_taken.sum() - given < room) room = 64 - cycle_taken.sum() - given;
-      window_size[order[i]] = percent(50) ? room : $urandom_range(room);
+      window_size[order[i]] = percent(window_full_chance) ? room : $urandom_range(room);
+      if (window_gap > 0 && cycle - words_taken_cycle[order[i]] >= window_gap && room > 0 &&
+          window_size[order[i]] == 0) begin
+        window_size[order[i]] = 1;
+      end
       given += window_size[order[i]];
     end
   endfunction
@@ -1077,6 +1094,7 @@ module coal_top_tb;
     for (int t = 0; t < TILES; t++) begin
       if (!accepted_now[t]) continue;
       words += window_size[t];
+      if (window_size[t] > 0) words_taken_cycle[t] = cycle;
       tile_taken[t][2] = tile_taken[t][1];
       tile_taken[t][1] = tile_taken[t][0];
       tile_taken[t][0] = window_size[t];
@@ -1627,7 +1645,7 @@ module coal_top_tb;
                window_stalls[t]);
       if (window_accepts[t] != cycles) full = 1'b0;
     end
-    if (!full) short = {short, short == "" ? " " : ", ", $sformatf("%s at %0.4f", name, lowest)};
+    if (!full) short = {short, short == "" ? " " : ", ", $sformatf("%s at %0.5f", name, lowest)};
     $display("FIGURE loads_%s_batches_per_cycle %0.4f", name.tolower(), lowest);
     $display("FIGURE loads_%s_words_per_beat %0.3f", name.tolower(), words_per_beat);
   endtask
@@ -1877,6 +1895,14 @@ module coal_top_tb;
 
     // Case R, sizes drawn afresh every cycle within the windows
     for (int round = 0; round < RANDOM_LOADS; round++) load_case($sformatf("R%0d", round), GEN_WINDOW, WINDOW_CYCLES, short);
+
+    // Case W, the windows filled: nine draws in ten take the whole room, and no tile's words come more
+    // than 12 cycles apart, for 40,000 cycles each
+    window_full_chance = 90;
+    window_gap = 12;
+    for (int round = 0; round < FILLED_LOADS; round++) load_case($sformatf("W%0d", round), GEN_WINDOW, FILLED_CYCLES, short);
+    window_full_chance = 50;
+    window_gap = 0;
 
     if (short != "") fail($sformatf("lowest tile below one batch a cycle in case%s", short));
   endtask
@@ -2297,7 +2323,7 @@ module coal_top_tb;
       "registers", "core_reset_reg": watchdog_cycles = 20000;
       "shared_port": watchdog_cycles = 16500;
       "resets": watchdog_cycles = 30000;
-      "switch_loads": watchdog_cycles = 60000;
+      "switch_loads": watchdog_cycles = 230000;
       default: watchdog_cycles = 8000;
     endcase
     started = 1'b1;
