@@ -1,8 +1,8 @@
 // Switch arbiter. Every cycle it grants up to four tiles, at most one port each, to the ports whose
-// FIFO has room. Tiles that hold three rows, or whose beat has been passed over AGE_LIMIT times, come
-// first in round-robin order. Then, in tile order, come tiles that missed a grant just after one,
-// tiles with a full beat and tiles with a partial beat, so the ports carry partial beats only when
-// no fuller beat waits. The grants are registered and move the beats over the port bus in the next
+// FIFO has room. Tiles that hold four rows, or whose beat has been passed over AGE_LIMIT times, come
+// first, and tiles that hold three rows next, each class in round-robin order. Then, in tile order,
+// come tiles that missed a grant just after one, tiles with a full beat and tiles with a partial beat,
+// so the ports carry partial beats only when no fuller beat waits. The grants are registered and move the beats over the port bus in the next
 // cycle, when each beat is also given its tile's next sequence number.
 
 module coal_arbiter (
@@ -11,6 +11,7 @@ module coal_arbiter (
   input  wire [7:0]  have_first,
   input  wire [7:0]  have_second,
   input  wire [7:0]  have_third,
+  input  wire [7:0]  have_fourth,
   input  wire [7:0]  first_full,
   input  wire [7:0]  second_full,
   input  wire [7:0]  took_beat,
@@ -87,7 +88,7 @@ module coal_arbiter (
       wire past_lower = ~|overdue_lower[7:tile];
       wire [4:0] age_before = age_base[5*tile +: 5];
 
-      // the pointer moves past the last overdue tile granted, in priority order
+      // the pointer moves past the last overdue tile granted below it, or else from it on
       assign overdue_mask[tile] = (|overdue_lower) ? past_lower :
                                   (|overdue_upper) ? past_upper : overdue_base[tile];
 
@@ -109,6 +110,7 @@ module coal_arbiter (
   wire [7:0] request = (in_flight & have_second) | (~in_flight & have_first);
   wire [7:0] full = (in_flight & second_full) | (~in_flight & first_full);
   wire [7:0] overdue = request & (have_third | aged);
+  wire [7:0] urgent = request & (have_fourth | aged);
   wire [7:0] missed = ~in_flight & was_in_flight & have_second & ~overdue;
   wire [7:0] full_waiting = request & full & ~overdue & ~missed;
   wire [7:0] partial_waiting = request & ~full & ~overdue & ~missed;
@@ -122,20 +124,25 @@ module coal_arbiter (
     end
   endgenerate
 
-  // Priority positions: overdue from the pointer on, overdue below it, missed, full, partial. A mask
-  // of all zeros orders the overdue tiles from tile 0, just as a mask of all ones does.
-  wire [39:0] order = {partial_waiting, full_waiting, missed, overdue & ~overdue_mask,
-                       overdue & overdue_mask};
+  // Priority positions: urgent from the pointer on, urgent below it, the other overdue tiles in the
+  // same two parts, missed, full, partial. A mask of all zeros orders the overdue tiles from tile 0,
+  // just as a mask of all ones does. Near 16 words a cycle the partial beats leave a backlog of words
+  // in the buffers. Serving four rows ahead of three keeps it spread over the tiles, so that no
+  // buffer fills while the ports run full.
+  localparam LEVELS = 7;
+  wire [8*LEVELS-1:0] order = {partial_waiting, full_waiting, missed, overdue & ~urgent & ~overdue_mask,
+                               overdue & ~urgent & overdue_mask, urgent & ~overdue_mask,
+                               urgent & overdue_mask};
 
   // Requests ahead of each tile in that order. A tile holds one position at most, so each tile is
-  // ranked against the seven others directly rather than by a prefix count over all 40 positions.
+  // ranked against the seven others directly rather than by a prefix count over all 56 positions.
   // A bit of at_or_later is set when its tile sits at that position or a later one.
-  wire [39:8] at_or_later;
+  wire [8*LEVELS-1:8] at_or_later;
 
-  assign at_or_later[39:32] = order[39:32];
+  assign at_or_later[8*LEVELS-1 -: 8] = order[8*LEVELS-1 -: 8];
 
   generate
-    for (level = 1; level < 4; level = level + 1) begin : position_suffix
+    for (level = 1; level < LEVELS - 1; level = level + 1) begin : position_suffix
       assign at_or_later[8*level +: 8] = at_or_later[8*level + 8 +: 8] | order[8*level +: 8];
     end
   endgenerate
@@ -148,16 +155,16 @@ module coal_arbiter (
         if (other == tile) begin : itself
           assign ahead_of[8*tile + other] = 1'b0;
         end else begin : compare
-          wire [4:0] other_at;
-          wire [4:0] tile_from;
+          wire [LEVELS-1:0] other_at;
+          wire [LEVELS-1:0] tile_from;
 
-          for (level = 0; level < 5; level = level + 1) begin : position
+          for (level = 0; level < LEVELS; level = level + 1) begin : position
             assign other_at[level] = order[8*level + other];
             if (other < tile && level == 0) begin : first_below
               assign tile_from[level] = 1'b1;
             end else if (other < tile) begin : below
               assign tile_from[level] = at_or_later[8*level + tile];
-            end else if (level < 4) begin : above
+            end else if (level < LEVELS - 1) begin : above
               assign tile_from[level] = at_or_later[8*level + 8 + tile];
             end else begin : last_above
               assign tile_from[level] = 1'b0;
@@ -206,7 +213,8 @@ module coal_arbiter (
     end
   endgenerate
 
-  wire [15:0] overdue_granted = order[15:0] & {2{granted}};
+  // overdue grants below the pointer, then from it on
+  wire [15:0] overdue_granted = {order[31:24] | order[15:8], order[23:16] | order[7:0]} & {2{granted}};
 
   // A copy of each tile's grant in one flop keeps the OR of its four port grants, and the load of the
   // arbiter's logic, off the grant registers that drive the port buses.

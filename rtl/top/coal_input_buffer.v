@@ -27,6 +27,7 @@ module coal_input_buffer #(
   output reg          have_first,
   output reg          have_second,
   output reg          have_third,
+  output reg          have_fourth,
   output reg          first_full,
   output reg          second_full,
   output reg          took_beat
@@ -98,6 +99,7 @@ module coal_input_buffer #(
   wire [ROWS-1:0]   read_next = pop ? read_rotated : read_row;
   wire [ROWS-1:0]   second_next = {read_next[ROWS-2:0], read_next[ROWS-1]};
   wire [ROWS-1:0]   third_next = {second_next[ROWS-2:0], second_next[ROWS-1]};
+  wire [ROWS-1:0]   fourth_next = {third_next[ROWS-2:0], third_next[ROWS-1]};
   wire [ROWS-1:0]   write_next = (push & filled[3]) ? spill_row : target_row;
   wire              open_next = push ? (filled[4] | ~filled[3]) : append;
 
@@ -146,6 +148,7 @@ module coal_input_buffer #(
       have_first <= 1'b0;
       have_second <= 1'b0;
       have_third <= 1'b0;
+      have_fourth <= 1'b0;
       first_full <= 1'b0;
       second_full <= 1'b0;
       took_beat <= 1'b0;
@@ -154,6 +157,7 @@ module coal_input_buffer #(
       have_first <= 1'b1;
       have_second <= |(valid_pushed & second_next);
       have_third <= |(valid_pushed & third_next);
+      have_fourth <= |(valid_pushed & fourth_next);
       first_full <= |(full_pushed & read_next);
       second_full <= |(full_pushed & second_next);
       took_beat <= 1'b1;
@@ -162,6 +166,7 @@ module coal_input_buffer #(
       have_first <= |valid_held;
       have_second <= |(valid_held & second_next);
       have_third <= |(valid_held & third_next);
+      have_fourth <= |(valid_held & fourth_next);
       first_full <= |(full_held & read_next);
       second_full <= |(full_held & second_next);
       took_beat <= 1'b0;

@@ -130,6 +130,7 @@ module coal_top (
   wire [7:0]    have_first;
   wire [7:0]    have_second;
   wire [7:0]    have_third;
+  wire [7:0]    have_fourth;
   wire [7:0]    first_full;
   wire [7:0]    second_full;
   wire [7:0]    took_beat;
@@ -391,6 +392,7 @@ module coal_top (
         .have_first     (have_first[tile]),
         .have_second    (have_second[tile]),
         .have_third     (have_third[tile]),
+        .have_fourth    (have_fourth[tile]),
         .first_full     (first_full[tile]),
         .second_full    (second_full[tile]),
         .took_beat      (took_beat[tile])
@@ -422,6 +424,7 @@ module coal_top (
     .have_first     (have_first),
     .have_second    (have_second),
     .have_third     (have_third),
+    .have_fourth    (have_fourth),
     .first_full     (first_full),
     .second_full    (second_full),
     .took_beat      (took_beat),
