@@ -1829,6 +1829,35 @@ module coal_top_tb;
     $display("starve overdue: light tile words at memory %0d to %0d cycles after acceptance, limits %0d to %0d", best,
              worst, STARVE_MIN, STARVE_LIMIT);
     if (worst > STARVE_LIMIT || best < STARVE_MIN) fail("a one-word batch of an idle tile left its bounds among overdue tiles");
+    three_row_wait();
+  endtask
+
+  // Tiles 0, 1, 2 and 7 at four words a batch are pushed to four rows or more by light words from
+  // tiles 4 to 6, and stay there, since they can never make up a grant. Tile 3 then sends three rows
+  // and stops. Its rows must still leave within the interface's bound, 128 cycles from the tile's
+  // egress to the memory port for each beat's first word, which is 138 cycles from acceptance.
+  task automatic three_row_wait();
+    int  worst;
+    int  latency;
+    int  deadline;
+    set_ready(100);
+    for (int t = 0; t < TILES; t++) if (t < 3 || t == 7) start_traffic(t, GEN_FOUR, 100, -1);
+    for (int t = 4; t < 7; t++) start_traffic(t, GEN_ONE, 100, 40);
+    for (int t = 4; t < 7; t++) while (presented[t] || gen_left[t] != 0) @(posedge clk);
+    wait_cycles(20);
+    start_traffic(3, GEN_FOUR, 100, 3);
+    while (presented[3] || gen_left[3] != 0) @(posedge clk);
+    deadline = cycle + 400;
+    while (!tile_done[3] && cycle < deadline) @(posedge clk);
+    if (!tile_done[3]) fail("tile 3's three rows still wait 400 cycles after its last batch");
+    worst = 0;
+    for (int i = batches[3].size() - 3; i < batches[3].size(); i++) begin
+      latency = batches[3][i].first_sent - batches[3][i].accept;
+      if (latency > worst) worst = latency;
+    end
+    $display("starve three rows: tile 3's batches at memory up to %0d cycles after acceptance, limit 138", worst);
+    if (worst > 138) fail("a batch of a tile holding three rows waited past its bound");
+    drain();
   endtask
 
   task automatic run_shared_port();

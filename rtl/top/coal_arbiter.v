@@ -114,7 +114,9 @@ module coal_arbiter (
   wire [7:0] missed = ~in_flight & was_in_flight & have_second & ~overdue;
   wire [7:0] full_waiting = request & full & ~overdue & ~missed;
   wire [7:0] partial_waiting = request & ~full & ~overdue & ~missed;
-  wire [7:0] waiting = missed | full_waiting | partial_waiting;
+  // A beat ages in every class but the urgent one. A tile left with three rows behind four urgent
+  // tiles at four words a batch would otherwise wait without limit.
+  wire [7:0] waiting = missed | full_waiting | partial_waiting | (overdue & ~urgent);
   wire [7:0] limit_next;
 
   generate
