@@ -4,7 +4,7 @@ Harebell-COAL design review
 The plan was reviewed twice against the requirements before the RTL was written. Each finding below
 was shown with a concrete case, and the plan in the specification carries its fix. R1 to R12 come from
 the first review and S1 to S5 from the second, which worked through the first review's fixes. T1 to
-T15 were found later by the testbenches, the protocol models, synthesis, the layout runs, the
+T16 were found later by the testbenches, the protocol models, synthesis, the layout runs, the
 project's own checks and probes of the RTL at its ports.
 
 .. list-table::
@@ -319,3 +319,14 @@ project's own checks and probes of the RTL at its ports.
      - Input buffers of six rows, which hold that backlog. The documents claim only what the
        count of slots bounds (the loads that are lost) and what the benches show.
      - top bench ``switch_loads`` case R and the randomly sized load in ``shared_port``
+   * - T16
+     - As in T15, but nine draws in ten take the whole room and a tile whose words were last taken
+       12 cycles before draws first, for 40,000 cycles at 16.00 words a cycle. The backlog of about
+       70 words gathered in one tile at a time, because tiles with three rows or more shared one
+       round-robin class, and the lowest tile took 0.9999 batches a cycle, stalling with 17 to 21
+       words in its six-row buffer.
+     - high
+     - Tiles with four rows, and aged beats, form an urgent class ahead of tiles with three rows, so
+       the fullest buffers drain first. A beat ages in every class but the urgent one, so that a tile
+       left with three rows behind four urgent tiles still leaves within the interface's bound.
+     - top bench ``switch_loads`` case W, ``starve`` (its three-row phase)

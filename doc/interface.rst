@@ -591,10 +591,11 @@ Where requests meet
    * - register access and traffic
      - independent. An access does not stall the datapath.
    * - beats of several tiles for the four ports
-     - the arbiter grants at most one port to each tile and one tile to each port in a cycle. Overdue
-       beats come first in round-robin order, then in tile order a tile that has just missed a grant,
-       full beats and partial beats. A beat is overdue when its tile holds three rows or when it has
-       been passed over ``AGE_LIMIT`` times.
+     - the arbiter grants at most one port to each tile and one tile to each port in a cycle. Urgent
+       beats come first and overdue beats next, both in round-robin order, then in tile order a tile
+       that has just missed a grant, full beats and partial beats. A beat is urgent when its tile holds
+       four rows or when it has been passed over ``AGE_LIMIT`` times, and overdue when its tile holds
+       three rows.
    * - beats of one tile on several ports
      - a port holds its head beat with ``mem_valid`` low until all earlier beats of that tile have been
        accepted.

@@ -450,32 +450,38 @@ Three rows let a tile send a beat every cycle, because a row spends two cycles a
 ``out_ready`` is registered. Each further row absorbs one grant that the tile misses at four words a
 batch. The fifth and sixth rows are there for loads close to 16 words a cycle. The arbiter gives a
 port to a partial beat when fewer than four fuller beats wait. At 16 words a cycle the slots that such
-a beat leaves unused are never made up, so the words behind them wait as full rows in the busy tiles'
-buffers until the load eases. The top bench's randomly sized loads (case R below) show how deep that
-backlog grows.
+a beat leaves unused are never made up, so the words behind them stay in the buffers as a backlog of
+full rows, about 70 words over the eight tiles in case W below. The backlog stops growing once at
+least four tiles hold a full beat in every cycle, and the arbiter serves the tiles with four rows
+first so that it stays spread over the tiles (see Arbiter). The top bench's randomly sized loads
+(cases R and W below) show how deep the buffers must be for it.
 
 .. list-table::
    :header-rows: 1
 
    * - rows
      - lowest tile, case R0 to R5 (seed 13, 4,000 cycles each)
+     - lowest tile, case W0 to W3 (seed 13, 40,000 cycles each)
      - lowest tile, ``shared_port`` (seed 5)
    * - 4
-     - 0.9970 to 0.9982
+     - 0.9965 to 0.9982
+     - 0.9956 to 0.9966
      - 0.9978
    * - 5
-     - 0.9998 to 1.0000
-     - 1.0000, and 0.9998 at seed 7
+     - 1.0000
+     - 0.9997 to 0.9998
+     - 1.0000
    * - 6
+     - 1.0000
      - 1.0000
      - 1.0000
 
 With six rows the same loads also run at 1.0000 on seeds 1 to 12 of ``switch_loads`` (72 loads of
-4,000 cycles). Each row adds 272 flops a tile.
+case R and 48 of case W). Each row adds 272 flops a tile.
 
 The buffer also registers the arbiter's flags from its next state, so the arbiter starts from flops:
-a first, a second and a third row present, whether each of the first two is full, and whether a beat
-came in.
+a first, a second, a third and a fourth row present, whether each of the first two is full, and
+whether a beat came in.
 
 Arbiter
 ~~~~~~~
@@ -483,7 +489,7 @@ Arbiter
 The arbiter grants up to four beats a cycle, at most one port to each tile and one tile to each port,
 and only to ports whose FIFO has room. The grants are registered, and a tile whose beat is on the bus
 competes with its next beat, so no grant takes a beat that an earlier grant already took. Each tile's
-next beat falls in one of four classes, served in the order of the table.
+next beat falls in one of five classes, served in the order of the table.
 
 .. list-table::
    :header-rows: 1
@@ -492,9 +498,13 @@ next beat falls in one of four classes, served in the order of the table.
    * - class
      - tile's state
      - order within the class
+   * - urgent
+     - four rows held, the one on the bus counted, or the beat passed over ``AGE_LIMIT`` = 31 times
+     - round robin, one pointer for the urgent and overdue classes, moving past the last tile of
+       either class granted
    * - overdue
-     - three rows held, the one on the bus counted, or the beat passed over ``AGE_LIMIT`` = 31 times
-     - round robin, the pointer moving past the last overdue tile granted
+     - three rows held
+     - round robin
    * - missed
      - two rows held and none on the bus, after a grant two cycles before
      - tile order
@@ -512,8 +522,17 @@ it can never make up a missed grant. Each row beyond the third absorbs one miss,
 full ``out_ready`` falls, and the tile's admission then lowers ``in_ready``. A tile that has just
 missed a grant, or that holds three rows, therefore goes ahead of tiles whose beats merely wait.
 
-A beat passed over in the missed, full or partial class ages by one each cycle and becomes overdue at
-``AGE_LIMIT``, so a busy tile cannot starve a light one. With tiles 0 to 3 sending full beats every
+Near 16 words a cycle the buffers carry a backlog (see Input buffers), and more than four tiles can
+hold three rows at once. Round robin among them lets the backlog gather in one tile until its buffer
+fills, while others hold a row or two. Tiles with four rows therefore go first, so that the fullest
+buffers drain first. With four rows and three rows in one class, case W (below) stalls a tile in 8 to
+22 cycles of each 40,000-cycle load at seed 13, each time with 17 to 21 words in its buffer. A light tile's aged
+beat stays in the first class, or tiles holding four rows at four words a batch would keep it waiting
+without limit.
+
+A beat passed over in any class but the urgent one ages by one each cycle and becomes urgent at
+``AGE_LIMIT``, so a busy tile cannot starve a light one, nor four tiles with four rows a tile that
+holds three. With tiles 0 to 3 sending full beats every
 cycle, a one-word beat of tile 4 still leaves. The age of a partial beat starts again at zero whenever a
 word joins it, so the words of a light tile that come at most ``AGE_LIMIT`` cycles apart collect in one
 row until it is full.
@@ -524,7 +543,7 @@ and at w words a cycle the ports have 16 - w slots a cycle to spare. At most fou
 lone words while the others fill the ports (four light tiles beside four tiles at four words a
 batch). Then m light tiles whose words come g cycles apart and leave one to a beat leave 3m/g slots a
 cycle unused, at most 12/g. A word that enters the buffer in cycle t is first seen by the arbiter in
-cycle t+1 and is overdue in cycle t+1+``AGE_LIMIT``. The next word restarts the age if it enters by
+cycle t+1 and is urgent in cycle t+1+``AGE_LIMIT``. The next word restarts the age if it enters by
 cycle t+``AGE_LIMIT``, and one that enters in cycle t+1+``AGE_LIMIT`` still joins the beat in the cycle
 of its grant. Words of a tile that come at most ``AGE_LIMIT`` cycles apart therefore share rows until
 they are full.
@@ -538,8 +557,8 @@ words a cycle instead of 15.63.
 
 This count of slots is a bound on the loads that are lost, not a proof for the others. It leaves out
 the partial beats that the arbiter grants before their wait ends, when fewer than four fuller beats
-are waiting, and those are covered by the buffer's depth (see Input buffers). Which loads inside the
-band run at one batch a cycle is shown by simulation only.
+are waiting, and those are covered by the buffer's depth and the urgent class (see Input buffers).
+Which loads inside the band run at one batch a cycle is shown by simulation only.
 
 With every ``mem_ready`` high, the top testbench runs these loads. Its ``shared_port`` run (400 cycles
 a load) keeps every tile at one batch a cycle in two uneven patterns of 14 and 15 words a cycle, six
@@ -553,18 +572,21 @@ every ten or eleven cycles with tiles 0 to 3 making up 15 words a cycle (cases E
 sized load (case R) every tile's size is drawn afresh each cycle, the tiles in a random order, up to
 the least of eight words, 16 less the tile's last three accepted batches, and 64 less the words
 accepted in the last three cycles and those already drawn in the cycle. Half the draws take that
-whole room, so the tiles send close to 16 words a cycle (15.99 in ``switch_loads``).
+whole room, so the tiles send close to 16 words a cycle (15.99 in ``switch_loads``). Case W fills the
+windows: nine draws in ten take the whole room, a tile whose last words were taken 12 or more cycles
+before draws first and takes at least one word, and each of its four loads runs for 40,000 cycles at
+16.00 words a cycle.
 
 The run also holds two loads beyond the wait, which fall short as derived above. With tiles 4 to 7
-each sending a word every 40 cycles at 15.75 words a cycle (case G), tiles 0 to 3 take 0.9915 batches
-a cycle (0.9910 to 0.9920 on seeds 1 to 12), and with tile 4's words 33 cycles apart at 16 words a
+each sending a word every 40 cycles at 15.75 words a cycle (case G), tiles 0 to 3 take 0.9935 batches
+a cycle (0.9925 to 0.9935 on seeds 1 to 12), and with tile 4's words 33 cycles apart at 16 words a
 cycle (case H), 0.9955.
 For example, with tiles 0 and 7 at four words a batch and tiles 1, 4 and 6 at 1.5, 2 and 2.5 (14 words
 a cycle), the ports carry beats of 3.73 words on average and every tile runs at one batch a cycle.
 
 The maximum wait follows with ``mem_ready`` high on all four ports, so that each port has room each
 cycle. A beat that enters a tile's buffer is seen by the arbiter in the next cycle. It can be passed
-over 31 times in the lower classes, and in the 32nd cycle it is overdue and competes with at most
+over 31 times in the classes below the urgent one, and in the 32nd cycle it is urgent and competes with at most
 seven others for four ports. Because the pointer moves past the tiles just granted, it is granted in
 the 32nd or 33rd cycle. The grant moves it over the bus in the next cycle, and in the cycle after
 that it is at the head of its port's FIFO with ``mem_valid`` high. A partial beat counts these cycles

@@ -626,4 +626,5 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - :doc:`top_route_10`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`,
-:doc:`top_bench_switch`, :doc:`top_bench_switch_2`, :doc:`top_bench_switch_3` and :doc:`top_bench_mutants`.
+:doc:`top_bench_switch`, :doc:`top_bench_switch_2`, :doc:`top_bench_switch_3`, :doc:`top_bench_switch_4` and
+:doc:`top_bench_mutants`.

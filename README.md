@@ -37,9 +37,9 @@ it. Flat timing and the IR map need a routed top over its views. Its egress vali
 budget outside the tile, because the top decodes them into its slot gates' enables in the same
 cycle.
 
-In the top's current RTL the switch's input buffers hold six rows (36874ca), a partial beat waits up
-to `AGE_LIMIT` = 31 cycles for its tile's next word (cb10138), and the register master holds off
-after both resets (b602681). It synthesizes to 45,489 cells with 17,825 flops (top-cts-14, 7746f5d).
+In the top's current RTL the switch's input buffers hold six rows, its arbiter serves tiles with
+four rows and aged beats first, a partial beat waits up to `AGE_LIMIT` = 31 cycles for its tile's
+next word, and the register master holds off after both resets (b602681).
 
 The top with the current RTL is being laid out over tile-route-9's views, in the layout runs from
 top-cts-14 on (see the runs table, runs/index.rst). Until that layout is signed off, the top is not
@@ -55,7 +55,7 @@ ECO's route.
 | tile latency, acceptance to first word | at most 14 cycles | 10 in the workload. Every batch is asserted against 14 in every run (worst 14 in `admission`). At `STAGE_BATCHES` 1 and 3 every batch is within 14 (worst 13 at 1, also in `region_stall`, a region write at the end of an egress stall) | signoff bench, tile-route-9 whole sign-off run, 808f4e8; `make tile-bench-stages`, 791b8c0 |
 | tile words per batch, peak workload | 1.5 to 2.5 | 1.835 | signoff bench, tile `workload`, tile-route-9 whole sign-off run, 808f4e8 |
 | tile throughput with lanes outside the region | one batch a cycle at four words a batch or fewer | 1.0 with four, two and no lanes of eight inside the region, at `STAGE_BATCHES` 1, 2 and 3 | tile bench `region_rate` (signoff bench and `make tile-bench-stages`), aaf77e6 |
-| top throughput, lowest tile | at least 1.0 batch a cycle | 1.0 in the workload. 1.0000 on every tile in the top bench's loads up to 16 words a cycle: fixed patterns of 14 and 15 words a cycle, six random sets of 64 words in every four cycles, randomly sized loads drawn afresh every cycle within 8 words a batch, 16 over a tile's last four batches and 64 over the last four cycles (case R, in `switch_loads` R0 to R5 at seed 13, in all 72 loads of seeds 1 to 12 and in the 4,000-cycle load of `shared_port` at seed 5), and lone words from light tiles up to 16 cycles apart (cases A, B, D, E and F). **Miss** (listed in `signoff/pending`) for loads above 16 - 3m/g words a cycle in which m light tiles send lone words g > 32 cycles apart, and for 16 words a cycle with lone words 32 cycles apart. A partial beat leaves after `AGE_LIMIT` = 31 cycles and a beat holds one tile's words, so each such word takes a beat alone. Case G (tiles 4 to 7 one word every 40 cycles, 15.75 words a cycle) reads 0.9915 and case H (tile 4 one word every 33 cycles, 16 words a cycle) 0.9955, at seed 13. The specification's count of slots bounds the loads that are lost. That the others run at one batch a cycle is shown by simulation, not proven | signoff bench, top `workload` and `shared_port` (seed 5), 36874ca; `make top-bench-loads` (`switch_loads`, seed 13, outside CI), 36874ca |
+| top throughput, lowest tile | at least 1.0 batch a cycle | 1.0 in the workload. 1.0000 on every tile in the top bench's loads up to 16 words a cycle: fixed patterns of 14 and 15 words a cycle, six random sets of 64 words in every four cycles, randomly sized loads drawn afresh every cycle within 8 words a batch, 16 over a tile's last four batches and 64 over the last four cycles (case R, R0 to R5, and case W, four 40,000-cycle loads at 16.00 words a cycle that fill the windows, in `switch_loads` at seeds 1 to 13, and the 4,000-cycle load of `shared_port` at seed 5), and lone words from light tiles up to 16 cycles apart (cases A, B, D, E and F). **Miss** (listed in `signoff/pending`) for loads above 16 - 3m/g words a cycle in which m light tiles send lone words g > 32 cycles apart, and for 16 words a cycle with lone words 32 cycles apart. A partial beat leaves after `AGE_LIMIT` = 31 cycles and a beat holds one tile's words, so each such word takes a beat alone. Case G (tiles 4 to 7 one word every 40 cycles, 15.75 words a cycle) reads 0.9935 and case H (tile 4 one word every 33 cycles, 16 words a cycle) 0.9955, at seed 13. The specification's count of slots bounds the loads that are lost. That the others run at one batch a cycle is shown by simulation, not proven | signoff bench, top `workload` and `shared_port` (seed 5), 7cfdd4e; `make top-bench-loads` (`switch_loads`, seed 13, outside CI) and scratch builds of the same bench at seeds 1 to 12, 7cfdd4e |
 | top words per batch | 1.5 to 2.5 | 1.8335 (24b40ac's RTL) | signoff bench, top `workload`, 9d9a1d9 |
 | coverage, both levels | 90% of lines and branches | tile 291 of 291 lines and 175 of 175 branches. Top 510 of 510 and 270 of 270 | signoff coverage, tile-route-9 whole sign-off run, 808f4e8; the top's `--only` run on 34af3bd (36874ca's RTL and bench) |
 | mutants, tile / top | 26 of 30 and 14 of 20 | 27 and 17 / 30 and 19. The top's one survivor, tile 6's stalled-pipeline limit with `pending` stuck at 1, stays in sign-off's list because its proof times out. A word-count model of the tile from S5 to egress (`scripts/stall_backlog.py`) finds at least 8 words known in every stalled cycle, which argues it equivalent, but the model is written beside the RTL and not proved against it (run record Top bench mutants) | signoff mutants, tile-route-9 whole sign-off run, 808f4e8; the top's `--only` run on 34af3bd (36874ca's RTL and bench) |
