@@ -563,8 +563,9 @@ Which loads inside the band run at one batch a cycle is shown by simulation only
 With every ``mem_ready`` high, the top testbench runs these loads. Its ``shared_port`` run (400 cycles
 a load) keeps every tile at one batch a cycle in two uneven patterns of 14 and 15 words a cycle, six
 random sets of 64 words in every four cycles, cases A, B, D, E and F below, and one randomly sized load
-of 4,000 cycles. Its ``switch_loads`` run (seed 13, 2,000 cycles a load, 4,000 for case R) does the
-same in six more random sets, in six randomly sized loads and in five loads with lone words: tiles 0
+of 4,000 cycles. Its ``switch_loads`` run (seed 13, 2,000 cycles a load, 4,000 for case R and
+40,000 for case W) does the same in six more random sets, in ten randomly sized loads and in five
+loads with lone words: tiles 0
 to 3 at 3.5 words a batch beside tiles 4 to 7 each sending a one-word batch every six cycles (14.67
 words a cycle, case A), tile 4's one-word batches eight and sixteen cycles apart in place of one word
 of tiles 0 to 3 (16 words a cycle, cases B and D), and tiles 4 to 7 each sending a one-word batch
