@@ -1066,14 +1066,14 @@ choices.
    * - top logic, units together
      - 45,100
    * - top logic, flattened
-     - 45,489 (17,825 flops) in top-cts-14
+     - 45,440 (17,833 flops) in top-cts-15
 
 The bitonic network and staging are the large units of the tile. A compare-exchange is a 35-bit
 comparator and a 71-bit two-way exchange, and staging needs a rotator on each side of its banks. Most
 of the top is in its input buffers of six packing rows and its port FIFOs of three entries, which the
 throughput needs (see Input buffers). With three rows the lowest tile takes 0.98 batches a cycle in
-the top bench's ``workload`` run, and with two also 0.98, with three runs failing. Of the top's 17,825
-flops in top-cts-14, 13,056 are the input buffers' word slots. The top maps with the kit's delay script
+the top bench's ``workload`` run, and with two also 0.98, with three runs failing. Of the top's 17,833
+flops in top-cts-15, 13,056 are the input buffers' word slots. The top maps with the kit's delay script
 less its closing buffering and sizing, because placement repairs fanout on the real wires, and the
 input buffers rotate incoming words with one four-way AND-OR a bit from a decoded select.
 

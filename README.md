@@ -71,7 +71,7 @@ ECO's route.
 | tile scan chains | at most 1,000 flops each | 8 chains of 794 to 797 | tile-route-9, 808f4e8 |
 | tile SLVT share | at most 25% of cells | 408 of 44,366 (0.92%) routed | tile-route-9 (`scripts/slvt_share.tcl`), 808f4e8 |
 | tile cells | 50,000 (bar 75,000 synthesized) | 38,423 synthesized, 44,366 routed | tile-route-9 whole sign-off run, 808f4e8 |
-| top cells | 78,000 planned (bar 1.5 times that, synthesized) | 45,489 synthesized, 17,825 flops among them | top-cts-14, 7746f5d |
+| top cells | 78,000 planned (bar 1.5 times that, synthesized) | 45,440 synthesized, 17,833 flops among them | top-cts-15, 7cfdd4e |
 | top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains, the 15 on `clk` of 878 to 886 flops (6c20248's RTL) | top-cts-12, 3cf54bc |
 | top placed setup slack (SS, ideal clocks) | not negative | -6.48 ps, `tile_grant[23]_reg` into input buffer 5's storage row (24b40ac's RTL over tile-route-9's views): **open** | top-cts-13, ff31a8f |
 | top clock tree (own script, the tiles' flops counted) | skew at most 60 ps, slew at most 60 ps at every pin of the tree | skew 80.7 / 61.4 / 52.8 ps at SS / TT / FF, slew 68.8 ps at SS on one builder net (6 pins over 60 ps), on placement estimates (02456c2's RTL over tile-route-5's views): **open** | top-cts-7 trial 2, 02456c2 |
@@ -82,7 +82,7 @@ ECO's route.
 | top pins against supply shapes (own check, `make top-pin-check`) | every pin, straight path and link at least the layer's space beside a wide shape | every item passes on the floorplan over tile-route-7's pins (0.12 um clearance). Links between tiles and the tile pins on them are at least 0.122 um, south pins 0.171 um and their paths 0.163 um, north pins 0.109 um and their paths 0.147 um, and no supply shape lies within 0.5 um of a west or east pin. The bad case fails as it must | top-cts-10 floorplan, b22945f |
 | top constraints (own stand-in for sign-off's audits, `make top-constraints`) | no unconstrained endpoint but those a set_max_delay bounds, no constraint that matches nothing | func and scan pass on top-route-3's final database (two reset synchronizer stages bounded by set_max_delay alone), and func passes on top-eco-1 with the RVT cells' Liberty read (3f9bd75's RTL). The check fails on any cell without a timing model, and both bad cases fail as they must | checks-2, e5988ad; checks-3, 27fd940 |
 | scan shift simulation (own script) | every chain shifts | tile 8 chains of 794 to 797 flops shift zeros, ones and random bits on tile-route-9's final netlist (159 s). Top 80 chains of 79 to 884 flops, the tiles' 64 among them, do the same on the final netlists (2,062 s, 3f9bd75's RTL) | tile-route-9, 808f4e8; top-route-3, 3f9bd75 |
-| four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL of both levels and on the synthesized netlists of tile-route-9 and top-cts-14 (the top's netlist 142 s). The bad case, an `in_ready` flop without reset, fails as it must | `make reset-x`, 7746f5d |
+| four-state reset simulation (own script) | no control output unknown after reset | passes on the RTL of both levels and on the synthesized netlists of the tile (tile-route-9's RTL and flow) and of top-cts-15 (the top's netlist 102 s). The bad case, an `in_ready` flop without reset, fails as it must | `make reset-x`, 7cfdd4e |
 | top SLVT share (own script) | at most 25% of cells | 1,402 of 60,391 (2.32%, 3f9bd75's RTL) | top-eco-1 (`scripts/slvt_share.tcl` on its final database), 8af4219 |
 | flat timing across the hierarchy (own script, SS and FF, both modes) | slack not negative | top-eco-1 with tile-eco-2 (3f9bd75's RTL). Func at SS reads setup -11.5 ps inside the top and +4.9 ps inside each tile, hold -24.9 ps from the tiles to the top. Func at FF reads hold -30.7 ps from the tiles to the top, -21.9 ps inside the top, -1.9 ps from the top to the tiles and +3.0 ps inside each tile. Mode scan times every register (64,318 clock pins, `scan_en` free) and finds the same paths. Both bad cases fail as they must: **open** | top-eco-1, script of b768da3 (func); checks-2, e5988ad (scan) |
 | static IR drop, each tile instance (own map: the top's drop at the instance's pins plus the tile's own, at 1.25 times the workload's power) | 3% of 0.7 V (21.0 mV) on each rail | own map worst 11.89 mV (1.70%) on VSS at `u_tile0` and 10.88 mV on VDD at `u_tile7` (top-route-3 with tile-route-3, 3f9bd75's RTL and an older grid). The top's own drop in sign-off is 1.36% (9.52 mV) at 300.8 mW (top-eco-3, 6c20248's RTL) | top-route-3 sign-off with tile-route-3's, 8af4219; top-signoff-9 (`--only power,ir`), 6c20248 |
