@@ -334,18 +334,23 @@ its output, and the chip connects each pair to its test access.
      - 794
      - ``clk``
      - tile-eco-2
-   * - 64 to 82
+   * - 64 to 81
      - the top's chains
-     - 934
+     - 935
      - ``clk``
-     - top-cts-14
+     - top-cts-15
+   * - 82
+     - the top's last ``clk`` chain
+     - 924
+     - ``clk``
+     - top-cts-15
    * - 83
      - the top's register-side chain
      - 79
      - ``reg_clk``
-     - top-cts-14
+     - top-cts-15
 
-Each tile holds 6,373 scan flops and the top 17,825 of its own (17,746 on ``clk``), against a limit of
+Each tile holds 6,373 scan flops and the top 17,833 of its own (17,754 on ``clk``), against a limit of
 1,000 flops a chain. The project's scan shift simulation shifts zeros, ones and random bits through
 the tile's 8 chains (tile-route-9). On the top it has run on top-route-3's 80 chains, before the
 top's six-row input buffers, and not yet on the 84 chains.

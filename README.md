@@ -72,7 +72,7 @@ ECO's route.
 | tile SLVT share | at most 25% of cells | 408 of 44,366 (0.92%) routed | tile-route-9 (`scripts/slvt_share.tcl`), 808f4e8 |
 | tile cells | 50,000 (bar 75,000 synthesized) | 38,423 synthesized, 44,366 routed | tile-route-9 whole sign-off run, 808f4e8 |
 | top cells | 78,000 planned (bar 1.5 times that, synthesized) | 45,440 synthesized, 17,833 flops among them | top-cts-15, 7cfdd4e |
-| top scan chains | at most 1,000 flops each | 64 tile chains and 16 own chains, the 15 on `clk` of 878 to 886 flops (6c20248's RTL) | top-cts-12, 3cf54bc |
+| top scan chains | at most 1,000 flops each | 64 tile chains and 20 own chains: 19 on `clk` of 924 to 935 flops and one of 79 on `reg_clk` (scan stitch on the global placement) | top-cts-15, 7cfdd4e |
 | top placed setup slack (SS, ideal clocks) | not negative | -6.48 ps, `tile_grant[23]_reg` into input buffer 5's storage row (24b40ac's RTL over tile-route-9's views): **open** | top-cts-13, ff31a8f |
 | top clock tree (own script, the tiles' flops counted) | skew at most 60 ps, slew at most 60 ps at every pin of the tree | skew 80.7 / 61.4 / 52.8 ps at SS / TT / FF, slew 68.8 ps at SS on one builder net (6 pins over 60 ps), on placement estimates (02456c2's RTL over tile-route-5's views): **open** | top-cts-7 trial 2, 02456c2 |
 | top slack after global routing (SS and FF, estimated) | not negative | -0.05 / -3.53 ps after the global route's repair, +0.73 / +4.01 ps after the route repair on its own route, and -118.31 / -39.95 ps on the legalized placement's fresh route (-8.43 / +3.86 ps on a resistance-aware route of the same database), 0 overflow (24b40ac's RTL over tile-route-9's views): **open** | top-route-10, 2a9004e |
