@@ -87,5 +87,17 @@ Whole run on the final GDS (``signoff run signoff/coal_tile.toml --record -j 6``
 Hold at FF closes by 0.7 ps, less than the 5.0 ps of tile-route-8. The ECO's own extraction read
 +5.0 ps there, so sign-off's extraction and the ECO's differ by about 4 ps on this database.
 
+Rebuilt from an empty build folder at 7cfdd4e, where no tile input differs from 808f4e8, the flow
+gives the same database figures: detailed route 5,546 s ending with 0
+violations, and the ECO's swaps at -4.3 ps setup and +3.1 ps hold before, +8.1 / +5.0 ps after
+(4,645 s). A whole run on that rebuild (``signoff run signoff/coal_tile.toml``, six cores beside
+the top's placement, 1,570 s)::
+
+   SIGNOFF PASS coal_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   figures: ... synth_cells=38423 cell_area_um2=6161.6 wire_length_um=2.7562e+05 power_mw=31.26
+            setup_slack_ns=0.009156 hold_slack_ns=0.000656
+
+The record group passes against runs/signoff.csv, which holds the first run's figures.
+
 The own checks on this database are listed in the README with their results. Not run: flat timing
 and the per-instance IR map, because the top has not been laid out over these views.

@@ -30,7 +30,7 @@ Status
 The tile is signed off and the top is not, so the design is not signed off and release 1.0 is not
 made. Every figure below names the run and commit that made it.
 
-The tile gives SIGNOFF PASS (27 checks) in a whole `signoff run` on tile-route-9, which was built
+The tile gives SIGNOFF PASS (28 checks, the record included) in a whole `signoff run` on tile-route-9, which was built
 from synthesis with 808f4e8's flow and 791b8c0's RTL (runs/tile_route_9.rst). Of the project's own
 checks, the clock script, the scan shift simulation, the SLVT share and the floorplan check pass on
 it. Flat timing and the IR map need a routed top over its views. Its egress valid bits have a 450 ps
