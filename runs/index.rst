@@ -624,6 +624,17 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 62,819 placed beside the tiles
      - 95,974 (59%)
      - :doc:`top_route_10`
+   * - top-cts-15
+     - ``coal_top``
+     - 7cfdd4e's RTL over tile-route-9's views (rebuilt), synthesis to the tree stage
+     - -1.05 (estimated, after the tree stage's repair; -17.78 placed)
+     - -4.38 (estimated)
+     - +0.17 (estimated)
+     - not routed
+     - not routed
+     - 45,440 synthesized
+     - 98,243 (61%)
+     - :doc:`top_cts_15`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`,
 :doc:`top_bench_switch`, :doc:`top_bench_switch_2`, :doc:`top_bench_switch_3`, :doc:`top_bench_switch_4` and

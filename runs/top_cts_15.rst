@@ -1,0 +1,58 @@
+Top clock tree 15: 7cfdd4e's RTL over tile-route-9's views, to the global route
+===============================================================================
+
+The top from synthesis on, with 7cfdd4e's RTL (six-row input buffers, the arbiter's urgent class,
+``AGE_LIMIT`` = 31, twenty own scan chains) over the views of tile-route-9, rebuilt from an empty
+build folder with the tile's unchanged inputs. The flow is that of dfd4812 (no flow file has
+changed since), eight threads on cores 7 to 14, beside the tile's whole sign-off run for its
+first 27 minutes. Every figure is on placement estimates unless it says otherwise.
+
+Top-cts-14 (7746f5d's RTL) reached synthesis only: 45,489 cells with 17,825 flops, and a trial
+placement of 36874ca's RTL had stopped in the scan stitch at fifteen ``clk`` chains of 1,184 flops,
+which 7746f5d's twenty chains answer. Its build folder was lost with its machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-cts-13 (24b40ac's RTL)
+     - top-cts-15
+   * - synthesized cells, flops
+     - 37,775
+     - 45,440, 17,833
+   * - own scan chains
+     - 15 on ``clk`` and one on ``reg_clk``
+     - 18 of 935 and one of 924 on ``clk``, one of 79 on ``reg_clk``
+   * - global placement setup (ideal clocks)
+     - not recorded
+     - -68.02 ps, TNS -34,449 ps
+   * - placed setup, hold (after repair and detailed placement)
+     - -6.48 ps
+     - -17.78 ps (TNS -1,647.6 ps), +16.22 ps
+   * - tree stage: setup before its repair
+     - -120.46 ps (TNS -19,629 ps)
+     - -136.27 ps (TNS -3,010 ps over 2,295 endpoints), worst at input buffer 3's slot gate enable
+   * - tree stage repair
+     - 92 hold buffers
+     - 32 buffers and 183 resized cells for setup (+0.51 ps), then 742 hold buffers for 6,357
+       endpoints from -93.9 ps (mostly scan inputs) to +4.0 ps
+   * - after the tree stage: setup, hold
+     - +3.37 ps, -1.28 ps
+     - -1.05 ps (TNS -4.38 ps, ``input_slice[6].u_input_buffer.second_full_reg`` through the arbiter
+       into ``u_arbiter.granted_position[5]_reg``), +0.17 ps
+   * - utilization after the tree stage
+     - not recorded
+     - 61% (98,243 um2)
+
+The placed worst paths are the bus path from input buffer 0's head row select (``read_row[0]``,
+fanout 8 at 220 ps of slew) through the head beat's AND-OR into port 1's FIFO entries (-17.78 ps),
+and ``tile_grant[16]`` into input buffer 4's storage rows (-15.29 ps). The tree stage's repair
+closes both. The arbiter's new class adds one level to its ranking, and the path that it ends
+(-1.05 ps after the tree stage) starts at a buffer's registered flag and ends at the round-robin
+pointer. The tree stage's report gives the top's own registers 349 to 699 ps of clock latency at
+SS, from the strip trunk and the delay chains that the clock script adds to balance the registers
+against the tiles' views. The project's clock script was not run on this database.
+
+Stage times on this machine: synthesis 137 s, tile views 134 s (SS) and 122 s (FF), floorplan
+388 s, global placement 448 s, scan stitch 13 s, repair 235 s, detailed placement 46 s, tree stage
+2,255 s.

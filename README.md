@@ -41,9 +41,10 @@ In the top's current RTL the switch's input buffers hold six rows, its arbiter s
 four rows and aged beats first, a partial beat waits up to `AGE_LIMIT` = 31 cycles for its tile's
 next word, and the register master holds off after both resets (b602681).
 
-The top with the current RTL is being laid out over tile-route-9's views, in the layout runs from
-top-cts-14 on (see the runs table, runs/index.rst). Until that layout is signed off, the top is not
-signed off. The last finished top layout is top-eco-3 (routed, ECO and GDS), of 6c20248's RTL over
+The top with the current RTL (7cfdd4e) over tile-route-9's views has been laid out through its
+clock-tree stage (top-cts-15: setup -1.05 ps and hold +0.17 ps on placement estimates, see the runs
+table, runs/index.rst). That layout has not finished, so the top is not signed off, and its routes,
+ECO, GDS and sign-off are still to run. The last finished top layout is top-eco-3 (routed, ECO and GDS), of 6c20248's RTL over
 tile-route-8's views, which has the register master's mend but not the switch's later changes.
 Sign-off's `--only` run on it (top-signoff-9) reads setup -24.84 ps at SS and hold -16.46 ps at FF
 at the tiles' `rst_n` pins, with 16 pins over the slew limit and one router violation after the
