@@ -108,7 +108,7 @@ project's own checks and probes of the RTL at its ports.
      - Full-beat priority can starve a partial beat forever. Tiles 0 to 3 with full beats every cycle
        take all four ports, and a one-word beat of tile 4 never leaves.
      - high
-     - A beat passed over ``AGE_LIMIT`` times becomes overdue, and overdue beats go first in
+     - A beat passed over ``AGE_LIMIT`` times becomes urgent, and urgent beats go first in
        round-robin order. The specification states the maximum wait.
      - top bench ``starve``
    * - S3
@@ -265,9 +265,9 @@ project's own checks and probes of the RTL at its ports.
        tile at four words a batch never makes up a missed grant.
      - high
      - A partial row keeps taking the tile's words while it waits for a grant, its age restarting
-       when a word joins it, and the arbiter serves overdue beats (three rows held, or passed over
-       ``AGE_LIMIT`` times) first, then a tile granted two cycles ago and not in the last, then full
-       and then partial beats. No tile waits more than the interface's bound.
+       when a word joins it, and the arbiter serves urgent beats (four rows held, or passed over
+       ``AGE_LIMIT`` times) first, overdue beats (three rows held) next, then a tile granted two
+       cycles ago and not in the last, then full and then partial beats. No tile waits more than the interface's bound.
      - top bench ``shared_port`` (the two cases of 14 and 15 words a cycle, and six sets of random
        counts at 64 words in every four cycles), ``starve``, ``workload``
    * - T12
