@@ -21,7 +21,8 @@ the nearest named cell they feed, so the legend's counts are estimates. The othe
 (`coal_tile_place.png`, tile-route-6), the routed tile's wires and congestion
 (`coal_tile_final.png`, `coal_tile_congestion.png`, tile-route-9), the routed top's
 (`coal_top_final.png`, `coal_top_congestion.png`, top-eco-3), the placed top (`coal_top_place.png`,
-top-cts-10, and `coal_top_cts12_place.png`, top-cts-12) and the routed top of top-eco-2
+top-cts-10, `coal_top_cts12_place.png`, top-cts-12, and `coal_top_cts15_place.png`, top-cts-15,
+`make top-place-picture`) and the routed top of top-eco-2
 (`coal_top_eco2_final.png`, `coal_top_eco2_congestion.png`).
 
 Status
