@@ -626,11 +626,11 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - :doc:`top_route_10`
    * - top-cts-15
      - ``coal_top``
-     - 7cfdd4e's RTL over tile-route-9's views (rebuilt), synthesis to the tree stage
-     - -1.05 (estimated, after the tree stage's repair; -17.78 placed)
-     - -4.38 (estimated)
-     - +0.17 (estimated)
-     - not routed
+     - 7cfdd4e's RTL over tile-route-9's views (rebuilt), synthesis through the global route's setup repair (its hold repair stopped)
+     - -22.82 (estimated, after the global route's setup repair; -1.05 after the tree stage, -17.78 placed)
+     - -137.7 (estimated)
+     - +0.17 (estimated, after the tree stage)
+     - 0
      - not routed
      - 45,440 synthesized
      - 98,243 (61%)

@@ -1,5 +1,5 @@
 Top clock tree 15: 7cfdd4e's RTL over tile-route-9's views, to the global route
-===============================================================================
+================================================================================
 
 The top from synthesis on, with 7cfdd4e's RTL (six-row input buffers, the arbiter's urgent class,
 ``AGE_LIMIT`` = 31, twenty own scan chains) over the views of tile-route-9, rebuilt from an empty
@@ -43,6 +43,16 @@ which 7746f5d's twenty chains answer. Its build folder was lost with its machine
    * - utilization after the tree stage
      - not recorded
      - 61% (98,243 um2)
+   * - global route: overflow
+     - 0
+     - 0 (22.1% of the M1 to M7 resources used, 1,439,959 um of wire)
+   * - global route: setup, hold before its repair
+     - not recorded
+     - -131.12 ps (TNS -282,885 ps over 7,286 endpoints), hold -64.89 ps (7,706 endpoints)
+   * - global route: setup after its setup repair
+     - -0.05 ps (top-route-10)
+     - -22.82 ps (TNS -137.7 ps over 9 endpoints), worst at ``u_tile0/rr_in_valid``; its hold repair
+       was still running when the build was stopped
 
 The placed worst paths are the bus path from input buffer 0's head row select (``read_row[0]``,
 fanout 8 at 220 ps of slew) through the head beat's AND-OR into port 1's FIFO entries (-17.78 ps),
@@ -53,6 +63,12 @@ pointer. The tree stage's report gives the top's own registers 349 to 699 ps of 
 SS, from the strip trunk and the delay chains that the clock script adds to balance the registers
 against the tiles' views. The project's clock script was not run on this database.
 
+The global route's worst endpoints after its setup repair are the read-return bus's input into
+``u_tile0``, where the top's 445 ps input budget meets the tile's own input budget. The route repair,
+the legalization, the detailed route, the ECO, the GDS and sign-off were not run, so nothing is
+measured on routed wires.
+
 Stage times on this machine: synthesis 137 s, tile views 134 s (SS) and 122 s (FF), floorplan
 388 s, global placement 448 s, scan stitch 13 s, repair 235 s, detailed placement 46 s, tree stage
-2,255 s.
+2,255 s, global route and its setup repair about 30 minutes, its hold repair over 45 minutes
+without finishing.
