@@ -525,9 +525,10 @@ missed a grant, or that holds three rows, therefore goes ahead of tiles whose be
 Near 16 words a cycle the buffers carry a backlog (see Input buffers), and more than four tiles can
 hold three rows at once. Round robin among them lets the backlog gather in one tile until its buffer
 fills, while others hold a row or two. Tiles with four rows therefore go first, so that the fullest
-buffers drain first. With four rows and three rows in one class, case W (below) stalls a tile in 8 to
-22 cycles of each 40,000-cycle load at seed 13, each time with 17 to 21 words in its buffer. A light tile's aged
-beat stays in the first class, or tiles holding four rows at four words a batch would keep it waiting
+buffers drain first. With four rows and three rows in one class, case W (below) holds an
+``in_ready`` low in 8 to 22 tile-cycles of each 40,000-cycle load at seed 13, and a monitored run saw
+17 to 21 words in the stalled tile's buffer each time. A light tile's aged beat stays in the first
+class, or tiles holding four rows at four words a batch would keep it waiting
 without limit.
 
 A beat passed over in any class but the urgent one ages by one each cycle and becomes urgent at

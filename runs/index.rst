@@ -624,6 +624,17 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - 62,819 placed beside the tiles
      - 95,974 (59%)
      - :doc:`top_route_10`
+   * - top-cts-14
+     - ``coal_top``
+     - 7746f5d's RTL, synthesis only (45,489 cells, 17,825 flops); its build folder was lost with its machine
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - 45,489 synthesized
+     - not recorded
+     - :doc:`top_cts_15`
    * - top-cts-15
      - ``coal_top``
      - 7cfdd4e's RTL over tile-route-9's views (rebuilt), synthesis through the global route's setup repair (its hold repair stopped)

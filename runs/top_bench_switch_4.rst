@@ -28,7 +28,7 @@ never makes a miss up. The backlog wandered into one tile until its buffer fille
 Fix (2c59acc): each buffer also flags a fourth row, and tiles that hold four rows, or whose beat has
 aged out, form an urgent class ahead of the tiles with three rows. Both classes keep round robin on
 one pointer. The fullest buffers now drain first. Lowest tile at seed 13, on scratch copies with
-``ROWS`` changed and nothing else:
+``ROWS`` changed and nothing else (the same figures on 2c59acc's RTL and on 7cfdd4e's):
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +54,8 @@ one pointer. The fullest buffers now drain first. Lowest tile at seed 13, on scr
      - 0.99350 / 0.99550
      - 1.0000
 
-With six rows, the monitor's run of case W alone at seed 13 (160,000 cycles) saw no buffer hold more
-than 20 words and no ``in_ready`` low. A first try with only the four-row tiles in the urgent class
+With six rows, the monitor's run of case W alone at seed 13 (160,000 cycles, on 2c59acc's RTL, not
+repeated on 7cfdd4e) saw no buffer hold more than 20 words and no ``in_ready`` low. A first try with only the four-row tiles in the urgent class
 carried case W but stopped the ``starve`` run at its watchdog: tiles 0, 1, 2 and 7 at four words a
 batch hold four rows there once light words have taken their grants, so the light tiles' aged beats
 never reached the top class. Aged beats are therefore urgent too.

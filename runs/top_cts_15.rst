@@ -63,6 +63,17 @@ pointer. The tree stage's report gives the top's own registers 349 to 699 ps of 
 SS, from the strip trunk and the delay chains that the clock script adds to balance the registers
 against the tiles' views. The project's clock script was not run on this database.
 
+From the reports (``3_place_timing.txt``, ``4_cts_timing.txt``, and the global route's log)::
+
+   placed:       worst slack max -17.78   worst slack min 16.22   tns max -1647.61
+   tree stage:   worst slack max -1.05    worst slack min 0.17    tns max -4.38
+                 Endpoint: u_arbiter.granted_position[5]_reg  -1.05 slack (VIOLATED)
+   global route: Total ... 22.12%   0 / 0 / 0 (overflow)
+                    0* | ... | -131.115 | -6071.2 | -282885.4 | 7286 | memory_port[0].u_port_fifo.entry[0]...
+                 final | ... |  -22.815 |  -137.7 |    -137.7 |    9 | u_tile0/rr_in_valid
+                 [WARNING RSZ-0062] Unable to repair all setup violations.
+                 [INFO RSZ-0046] Found 7706 endpoints with hold violations.
+
 The global route's worst endpoints after its setup repair are the read-return bus's input into
 ``u_tile0``, where the top's 445 ps input budget meets the tile's own input budget. The route repair,
 the legalization, the detailed route, the ECO, the GDS and sign-off were not run, so nothing is
