@@ -210,6 +210,10 @@ module coal_top_tb;
   // Memory side and read-return bus
   int           ready_percent [PORTS];
   int           ready_block_until [PORTS];
+  int           ready_beats [PORTS];
+  bit           port_logging = 1'b0;
+  int           port_log_tile [PORTS][$];
+  int           port_log_words [PORTS][$];
   int           rr_mode = RR_IDLE;
   logic [7:0]   rr_pipe_valid = '0;
   logic [255:0] rr_pipe_data [8];
@@ -1036,6 +1040,10 @@ module coal_top_tb;
     tile_seen[t] = 1'b1;
     port_beats[t][p]++;
     last_beat[t] = cycle;
+    if (port_logging) begin
+      port_log_tile[p].push_back(t);
+      port_log_words[p].push_back($countones(mem_word_valid[4*p +: 4]));
+    end
     if (cycle >= window_from && cycle < window_to) window_beats[p]++;
     for (int s = 0; s < 4; s++) begin
       if (mem_word_valid[4*p + s]) begin
@@ -1151,8 +1159,14 @@ module coal_top_tb;
     end
 
     // Memory side ready and accepted beats
+    // A held-off port can be given a set number of beats, one a cycle while mem_valid is high.
     for (int p = 0; p < PORTS; p++) begin
-      mem_ready[p] = cycle >= ready_block_until[p] && percent(ready_percent[p]);
+      if (ready_beats[p] > 0 && mem_valid[p]) begin
+        mem_ready[p] = 1'b1;
+        ready_beats[p]--;
+      end else begin
+        mem_ready[p] = cycle >= ready_block_until[p] && percent(ready_percent[p]);
+      end
     end
     tile_seen = '0;
     if (live && !core_in_reset(cycle)) begin
@@ -1753,6 +1767,62 @@ module coal_top_tb;
              real'(window_accepts[heavy]) / real'(window_to - window_from));
     for (int t = 0; t < TILES; t++) require_full_rate(t);
     count_phase(150);
+    full_before_partial();
+  endtask
+
+  // Every port is held off and filled with twelve full beats of tiles 2 to 7, one at a time, so port 0
+  // holds the first three. Tile 0 then sends five words (a full row and a one-word row) and tile 1 four
+  // (a full row). Port 0 takes one beat at a time, six cycles apart. Tile 0's full row goes first in
+  // tile order. Its one-word row is then a partial beat, and tile 1's full beat must go ahead of it.
+  task automatic full_before_partial();
+    int    filler;
+    int    expected_tile [6] = '{2, 3, 4, 0, 1, 0};
+    int    expected_words [6] = '{4, 4, 4, 4, 4, 1};
+    string seen;
+    bit    wrong;
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      ready_block_until[p] = NEVER;
+      port_log_tile[p] = {};
+      port_log_words[p] = {};
+    end
+    port_logging = 1'b1;
+
+    for (int i = 0; i < 12; i++) begin
+      filler = 2 + i % 6;
+      count_list[filler] = '{4};
+      count_next[filler] = 0;
+      start_traffic(filler, GEN_LISTED, 100, 1);
+      while (presented[filler] || gen_left[filler] != 0) @(posedge clk);
+      wait_cycles(8);
+    end
+    wait_cycles(20);
+
+    count_list[0] = '{5};
+    count_list[1] = '{4};
+    for (int t = 0; t < 2; t++) begin
+      count_next[t] = 0;
+      start_traffic(t, GEN_LISTED, 100, 1);
+    end
+    while (presented[0] || presented[1] || gen_left[0] != 0 || gen_left[1] != 0) @(posedge clk);
+    wait_cycles(16);
+    for (int step = 0; step < 3; step++) begin
+      ready_beats[0] = 1;
+      wait (ready_beats[0] == 0);
+      wait_cycles(6);
+    end
+    for (int p = 0; p < PORTS; p++) ready_block_until[p] = 0;
+    drain();
+    port_logging = 1'b0;
+
+    seen = "";
+    wrong = port_log_tile[0].size() != 6;
+    foreach (port_log_tile[0][i]) begin
+      seen = {seen, $sformatf(" %0d:%0d", port_log_tile[0][i], port_log_words[0][i])};
+      if (i < 6 && (port_log_tile[0][i] != expected_tile[i] || port_log_words[0][i] != expected_words[i])) wrong = 1'b1;
+    end
+    $display("full before partial: port 0 took tile:words%s, expected 2:4 3:4 4:4 0:4 1:4 0:1", seen);
+    if (wrong) fail("port 0 did not take tile 1's full beat ahead of tile 0's partial beat");
   endtask
 
   task automatic run_starve();
@@ -2342,6 +2412,7 @@ module coal_top_tb;
     for (int p = 0; p < PORTS; p++) begin
       ready_percent[p] = 100;
       ready_block_until[p] = 0;
+      ready_beats[p] = 0;
       mem_valid_low_last[p] = 0;
     end
     for (int i = 0; i < 8; i++) rr_pipe_data[i] = '0;
