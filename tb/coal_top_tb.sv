@@ -1771,15 +1771,13 @@ module coal_top_tb;
   endtask
 
   // Every port is held off and filled with twelve full beats of tiles 2 to 7, one at a time, so port 0
-  // holds the first three. Tile 0 then sends five words (a full row and a one-word row) and tile 1 four
-  // (a full row). Port 0 takes one beat at a time, six cycles apart. Tile 0's full row goes first in
-  // tile order. Its one-word row is then a partial beat, and tile 1's full beat must go ahead of it.
-  task automatic full_before_partial();
+  // holds the first three. Tiles 0 and 1 then send their lists of word counts in the same cycles,
+  // and port 0 takes the beats of each step in consecutive cycles, six cycles after the step before.
+  // Port 0's accepted beats, as tile:words, must match the expected list.
+  task automatic port_zero_order(input string label, input int tile_zero [$], input int tile_one [$],
+                                 input int steps [$], input string expected);
     int    filler;
-    int    expected_tile [6] = '{2, 3, 4, 0, 1, 0};
-    int    expected_words [6] = '{4, 4, 4, 4, 4, 1};
     string seen;
-    bit    wrong;
     drain();
     for (int p = 0; p < PORTS; p++) begin
       ready_block_until[p] = NEVER;
@@ -1798,16 +1796,16 @@ module coal_top_tb;
     end
     wait_cycles(20);
 
-    count_list[0] = '{5};
-    count_list[1] = '{4};
+    count_list[0] = tile_zero;
+    count_list[1] = tile_one;
     for (int t = 0; t < 2; t++) begin
       count_next[t] = 0;
-      start_traffic(t, GEN_LISTED, 100, 1);
+      start_traffic(t, GEN_LISTED, 100, count_list[t].size());
     end
     while (presented[0] || presented[1] || gen_left[0] != 0 || gen_left[1] != 0) @(posedge clk);
     wait_cycles(16);
-    for (int step = 0; step < 3; step++) begin
-      ready_beats[0] = 1;
+    foreach (steps[i]) begin
+      ready_beats[0] = steps[i];
       wait (ready_beats[0] == 0);
       wait_cycles(6);
     end
@@ -1816,13 +1814,19 @@ module coal_top_tb;
     port_logging = 1'b0;
 
     seen = "";
-    wrong = port_log_tile[0].size() != 6;
-    foreach (port_log_tile[0][i]) begin
-      seen = {seen, $sformatf(" %0d:%0d", port_log_tile[0][i], port_log_words[0][i])};
-      if (i < 6 && (port_log_tile[0][i] != expected_tile[i] || port_log_words[0][i] != expected_words[i])) wrong = 1'b1;
-    end
-    $display("full before partial: port 0 took tile:words%s, expected 2:4 3:4 4:4 0:4 1:4 0:1", seen);
-    if (wrong) fail("port 0 did not take tile 1's full beat ahead of tile 0's partial beat");
+    foreach (port_log_tile[0][i]) seen = {seen, $sformatf(" %0d:%0d", port_log_tile[0][i], port_log_words[0][i])};
+    $display("%s: port 0 took tile:words%s, expected %s", label, seen, expected);
+    if (seen != {" ", expected}) fail($sformatf("%s: port 0 took its beats out of the arbiter's order", label));
+  endtask
+
+  // The arbiter ranks full beats ahead of partial ones, so a tile's one-word row must not pass a full
+  // beat of a higher tile once the full row before it has left. It is checked once for a tile's head
+  // row (tile 0's five words), and once for the row behind a row on the bus (tile 0's eight words and
+  // one, with two grants in consecutive cycles).
+  task automatic full_before_partial();
+    port_zero_order("full before partial, head row", '{5}, '{4}, '{1, 1, 1}, "2:4 3:4 4:4 0:4 1:4 0:1");
+    port_zero_order("full before partial, row behind the bus", '{8, 1}, '{4}, '{1, 2, 1},
+                    "2:4 3:4 4:4 0:4 0:4 1:4 0:1");
   endtask
 
   task automatic run_starve();
