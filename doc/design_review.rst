@@ -63,7 +63,8 @@ project's own checks and probes of the RTL at its ports.
        cycle for four-word batches gets one in two.
      - high
      - Full beats are served first and leftover ports go to partial beats. Back-pressure fills beats.
-     - top bench ``heavy_light``
+     - top bench ``heavy_light`` (its last phase holds every port off and checks that port 0 takes a
+       full beat of tile 1 ahead of a partial beat of tile 0)
    * - R8
      - A tile's beat waits in a stalled port while its next beat, to the same address, is accepted on
        another port, so memory keeps the older value.

@@ -1225,7 +1225,9 @@ whose expectations need 16 staging words. The top testbench runs all eight tiles
 register port across both clocks and both resets, and a sustained workload. It also checks latency at
 the memory side: while at most four tiles send and every ``mem_ready`` is high, no beat waits at the
 arbiter, so a batch's first word reaches the memory side at most 17 cycles after acceptance (the
-tile's 14 and 3 through the switch).
+tile's 14 and 3 through the switch). The arbiter's ranking of full beats ahead of partial ones is
+checked directly once, with every port held off and port 0 given one beat at a time, for a tile's
+head row and for the row behind a row on the bus (``heavy_light``, last phase).
 Two Murphi models check the register handshake across the two
 clocks with each reset alone, and the tile's admission, boundary merge, staging and drain with the
 stall. The Harebell-COAL protocol models document gives their scaled sizes, what they found and what

@@ -648,5 +648,5 @@ Cell counts include taps; area is standard-cell area without taps or fill.
      - :doc:`top_cts_15`
 
 Bench runs that decided something are recorded as well: :doc:`top_bench_workload`,
-:doc:`top_bench_switch`, :doc:`top_bench_switch_2`, :doc:`top_bench_switch_3`, :doc:`top_bench_switch_4` and
-:doc:`top_bench_mutants`.
+:doc:`top_bench_switch`, :doc:`top_bench_switch_2`, :doc:`top_bench_switch_3`, :doc:`top_bench_switch_4`,
+:doc:`top_bench_mutants` and :doc:`top_bench_mutants_2`.
