@@ -117,3 +117,5 @@ The phase adds 524 cycles to ``heavy_light`` at seed 3, which now ends at cycle 
 8,000-cycle watchdog. Sign-off's ``--only lock,design,bench,coverage,mutants`` on the top passes with
 1df4d99's bench and again with 2f48bc7's (bench 16 of 16, lines 513 of 513, branches 270 of 270,
 mutants 30 of 30 and 19 of 20, with survivor 94 as before).
+The README's test command, run through ``.ci/run`` with an empty HOME on a clean clone at 0004b73,
+ends with ``test: 3 passed, 0 failed`` after 16 minutes.
