@@ -17,9 +17,10 @@ as the order in which one port takes two tiles' beats.
 
 No run showed it, because the rank between a full and a partial beat matters only when more beats
 wait than the ports have room for, and the stale flag needs a tile that stops sending with a partial
-row behind a full one. Under the loads of ``heavy_light``, ``shared_port`` and ``starve`` the tiles
-that hold partial rows keep pushing, which refreshes the flag, and the scoreboard checks each tile's
-words and order but not the order between tiles.
+row behind a full one. In the loads of ``heavy_light``, ``shared_port`` and ``starve`` the tiles
+that hold partial rows send steadily, so a push soon refreshes the flag (this follows from the load
+shapes and was not traced in the runs). The scoreboard checks each tile's words and order but not the
+order between tiles.
 
 We then emptied each of the other flag updates of the same branch (lines 166 to 172) in turn. All
 but ``second_full`` (line 171) already failed some run. ``second_full`` is the rank of the row behind
