@@ -64,7 +64,8 @@ project's own checks and probes of the RTL at its ports.
      - high
      - Full beats are served first and leftover ports go to partial beats. Back-pressure fills beats.
      - top bench ``heavy_light`` (its last phase holds every port off and checks that port 0 takes a
-       full beat of tile 1 ahead of a partial beat of tile 0)
+       full beat of tile 1 ahead of a partial beat of tile 0, at the head of tile 0's buffer and
+       behind a row on the bus)
    * - R8
      - A tile's beat waits in a stalled port while its next beat, to the same address, is accepted on
        another port, so memory keeps the older value.

@@ -36,8 +36,9 @@ becomes one full beat and is granted alone to the first port with room, so port 
 and 4 and ports 1 to 3 are full. Tiles 0 and 1 then send their batches. A new bench control,
 ``ready_beats``, raises port 0's ``mem_ready`` for a set number of beats while ``mem_valid`` is high,
 and each such step frees that many entries in consecutive cycles. At the end every port is released,
-the bench drains, and port 0's accepted beats (tile and word count) must match the expected list. No
-beat waits long enough to age.
+the bench drains, and port 0's accepted beats (tile and word count) must match the expected list. By
+the phase's timing no beat waits near the 31 cycles at which it would age (tile 1's beat waits about
+16), which is worked out from the step delays and was not read from the arbiter.
 
 .. list-table::
    :header-rows: 1
